@@ -1,0 +1,335 @@
+Specification
+=============
+
+The broadcast read combiner sits between the 16 PE rows of one compute
+cluster and the cluster's NoC port. Rows ask for 256-byte weight and
+activation tiles. The combiner holds requests for the same tile for a
+programmable window, issues one AXI4 read per tile, and multicasts the
+returned tile to every row that asked for it. The die carries eight
+combiners, so area and the fixed latencies matter more than peak features.
+
+The design is ASAP7 at 943 ps (1.06 GHz) at the SS corner, 0.63 V and
+100 C. What is seen at the ports and in the ring registers is given in
+the Interface document; this page is the plan behind it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Cells (estimate)
+     - SRAMs
+   * - ``brc_top``
+     - 1
+     - 14,000
+     - none of its own
+   * - ``brc_bank`` (hardened partition)
+     - ``u_bank0`` to ``u_bank3``
+     - 26,000 each
+     - 6 each
+   * - whole design
+     -
+     - about 118,000
+     - 24 ``fakeregfile_128x64``
+
+Bank ``b`` serves the tiles with ``tile[1:0] == b``. The sizing parameter
+``FETCH_SLOTS`` (outstanding fetches per bank, 8 to 24) is set in
+``brc_pkg`` after the first synthesis, to the value whose bank count comes
+nearest 26,000 cells. The bank has no parameter and no bank-number input.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - ``core_clk``
+     - 943 ps
+     - 5.0 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10.0 ns, asynchronous to ``core_clk``
+     - 5.0 ns
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode.
+``scan_en`` and ``test_mode`` are held by case analysis in each sign-off
+mode.
+
+* ``brc_reset_sync`` in the top synchronizes ``core_rst_n`` into
+  ``core_clk``, and ``ring_rst_n`` into both ``ring_clk`` and ``core_clk``.
+  ``test_mode`` bypasses the synchronizers. Each bank registers the three
+  resets once more. Every flop has a synchronous reset or none, because
+  ASAP7 has no scan flop with an asynchronous reset.
+* The core copy of the ring settings and the core half of the settings
+  handshake are reset by the ring reset in ``core_clk`` and never by the
+  core reset.
+* A clock gate (``brc_clock_gate``) is open whenever the reset of its
+  registers is asserted, and whenever ``scan_en`` is high.
+
+Request and response flow
+-------------------------
+
+An input presented at a port in cycle 0 is captured at the end of cycle 0.
+A register loaded at the end of cycle ``n`` drives its output in cycle
+``n+1``. An SRAM access belongs to the cycle at whose end the SRAM captures
+its address. The tables are for the farthest bank with no contention.
+
+.. list-table:: Request to accept or retry
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Cycle
+     - Step
+   * - 0
+     - request at the leaf port, captured by the leaf station
+   * - 1
+     - north strip and spine to the crossbar, arbitration, crossbar output
+       register
+   * - 2
+     - bank pins, tag and fetch-table state read; the tag SRAMs capture the
+       set index; the bank registers the request
+   * - 3
+     - tag read, two-way compare, fetch-table check, forwarding, decision;
+       fetch table updated; decision register
+   * - 4
+     - tag and mask SRAM writes captured; ``ack_`` leaves the bank; return
+       station at the spine's north end
+   * - 5
+     - leaf station output register
+   * - 6
+     - accept or retry at the leaf port
+
+.. list-table:: Staging read to first beat
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Cycle
+     - Step
+   * - 0
+     - staging SRAMs and check-bit array read
+   * - 1
+     - SEC-DED decode and correction, register
+   * - 2
+     - bank multicast output register at the spine edge
+   * - 3
+     - root select register
+   * - 4
+     - branch station
+   * - 5
+     - leaf station output register
+   * - 6
+     - first beat at the leaf port
+
+.. list-table:: Leaf credit to bank issue
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Cycle
+     - Step
+   * - 0
+     - credit at the leaf port, captured by the leaf station
+   * - 1
+     - to the root, credit update and multicast grant register
+   * - 2
+     - grant to the bank's grant register
+   * - 3
+     - first staging read (bank issue)
+
+Credit to first beat is therefore 9 cycles against a 16-cycle tile.
+
+Forwarding
+~~~~~~~~~~
+
+A decision in cycle ``t`` writes the tag and mask SRAMs at the end of
+``t+1``. The next request reads its tag word at the end of ``t``, before the
+write, and the one after reads it at the same edge as the write, which the
+SRAM model answers with the old word. The lookup therefore forwards the
+decisions of the two requests ahead of it when they name the same set.
+Fetch-table state is held in flip-flops and updated at the end of the
+decision cycle, so it needs no forwarding.
+
+Bank partition ports
+--------------------
+
+All bank ports are on ``core_clk`` except the ring ports. Every output is
+driven by a register. Tile numbers inside the bank are ``tile[31:2]``; the
+top adds the bank bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``, ``ring_clk``
+     - in
+     - 1
+     - clocks
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset, synchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, synchronous to ``ring_clk``
+   * - ``ring_core_rst_n``
+     - in
+     - 1
+     - ring reset synchronized into ``core_clk``: settings copy, settings
+       handshake and counters
+   * - ``test_mode``
+     - in
+     - 1
+     - bypasses the bank's reset registers
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 5, 5
+     - bits 3 to 0 ``core_clk`` chains, bit 4 the ``ring_clk`` chain
+   * - ``req_valid``, ``req_row``, ``req_tile``, ``req_slice``
+     - in
+     - 1, 4, 30, 2
+     - request from the crossbar output register (cycle 2)
+   * - ``ack_valid``, ``ack_retry``, ``ack_row``
+     - out
+     - 1, 1, 4
+     - decision (cycle 4)
+   * - ``ack_hold_valid``, ``ack_hold_row``
+     - out
+     - 1, 4
+     - fairness hold active, and the row that holds it
+   * - ``fetch_valid``, ``fetch_tile``, ``fetch_slot``
+     - out
+     - 1, 30, 3
+     - read request, held until ``fetch_ready``
+   * - ``fetch_ready``
+     - in
+     - 1
+     - the top's AR arbiter takes the read in this cycle
+   * - ``fill_valid``, ``fill_slot``, ``fill_data``, ``fill_error``,
+       ``fill_last``
+     - in
+     - 1, 3, 128, 1, 1
+     - R beat for this bank, from the top's R register
+   * - ``mc_req_valid``, ``mc_req_mask``
+     - out
+     - 1, 16
+     - a staged tile asks for a multicast to the rows in the mask
+   * - ``mc_grant``
+     - in
+     - 1
+     - one-cycle grant from the root's grant register
+   * - ``mc_beat_valid``, ``mc_beat_last``
+     - out
+     - 1, 1
+     - a beat of the granted tile (cycle 2 of the staging table)
+   * - ``mc_beat_data``, ``mc_beat_error``
+     - out
+     - 128, 1
+     - corrected beat, and its error flag
+   * - ``mc_beat_tile``, ``mc_beat_mask``, ``mc_beat_slices``
+     - out
+     - 30, 16, 32
+     - tile, leaf mask and each row's slice select, with every beat
+   * - ``ring_si``, ``ring_so``
+     - in, out
+     - 1, 1
+     - the bank's ring segment, ``ring_clk``
+   * - ``ring_capture``, ``ring_shift``, ``ring_update``
+     - in
+     - 1 each
+     - ring operations, ``ring_clk``
+
+``mc_req_valid`` stays high with its mask until ``mc_grant``. The grant is
+registered in the bank and the first staging read follows one cycle later.
+The bank then reads its 16 beats in consecutive cycles and drops
+``mc_req_valid`` until its next staged tile has its mask.
+
+``fetch_valid`` is high in the cycle after the entry is chosen, and stays
+with its tile and slot until ``fetch_ready``. ``fill_slot`` is the low three
+bits of the beat's ``axi_rid``; the top raises ``fill_valid`` only at the
+bank that the high two bits name.
+
+Units
+-----
+
+Top (``brc_top``):
+
+* ``brc_leaf_station`` (16, north strip): request input register,
+  accept/retry output register, credit input register, slice select and
+  response output registers.
+* ``brc_request_crossbar`` (spine, north end): 16 x 4, a round-robin
+  arbiter per bank that gives way to the bank's fairness hold, retry for
+  losers, and the retry delay that keeps the answer at 6 cycles.
+* ``brc_response_root`` (spine, north end): one credit per row, the
+  multicast arbiter, the grant register and the 4:1 root select register.
+* ``brc_branch_station`` (4, north strip): one pipeline station for each
+  group of four rows.
+* ``brc_axi_read_port`` (spine, south end): round-robin AR arbiter, AR
+  register, R input register and the fill bus up the spine.
+* ``brc_ring_top``: the top's ring segment.
+* ``brc_reset_sync``: the reset synchronizers.
+
+Bank (``brc_bank``):
+
+* ``brc_lookup``: the pending-table pipeline (tag read, two-way compare,
+  same-index forwarding, merge or allocate, accept or retry) and the
+  fairness hold.
+* ``brc_fetch_table``: ``FETCH_SLOTS`` entries in flip-flops, each following
+  one tile from allocation to the end of its multicast (tile, set, way,
+  state, staging slot).
+* ``brc_window_timer``: one down-counter and sticky due bit per entry.
+* ``brc_fetch_queue``: issues the oldest due entry once a staging slot is
+  free, and reserves the slot.
+* ``brc_staging``: two staging SRAMs (low and high halves of a beat, 8 tiles
+  of 16 beats), SEC-DED (72,64) encode on fill and decode with correction on
+  read, and the 128 x 17 check-bit array (8 check bits for each half and the
+  AXI error bit).
+* ``brc_multicast_issue``: oldest staged tile first, mask read, root
+  request, 16 staging reads.
+* ``brc_bank_ring``: the bank's ring segment, the settings handshake into
+  ``core_clk`` and the counters.
+
+Wrappers: ``brc_sram_128x64`` (the only place that names
+``fakeregfile_128x64``), ``brc_clock_gate`` (``ICGx1_ASAP7_75t_R``) and
+``brc_sync`` (two-flop synchronizer).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM (per bank)
+     - Word
+     - Read port
+     - Write port
+   * - tag, way 0 and way 1
+     - tag ``tile[31:9]``, valid, leaf-present mask, fetch slot
+     - lookup, every request
+     - lookup: allocation (whole word), merge (one leaf bit by write mask)
+   * - mask, way 0 and way 1
+     - leaf mask, 16 slice selects, fetch slot
+     - multicast issue, once per tile
+     - lookup: allocation and merge (one bit and one slice by write mask)
+   * - staging low and high
+     - 64 data bits of a beat
+     - multicast, 16 beats per tile
+     - fill, 16 beats per tile
+
+No SRAM port serves two agents, so a bank never holds a request off for a
+background operation. A tag word is live only while its fetch slot is valid
+and points back to the same set and way, so a finished entry needs no SRAM
+write and a reset needs no sweep. The window stamp that the plan first put
+into the tag word is kept instead as each entry's down-counter in
+``brc_window_timer``, which is free of counter wrap.
