@@ -1,0 +1,45 @@
+# Hollyford-BRC build and test entry points.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := test
+
+BUILD ?= build
+JOBS ?= 4
+PYTHON ?= python3
+
+RTL := $(shell cat designs/brc_top.json | $(PYTHON) -c 'import json,sys; print(" ".join(json.load(sys.stdin)["files"]))')
+
+# TESTS
+
+.PHONY: test model-test latency bench-top bench-bank mutants-top early ci
+
+test: model-test latency bench-top bench-bank
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+latency:
+	mkdir -p $(BUILD)/latency
+	verilator --binary --timing -j $(JOBS) -Wno-fatal -Mdir $(BUILD)/latency/obj \
+	  -Irtl/common $(RTL) tb/macros/fakeregfile_128x64.sv tb/models/icgx1_model.sv \
+	  tb/brc_latency_tb.sv --top-module brc_latency_tb -o brc_latency_tb > $(BUILD)/latency/build.log 2>&1
+	$(BUILD)/latency/obj/brc_latency_tb +period_ns=0.943 | tee $(BUILD)/latency/run.log
+	tail -n 1 $(BUILD)/latency/run.log | grep -qx "BENCH PASS"
+
+bench-top:
+	signoff run signoff/brc_top.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/brc_top.bench
+
+bench-bank:
+	signoff run signoff/brc_bank.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/brc_bank.bench
+
+mutants-top:
+	signoff run signoff/brc_top.toml --only mutants -j $(JOBS) --out $(BUILD)/signoff/brc_top.mutants
+
+# MODEL CHECKING (outside CI)
+
+-include model/Makefile.model
+
+# FLOW
+
+-include flow/Makefile.flow

@@ -1,0 +1,188 @@
+// Request crossbar from the 16 leaf rows to the 4 banks, with the answer return.
+module brc_request_crossbar
+  import brc_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  // LEAF STATIONS
+  input  logic [ROWS-1:0]                       row_valid,
+  input  logic [ROWS-1:0][TILE_BITS-1:0]        row_tile,
+  input  logic [ROWS-1:0][SLICE_BITS-1:0]       row_slice,
+  output logic [ROWS-1:0]                       row_ack_valid,
+  output logic [ROWS-1:0]                       row_ack_retry,
+
+  // BANKS
+  output logic [BANKS-1:0]                      req_valid,
+  output logic [BANKS-1:0][ROW_BITS-1:0]        req_row,
+  output logic [BANKS-1:0][BANK_TILE_BITS-1:0]  req_tile,
+  output logic [BANKS-1:0][SLICE_BITS-1:0]      req_slice,
+  input  logic [BANKS-1:0]                      ack_valid,
+  input  logic [BANKS-1:0]                      ack_retry,
+  input  logic [BANKS-1:0][ROW_BITS-1:0]        ack_row,
+  input  logic [BANKS-1:0]                      ack_hold_valid,
+  input  logic [BANKS-1:0][ROW_BITS-1:0]        ack_hold_row
+);
+
+  localparam int RETRY_STAGES = 4;       // crossbar output to leaf output register
+
+  function automatic logic [ROWS-1:0] first_one(input logic [ROWS-1:0] rows);
+    logic seen;
+    seen = 1'b0;
+    for (int r = 0; r < ROWS; r++) begin
+      first_one[r] = rows[r] & ~seen;
+      seen = seen | rows[r];
+    end
+  endfunction
+
+  logic [ROWS-1:0][1:0]                row_bank;
+  logic [ROWS-1:0][BANK_TILE_BITS-1:0] row_bank_tile;
+  logic [BANKS-1:0][ROWS-1:0]          winner;
+  logic [ROWS-1:0]                     taken;
+  logic [ROWS-1:0]                     loser;
+
+  // BANK BITS
+  for (genvar r = 0; r < ROWS; r++) begin : gen_row
+    assign row_bank[r] = row_tile[r][1:0];
+    assign row_bank_tile[r] = row_tile[r][TILE_BITS-1:2];
+  end
+
+  // ARBITRATION PER BANK
+  for (genvar b = 0; b < BANKS; b++) begin : gen_bank
+    logic [ROWS-1:0]           request;
+    logic [ROW_BITS-1:0]       pointer;
+    logic [ROWS-1:0]           from_pointer;
+    logic [ROWS-1:0]           upper_request;
+    logic [ROWS-1:0]           round_robin;
+    logic [ROWS-1:0]           hold_onehot;
+    logic                      hold_hit;
+    logic [ROW_BITS-1:0]       winner_row;
+    logic [BANK_TILE_BITS-1:0] winner_tile;
+    logic [SLICE_BITS-1:0]     winner_slice;
+    logic                      bank_clk;
+    logic [ROW_BITS-1:0]       output_row;
+    logic [BANK_TILE_BITS-1:0] output_tile;
+    logic [SLICE_BITS-1:0]     output_slice;
+
+    always_comb begin
+      for (int r = 0; r < ROWS; r++) begin
+        request[r] = row_valid[r] & (row_bank[r] == 2'(b));
+        from_pointer[r] = (r >= int'(pointer));
+      end
+    end
+
+    // round robin from the pointer
+    assign upper_request = request & from_pointer;
+    assign round_robin = (upper_request != '0) ? first_one(upper_request) : first_one(request);
+
+    // fairness hold wins over the pointer
+    assign hold_onehot = ROWS'(1) << ack_hold_row[b];
+    assign hold_hit = ack_hold_valid[b] & ((request & hold_onehot) != '0);
+    assign winner[b] = hold_hit ? hold_onehot : round_robin;
+
+    // winner select
+    always_comb begin
+      winner_row = '0;
+      winner_tile = '0;
+      winner_slice = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        if (winner[b][r]) begin
+          winner_row = winner_row | ROW_BITS'(r);
+          winner_tile = winner_tile | row_bank_tile[r];
+          winner_slice = winner_slice | row_slice[r];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer <= '0;
+      end else if (request != '0) begin
+        pointer <= winner_row + 1'b1;
+      end
+    end
+
+    // output register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        req_valid[b] <= 1'b0;
+      end else begin
+        req_valid[b] <= request != '0;
+      end
+    end
+
+    brc_clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (request != '0),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      output_row <= winner_row;
+      output_tile <= winner_tile;
+      output_slice <= winner_slice;
+    end
+
+    assign req_row[b] = output_row;
+    assign req_tile[b] = output_tile;
+    assign req_slice[b] = output_slice;
+  end
+
+  // LOSERS
+  always_comb begin
+    taken = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      taken = taken | winner[b];
+    end
+  end
+
+  assign loser = row_valid & ~taken;
+
+  // RETRY DELAY
+  // Losers are delayed to land in the cycle in which the banks' answers to
+  // the winners of the same cycle reach the leaf stations.
+  logic [RETRY_STAGES-1:0][ROWS-1:0] retry_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_delay <= '0;
+    end else begin
+      retry_delay <= {retry_delay[RETRY_STAGES-2:0], loser};
+    end
+  end
+
+  // RETURN STATION
+  logic [BANKS-1:0]               return_valid;
+  logic [BANKS-1:0]               return_retry;
+  logic [BANKS-1:0][ROW_BITS-1:0] return_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= '0;
+    end else begin
+      return_valid <= ack_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_retry <= ack_retry;
+    return_row <= ack_row;
+  end
+
+  // ANSWER PER ROW
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      row_ack_valid[r] = retry_delay[RETRY_STAGES-1][r];
+      row_ack_retry[r] = retry_delay[RETRY_STAGES-1][r];
+      for (int b = 0; b < BANKS; b++) begin
+        if (return_valid[b] && return_row[b] == ROW_BITS'(r)) begin
+          row_ack_valid[r] = 1'b1;
+          row_ack_retry[r] = row_ack_retry[r] | return_retry[b];
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,41 @@
+// Reset synchronizers of the top, bypassed in test mode.
+module brc_reset_sync (
+  input  logic core_clk,
+  input  logic ring_clk,
+  input  logic test_mode,
+  input  logic core_rst_n,          // pin, asynchronous
+  input  logic ring_rst_n,          // pin, asynchronous
+  output logic core_reset_n,        // core_clk
+  output logic ring_reset_n,        // ring_clk
+  output logic ring_core_reset_n    // ring reset in core_clk
+);
+
+  logic core_synced;
+  logic ring_synced;
+  logic ring_core_synced;
+
+  // SYNCHRONIZERS
+  brc_sync u_core_sync (
+    .clk (core_clk),
+    .in  (core_rst_n),
+    .out (core_synced)
+  );
+
+  brc_sync u_ring_sync (
+    .clk (ring_clk),
+    .in  (ring_rst_n),
+    .out (ring_synced)
+  );
+
+  brc_sync u_ring_core_sync (
+    .clk (core_clk),
+    .in  (ring_rst_n),
+    .out (ring_core_synced)
+  );
+
+  // TEST MODE BYPASS
+  assign core_reset_n = test_mode ? core_rst_n : core_synced;
+  assign ring_reset_n = test_mode ? ring_rst_n : ring_synced;
+  assign ring_core_reset_n = test_mode ? ring_rst_n : ring_core_synced;
+
+endmodule

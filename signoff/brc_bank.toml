@@ -1,0 +1,31 @@
+include = "signoff/brc_bank.limits.toml"
+design = "designs/brc_bank.json"
+
+[files]
+synth = "build/brc_bank/results/1_synth.v"
+odb = "build/brc_bank/results/6_final.odb"
+gds = "build/brc_bank/results/6_final.gds"
+
+# MACROS
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/brc_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/brc_bank_shift.sdc"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
