@@ -242,15 +242,18 @@ Fairness
 A bank whose fetch slots or set ways are all live could refuse some rows for
 as long as traffic lasts. To bound this, each bank keeps one hold record. When
 a new allocation is retried for set full or slots full and the record is
-empty, the bank records that row. When the recorded row is retried for one of
-these causes 4 times, the hold becomes active. While it is active, the row
+empty, the bank records that row. When the recorded row has been retried for
+one of these causes 4 times, counting the retry that recorded it, the hold
+becomes active. While it is active, the row
 wins its bank in the crossbar, and every other row that would allocate in the
 bank is retried (held). Merges go on. The record clears when the recorded row
 is accepted at that bank. A core reset clears it.
 
-With every row retrying as fast as the 6-cycle answer allows, a request is
-therefore accepted within the time in which 17 fetch slots are freed at its
-bank, plus the time for its own 4 refusals.
+Once the hold is active, the bank's next free way in the row's set and next
+free fetch slot are kept for the row, and the row wins its bank at its next
+presentation. A request is therefore accepted at the latest once the entries
+that were live when its hold became active have finished, and the hold then
+passes to the next refused row.
 
 Reads
 -----
@@ -269,7 +272,8 @@ is ``{bank, staging_slot}``, so at most 32 reads are outstanding and no ID is
 used twice while its read is outstanding.
 
 The R channel may interleave beats of different reads. The beats of one read
-come in address order, the 16th with ``axi_rlast``. ``axi_rready`` is 1 in
+come in address order. The bank counts the 16 beats of each read, so
+``axi_rlast`` is not used. ``axi_rready`` is 1 in
 every cycle outside reset, because every outstanding read already owns its
 staging slot. A beat whose ``axi_rid`` names no outstanding read is dropped.
 

@@ -216,10 +216,9 @@ top adds the bank bits.
      - in
      - 1
      - the top's AR arbiter takes the read in this cycle
-   * - ``fill_valid``, ``fill_slot``, ``fill_data``, ``fill_error``,
-       ``fill_last``
+   * - ``fill_valid``, ``fill_slot``, ``fill_data``, ``fill_error``
      - in
-     - 1, 3, 128, 1, 1
+     - 1, 3, 128, 1
      - R beat for this bank, from the top's R register
    * - ``mc_req_valid``, ``mc_req_mask``
      - out
@@ -315,11 +314,13 @@ Memories
      - Read port
      - Write port
    * - tag, way 0 and way 1
-     - tag ``tile[31:9]``, valid, leaf-present mask, fetch slot
+     - tag ``tile[31:9]`` (bits 22:0), leaf-present mask (39:24), fetch-table
+       entry (from bit 40)
      - lookup, every request
      - lookup: allocation (whole word), merge (one leaf bit by write mask)
    * - mask, way 0 and way 1
-     - leaf mask, 16 slice selects, fetch slot
+     - leaf mask (15:0), 16 slice selects (47:16), fetch-table entry (from
+       bit 48)
      - multicast issue, once per tile
      - lookup: allocation and merge (one bit and one slice by write mask)
    * - staging low and high
@@ -328,8 +329,8 @@ Memories
      - fill, 16 beats per tile
 
 No SRAM port serves two agents, so a bank never holds a request off for a
-background operation. A tag word is live only while its fetch slot is valid
-and points back to the same set and way, so a finished entry needs no SRAM
+background operation. A tag word is live only while its fetch-table entry is
+valid and points back to the same set and way, so it needs no valid bit, so a finished entry needs no SRAM
 write and a reset needs no sweep. The window stamp that the plan first put
 into the tag word is kept instead as each entry's down-counter in
 ``brc_window_timer``, which is free of counter wrap.

@@ -27,14 +27,12 @@ module brc_axi_read_port
   input  logic [4:0]                           axi_rid,
   input  logic [BEAT_BITS-1:0]                 axi_rdata,
   input  logic [1:0]                           axi_rresp,
-  input  logic                                 axi_rlast,
 
   // FILL BUS
   output logic [BANKS-1:0]                     fill_valid,
   output logic [2:0]                           fill_slot,
   output logic [BEAT_BITS-1:0]                 fill_data,
-  output logic                                 fill_error,
-  output logic                                 fill_last
+  output logic                                 fill_error
 );
 
   logic [1:0]                pointer;
@@ -147,7 +145,6 @@ module brc_axi_read_port
     fill_slot <= axi_rid[2:0];
     fill_data <= axi_rdata;
     fill_error <= axi_rresp != 2'b00;
-    fill_last <= axi_rlast;
   end
 
 endmodule

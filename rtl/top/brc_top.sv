@@ -34,7 +34,7 @@ module brc_top
   input  logic [4:0]                       axi_rid,
   input  logic [BEAT_BITS-1:0]             axi_rdata,
   input  logic [1:0]                       axi_rresp,
-  input  logic                             axi_rlast,
+  input  logic                             axi_rlast,                  // unread: each bank counts the 16 beats of a read
 
   // RING
   input  logic                             ring_si,
@@ -160,7 +160,6 @@ module brc_top
   logic [2:0]                            fill_slot;
   logic [BEAT_BITS-1:0]                  fill_data;
   logic                                  fill_error;
-  logic                                  fill_last;
   logic [BANKS-1:0]                      mc_req_valid;
   logic [BANKS-1:0][ROWS-1:0]            mc_req_mask;
   logic [BANKS-1:0]                      mc_grant;
@@ -238,12 +237,10 @@ module brc_top
     .axi_rid     (axi_rid),
     .axi_rdata   (axi_rdata),
     .axi_rresp   (axi_rresp),
-    .axi_rlast   (axi_rlast),
     .fill_valid  (fill_valid),
     .fill_slot   (fill_slot),
     .fill_data   (fill_data),
-    .fill_error  (fill_error),
-    .fill_last   (fill_last)
+    .fill_error  (fill_error)
   );
 
   // RING SEGMENT
@@ -294,7 +291,6 @@ module brc_top
     .fill_slot        (fill_slot),
     .fill_data        (fill_data),
     .fill_error       (fill_error),
-    .fill_last        (fill_last),
     .mc_req_valid     (mc_req_valid[0]),
     .mc_req_mask      (mc_req_mask[0]),
     .mc_grant         (mc_grant[0]),
@@ -339,7 +335,6 @@ module brc_top
     .fill_slot        (fill_slot),
     .fill_data        (fill_data),
     .fill_error       (fill_error),
-    .fill_last        (fill_last),
     .mc_req_valid     (mc_req_valid[1]),
     .mc_req_mask      (mc_req_mask[1]),
     .mc_grant         (mc_grant[1]),
@@ -384,7 +379,6 @@ module brc_top
     .fill_slot        (fill_slot),
     .fill_data        (fill_data),
     .fill_error       (fill_error),
-    .fill_last        (fill_last),
     .mc_req_valid     (mc_req_valid[2]),
     .mc_req_mask      (mc_req_mask[2]),
     .mc_grant         (mc_grant[2]),
@@ -429,7 +423,6 @@ module brc_top
     .fill_slot        (fill_slot),
     .fill_data        (fill_data),
     .fill_error       (fill_error),
-    .fill_last        (fill_last),
     .mc_req_valid     (mc_req_valid[3]),
     .mc_req_mask      (mc_req_mask[3]),
     .mc_grant         (mc_grant[3]),
