@@ -190,7 +190,7 @@ live entry if there is one whose read has not been issued, and allocates a
 new entry otherwise. The cause of a retry is not visible at the ports.
 
 An entry is live from the cycle that allocates it until the last beat of its
-multicast has been read from staging. ``FETCH_SLOTS`` is 16.
+multicast has been read from staging. ``FETCH_SLOTS`` is 24.
 
 Arbitration
 ~~~~~~~~~~~

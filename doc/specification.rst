@@ -35,10 +35,41 @@ Levels
      - about 118,000
      - 24 ``fakeregfile_128x64``
 
-Bank ``b`` serves the tiles with ``tile[1:0] == b``. The sizing parameter
-``FETCH_SLOTS`` (outstanding fetches per bank, 8 to 24) is set in
-``brc_pkg`` after the first synthesis, to the value whose bank count comes
-nearest 26,000 cells. The bank has no parameter and no bank-number input.
+Bank ``b`` serves the tiles with ``tile[1:0] == b``. The bank has no
+parameter and no bank-number input.
+
+Sizing
+~~~~~~
+
+The sizing parameter ``FETCH_SLOTS`` (outstanding fetches per bank, 8 to 24
+accepted) is set in ``brc_pkg`` to the value whose bank cell count comes
+nearest the 26,000-cell estimate. We counted the bank after the flow's
+synthesis (Yosys, ASAP7 at the slow corner, before scan swap and repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FETCH_SLOTS``
+     - Cells
+     - Cell area
+     - Flip-flops
+   * - 16
+     - 17,579
+     - 4,180 um2
+     - 4,298
+   * - 24
+     - 20,039
+     - 4,520 um2
+     - 4,807
+
+Both are well below the estimate, so ``FETCH_SLOTS`` is 24, the largest
+value accepted. The bank stays about 6,000 cells under the estimate. We
+neither pad it nor cut function to meet the figure. The estimate assumed a
+larger pending table than the plan's memories leave in flip-flops, because
+the tag and mask words live in SRAM and the 128 x 17 check-bit array is
+most of the bank's flops. The top synthesizes to about 9,500 cells against
+its 14,000 estimate for the same reason, so the whole design is about
+90,000 cells rather than 118,000.
 
 Clocks and resets
 -----------------

@@ -29,3 +29,79 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
+
+# PORT BUDGETS
+# One set for R0 and MY, from the cycle tables of the Specification.
+
+[[timing.port]]
+name = ["req_*", "fill_*"]
+modes = ["func"]
+input_ns = [0.0, 0.377]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["fetch_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["mc_grant"]
+modes = ["func"]
+input_ns = [0.0, 0.519]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ack_valid", "ack_retry", "ack_row*"]
+modes = ["func"]
+output_ns = [0.0, 0.472]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ack_hold_*", "fetch_valid", "fetch_tile*", "fetch_slot*"]
+modes = ["func"]
+output_ns = [0.0, 0.566]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["mc_req_*"]
+modes = ["func"]
+output_ns = [0.0, 0.613]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["mc_beat_*"]
+modes = ["func"]
+output_ns = [0.0, 0.519]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ring_rst_n", "ring_si", "ring_so", "ring_capture", "ring_shift", "ring_update", "scan_in[4]", "scan_out[4]"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

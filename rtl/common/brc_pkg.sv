@@ -4,7 +4,7 @@ package brc_pkg;
   // SIZES
   localparam int ROWS = 16;
   localparam int BANKS = 4;
-  localparam int FETCH_SLOTS = 16;                 // outstanding fetches per bank
+  localparam int FETCH_SLOTS = 24;                 // outstanding fetches per bank, sized from the first synthesis
   localparam int SLOT_BITS = $clog2(FETCH_SLOTS);
   localparam int STAGING_SLOTS = 8;
   localparam int BEATS = 16;

@@ -1,0 +1,8 @@
+source $::env(PLATFORM_TCL)
+
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env(${corner}_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
