@@ -25,7 +25,7 @@ latency:
 	  -Irtl/common $(RTL) tb/macros/fakeregfile_128x64.sv tb/models/icgx1_model.sv \
 	  tb/brc_latency_tb.sv --top-module brc_latency_tb -o brc_latency_tb > $(BUILD)/latency/build.log 2>&1
 	$(BUILD)/latency/obj/brc_latency_tb +period_ns=0.943 | tee $(BUILD)/latency/run.log
-	tail -n 1 $(BUILD)/latency/run.log | grep -qx "BENCH PASS"
+	grep -v '^- ' $(BUILD)/latency/run.log | tail -n 1 | grep -qx 'BENCH PASS'
 
 bench-top:
 	signoff run signoff/brc_top.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/brc_top.bench

@@ -59,13 +59,28 @@
       "rtl/top/brc_ring_top.sv",
       "rtl/top/brc_top.sv",
       "tb/macros/fakeregfile_128x64.sv",
+      "tb/brc_tb_pkg.sv",
+      "tb/brc_tb_axi_slave.sv",
       "tb/brc_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/bench_limits.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=retry",
+      "+test=fairness",
+      "+test=credits",
+      "+test=window",
+      "+test=ecc",
+      "+test=axi",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=resets",
+      "+test=transfer",
+      "+test=random"
     ],
     "instance": "dut.u_bank3"
   },

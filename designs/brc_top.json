@@ -27,26 +27,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "brc_top_tb",
-    "files": ["tb/macros/fakeregfile_128x64.sv", "tb/brc_top_tb.sv"],
+    "files": [
+      "tb/macros/fakeregfile_128x64.sv",
+      "tb/brc_tb_pkg.sv",
+      "tb/brc_tb_axi_slave.sv",
+      "tb/brc_top_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/bench_limits.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=retry",
+      "+test=fairness",
+      "+test=credits",
+      "+test=window",
+      "+test=ecc",
+      "+test=axi",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=resets",
+      "+test=transfer",
+      "+test=random"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/brc_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/brc_top/config.mk", "sdc": ["constraints/brc_top_func.sdc"]},
-  "goal": {"figure": "bench_accepts_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["JTAG Boundary-Scan Interface, section 2.2"]}
+  "flow": {
+    "config": "flow/brc_top/config.mk",
+    "sdc": [
+      "constraints/brc_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_accepts_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "JTAG Boundary-Scan Interface, section 2.2"
+    ]
+  }
 }

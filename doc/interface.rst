@@ -240,20 +240,26 @@ Fairness
 ~~~~~~~~
 
 A bank whose fetch slots or set ways are all live could refuse some rows for
-as long as traffic lasts. To bound this, each bank keeps one hold record. When
-a new allocation is retried for set full or slots full and the record is
-empty, the bank records that row. When the recorded row has been retried for
-one of these causes 4 times, counting the retry that recorded it, the hold
-becomes active. While it is active, the row
-wins its bank in the crossbar, and every other row that would allocate in the
-bank is retried (held). Merges go on. The record clears when the recorded row
-is accepted at that bank. A core reset clears it.
+as long as traffic lasts. To bound this, each bank passes a hold from row to
+row:
 
-Once the hold is active, the bank's next free way in the row's set and next
-free fetch slot are kept for the row, and the row wins its bank at its next
-presentation. A request is therefore accepted at the latest once the entries
-that were live when its hold became active have finished, and the hold then
-passes to the next refused row.
+* A row that is refused an allocation (causes held, set full and slots full)
+  waits at that bank until one of its requests is accepted there.
+* When no row holds the hold, the first row refused for set full or slots
+  full records it. Once that row has been refused for these causes 4 times,
+  counting the refusal that recorded it, the hold becomes active.
+* While the hold is active, its row wins its bank in the crossbar, and every
+  other row that would allocate in the bank is retried (held). Merges go on.
+* When the holding row is accepted at the bank, the hold passes at once, and
+  active, to the next waiting row after it in row order (row 15 is followed
+  by row 0). If no row waits, the hold is released.
+* A core reset clears the hold and every waiting row.
+
+A waiting row therefore gets the hold after at most 15 other holds. While it
+holds it, no other allocation takes the bank's next free fetch slot or a way
+of its set, and it wins its bank at its next presentation, so it is accepted
+once a fetch slot and a way of its set are free. Every row that keeps
+presenting its retried request is accepted within a bounded time.
 
 Reads
 -----
@@ -272,8 +278,8 @@ is ``{bank, staging_slot}``, so at most 32 reads are outstanding and no ID is
 used twice while its read is outstanding.
 
 The R channel may interleave beats of different reads. The beats of one read
-come in address order. The bank counts the 16 beats of each read, so
-``axi_rlast`` is not used. ``axi_rready`` is 1 in
+come in address order, the 16th with ``axi_rlast``. An ID is outstanding
+from its AR handshake to the beat with ``axi_rlast``. ``axi_rready`` is 1 in
 every cycle outside reset, because every outstanding read already owns its
 staging slot. A beat whose ``axi_rid`` names no outstanding read is dropped.
 

@@ -284,8 +284,6 @@ module brc_bank
     .clk                (core_clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .issue_valid        (issue_valid),
-    .issue_slot         (fetch_slot),
     .fill_valid         (fill_valid),
     .fill_slot          (fill_slot),
     .fill_data          (fill_data),

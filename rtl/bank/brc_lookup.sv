@@ -241,6 +241,7 @@ module brc_lookup
   logic                                merge;
   logic                                allocate;
   logic                                refused_full;
+  logic                                refused_allocation;
   logic                                accepted;
 
   assign hit = way_hit[0] | way_hit[1];
@@ -251,6 +252,7 @@ module brc_lookup
   assign merge = hit & ~waiting & ~issued;
   assign allocate = ~hit & ~held & ~set_full & slot_available;
   assign refused_full = ~hit & ~held & (set_full | ~slot_available);
+  assign refused_allocation = ~hit & (held | set_full | ~slot_available);
   assign accepted = merge | allocate;
 
   // ALLOCATION
@@ -373,8 +375,39 @@ module brc_lookup
   end
 
   // FAIRNESS HOLD
-  // The refusal that records a row counts as its first.
+  // Every row refused an allocation waits in waiting_rows until it is
+  // accepted. The first such row takes the hold after HOLD_REFUSALS refusals,
+  // counting the one that records it. When the holder is accepted, the hold
+  // passes at once to the next waiting row in row order, so a waiting row
+  // gets the hold within ROWS - 1 other holds.
+  logic [ROWS-1:0]                     waiting_rows;
+  logic [ROWS-1:0]                     waiting_after;
+  logic                                next_found;
+  logic [ROW_BITS-1:0]                 next_row;
   logic [REFUSAL_BITS-1:0]             refusals_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_rows <= '0;
+    end else if (request_valid && accepted) begin
+      waiting_rows[request_row] <= 1'b0;
+    end else if (request_valid && refused_allocation) begin
+      waiting_rows[request_row] <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    waiting_after = waiting_rows;
+    waiting_after[hold_row] = 1'b0;
+    next_found = 1'b0;
+    next_row = '0;
+    for (int step = ROWS - 1; step >= 1; step--) begin
+      if (waiting_after[ROW_BITS'(hold_row + ROW_BITS'(step))]) begin
+        next_found = 1'b1;
+        next_row = ROW_BITS'(hold_row + ROW_BITS'(step));
+      end
+    end
+  end
 
   assign refusals_next = hold_recorded ? hold_refusals + 1'b1 : REFUSAL_BITS'(1);
 
@@ -386,8 +419,10 @@ module brc_lookup
       hold_refusals <= '0;
     end else if (request_valid) begin
       if (is_hold_row && accepted) begin
-        hold_recorded <= 1'b0;
-        hold_active <= 1'b0;
+        hold_recorded <= next_found;
+        hold_active <= next_found;
+        hold_row <= next_row;
+        hold_refusals <= '0;
       end else if (refused_full && (!hold_recorded || (is_hold_row && !hold_active))) begin
         hold_recorded <= 1'b1;
         hold_active <= refusals_next == REFUSAL_BITS'(HOLD_REFUSALS);

@@ -6,8 +6,6 @@ module brc_staging
   input  logic                 rst_n,
   input  logic                 scan_en,
 
-  input  logic                 issue_valid,
-  input  logic [2:0]           issue_slot,
   input  logic                 fill_valid,
   input  logic [2:0]           fill_slot,
   input  logic [BEAT_BITS-1:0] fill_data,
@@ -37,8 +35,6 @@ module brc_staging
   logic                    write_error;
   logic [3:0]              beat_count [STAGING_SLOTS];
   logic [3:0]              write_beat;
-  logic [STAGING_SLOTS-1:0] slot_expected;
-  logic                    fill_taken;
   logic [3:0]              fill_beat;
   logic [6:0]              write_address;
   logic [63:0]             inject_low;
@@ -63,24 +59,7 @@ module brc_staging
   logic                    uncorrectable_high;
   logic                    decode_clk;
 
-  // EXPECTED SLOTS
-  // A slot expects beats from the issue of its read to its 16th beat. A beat
-  // for any other slot names no outstanding read and is dropped.
-  assign fill_taken = fill_valid & slot_expected[fill_slot];
   assign fill_beat = beat_count[fill_slot];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_expected <= '0;
-    end else begin
-      if (fill_taken && (fill_beat == 4'd15)) begin
-        slot_expected[fill_slot] <= 1'b0;
-      end
-      if (issue_valid) begin
-        slot_expected[issue_slot] <= 1'b1;
-      end
-    end
-  end
 
   // BEAT COUNTERS
   // The 16th beat of a slot wraps its counter to 0, ready for the next tile.
@@ -89,7 +68,7 @@ module brc_staging
       for (int slot = 0; slot < STAGING_SLOTS; slot++) begin
         beat_count[slot] <= '0;
       end
-    end else if (fill_taken) begin
+    end else if (fill_valid) begin
       beat_count[fill_slot] <= fill_beat + 4'd1;
     end
   end
@@ -100,7 +79,7 @@ module brc_staging
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= fill_taken;
+      write_valid <= fill_valid;
     end
   end
 

@@ -27,6 +27,7 @@ module brc_axi_read_port
   input  logic [4:0]                           axi_rid,
   input  logic [BEAT_BITS-1:0]                 axi_rdata,
   input  logic [1:0]                           axi_rresp,
+  input  logic                                 axi_rlast,
 
   // FILL BUS
   output logic [BANKS-1:0]                     fill_valid,
@@ -45,6 +46,7 @@ module brc_axi_read_port
   logic [BANK_TILE_BITS-1:0] address_tile;
   logic                      address_clk;
   logic                      beat_taken;
+  logic [BANKS*STAGING_SLOTS-1:0] outstanding;
   logic                      data_clk;
 
   // AR ARBITER
@@ -122,7 +124,23 @@ module brc_axi_read_port
     end
   end
 
-  assign beat_taken = axi_rvalid & axi_rready;
+  // OUTSTANDING READS
+  // An ID is outstanding from its AR handshake to its last beat. A beat with
+  // any other ID names no read and is dropped before it reaches a bank.
+  assign beat_taken = axi_rvalid & axi_rready & outstanding[axi_rid];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
+      if (beat_taken && axi_rlast) begin
+        outstanding[axi_rid] <= 1'b0;
+      end
+      if (axi_arvalid && axi_arready) begin
+        outstanding[axi_arid] <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -34,7 +34,7 @@ module brc_top
   input  logic [4:0]                       axi_rid,
   input  logic [BEAT_BITS-1:0]             axi_rdata,
   input  logic [1:0]                       axi_rresp,
-  input  logic                             axi_rlast,                  // unread: each bank counts the 16 beats of a read
+  input  logic                             axi_rlast,
 
   // RING
   input  logic                             ring_si,
@@ -237,6 +237,7 @@ module brc_top
     .axi_rid     (axi_rid),
     .axi_rdata   (axi_rdata),
     .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
     .fill_valid  (fill_valid),
     .fill_slot   (fill_slot),
     .fill_data   (fill_data),

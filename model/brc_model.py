@@ -1,0 +1,474 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import random
+import re
+import sys
+from collections import deque
+from dataclasses import dataclass, field
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+
+# SIZES
+ROWS = 16
+BANKS = 4
+WAYS = 2
+STAGING_SLOTS = 8
+BEATS = 16
+WINDOW_DEFAULT = 16
+HOLD_REFUSALS = 4
+
+# LATENCIES, in cycles after the request, the credit or the grant (Interface, Fixed latencies)
+ANSWER = 6            # request to accept or retry at the leaf
+DECIDE = 3            # request to the bank's decision
+ISSUE_TO_AR = 3       # entry chosen by the fetch queue to axi_arvalid
+CREDIT_TO_GRANT = 1   # credit at the leaf to the root's grant register
+GRANT_TO_READ = 2     # grant to the bank's first staging read
+READ_TO_BEAT = 6      # staging read to the beat at the leaf
+FILL_TO_STAGED = 3    # last R beat to the staged tile's root request (model figure)
+
+RETRY_CAUSES = ("crossbar", "waiting", "issued", "held", "set full", "slots full")
+
+
+def fetch_slots(package=ROOT / "rtl" / "common" / "brc_pkg.sv"):
+    found = re.search(r"FETCH_SLOTS\s*=\s*(\d+)", package.read_text())
+    return int(found[1]) if found else 16
+
+
+def bank_of(tile):
+    return tile & 3
+
+
+def set_of(tile):
+    return (tile >> 2) & 127
+
+
+@dataclass
+class Request:
+    row: int
+    tile: int
+    slice: int = 0
+    first: int = -1
+    group: str = ""
+
+
+@dataclass
+class Entry:
+    tile: int
+    way: int
+    allocated: int
+    due: int
+    mask: dict = field(default_factory=dict)
+    state: str = "waiting"        # waiting, issued, staged, streaming
+    staged_at: int = -1
+    read_at: int = -1
+    freed_at: int = -1
+
+
+class Bank:
+    def __init__(self, number, slots):
+        self.number = number
+        self.slots = slots
+        self.entries = []
+        self.staging_free = STAGING_SLOTS
+        self.hold_row = None
+        self.hold_refusals = 0
+        self.hold_active = False
+        self.fair = True
+        self.pointer = 0
+        self.staged = deque()
+
+    def live(self, tile):
+        return next((entry for entry in self.entries if entry.tile == tile), None)
+
+    def ways_live(self, set_index):
+        return [entry for entry in self.entries if set_of(entry.tile) == set_index]
+
+    def refuse_allocation(self, row):
+        if not self.fair:
+            return
+        if self.hold_row is None:
+            self.hold_row = row
+            self.hold_refusals = 0
+        elif self.hold_row == row:
+            self.hold_refusals += 1
+            if self.hold_refusals >= HOLD_REFUSALS:
+                self.hold_active = True
+
+    def decide(self, request, cycle, window):
+        """The bank's decision for a request that won the crossbar: (accepted, cause)."""
+        entry = self.live(request.tile)
+        if entry is not None and request.row in entry.mask:
+            return False, "waiting"
+        if entry is not None and entry.state != "waiting":
+            return False, "issued"
+        if entry is not None:
+            entry.mask[request.row] = request.slice
+            return True, "merge"
+        if self.hold_active and self.hold_row != request.row:
+            return False, "held"
+        if len(self.ways_live(set_of(request.tile))) >= WAYS:
+            self.refuse_allocation(request.row)
+            return False, "set full"
+        if len(self.entries) >= self.slots:
+            self.refuse_allocation(request.row)
+            return False, "slots full"
+        used = {entry.way for entry in self.ways_live(set_of(request.tile))}
+        way = 0 if 0 not in used else 1
+        self.entries.append(Entry(request.tile, way, cycle, cycle + window, {request.row: request.slice}))
+        if self.hold_row == request.row:
+            self.hold_row, self.hold_refusals, self.hold_active = None, 0, False
+        return True, "allocate"
+
+
+class Fabric:
+    """AXI slave: every AR is taken at once, beats follow in order, one a cycle."""
+
+    def __init__(self, latency=8):
+        self.latency = latency
+        self.queue = deque()
+        self.free_at = 0
+
+    def read(self, cycle, bank, tile):
+        start = max(cycle + self.latency, self.free_at)
+        self.free_at = start + BEATS
+        self.queue.append((start + BEATS - 1, bank, tile))
+
+    def completed(self, cycle):
+        done = []
+        while self.queue and self.queue[0][0] == cycle:
+            done.append(self.queue.popleft())
+        return done
+
+
+class Row:
+    """A PE row: its own requests, retries as fast as the answer allows, and its credit."""
+
+    def __init__(self, number, credit="eager", gap=1):
+        self.number = number
+        self.wishes = deque()
+        self.retries = deque()
+        self.pending = 0
+        self.gap = gap
+        self.last_present = -10**9
+        self.credit_mode = credit
+        self.credit_due = None
+        self.one_at_a_time = False
+        self.open = 0
+
+    def next_request(self, cycle):
+        if cycle - self.last_present < self.gap:
+            return None
+        if self.wishes and not (self.one_at_a_time and (self.open or self.retries)):
+            request = self.wishes.popleft()
+        elif self.retries and self.retries[0][0] <= cycle:
+            request = self.retries.popleft()[1]
+        else:
+            return None
+        if request.first < 0:
+            request.first = cycle
+        self.last_present = cycle
+        self.open += 1
+        return request
+
+
+class Combiner:
+    def __init__(self, slots=None, latency=8, fair=True, windows=None):
+        self.slots = slots or fetch_slots()
+        self.banks = [Bank(number, self.slots) for number in range(BANKS)]
+        for bank in self.banks:
+            bank.fair = fair
+        self.windows = list(windows or [WINDOW_DEFAULT] * BANKS)
+        self.fabric = Fabric(latency)
+        self.rows = [Row(number) for number in range(ROWS)]
+        self.credit = [True] * ROWS
+        self.cycle = 0
+        self.pending = {}                 # decision cycle -> [(request, presented)]
+        self.answers = {}                 # answer cycle -> [(request, accepted, cause, presented)]
+        self.ar_due = []                  # (cycle, bank, tile)
+        self.root_pointer = 0
+        self.next_grant = 0
+        self.events = []
+        self.log = []                     # (presented, row, tile, accepted, cause)
+        self.reads = []                   # (cycle on AR, tile)
+        self.multicasts = []              # (first beat, last beat, tile, rows)
+        self.frees = {bank: [] for bank in range(BANKS)}
+        self.accepts = 0
+
+    # REQUESTS
+    def crossbar(self, presented):
+        """One winner per bank, round-robin from the row after the last winner, the hold row first."""
+        winners, losers = [], []
+        for bank in self.banks:
+            asking = [request for request in presented if bank_of(request.tile) == bank.number]
+            if not asking:
+                continue
+            rows = {request.row: request for request in asking}
+            if bank.hold_active and bank.hold_row in rows:
+                winner = rows[bank.hold_row]
+            else:
+                order = [(bank.pointer + step) % ROWS for step in range(ROWS)]
+                winner = rows[next(row for row in order if row in rows)]
+            bank.pointer = (winner.row + 1) % ROWS
+            winners.append(winner)
+            losers.extend(request for request in asking if request is not winner)
+        return winners, losers
+
+    def present(self, requests):
+        winners, losers = self.crossbar(requests)
+        answer = self.cycle + ANSWER
+        for request in losers:
+            self.answers.setdefault(answer, []).append((request, False, "crossbar", self.cycle))
+        self.pending.setdefault(self.cycle + DECIDE, []).extend((request, self.cycle) for request in winners)
+
+    def decide(self):
+        for request, presented in self.pending.pop(self.cycle, []):
+            bank = self.banks[bank_of(request.tile)]
+            accepted, cause = bank.decide(request, self.cycle, self.windows[bank.number])
+            self.answers.setdefault(presented + ANSWER, []).append((request, accepted, cause, presented))
+
+    def answer(self):
+        for request, accepted, cause, presented in self.answers.pop(self.cycle, []):
+            self.log.append((presented, request.row, request.tile, accepted, cause, request))
+            row = self.rows[request.row]
+            row.open -= 1
+            if accepted:
+                self.accepts += 1
+            else:
+                row.retries.append((self.cycle + 1, request))
+
+    # READS
+    def issue(self):
+        for bank in self.banks:
+            due = [entry for entry in bank.entries if entry.state == "waiting" and entry.due <= self.cycle]
+            if due and bank.staging_free > 0:
+                entry = min(due, key=lambda item: item.allocated)
+                entry.state = "issued"
+                bank.staging_free -= 1
+                self.ar_due.append((self.cycle + ISSUE_TO_AR, bank.number, entry.tile))
+        for item in [item for item in self.ar_due if item[0] == self.cycle]:
+            self.ar_due.remove(item)
+            self.reads.append((self.cycle, item[2]))
+            self.banks[item[1]].live(item[2]).read_at = self.cycle
+            self.fabric.read(self.cycle, item[1], item[2])
+        for _, bank_number, tile in self.fabric.completed(self.cycle):
+            entry = self.banks[bank_number].live(tile)
+            entry.state = "staged"
+            entry.staged_at = self.cycle + FILL_TO_STAGED
+            self.banks[bank_number].staged.append(entry)
+
+    # MULTICAST
+    def ready(self, bank):
+        if bank.staged and bank.staged[0].staged_at <= self.cycle:
+            return bank.staged[0]
+        return None
+
+    def grant(self):
+        """Banks in turn; one that waits for credits keeps its turn, and others go only with disjoint masks."""
+        if self.cycle < self.next_grant:
+            return
+        waiting_mask = None
+        for step in range(BANKS):
+            bank = self.banks[(self.root_pointer + step) % BANKS]
+            entry = self.ready(bank)
+            if entry is None:
+                continue
+            rows = set(entry.mask)
+            if not all(self.credit[row] for row in rows):
+                if waiting_mask is None:
+                    waiting_mask = rows
+                    self.root_pointer = bank.number
+                continue
+            if waiting_mask is not None and rows & waiting_mask:
+                continue
+            bank.staged.popleft()
+            entry.state = "streaming"
+            for row in rows:
+                self.credit[row] = False
+            first = self.cycle + GRANT_TO_READ + READ_TO_BEAT
+            last = first + BEATS - 1
+            self.events.append((first, "first", entry, bank))
+            self.events.append((self.cycle + GRANT_TO_READ + BEATS - 1, "free", entry, bank))
+            self.multicasts.append((first, last, entry.tile, tuple(sorted(rows))))
+            self.next_grant = self.cycle + BEATS
+            if waiting_mask is None:
+                self.root_pointer = (bank.number + 1) % BANKS
+            return
+
+    def fire_events(self):
+        for item in [item for item in self.events if item[0] == self.cycle]:
+            self.events.remove(item)
+            _, kind, entry, bank = item
+            if kind == "first":
+                for row in entry.mask:
+                    if self.rows[row].credit_mode == "eager":
+                        self.rows[row].credit_due = self.cycle + 1
+            else:
+                bank.entries.remove(entry)
+                bank.staging_free += 1
+                entry.freed_at = self.cycle
+                self.frees[bank.number].append(self.cycle + READ_TO_BEAT)
+
+    def credits(self):
+        for row in self.rows:
+            if row.credit_due is not None and row.credit_due + CREDIT_TO_GRANT <= self.cycle:
+                self.credit[row.number] = True
+                row.credit_due = None
+
+    def step(self):
+        self.credits()
+        self.fire_events()
+        self.answer()
+        self.decide()
+        presented = [request for row in self.rows if (request := row.next_request(self.cycle))]
+        if presented:
+            self.present(presented)
+        self.issue()
+        self.grant()
+        self.cycle += 1
+
+    def busy(self):
+        return (any(row.wishes or row.retries for row in self.rows) or self.pending or self.answers
+                or any(bank.entries for bank in self.banks))
+
+    def run(self, limit=200000):
+        while self.busy() and self.cycle < limit:
+            self.step()
+        return self.cycle
+
+
+# SCENARIOS
+
+def burst(slots=None):
+    """Figures of the workload run: a burst that the fetch slots hold, then its multicast."""
+    model = Combiner(slots)
+    tiles = model.slots
+    for offset in range(4 * tiles):
+        for bank in range(BANKS):
+            row = 4 * (offset % 4) + bank
+            tile = (0x5000 << 9) | ((offset // 4) << 2) | bank
+            model.rows[row].wishes.append(Request(row, tile, bank))
+        model.step()
+    model.run()
+    presented = [item[0] for item in model.log if item[3]]
+    accepts = len(presented) / (max(presented) - min(presented) + 1)
+    first = min(item[0] for item in model.multicasts)
+    last = max(item[1] for item in model.multicasts)
+    beats = BEATS * len(model.multicasts) / (last - first + 1)
+    return accepts, beats, model
+
+
+def sustained(cycles=4000, seed=1):
+    """Rows that keep asking: accepts per cycle once the tables are full."""
+    rng = random.Random(seed)
+    model = Combiner()
+    pool = [(rng.randrange(1 << 20) << 9) | (rng.randrange(128) << 2) | rng.randrange(4) for _ in range(40)]
+    start, accepts_at_start = cycles // 4, 0
+    for cycle in range(cycles):
+        if cycle == start:
+            accepts_at_start = model.accepts
+        for row in model.rows:
+            if not row.wishes and not row.retries and rng.random() < 0.5:
+                row.wishes.append(Request(row.number, rng.choice(pool), rng.randrange(4)))
+        model.step()
+    return (model.accepts - accepts_at_start) / (cycles - start), model
+
+
+def fairness(in_step=True, fair=True, per_row=3, seed=1):
+    """Review case 1: every row asks bank 0 for new tiles while its fetch slots are full."""
+    rng = random.Random(seed)
+    model = Combiner(fair=fair)
+    serial = iter(range(1, 1 << 20))
+
+    def tile():
+        number = next(serial)
+        return (number << 9) | ((number % 128) << 2)
+
+    for index in range(model.slots):
+        model.rows[index % ROWS].wishes.append(Request(index % ROWS, tile()))
+        model.step()
+    start = model.cycle + 2
+    for row in model.rows:
+        row.gap = 7
+        row.one_at_a_time = True
+        row.last_present = start if in_step else start - rng.randrange(7)
+        row.wishes.extend(Request(row.number, tile(), group="fair") for _ in range(per_row))
+    model.run()
+    waits = []
+    for presented, row, tile_number, accepted, cause, request in model.log:
+        if accepted and request.group == "fair":
+            frees = [cycle for cycle in model.frees[0] if cycle > request.first]
+            seventeenth = frees[16] if len(frees) >= 17 else None
+            waits.append((presented - request.first, row, request.first, presented, seventeenth))
+    return waits, model
+
+
+def refusal_cycles(rows=ROWS, gap=7):
+    """A row's own refusals, rows in step: the one that records it, the 4 that make the hold active,
+    each one crossbar turn of all rows apart, and the round in which it is accepted."""
+    return (1 + HOLD_REFUSALS) * rows * gap + gap
+
+
+def sustained_slack(slots=None):
+    """Accepts that full tables can hold when a measuring window opens."""
+    return BEATS * BANKS * (slots or fetch_slots())
+
+
+def fairness_violations(waits, refusal):
+    """Requests accepted later than 17 slot frees after their first try plus the refusal time."""
+    return [item for item in waits if item[4] is not None and item[3] > item[4] + refusal]
+
+
+# CHECKS OF A TRACE
+
+def check_answers(trace):
+    """trace: (cycle, row, kind) with kind 'request' or 'answer'. Faults as text."""
+    faults = []
+    asked = {}
+    for cycle, row, kind in sorted(trace):
+        if kind == "request":
+            asked.setdefault(row, deque()).append(cycle)
+        elif not asked.get(row) or asked[row][0] != cycle - ANSWER:
+            faults.append(f"row {row}: answer in cycle {cycle} is not {ANSWER} cycles after a request")
+        else:
+            asked[row].popleft()
+    return faults
+
+
+# CASES FOR THE BENCH
+
+def limits_text():
+    values = [refusal_cycles(), sustained_slack()]
+    lines = ["// Generated by model/brc_model.py (python3 model/brc_model.py cases); do not edit",
+             f"// refusal cycles {values[0]}, sustained slack {values[1]} accepts"]
+    return "\n".join(lines + [f"{value:x}" for value in values]) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("what", choices=["figures", "cases", "fairness"])
+    arguments = parser.parse_args()
+    if arguments.what == "cases":
+        path = ROOT / "tests" / "cases" / "bench_limits.hex"
+        path.write_text(limits_text())
+        print(f"wrote {path.relative_to(ROOT)}")
+    elif arguments.what == "figures":
+        accepts, beats, _ = burst()
+        rate, _ = sustained()
+        print(f"accepts_per_cycle {accepts:.4f}")
+        print(f"beats_per_cycle {beats:.4f}")
+        print(f"sustained_accepts_per_cycle {rate:.4f}")
+        print(f"refusal_cycles {refusal_cycles()}")
+        print(f"sustained_slack {sustained_slack()}")
+    else:
+        for in_step in (True, False):
+            for fair in (True, False):
+                waits, _ = fairness(in_step, fair)
+                worst = max(waits)
+                late = fairness_violations(waits, refusal_cycles())
+                print(f"in_step {in_step} hold {fair}: worst wait {worst[0]} (row {worst[1]}), over the bound {len(late)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

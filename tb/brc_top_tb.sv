@@ -1,0 +1,2495 @@
+module brc_top_tb;
+
+  import brc_tb_pkg::*;
+
+  localparam int ROWS = 16;
+  localparam int BANKS = 4;
+  localparam int BEATS = 16;
+  localparam int SLOTS = brc_pkg::FETCH_SLOTS;
+  localparam int NONE = -1000000;
+
+  localparam int ACCEPT = 1;
+  localparam int RETRY = 2;
+  localparam int LOST = 3;
+
+  localparam int CREDIT_EAGER = 0;
+  localparam int CREDIT_STALL = 1;
+  localparam int CREDIT_HOLD = 2;
+
+  localparam int GROUP_NONE = 0;
+  localparam int GROUP_BURST = 1;
+  localparam int GROUP_FAIR = 2;
+  localparam int GROUP_SUSTAIN = 3;
+
+  localparam int MOST_ERRORS = 20;
+
+  // LIMITS FROM THE REFERENCE MODEL
+  int limits [0:7];
+  int fairness_refusal_cycles;    // time for a row's own refusals, rows in step
+  int sustained_slack_accepts;    // accepts that full tables can hold at a window start
+
+  // CLOCKS AND RESETS
+  real  core_period_ns = 0.943;
+  real  ring_period_ns = 10.0;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // LEAF PORTS
+  logic [15:0]  leaf_req_valid = '0;
+  logic [511:0] leaf_req_tile = '0;
+  logic [31:0]  leaf_req_slice = '0;
+  logic [15:0]  leaf_credit = '0;
+  logic [15:0]  leaf_ack_valid;
+  logic [15:0]  leaf_ack_retry;
+  logic [15:0]  leaf_rsp_valid;
+  logic [15:0]  leaf_rsp_last;
+  logic [511:0] leaf_rsp_data;
+  logic [511:0] leaf_rsp_tile;
+  logic [15:0]  leaf_rsp_error;
+
+  // AXI PORTS
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [4:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [4:0]   axi_rid;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+
+  // RING AND TEST PORTS
+  logic         ring_si = 1'b0;
+  logic         ring_so;
+  logic         ring_capture = 1'b0;
+  logic         ring_shift = 1'b0;
+  logic         ring_update = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [24:0]  scan_in = '0;
+  logic [24:0]  scan_out;
+
+  brc_top dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .leaf_req_valid (leaf_req_valid),
+    .leaf_req_tile  (leaf_req_tile),
+    .leaf_req_slice (leaf_req_slice),
+    .leaf_ack_valid (leaf_ack_valid),
+    .leaf_ack_retry (leaf_ack_retry),
+    .leaf_credit    (leaf_credit),
+    .leaf_rsp_valid (leaf_rsp_valid),
+    .leaf_rsp_last  (leaf_rsp_last),
+    .leaf_rsp_data  (leaf_rsp_data),
+    .leaf_rsp_tile  (leaf_rsp_tile),
+    .leaf_rsp_error (leaf_rsp_error),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_arid       (axi_arid),
+    .axi_araddr     (axi_araddr),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rid        (axi_rid),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_si        (ring_si),
+    .ring_so        (ring_so),
+    .ring_capture   (ring_capture),
+    .ring_shift     (ring_shift),
+    .ring_update    (ring_update),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // FABRIC
+  int fabric_ready_permille = 1000;
+  int fabric_latency_min = 8;
+  int fabric_latency_max = 8;
+  int fabric_gap_permille = 0;
+  bit fabric_interleave = 1'b0;
+  int fabric_error_permille = 0;
+  int fabric_stray_permille = 0;
+  int fabric_outstanding;
+
+  brc_tb_axi_slave u_fabric (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .arvalid        (axi_arvalid),
+    .arready        (axi_arready),
+    .arid           (axi_arid),
+    .araddr         (axi_araddr),
+    .rvalid         (axi_rvalid),
+    .rready         (axi_rready),
+    .rid            (axi_rid),
+    .rdata          (axi_rdata),
+    .rresp          (axi_rresp),
+    .rlast          (axi_rlast),
+    .ready_permille (fabric_ready_permille),
+    .latency_min    (fabric_latency_min),
+    .latency_max    (fabric_latency_max),
+    .gap_permille   (fabric_gap_permille),
+    .interleave     (fabric_interleave),
+    .error_permille (fabric_error_permille),
+    .stray_permille (fabric_stray_permille),
+    .outstanding    (fabric_outstanding)
+  );
+
+  // RECORD TYPES
+  typedef struct {
+    logic [31:0] tile;
+    logic [1:0]  slice;
+    int          serial;
+    int          group;
+    int          first_cycle;    // first presentation
+    int          ready;          // earliest cycle to present again
+  } request_t;
+
+  typedef struct {
+    request_t request;
+    int       cycle;
+    bit       missed;
+  } presented_t;
+
+  typedef struct {
+    logic [31:0] tile;
+    logic [1:0]  slice;
+    int          cycle;
+    int          serial;
+    int          group;
+    int          first_cycle;
+  } accepted_t;
+
+  typedef struct {
+    logic [31:0] tile;
+    int          cycle;
+    int          first_beat;
+  } delivered_t;
+
+  typedef struct {
+    int          row;
+    int          cycle;
+    logic [31:0] tile;
+    int          serial;
+    int          result;
+  } outcome_t;
+
+  typedef struct {
+    logic [31:0] tile;
+    int          rise;
+    int          first_beat;
+  } tile_read_t;
+
+  typedef struct {
+    logic [31:0] tile;
+    int          rise;
+    logic [4:0]  id;
+  } ar_event_t;
+
+  typedef struct {
+    bit          valid;
+    logic [31:0] tile;
+    int          beats;
+    logic [15:0] rresp_error;
+    logic [15:0] double_error;   // injection that sets the error flag
+    logic [15:0] unknown;        // beat written while the injection setting moved
+    logic [15:0] injected;       // beat written with a single-bit injection
+    int          complete;
+  } fill_t;
+
+  typedef struct {
+    logic [31:0] tile;
+    int          bank;
+    logic [15:0] mask;
+    int          first;
+    int          last;
+  } multicast_t;
+
+  // RUN STATE
+  string test_name = "workload";
+  int    seed = 1;
+  int    errors = 0;
+  int    cycle = 0;
+  int    serial_next = 1;
+  int    check_from = 3;
+  bit    trace = 1'b0;
+  bit    started = 1'b0;
+  bit    finished = 1'b0;
+  int    fairness_per_row = 3;
+  int    rst_history [64];
+
+  // ROW MODELS
+  request_t   wish_queue   [ROWS][$];
+  request_t   retry_queue  [ROWS][$];
+  presented_t answer_queue [ROWS][$];
+  accepted_t  accepted     [ROWS][$];
+  delivered_t delivered    [ROWS][$];
+  outcome_t   outcome_log  [$];
+  request_t   driven       [ROWS];
+
+  bit   row_enable        [ROWS];
+  int   row_gap           [ROWS];    // cycles between two presentations
+  bit   row_one_at_a_time [ROWS];    // next wish only once the last one is accepted
+  int   row_last_present  [ROWS];
+  int   row_retry_delay   [ROWS];
+  int   row_source_permille [ROWS];
+  int   row_outstanding_limit [ROWS];
+  int   row_credit_mode   [ROWS];
+  int   row_drain_permille [ROWS];
+  bit   row_release       [ROWS];    // one credit pulse asked by the scenario
+  bit   row_force_pulse   [ROWS];    // pulse although the credit is held
+  int   row_buffer        [ROWS];
+  bit   row_tile_complete [ROWS];
+  int   row_walk_index    [ROWS];
+  bit   junk_in_reset = 1'b0;
+
+  // RANDOM TRAFFIC
+  logic [31:0] source_pool [$];
+  int    source_private_permille = 0;
+  bit    source_walk = 1'b0;
+  int    walk_tag_base = 0;
+  int    fresh_tag = 0;
+  int    fresh_set [BANKS];
+
+  // CREDITS AS THE ROOT SEES THEM
+  bit credit_held  [ROWS];
+  int credit_cycle [ROWS];
+
+  // TREE STREAM
+  bit          stream_active = 1'b0;
+  logic [31:0] stream_tile;
+  logic [15:0] stream_mask;
+  int          stream_beat;
+  int          stream_bank;
+  logic [1:0]  stream_slice [ROWS];
+  fill_t       stream_fill;
+  int          stream_ignore_until = 2;
+  int          last_multicast_end = NONE;
+  multicast_t  multicast_log [$];
+  int          multicast_ends [BANKS][$];
+  int          tree_idle_between = 0;
+
+  // READS
+  tile_read_t  tile_reads [logic [31:0]];
+  ar_event_t   ar_log [$];
+  fill_t       fills [32];
+  fill_t       staged [BANKS][$];
+  bit          prev_arvalid = 1'b0;
+  bit          prev_arready = 1'b0;
+  logic [39:0] prev_araddr = '0;
+  logic [4:0]  prev_arid = '0;
+  int          stray_beats = 0;
+
+  // ARBITRATION
+  bit rr_check = 1'b0;
+  bit rr_known [BANKS];
+  int rr_pointer [BANKS];
+
+  // SETTINGS AND COUNTERS AS THE BENCH EXPECTS THEM
+  logic [135:0] ring_image = '0;
+  logic [7:0]   window_now [BANKS];
+  logic [1:0]   inject_mode_now [BANKS];
+  logic [5:0]   inject_bit_now [BANKS];
+  int           inject_unsure_from = NONE;
+  int           inject_unsure_until = NONE;
+  logic [1:0]   inject_mode_before [BANKS];
+  int           corrected_expect [BANKS];
+  int           uncorrectable_expect [BANKS];
+  int           counter_slack [BANKS];
+  int           axi_errors_expect = 0;
+  int           axi_errors_slack = 0;
+  realtime      settle_time = 0;
+  bit           ring_busy_at_reset = 1'b0;
+
+  // FIGURES
+  int accept_latency_worst = 0;
+  int credit_to_beat_worst = 0;
+  int credit_probe_row = -1;
+  int accepts_total = 0;
+  int fairness_wait_worst = 0;
+  int burst_first = NONE;
+  int burst_last_accept = NONE;
+  int burst_accepts = 0;
+  int burst_retries = 0;
+  int burst_tiles = 0;
+  int burst_multicasts = 0;
+  int burst_beat_first = NONE;
+  int burst_beat_last = NONE;
+  logic [31:0] burst_tile_set [logic [31:0]];
+  int sustain_accepts = 0;
+
+  // ERRORS
+  function automatic void fail(input string message);
+    errors = errors + 1;
+    if (errors <= MOST_ERRORS) $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // RESET HISTORY
+  function automatic bit rst_in(input int at);
+    if (at < 0) return 1'b1;
+    return rst_history[at & 63] != 0;
+  endfunction
+
+  function automatic bit rst_low_in(input int from, input int to);
+    for (int at = from; at <= to; at++) begin
+      if (!rst_in(at)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit fall_at(input int at);
+    return rst_in(at - 1) && !rst_in(at);
+  endfunction
+
+  // A request may be lost when the core reset is low in any cycle from 2 cycles
+  // before it to 5 cycles after it.
+  function automatic bit excused(input int presented);
+    return rst_low_in(presented - 2, presented + 5);
+  endfunction
+
+  // SLICES OF PACKED PORTS
+  function automatic logic [31:0] slice_of(input logic [511:0] bus, input int row);
+    return bus[32*row +: 32];
+  endfunction
+
+  function automatic logic [31:0] expected_slice(input logic [31:0] tile, input int beat, input logic [1:0] slice);
+    logic [127:0] data;
+    data = beat_data(tile, beat);
+    return data[32*slice +: 32];
+  endfunction
+
+  // ==========================================================================
+  // MONITOR
+  // ==========================================================================
+
+  function automatic bit row_waits_on(input int row, input logic [31:0] tile, input int presented);
+    foreach (accepted[row][index]) begin
+      if (accepted[row][index].tile == tile && accepted[row][index].cycle < presented) return 1'b1;
+    end
+    foreach (delivered[row][index]) begin
+      if (delivered[row][index].tile == tile && delivered[row][index].cycle < presented &&
+          delivered[row][index].first_beat > presented) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void log_outcome(input int row, input presented_t item, input int result);
+    outcome_t entry;
+    entry.row = row;
+    entry.cycle = item.cycle;
+    entry.tile = item.request.tile;
+    entry.serial = item.request.serial;
+    entry.result = result;
+    outcome_log.push_back(entry);
+  endfunction
+
+  function automatic int slot_frees_before(input int bank, input int from, input int count);
+    int seen;
+    seen = 0;
+    foreach (multicast_ends[bank][index]) begin
+      if (multicast_ends[bank][index] > from) begin
+        seen = seen + 1;
+        if (seen == count) return multicast_ends[bank][index];
+      end
+    end
+    return NONE;
+  endfunction
+
+  function automatic void take_answer(input int row, input presented_t item, input bit retry);
+    request_t   request;
+    accepted_t  entry;
+    logic [31:0] tile;
+    int         wait_cycles;
+    int         seventeenth;
+
+    request = item.request;
+    tile = request.tile;
+    if (retry) begin
+      log_outcome(row, item, RETRY);
+      if (request.group == GROUP_BURST) burst_retries = burst_retries + 1;
+      request.ready = cycle + 1 + row_retry_delay[row];
+      retry_queue[row].push_back(request);
+      return;
+    end
+
+    log_outcome(row, item, ACCEPT);
+    accepts_total = accepts_total + 1;
+    if (row_waits_on(row, tile, item.cycle)) begin
+      fail($sformatf("row %0d accepted for tile %h in cycle %0d while it already waits on that tile", row, tile, item.cycle));
+    end
+    if (tile_reads.exists(tile) && tile_reads[tile].rise <= item.cycle - 6 &&
+        (tile_reads[tile].first_beat == NONE || tile_reads[tile].first_beat >= item.cycle)) begin
+      fail($sformatf("row %0d accepted for tile %h in cycle %0d, although its read rose on AR in cycle %0d",
+                     row, tile, item.cycle, tile_reads[tile].rise));
+    end
+
+    entry.tile = tile;
+    entry.slice = request.slice;
+    entry.cycle = item.cycle;
+    entry.serial = request.serial;
+    entry.group = request.group;
+    entry.first_cycle = request.first_cycle;
+    accepted[row].push_back(entry);
+
+    if (request.group == GROUP_BURST) begin
+      burst_accepts = burst_accepts + 1;
+      if (burst_last_accept == NONE || item.cycle > burst_last_accept) burst_last_accept = item.cycle;
+    end
+    if (request.group == GROUP_SUSTAIN) sustain_accepts = sustain_accepts + 1;
+    if (request.group == GROUP_FAIR) begin
+      wait_cycles = item.cycle - request.first_cycle;
+      if (wait_cycles > fairness_wait_worst) fairness_wait_worst = wait_cycles;
+      seventeenth = slot_frees_before(bank_of(tile), request.first_cycle, 17);
+      if (seventeenth != NONE && item.cycle > seventeenth + fairness_refusal_cycles) begin
+        fail($sformatf("row %0d waited %0d cycles for tile %h, beyond 17 slot frees (cycle %0d) and %0d cycles of refusals",
+                       row, wait_cycles, tile, seventeenth, fairness_refusal_cycles));
+      end
+    end
+  endfunction
+
+  function automatic void check_arbitration(input logic [15:0] asked [BANKS], input logic [15:0] taken [BANKS]);
+    int expected;
+    int winner;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (asked[bank] == 0) continue;
+      if ($countones(taken[bank]) > 1) begin
+        fail($sformatf("bank %0d accepted rows %h from one cycle", bank, taken[bank]));
+      end
+      if (!rr_check) begin
+        rr_known[bank] = 1'b0;
+        continue;
+      end
+      winner = -1;
+      for (int row = 0; row < ROWS; row++) begin
+        if (taken[bank][row]) winner = row;
+      end
+      if (rr_known[bank]) begin
+        expected = -1;
+        for (int step = 0; step < ROWS; step++) begin
+          if (expected < 0 && asked[bank][(rr_pointer[bank] + step) % ROWS]) expected = (rr_pointer[bank] + step) % ROWS;
+        end
+        if (winner >= 0 && winner != expected) begin
+          fail($sformatf("bank %0d took row %0d of rows %h, round-robin pointer %0d gives row %0d",
+                         bank, winner, asked[bank], rr_pointer[bank], expected));
+        end
+        rr_pointer[bank] = (expected + 1) % ROWS;
+      end else if ($countones(asked[bank]) == 1) begin
+        for (int row = 0; row < ROWS; row++) begin
+          if (asked[bank][row]) rr_pointer[bank] = (row + 1) % ROWS;
+        end
+        rr_known[bank] = 1'b1;
+      end else if (winner >= 0) begin
+        rr_pointer[bank] = (winner + 1) % ROWS;
+        rr_known[bank] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void monitor_answers();
+    int          n;
+    presented_t  item;
+    bit          window_open;
+    logic [15:0] asked [BANKS];
+    logic [15:0] taken [BANKS];
+    int          bank;
+    int          latency;
+
+    n = cycle;
+    window_open = fall_at(n - 2) || fall_at(n - 1);
+    for (int index = 0; index < BANKS; index++) begin
+      asked[index] = '0;
+      taken[index] = '0;
+    end
+
+    for (int row = 0; row < ROWS; row++) begin
+      // presentations of this cycle
+      if (leaf_req_valid[row]) begin
+        item.request = driven[row];
+        item.request.tile = slice_of(leaf_req_tile, row);
+        item.request.slice = leaf_req_slice[2*row +: 2];
+        item.cycle = n;
+        item.missed = 1'b0;
+        answer_queue[row].push_back(item);
+      end
+
+      // requests past the latest answer
+      while (answer_queue[row].size() > 0 && answer_queue[row][0].cycle < n - 8) begin
+        item = answer_queue[row].pop_front();
+        if (!item.missed && !excused(item.cycle)) begin
+          fail($sformatf("row %0d: request of cycle %0d for tile %h was never answered", row, item.cycle, item.request.tile));
+        end
+        log_outcome(row, item, LOST);
+      end
+
+      if (n < check_from) continue;
+
+      if (leaf_ack_valid[row]) begin
+        if (answer_queue[row].size() == 0 || answer_queue[row][0].cycle > n - 6) begin
+          fail($sformatf("row %0d: answer with no request 6 cycles earlier", row));
+        end else begin
+          item = answer_queue[row].pop_front();
+          latency = n - item.cycle;
+          if (excused(item.cycle)) begin
+            if (!(latency == 6 && window_open)) begin
+              fail($sformatf("row %0d: request of cycle %0d answered although a reset took it", row, item.cycle));
+            end
+            log_outcome(row, item, LOST);
+          end else begin
+            if (latency != 6) fail($sformatf("row %0d: request of cycle %0d answered after %0d cycles", row, item.cycle, latency));
+            if (bank_of(item.request.tile) == 3 && latency > accept_latency_worst) accept_latency_worst = latency;
+            bank = bank_of(item.request.tile);
+            if (latency == 6) begin
+              asked[bank][row] = 1'b1;
+              taken[bank][row] = !leaf_ack_retry[row];
+            end
+            take_answer(row, item, leaf_ack_retry[row]);
+          end
+        end
+      end else if (answer_queue[row].size() > 0 && answer_queue[row][0].cycle == n - 6) begin
+        if (excused(n - 6)) begin
+          item = answer_queue[row].pop_front();
+          log_outcome(row, item, LOST);
+        end else if (!answer_queue[row][0].missed) begin
+          fail($sformatf("row %0d: no answer 6 cycles after the request of cycle %0d", row, n - 6));
+          answer_queue[row][0].missed = 1'b1;
+        end
+      end
+    end
+    if (n >= check_from) check_arbitration(asked, taken);
+  endfunction
+
+  function automatic void monitor_credits();
+    for (int row = 0; row < ROWS; row++) begin
+      if (leaf_credit[row] && !rst_low_in(cycle - 3, cycle) && !credit_held[row]) begin
+        credit_held[row] = 1'b1;
+        credit_cycle[row] = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void start_multicast(input logic [15:0] mask);
+    logic [31:0] tile;
+    int          found;
+    bit          first_row;
+    multicast_t  entry;
+
+    tile = '0;
+    first_row = 1'b1;
+    for (int row = 0; row < ROWS; row++) begin
+      if (!mask[row]) continue;
+      if (first_row) tile = slice_of(leaf_rsp_tile, row);
+      else if (slice_of(leaf_rsp_tile, row) != tile) begin
+        fail($sformatf("rows %h start tiles %h and %h in one cycle", mask, tile, slice_of(leaf_rsp_tile, row)));
+      end
+      first_row = 1'b0;
+    end
+
+    stream_active = 1'b1;
+    stream_tile = tile;
+    stream_mask = mask;
+    stream_beat = 0;
+    stream_bank = bank_of(tile);
+    if (last_multicast_end != NONE && cycle - last_multicast_end - 1 > 0) tree_idle_between = tree_idle_between + 1;
+
+    // staging order and the read behind it
+    if (staged[stream_bank].size() == 0) begin
+      fail($sformatf("tile %h multicast with no completed read in bank %0d", tile, stream_bank));
+      stream_fill = '{default: 0};
+      stream_fill.unknown = '1;
+    end else begin
+      stream_fill = staged[stream_bank].pop_front();
+      if (stream_fill.tile != tile) begin
+        fail($sformatf("bank %0d multicast tile %h ahead of tile %h, which was staged first", stream_bank, tile, stream_fill.tile));
+        stream_fill.unknown = '1;
+        stream_fill.double_error = '0;
+        stream_fill.rresp_error = '0;
+      end
+    end
+    if (tile_reads.exists(tile)) begin
+      if (tile_reads[tile].first_beat == NONE) tile_reads[tile].first_beat = cycle;
+    end else begin
+      fail($sformatf("tile %h multicast with no read on AR", tile));
+    end
+
+    // rows of the multicast
+    for (int row = 0; row < ROWS; row++) begin
+      delivered_t done;
+      if (!mask[row]) continue;
+      found = -1;
+      foreach (accepted[row][index]) begin
+        if (found < 0 && accepted[row][index].tile == tile) found = index;
+      end
+      if (found < 0) begin
+        fail($sformatf("row %0d received tile %h without an accepted request", row, tile));
+        stream_slice[row] = 2'd0;
+      end else begin
+        stream_slice[row] = accepted[row][found].slice;
+        done.tile = tile;
+        done.cycle = accepted[row][found].cycle;
+        done.first_beat = cycle;
+        delivered[row].push_back(done);
+        if (delivered[row].size() > 8) void'(delivered[row].pop_front());
+        accepted[row].delete(found);
+      end
+
+      if (!credit_held[row]) begin
+        fail($sformatf("row %0d received tile %h without a credit", row, tile));
+      end else if (credit_cycle[row] != NONE && cycle < credit_cycle[row] + 9) begin
+        fail($sformatf("row %0d received tile %h %0d cycles after its credit", row, tile, cycle - credit_cycle[row]));
+      end
+      if (credit_probe_row == row && credit_cycle[row] != NONE) begin
+        if (stream_bank == 3 && cycle - credit_cycle[row] > credit_to_beat_worst) credit_to_beat_worst = cycle - credit_cycle[row];
+        if (cycle - credit_cycle[row] > 12) begin
+          fail($sformatf("row %0d: first beat %0d cycles after the credit, bound 12", row, cycle - credit_cycle[row]));
+        end
+        credit_probe_row = -1;
+      end
+      credit_held[row] = 1'b0;
+      row_tile_complete[row] = 1'b0;
+    end
+
+    // every accepted request for the tile rides on this multicast
+    for (int row = 0; row < ROWS; row++) begin
+      foreach (accepted[row][index]) begin
+        if (accepted[row][index].tile == tile) begin
+          fail($sformatf("row %0d accepted for tile %h in cycle %0d is missing from its multicast",
+                         row, tile, accepted[row][index].cycle));
+        end
+      end
+    end
+
+    if (burst_tile_set.exists(tile)) begin
+      burst_multicasts = burst_multicasts + 1;
+      if (burst_beat_first == NONE) burst_beat_first = cycle;
+    end
+
+    entry.tile = tile;
+    entry.bank = stream_bank;
+    entry.mask = mask;
+    entry.first = cycle;
+    entry.last = NONE;
+    multicast_log.push_back(entry);
+  endfunction
+
+  function automatic void check_beat();
+    logic [31:0] expected;
+    bit          flag;
+    for (int row = 0; row < ROWS; row++) begin
+      if (!stream_mask[row]) continue;
+      if (slice_of(leaf_rsp_tile, row) != stream_tile) begin
+        fail($sformatf("row %0d beat %0d carries tile %h, expected %h", row, stream_beat, slice_of(leaf_rsp_tile, row), stream_tile));
+      end
+      if (leaf_rsp_last[row] != (stream_beat == BEATS - 1)) begin
+        fail($sformatf("row %0d: last flag %0d on beat %0d of tile %h", row, leaf_rsp_last[row], stream_beat, stream_tile));
+      end
+      if (!stream_fill.unknown[stream_beat]) begin
+        flag = stream_fill.rresp_error[stream_beat] || stream_fill.double_error[stream_beat];
+        if (leaf_rsp_error[row] != flag) begin
+          fail($sformatf("row %0d: error flag %0d on beat %0d of tile %h, expected %0d", row, leaf_rsp_error[row], stream_beat, stream_tile, flag));
+        end
+        if (!stream_fill.double_error[stream_beat]) begin
+          expected = expected_slice(stream_tile, stream_beat, stream_slice[row]);
+          if (slice_of(leaf_rsp_data, row) != expected) begin
+            fail($sformatf("row %0d: beat %0d of tile %h slice %0d is %h, expected %h",
+                           row, stream_beat, stream_tile, stream_slice[row], slice_of(leaf_rsp_data, row), expected));
+          end
+        end
+      end
+      if (row_buffer[row] >= BEATS) fail($sformatf("row %0d: beat %0d of tile %h arrived with its buffer full", row, stream_beat, stream_tile));
+      row_buffer[row] = row_buffer[row] + 1;
+      if (stream_beat == BEATS - 1) row_tile_complete[row] = 1'b1;
+    end
+
+    // staging read counters
+    if (stream_fill.unknown[stream_beat]) counter_slack[stream_bank] = counter_slack[stream_bank] + 1;
+    else if (stream_fill.double_error[stream_beat]) uncorrectable_expect[stream_bank] = uncorrectable_expect[stream_bank] + 1;
+    else if (stream_fill.injected[stream_beat]) corrected_expect[stream_bank] = corrected_expect[stream_bank] + 1;
+
+    stream_beat = stream_beat + 1;
+    if (stream_beat == BEATS) begin
+      stream_active = 1'b0;
+      last_multicast_end = cycle;
+      multicast_ends[stream_bank].push_back(cycle);
+      if (multicast_log.size() > 0) multicast_log[multicast_log.size() - 1].last = cycle;
+      if (burst_tile_set.exists(stream_tile)) burst_beat_last = cycle;
+    end
+  endfunction
+
+  function automatic void monitor_responses();
+    logic [15:0] valid;
+    valid = leaf_rsp_valid;
+    if (cycle <= stream_ignore_until) return;
+    if (stream_active) begin
+      if (valid != stream_mask) begin
+        fail($sformatf("beat %0d of tile %h reached rows %h, expected rows %h", stream_beat, stream_tile, valid, stream_mask));
+        stream_active = 1'b0;
+        return;
+      end
+      check_beat();
+    end else if (valid != 0) begin
+      start_multicast(valid);
+      check_beat();
+    end
+  endfunction
+
+  // Beats written to staging while an injection setting moves may carry either setting.
+  function automatic void mark_fill_beat(inout fill_t fill, input int bank, input int beat);
+    bit unsure;
+    unsure = cycle >= inject_unsure_from && cycle <= inject_unsure_until;
+    fill.double_error[beat] = (inject_mode_now[bank] == 2'd2);
+    fill.injected[beat] = (inject_mode_now[bank] == 2'd1 || inject_mode_now[bank] == 2'd3);
+    if (unsure && (inject_mode_before[bank] == 2'd2) != (inject_mode_now[bank] == 2'd2)) fill.unknown[beat] = 1'b1;
+    if (unsure && inject_mode_before[bank] != inject_mode_now[bank]) counter_slack[bank] = counter_slack[bank] + 1;
+  endfunction
+
+  function automatic void monitor_axi();
+    int          n;
+    bit          live;
+    logic [31:0] tile;
+    ar_event_t   event_entry;
+    int          bank;
+
+    n = cycle;
+    live = !rst_low_in(n - 3, n);
+
+    if (n >= check_from) begin
+      // read address
+      if (axi_arlen != 8'd15 || axi_arsize != 3'd4 || axi_arburst != 2'd1) begin
+        fail($sformatf("AR constants are len %0d size %0d burst %0d", axi_arlen, axi_arsize, axi_arburst));
+      end
+      if (axi_arvalid) begin
+        if (axi_araddr[7:0] != 8'h00) fail($sformatf("araddr %h is not tile aligned", axi_araddr));
+        if (axi_arid[4:3] != axi_araddr[9:8]) fail($sformatf("arid %h does not name the bank of tile %h", axi_arid, axi_araddr[39:8]));
+        if (!rst_in(n - 3)) fail("arvalid high while the core is in reset");
+      end
+      if (prev_arvalid && !prev_arready && !rst_low_in(n - 3, n)) begin
+        if (!axi_arvalid || axi_araddr != prev_araddr || axi_arid != prev_arid) begin
+          fail($sformatf("AR for tile %h changed before arready", prev_araddr[39:8]));
+        end
+      end
+
+      // read data ready
+      if (!rst_low_in(n - 3, n) && !axi_rready) fail("rready low outside reset");
+      if (!rst_in(n - 3) && axi_rready) fail("rready high while the core is in reset");
+    end
+
+    if (trace && axi_arvalid && !(prev_arvalid && !prev_arready)) $display("TRACE %0d AR rise id %h tile %h", n, axi_arid, axi_araddr[39:8]);
+    if (trace && axi_arvalid && axi_arready) $display("TRACE %0d AR id %h tile %h", n, axi_arid, axi_araddr[39:8]);
+    if (trace && axi_rvalid && axi_rready) $display("TRACE %0d R id %h resp %0d last %0d%s", n, axi_rid, axi_rresp, axi_rlast,
+                                                    fills[axi_rid].valid ? "" : " stray");
+    if (live && n >= check_from) begin
+      if (axi_arvalid && !(prev_arvalid && !prev_arready)) begin
+        tile = axi_araddr[39:8];
+        if (tile_reads.exists(tile) && tile_reads[tile].first_beat == NONE) begin
+          fail($sformatf("second read of tile %h while its read of cycle %0d has no multicast yet", tile, tile_reads[tile].rise));
+        end
+        tile_reads[tile] = '{tile: tile, rise: n, first_beat: NONE};
+        event_entry.tile = tile;
+        event_entry.rise = n;
+        event_entry.id = axi_arid;
+        ar_log.push_back(event_entry);
+      end
+      if (axi_arvalid && axi_arready) begin
+        if (fills[axi_arid].valid) fail($sformatf("arid %h issued again while its read is outstanding", axi_arid));
+        fills[axi_arid] = '{default: 0};
+        fills[axi_arid].valid = 1'b1;
+        fills[axi_arid].tile = axi_araddr[39:8];
+      end
+      if (axi_rvalid && axi_rready) begin
+        if (axi_rresp != 2'd0) axi_errors_expect = axi_errors_expect + 1;
+        if (fills[axi_rid].valid) begin
+          bank = int'(axi_rid[4:3]);
+          fills[axi_rid].rresp_error[fills[axi_rid].beats] = (axi_rresp != 2'd0);
+          mark_fill_beat(fills[axi_rid], bank, fills[axi_rid].beats);
+          fills[axi_rid].beats = fills[axi_rid].beats + 1;
+          if (fills[axi_rid].beats == BEATS) begin
+            fills[axi_rid].complete = n;
+            staged[bank].push_back(fills[axi_rid]);
+            fills[axi_rid].valid = 1'b0;
+          end
+        end else begin
+          stray_beats = stray_beats + 1;
+        end
+      end
+    end else if (axi_rvalid && axi_rready && axi_rresp != 2'd0) begin
+      axi_errors_slack = axi_errors_slack + 1;
+    end
+
+    prev_arvalid = axi_arvalid;
+    prev_arready = axi_arready;
+    prev_araddr = axi_araddr;
+    prev_arid = axi_arid;
+  endfunction
+
+  // Everything in flight is cut off when the core reset falls.
+  function automatic void flush_for_reset();
+    for (int row = 0; row < ROWS; row++) begin
+      accepted[row].delete();
+      delivered[row].delete();
+      retry_queue[row].delete();
+      wish_queue[row].delete();
+      credit_held[row] = 1'b1;
+      credit_cycle[row] = NONE;
+      row_buffer[row] = 0;
+      row_tile_complete[row] = 1'b1;
+    end
+    if (stream_active) counter_slack[stream_bank] = counter_slack[stream_bank] + BEATS;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      foreach (staged[bank][index]) counter_slack[bank] = counter_slack[bank] + BEATS;
+      staged[bank].delete();
+      rr_known[bank] = 1'b0;
+    end
+    for (int id = 0; id < 32; id++) fills[id].valid = 1'b0;
+    tile_reads.delete();
+    stream_active = 1'b0;
+    stream_ignore_until = cycle + 2;
+    last_multicast_end = NONE;
+    credit_probe_row = -1;
+  endfunction
+
+  function automatic void monitor_cycle();
+    rst_history[cycle & 63] = core_rst_n;
+    monitor_answers();
+    monitor_credits();
+    monitor_responses();
+    monitor_axi();
+    if (fall_at(cycle)) flush_for_reset();
+  endfunction
+
+  // ==========================================================================
+  // ROW MODELS
+  // ==========================================================================
+
+  function automatic bit row_has_tile(input int row, input logic [31:0] tile);
+    foreach (answer_queue[row][index]) if (answer_queue[row][index].request.tile == tile) return 1'b1;
+    foreach (retry_queue[row][index]) if (retry_queue[row][index].tile == tile) return 1'b1;
+    foreach (wish_queue[row][index]) if (wish_queue[row][index].tile == tile) return 1'b1;
+    foreach (accepted[row][index]) if (accepted[row][index].tile == tile) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int row_outstanding(input int row);
+    return answer_queue[row].size() + retry_queue[row].size() + accepted[row].size();
+  endfunction
+
+  function automatic logic [31:0] fresh_tile(input int bank);
+    logic [31:0] tile;
+    fresh_tag = fresh_tag + 1;
+    fresh_set[bank] = (fresh_set[bank] + 1) % 128;
+    tile = make_tile(23'(fresh_tag), 7'(fresh_set[bank]), 2'(bank));
+    return tile;
+  endfunction
+
+  function automatic logic [31:0] walk_tile(input int group, input int index);
+    int bank;
+    int set;
+    bank = (index + group) % BANKS;
+    set = (index / BANKS + 23 * group) % 128;
+    return make_tile(23'(walk_tag_base + 4096 * group + index / 512), 7'(set), 2'(bank));
+  endfunction
+
+  function automatic request_t new_request(input logic [31:0] tile, input logic [1:0] slice, input int group);
+    request_t request;
+    request.tile = tile;
+    request.slice = slice;
+    request.serial = serial_next;
+    request.group = group;
+    request.first_cycle = NONE;
+    request.ready = 0;
+    serial_next = serial_next + 1;
+    return request;
+  endfunction
+
+  function automatic bit generate_request(input int row, output request_t request);
+    logic [31:0] tile;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      if (source_walk && $urandom_range(99, 0) < 75) begin
+        tile = walk_tile(row / 4, row_walk_index[row]);
+      end else if (source_pool.size() > 0 && $urandom_range(999, 0) >= source_private_permille) begin
+        tile = source_pool[$urandom_range(source_pool.size() - 1, 0)];
+      end else begin
+        tile = fresh_tile($urandom_range(BANKS - 1, 0));
+      end
+      if (!row_has_tile(row, tile)) begin
+        if (source_walk && tile == walk_tile(row / 4, row_walk_index[row])) row_walk_index[row] = row_walk_index[row] + 1;
+        request = new_request(tile, 2'($urandom_range(3, 0)), source_walk ? GROUP_SUSTAIN : GROUP_NONE);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void engine_cycle();
+    request_t    request;
+    bit          present;
+    logic [15:0] valid;
+    logic [15:0] credit;
+    int          next;
+
+    next = cycle + 1;
+    valid = '0;
+    credit = '0;
+
+    for (int row = 0; row < ROWS; row++) begin
+      // buffer drain
+      if (row_buffer[row] > 0) begin
+        if (row_credit_mode[row] != CREDIT_STALL || $urandom_range(999, 0) < row_drain_permille[row]) begin
+          row_buffer[row] = row_buffer[row] - 1;
+        end
+      end
+
+      // credits
+      if (core_rst_n) begin
+        case (row_credit_mode[row])
+          CREDIT_EAGER: credit[row] = !credit_held[row];
+          CREDIT_STALL: credit[row] = !credit_held[row] && row_tile_complete[row] && row_buffer[row] == 0;
+          default:      credit[row] = 1'b0;
+        endcase
+        if (row_release[row]) begin
+          credit[row] = credit[row] || !credit_held[row];
+          row_release[row] = 1'b0;
+        end
+        if (row_force_pulse[row]) begin
+          credit[row] = 1'b1;
+          row_force_pulse[row] = 1'b0;
+        end
+      end else if (junk_in_reset) begin
+        credit[row] = ($urandom_range(9, 0) == 0);
+      end
+
+      // requests
+      present = 1'b0;
+      if (!core_rst_n) begin
+        if (junk_in_reset && $urandom_range(3, 0) == 0) begin
+          request = new_request(fresh_tile($urandom_range(BANKS - 1, 0)), 2'($urandom_range(3, 0)), GROUP_NONE);
+          present = 1'b1;
+        end
+      end else if (row_enable[row] && next - row_last_present[row] >= row_gap[row]) begin
+        if (wish_queue[row].size() > 0 &&
+            !(row_one_at_a_time[row] && (answer_queue[row].size() > 0 || retry_queue[row].size() > 0))) begin
+          request = wish_queue[row].pop_front();
+          present = 1'b1;
+        end else if (retry_queue[row].size() > 0 && retry_queue[row][0].ready <= next) begin
+          request = retry_queue[row].pop_front();
+          present = 1'b1;
+        end else if (row_source_permille[row] > 0 && row_outstanding(row) < row_outstanding_limit[row] &&
+                     $urandom_range(999, 0) < row_source_permille[row]) begin
+          present = generate_request(row, request);
+        end
+      end
+
+      if (present) begin
+        if (request.first_cycle == NONE) request.first_cycle = next;
+        driven[row] = request;
+        valid[row] = 1'b1;
+        row_last_present[row] = next;
+        leaf_req_tile[32*row +: 32] <= request.tile;
+        leaf_req_slice[2*row +: 2] <= request.slice;
+      end
+    end
+
+    leaf_req_valid <= valid;
+    leaf_credit <= credit;
+  endfunction
+
+  always @(posedge core_clk) begin
+    monitor_cycle();
+    engine_cycle();
+    cycle = cycle + 1;
+  end
+
+  // ==========================================================================
+  // SCENARIO HELPERS
+  // ==========================================================================
+
+  task automatic step(input int count = 1);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic void set_rows(input int credit_mode, input int source_permille);
+    for (int row = 0; row < ROWS; row++) begin
+      row_enable[row] = 1'b1;
+      row_gap[row] = 1;
+      row_one_at_a_time[row] = 1'b0;
+      row_retry_delay[row] = 0;
+      row_credit_mode[row] = credit_mode;
+      row_drain_permille[row] = 300;
+      row_source_permille[row] = source_permille;
+      row_outstanding_limit[row] = 4;
+    end
+  endfunction
+
+  function automatic void set_fabric(input int ready, input int latency_min, input int latency_max, input int gap,
+                                     input bit interleave, input int error, input int stray);
+    fabric_ready_permille = ready;
+    fabric_latency_min = latency_min;
+    fabric_latency_max = latency_max;
+    fabric_gap_permille = gap;
+    fabric_interleave = interleave;
+    fabric_error_permille = error;
+    fabric_stray_permille = stray;
+  endfunction
+
+  // Pushed at a falling edge, the request is presented in the next cycle.
+  function automatic int present(input int row, input logic [31:0] tile, input logic [1:0] slice = 2'd0, input int group = GROUP_NONE);
+    request_t request;
+    request = new_request(tile, slice, group);
+    wish_queue[row].push_back(request);
+    return cycle + 1;
+  endfunction
+
+  function automatic int outcome_of(input int row, input int presented);
+    for (int index = outcome_log.size() - 1; index >= 0; index--) begin
+      if (outcome_log[index].row == row && outcome_log[index].cycle == presented) return outcome_log[index].result;
+      if (outcome_log[index].cycle < presented - 16) break;
+    end
+    return 0;
+  endfunction
+
+  task automatic expect_outcome(input int row, input int presented, input int expected, input string what);
+    int result;
+    while (cycle <= presented + 7) step();
+    result = outcome_of(row, presented);
+    if (result != expected) begin
+      fail($sformatf("%s: row %0d request of cycle %0d was %s, expected %s", what, row, presented,
+                     result == ACCEPT ? "accepted" : result == RETRY ? "retried" : result == LOST ? "lost" : "not presented",
+                     expected == ACCEPT ? "accept" : "retry"));
+    end
+  endtask
+
+  // The cycle in which the request for the tile was finally accepted, or NONE.
+  function automatic int accepted_at(input int row, input logic [31:0] tile, input int after);
+    foreach (outcome_log[index]) begin
+      if (outcome_log[index].row == row && outcome_log[index].tile == tile && outcome_log[index].cycle >= after &&
+          outcome_log[index].result == ACCEPT) return outcome_log[index].cycle;
+    end
+    return NONE;
+  endfunction
+
+  task automatic wait_accepted(input int row, input logic [31:0] tile, input int after, output int at);
+    int limit;
+    limit = cycle + 4000;
+    at = accepted_at(row, tile, after);
+    while (at == NONE && cycle < limit) begin
+      step();
+      at = accepted_at(row, tile, after);
+    end
+    if (at == NONE) fail($sformatf("row %0d: tile %h not accepted", row, tile));
+  endtask
+
+  function automatic int read_rise(input logic [31:0] tile, input int after);
+    foreach (ar_log[index]) begin
+      if (ar_log[index].tile == tile && ar_log[index].rise >= after) return ar_log[index].rise;
+    end
+    return NONE;
+  endfunction
+
+  task automatic wait_read(input logic [31:0] tile, input int after, input int limit_cycles, output int rise);
+    int limit;
+    limit = cycle + limit_cycles;
+    rise = read_rise(tile, after);
+    while (rise == NONE && cycle < limit) begin
+      step();
+      rise = read_rise(tile, after);
+    end
+    if (rise == NONE) fail($sformatf("no read of tile %h within %0d cycles", tile, limit_cycles));
+  endtask
+
+  task automatic expect_read_delay(input logic [31:0] tile, input int presented, input int window, input string what);
+    int rise;
+    wait_read(tile, presented, window + 60, rise);
+    if (rise != NONE && (rise - presented < window + 4 || rise - presented > window + 8)) begin
+      fail($sformatf("%s: tile %h requested in cycle %0d read in cycle %0d, %0d cycles for window %0d (expected %0d to %0d)",
+                     what, tile, presented, rise, rise - presented, window, window + 4, window + 8));
+    end
+  endtask
+
+  function automatic int multicast_start(input logic [31:0] tile, input int after);
+    foreach (multicast_log[index]) begin
+      if (multicast_log[index].tile == tile && multicast_log[index].first >= after) return multicast_log[index].first;
+    end
+    return NONE;
+  endfunction
+
+  function automatic int multicast_finish(input logic [31:0] tile, input int after);
+    foreach (multicast_log[index]) begin
+      if (multicast_log[index].tile == tile && multicast_log[index].first >= after) return multicast_log[index].last;
+    end
+    return NONE;
+  endfunction
+
+  task automatic wait_multicast_end(input logic [31:0] tile, input int after, output int last);
+    int limit;
+    limit = cycle + 4000;
+    last = multicast_finish(tile, after);
+    while ((last == NONE || last >= cycle) && cycle < limit) begin
+      step();
+      last = multicast_finish(tile, after);
+    end
+    if (last == NONE) fail($sformatf("tile %h never finished its multicast", tile));
+  endtask
+
+  function automatic bit is_staged(input logic [31:0] tile);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      foreach (staged[bank][index]) if (staged[bank][index].tile == tile) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic wait_staged(input logic [31:0] tile);
+    int limit;
+    limit = cycle + 3000;
+    while (!is_staged(tile) && cycle < limit) step();
+    if (!is_staged(tile)) fail($sformatf("tile %h never completed its read", tile));
+  endtask
+
+  function automatic bit quiet();
+    for (int row = 0; row < ROWS; row++) begin
+      if (wish_queue[row].size() || retry_queue[row].size() || answer_queue[row].size() || accepted[row].size()) return 1'b0;
+    end
+    for (int bank = 0; bank < BANKS; bank++) if (staged[bank].size()) return 1'b0;
+    for (int id = 0; id < 32; id++) if (fills[id].valid) return 1'b0;
+    return !stream_active && fabric_outstanding == 0 && !axi_arvalid;
+  endfunction
+
+  // Traffic sources stop, every held credit is returned, and the bench waits until
+  // every accepted request has been delivered.
+  task automatic drain(input int limit_cycles = 6000);
+    int limit;
+    int calm;
+    for (int row = 0; row < ROWS; row++) begin
+      row_source_permille[row] = 0;
+      row_enable[row] = 1'b1;
+      if (row_credit_mode[row] == CREDIT_HOLD) begin
+        row_credit_mode[row] = CREDIT_EAGER;
+        row_release[row] = 1'b1;
+      end
+    end
+    limit = cycle + limit_cycles;
+    calm = 0;
+    while (calm < 12 && cycle < limit) begin
+      step();
+      calm = quiet() ? calm + 1 : 0;
+    end
+    if (calm < 12) begin
+      dump_state();
+      for (int row = 0; row < ROWS; row++) begin
+        foreach (accepted[row][index]) begin
+          fail($sformatf("row %0d never received tile %h accepted in cycle %0d", row, accepted[row][index].tile, accepted[row][index].cycle));
+        end
+        if (retry_queue[row].size()) fail($sformatf("row %0d: tile %h still retried", row, retry_queue[row][0].tile));
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        foreach (staged[bank][index]) fail($sformatf("tile %h read but never multicast", staged[bank][index].tile));
+      end
+      fail("the combiner did not drain");
+    end
+  endtask
+
+  function automatic void dump_state();
+    string rows;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      foreach (staged[bank][index]) begin
+        rows = "";
+        for (int row = 0; row < ROWS; row++) begin
+          foreach (accepted[row][entry]) begin
+            if (accepted[row][entry].tile == staged[bank][index].tile) rows = {rows, $sformatf(" %0d", row)};
+          end
+        end
+        $display("STATE bank %0d staged tile %h read done in cycle %0d, rows waiting:%s",
+                 bank, staged[bank][index].tile, staged[bank][index].complete, rows);
+      end
+    end
+    for (int row = 0; row < ROWS; row++) begin
+      $display("STATE row %0d credit %0d since %0d, buffer %0d, mode %0d, accepted %0d, retried %0d",
+               row, credit_held[row], credit_cycle[row], row_buffer[row], row_credit_mode[row], accepted[row].size(), retry_queue[row].size());
+    end
+  endfunction
+
+  task automatic release_credit(input int row);
+    row_release[row] = 1'b1;
+    step();
+  endtask
+
+  // ==========================================================================
+  // RING
+  // ==========================================================================
+
+  // Ring inputs change at the falling ring edge and ring_so is read there, so nothing
+  // races the rising edge that samples them.
+  task automatic ring_step(input bit capture, input bit shift, input bit update, input bit serial_in, output bit serial_out);
+    ring_capture = capture;
+    ring_shift = shift;
+    ring_update = update;
+    ring_si = serial_in;
+    serial_out = ring_so;
+    @(posedge ring_clk);
+    if (shift && !capture) ring_image = {serial_in, ring_image[135:1]};
+    if (update) apply_update();
+    @(negedge ring_clk);
+    ring_capture = 1'b0;
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+  endtask
+
+  task automatic ring_idle(input int count);
+    bit ignored;
+    repeat (count) ring_step(1'b0, 1'b0, 1'b0, 1'b0, ignored);
+  endtask
+
+  function automatic int cycles_from_ns(input realtime delay_ns);
+    return int'(delay_ns / core_period_ns) + 1;
+  endfunction
+
+  // The core takes an update within 8 core cycles and 3 ring cycles.
+  function automatic void apply_update();
+    int base;
+    int settle_cycles;
+    settle_cycles = 8 + cycles_from_ns(3.0 * ring_period_ns);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      base = bank_base(bank);
+      inject_mode_before[bank] = inject_mode_now[bank];
+      window_now[bank] = ring_image[base +: 8];
+      inject_mode_now[bank] = ring_image[base + 8 +: 2];
+      inject_bit_now[bank] = ring_image[base + 10 +: 6];
+    end
+    inject_unsure_from = cycle - 4;
+    inject_unsure_until = cycle + settle_cycles + 4;
+    settle_time = $realtime + 8.0 * core_period_ns + 3.0 * ring_period_ns;
+  endfunction
+
+  function automatic logic [135:0] settings_image(input logic [7:0] window [BANKS], input logic [1:0] mode [BANKS],
+                                                  input logic [5:0] bit_index [BANKS]);
+    logic [135:0] image;
+    image = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      image[bank_base(bank) +: 8] = window[bank];
+      image[bank_base(bank) + 8 +: 2] = mode[bank];
+      image[bank_base(bank) + 10 +: 6] = bit_index[bank];
+    end
+    return image;
+  endfunction
+
+  task automatic ring_shift_in(input logic [135:0] image, input int count);
+    bit ignored;
+    for (int index = 0; index < count; index++) ring_step(1'b0, 1'b1, 1'b0, image[index], ignored);
+  endtask
+
+  task automatic ring_update_now();
+    bit ignored;
+    ring_step(1'b0, 1'b0, 1'b1, 1'b0, ignored);
+  endtask
+
+  task automatic ring_write(input logic [135:0] image);
+    @(negedge ring_clk);
+    ring_shift_in(image, RING_CELLS);
+    ring_update_now();
+    ring_idle(1);
+  endtask
+
+  task automatic ring_read(output logic [135:0] image);
+    bit value;
+    @(negedge ring_clk);
+    ring_idle(4);
+    ring_step(1'b1, 1'b0, 1'b0, 1'b0, value);
+    for (int index = 0; index < RING_CELLS; index++) begin
+      ring_step(1'b0, 1'b1, 1'b0, 1'b0, value);
+      image[index] = value;
+    end
+    ring_idle(1);
+  endtask
+
+  task automatic wait_settled();
+    while ($realtime < settle_time) step();
+    step(2);
+  endtask
+
+  task automatic program_settings(input logic [7:0] window [BANKS], input logic [1:0] mode [BANKS], input logic [5:0] bit_index [BANKS]);
+    ring_write(settings_image(window, mode, bit_index));
+    wait_settled();
+  endtask
+
+  task automatic program_windows(input int w0, input int w1, input int w2, input int w3);
+    logic [7:0] window [BANKS];
+    logic [1:0] mode [BANKS];
+    logic [5:0] bit_index [BANKS];
+    window = '{8'(w0), 8'(w1), 8'(w2), 8'(w3)};
+    for (int bank = 0; bank < BANKS; bank++) begin
+      mode[bank] = inject_mode_now[bank];
+      bit_index[bank] = inject_bit_now[bank];
+    end
+    program_settings(window, mode, bit_index);
+  endtask
+
+  function automatic int wrap_difference(input int seen, input int expected);
+    return (seen - expected + 256) % 256;
+  endfunction
+
+  // Counters are compared modulo 256, with a slack for beats whose count a reset or a
+  // moving setting leaves open.
+  task automatic check_counters(input string what);
+    logic [135:0] image;
+    int seen;
+    ring_read(image);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (image[bank_base(bank) +: 8] != window_now[bank]) begin
+        fail($sformatf("%s: bank %0d window reads %0d, expected %0d", what, bank, image[bank_base(bank) +: 8], window_now[bank]));
+      end
+      if (image[bank_base(bank) + 8 +: 2] != inject_mode_now[bank] || image[bank_base(bank) + 10 +: 6] != inject_bit_now[bank]) begin
+        fail($sformatf("%s: bank %0d injection reads mode %0d bit %0d", what, bank,
+                       image[bank_base(bank) + 8 +: 2], image[bank_base(bank) + 10 +: 6]));
+      end
+      seen = int'(image[bank_base(bank) + 16 +: 8]);
+      if (wrap_difference(seen, corrected_expect[bank]) > counter_slack[bank]) begin
+        fail($sformatf("%s: bank %0d corrected reads %0d, expected %0d", what, bank, seen, corrected_expect[bank] % 256));
+      end
+      seen = int'(image[bank_base(bank) + 24 +: 8]);
+      if (wrap_difference(seen, uncorrectable_expect[bank]) > counter_slack[bank]) begin
+        fail($sformatf("%s: bank %0d uncorrectable reads %0d, expected %0d", what, bank, seen, uncorrectable_expect[bank] % 256));
+      end
+    end
+    seen = int'(image[AXI_ERRORS_BASE +: 8]);
+    if (wrap_difference(seen, axi_errors_expect) > axi_errors_slack) begin
+      fail($sformatf("%s: axi_errors reads %0d, expected %0d", what, seen, axi_errors_expect % 256));
+    end
+  endtask
+
+  function automatic void expect_ring_defaults();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      inject_mode_before[bank] = inject_mode_now[bank];
+      window_now[bank] = 8'd16;
+      inject_mode_now[bank] = 2'd0;
+      inject_bit_now[bank] = 6'd0;
+      corrected_expect[bank] = 0;
+      uncorrectable_expect[bank] = 0;
+      counter_slack[bank] = 0;
+    end
+    axi_errors_expect = 0;
+    axi_errors_slack = 0;
+  endfunction
+
+  // ==========================================================================
+  // RESETS
+  // ==========================================================================
+
+  function automatic void ring_reset_falls();
+    inject_unsure_from = cycle - 4;
+    inject_unsure_until = cycle + cycles_from_ns(10.0 * ring_period_ns) + 12;
+    for (int bank = 0; bank < BANKS; bank++) inject_mode_before[bank] = inject_mode_now[bank];
+    ring_busy_at_reset = !quiet();
+  endfunction
+
+  // Beats read from staging while the reset clears the counters may be counted or not.
+  function automatic void ring_reset_rises();
+    expect_ring_defaults();
+    if (ring_busy_at_reset) begin
+      for (int bank = 0; bank < BANKS; bank++) counter_slack[bank] = 3 * BEATS;
+      axi_errors_slack = 3 * BEATS;
+    end
+    ring_image = '0;
+  endfunction
+
+  // Ring cycle 0 is the one whose falling edge changes the reset.
+  task automatic ring_reset_pulse(input int length);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_reset_falls();
+    repeat (length) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_reset_rises();
+  endtask
+
+  task automatic core_reset_pulse(input int length);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (length) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // The first request answered after a core reset rises: cycle 2 in simulation.
+  task automatic first_access_after_reset(input int row, input int window, input string what);
+    logic [31:0] tile;
+    int rise_cycle;
+    int presented;
+    rise_cycle = cycle;
+    tile = fresh_tile(3);
+    while (cycle < rise_cycle + 1) step();
+    presented = present(row, tile, 2'd1);
+    if (presented != rise_cycle + 2) fail($sformatf("%s: first access placed in cycle %0d after the rise", what, presented - rise_cycle));
+    expect_outcome(row, presented, ACCEPT, what);
+    if (window >= 0) expect_read_delay(tile, presented, window, what);
+  endtask
+
+  task automatic start_up();
+    for (int index = 0; index < 64; index++) rst_history[index] = 0;
+    for (int row = 0; row < ROWS; row++) begin
+      row_last_present[row] = NONE;
+      row_release[row] = 1'b0;
+      row_force_pulse[row] = 1'b0;
+      row_buffer[row] = 0;
+      row_tile_complete[row] = 1'b1;
+      row_walk_index[row] = 0;
+      credit_held[row] = 1'b1;
+      credit_cycle[row] = NONE;
+      driven[row] = new_request('0, 2'd0, GROUP_NONE);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      rr_known[bank] = 1'b0;
+      rr_pointer[bank] = 0;
+      fresh_set[bank] = $urandom_range(127, 0);
+    end
+    for (int id = 0; id < 32; id++) fills[id] = '{default: 0};
+    expect_ring_defaults();
+    for (int bank = 0; bank < BANKS; bank++) inject_mode_before[bank] = 2'd0;
+    fresh_tag = $urandom_range(1 << 20, 1);
+    walk_tag_base = $urandom_range(1 << 21, 1 << 20);
+    set_rows(CREDIT_EAGER, 0);
+
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    step(4);
+  endtask
+
+  // ==========================================================================
+  // RUNS
+  // ==========================================================================
+
+  // Credit to first beat at the farthest bank, with nothing else in the tree.
+  task automatic probe_credit_to_beat(input int row);
+    logic [31:0] first_tile;
+    logic [31:0] second_tile;
+    int presented;
+    int last;
+    row_credit_mode[row] = CREDIT_HOLD;
+    first_tile = fresh_tile(3);
+    second_tile = fresh_tile(3);
+    presented = present(row, first_tile, 2'($urandom_range(3, 0)));
+    void'(present(row, second_tile, 2'($urandom_range(3, 0))));
+    wait_multicast_end(first_tile, presented, last);
+    wait_staged(second_tile);
+    step(30);
+    credit_probe_row = row;
+    release_credit(row);
+    wait_multicast_end(second_tile, presented, last);
+    row_credit_mode[row] = CREDIT_EAGER;
+    release_credit(row);
+    step(4);
+  endtask
+
+  task automatic run_workload();
+    int start;
+    int tiles_per_bank;
+    int set_base;
+    int tag;
+    int burst_span;
+    int multicast_span;
+    int window_start;
+    int window_end;
+    real accepts_rate;
+    real beats_rate;
+    real sustained_rate;
+    int sustained_beats;
+    realtime window_start_ns;
+    realtime window_end_ns;
+
+    set_fabric(1000, 8, 8, 0, 1'b0, 0, 0);
+
+    // latency probes at the farthest bank
+    probe_credit_to_beat(0);
+    probe_credit_to_beat(15);
+    probe_credit_to_beat(6);
+    drain();
+
+    // burst from empty tables, four rows a cycle, one per bank
+    tiles_per_bank = SLOTS;
+    set_base = $urandom_range(127, 0);
+    tag = $urandom_range(1 << 22, 1 << 21);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int index = 0; index < tiles_per_bank; index++) begin
+        burst_tile_set[make_tile(23'(tag), 7'((set_base + index) % 128), 2'(bank))] = 32'd1;
+      end
+    end
+    burst_tiles = BANKS * tiles_per_bank;
+    start = cycle + 1;
+    burst_first = start;
+    for (int offset = 0; offset < 4 * tiles_per_bank; offset++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        void'(present(4 * (offset % 4) + bank, make_tile(23'(tag), 7'((set_base + offset / 4) % 128), 2'(bank)),
+                      2'($urandom_range(3, 0)), GROUP_BURST));
+      end
+      step();
+    end
+    drain();
+
+    burst_span = burst_last_accept - burst_first + 1;
+    accepts_rate = real'(burst_accepts) / real'(burst_span);
+    multicast_span = burst_beat_last - burst_beat_first + 1;
+    beats_rate = real'(BEATS * burst_multicasts) / real'(multicast_span);
+    if (burst_retries != 0) fail($sformatf("burst from empty tables: %0d requests retried", burst_retries));
+    if (burst_accepts != 4 * burst_tiles) fail($sformatf("burst: %0d of %0d requests accepted", burst_accepts, 4 * burst_tiles));
+    if (burst_multicasts != burst_tiles) fail($sformatf("burst: %0d multicasts for %0d tiles", burst_multicasts, burst_tiles));
+    if (multicast_span != BEATS * burst_multicasts) begin
+      fail($sformatf("burst: %0d beats took %0d cycles, the tree idled", BEATS * burst_multicasts, multicast_span));
+    end
+
+    // sustained traffic: rows in groups of four walk shared tiles, with private ones between
+    set_fabric(950, 10, 40, 20, 1'b1, 0, 0);
+    source_walk = 1'b1;
+    source_private_permille = 1000;
+    for (int row = 0; row < ROWS; row++) begin
+      row_source_permille[row] = 400;
+      row_outstanding_limit[row] = 6;
+      row_credit_mode[row] = (row % 4 == 3) ? CREDIT_STALL : CREDIT_EAGER;
+      row_drain_permille[row] = 700;
+    end
+    step(400);
+    window_start = cycle;
+    window_start_ns = $realtime;
+    sustain_accepts = 0;
+    step(3000);
+    window_end = cycle;
+    window_end_ns = $realtime;
+    sustained_rate = real'(sustain_accepts) / real'(window_end - window_start);
+    sustained_beats = 0;
+    foreach (multicast_log[index]) begin
+      if (multicast_log[index].first >= window_start && multicast_log[index].first < window_end) sustained_beats += BEATS;
+    end
+    if (sustain_accepts > (window_end - window_start) + sustained_slack_accepts) begin
+      fail($sformatf("sustained: %0d accepts in %0d cycles", sustain_accepts, window_end - window_start));
+    end
+    source_walk = 1'b0;
+    drain();
+
+    $display("FIGURE accepts_per_cycle %0.4f", accepts_rate);
+    $display("FIGURE beats_per_cycle %0.4f", beats_rate);
+    $display("FIGURE sustained_accepts_per_cycle %0.4f", sustained_rate);
+    $display("FIGURE sustained_beats_per_cycle %0.4f", real'(sustained_beats) / real'(window_end - window_start));
+    $display("FIGURE sustained_from_ns %0.1f", window_start_ns);
+    $display("FIGURE sustained_to_ns %0.1f", window_end_ns);
+  endtask
+
+  // Causes of retry and the meetings of the Interface table, each provoked on purpose.
+  task automatic run_retry();
+    logic [31:0] tile;
+    logic [31:0] other;
+    logic [31:0] set_tiles [3];
+    logic [31:0] fillers [$];
+    logic [31:0] primer;
+    int presented;
+    int first;
+    int second;
+    int at;
+    int rise;
+    int last;
+    int limit;
+    int set;
+
+    set_fabric(1000, 8, 8, 0, 1'b0, 0, 0);
+
+    // crossbar: the round-robin pointer after a lone request of row 7 is row 8
+    rr_check = 1'b1;
+    void'(present(7, fresh_tile(2)));
+    step(10);
+    first = present(0, fresh_tile(2));
+    void'(present(5, fresh_tile(2)));
+    void'(present(9, fresh_tile(2)));
+    expect_outcome(9, first, ACCEPT, "crossbar, pointer at row 8");
+    expect_outcome(0, first, RETRY, "crossbar loser");
+    expect_outcome(5, first, RETRY, "crossbar loser");
+    expect_outcome(0, first + 7, ACCEPT, "crossbar, pointer at row 10");
+    expect_outcome(5, first + 7, RETRY, "crossbar loser");
+    expect_outcome(5, first + 14, ACCEPT, "crossbar, last row");
+
+    // crossbar in all four banks at once
+    for (int round = 0; round < 6; round++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        if ($urandom_range(1, 0)) void'(present(row, fresh_tile($urandom_range(3, 0)), 2'($urandom_range(3, 0))));
+      end
+      step(3);
+    end
+    drain();
+    rr_check = 1'b0;
+
+    // same row, same tile, consecutive cycles: the second waits
+    tile = fresh_tile(1);
+    first = present(3, tile, 2'd2);
+    step();
+    second = present(3, tile, 2'd1);
+    expect_outcome(3, first, ACCEPT, "first of two requests of one row");
+    expect_outcome(3, second, RETRY, "waiting");
+    drain();
+
+    // same tile, consecutive cycles, different rows: one read, one multicast
+    tile = fresh_tile(0);
+    first = present(10, tile, 2'd0);
+    step();
+    second = present(11, tile, 2'd3);
+    step();
+    void'(present(12, tile, 2'd1));
+    expect_outcome(11, second, ACCEPT, "merge in the next cycle");
+    drain();
+    at = 0;
+    foreach (ar_log[index]) if (ar_log[index].tile == tile && ar_log[index].rise >= first) at++;
+    if (at != 1) fail($sformatf("merged tile %h read %0d times", tile, at));
+
+    // issued: requests around the read of the tile
+    tile = fresh_tile(2);
+    first = present(1, tile, 2'd0);
+    step();
+    void'(present(2, tile, 2'd1));
+    step(window_now[2] + 6 - 9);
+    for (int row = 3; row < 14; row++) begin
+      void'(present(row, tile, 2'($urandom_range(3, 0))));
+      step();
+    end
+    wait_read(tile, first, 100, rise);
+    while (cycle < rise + 5) step();
+    second = present(14, tile, 2'd2);
+    step();
+    void'(present(15, tile, 2'd3));
+    expect_outcome(14, second, RETRY, "issued, 6 cycles after the read");
+    expect_outcome(15, second + 1, RETRY, "issued, 7 cycles after the read");
+    drain();
+
+    // set full, and the last way taken by the earlier of two rows
+    set = (fresh_set[1] + 50) % 128;
+    for (int index = 0; index < 3; index++) begin
+      fresh_tag = fresh_tag + 1;
+      set_tiles[index] = make_tile(23'(fresh_tag), 7'(set), 2'd1);
+    end
+    first = present(4, set_tiles[0]);
+    step();
+    void'(present(5, set_tiles[1]));
+    step();
+    second = present(6, set_tiles[2]);
+    expect_outcome(4, first, ACCEPT, "first way");
+    expect_outcome(5, first + 1, ACCEPT, "last way");
+    expect_outcome(6, second, RETRY, "set full");
+    wait_accepted(6, set_tiles[2], second, at);
+    first = multicast_start(set_tiles[0], first);
+    limit = multicast_start(set_tiles[1], first);
+    if (first == NONE || (limit != NONE && limit < first)) first = limit;
+    foreach (outcome_log[index]) begin
+      if (outcome_log[index].row == 6 && outcome_log[index].tile == set_tiles[2] && outcome_log[index].result == ACCEPT &&
+          first != NONE && outcome_log[index].cycle <= first) begin
+        fail($sformatf("tile %h accepted in cycle %0d while both ways of its set were live", set_tiles[2], outcome_log[index].cycle));
+      end
+    end
+    drain();
+
+    // slots full, and the last slot taken by the earlier of two rows
+    for (int index = 0; index < SLOTS - 1; index++) begin
+      fillers.push_back(fresh_tile(3));
+      void'(present(7, fillers[index]));
+      step();
+    end
+    tile = fresh_tile(3);
+    other = fresh_tile(3);
+    first = present(8, tile);
+    step();
+    second = present(9, other);
+    expect_outcome(8, first, ACCEPT, "last fetch slot");
+    expect_outcome(9, second, RETRY, "slots full");
+    wait_accepted(9, other, second, at);
+    limit = NONE;
+    foreach (fillers[index]) begin
+      last = multicast_start(fillers[index], first - 40);
+      if (last != NONE && (limit == NONE || last < limit)) limit = last;
+    end
+    last = multicast_start(tile, first);
+    if (last != NONE && (limit == NONE || last < limit)) limit = last;
+    if (limit != NONE && at <= limit) fail($sformatf("tile %h accepted in cycle %0d with every fetch slot live", other, at));
+    fillers.delete();
+    drain();
+
+    // held: row 1 holds bank 0 after four refusals, a freed slot goes to it and not to row 2
+    for (int row = 8; row < 16; row++) begin
+      row_credit_mode[row] = CREDIT_HOLD;
+      primer = fresh_tile(3);
+      void'(present(row, primer));
+    end
+    step(80);
+    for (int index = 0; index < SLOTS; index++) begin
+      fillers.push_back(fresh_tile(0));
+      void'(present(8 + index % 8, fillers[index]));
+      step();
+    end
+    step(60);
+    tile = fresh_tile(0);
+    first = present(1, tile);
+    for (int refusal = 0; refusal < 6; refusal++) expect_outcome(1, first + 7 * refusal, RETRY, "slots full before the hold");
+    row_enable[1] = 1'b0;
+    step(8);
+    release_credit(8);
+    wait_multicast_end(fillers[0], first - 200, last);
+    other = fresh_tile(0);
+    second = present(2, other);
+    step();
+    presented = present(3, fillers[SLOTS - 1], 2'd2);
+    expect_outcome(2, second, RETRY, "held");
+    expect_outcome(3, presented, ACCEPT, "merge while the hold is active");
+    row_enable[1] = 1'b1;
+    wait_accepted(1, tile, first, at);
+    if (at > cycle) fail("hold row not accepted");
+    if (accepted_at(2, other, second) != NONE && accepted_at(2, other, second) < at) begin
+      fail($sformatf("row 2 took the freed slot in cycle %0d before the holding row 1 (cycle %0d)", accepted_at(2, other, second), at));
+    end
+    fillers.delete();
+    drain();
+  endtask
+
+  // All rows ask bank 0 for new tiles while its fetch slots are full.
+  task automatic fairness_phase(input bit in_step);
+    int start;
+    set_fabric(1000, 8, 12, 0, 1'b0, 0, 0);
+    for (int index = 0; index < SLOTS; index++) begin
+      void'(present(index % ROWS, fresh_tile(0), 2'($urandom_range(3, 0))));
+      step();
+    end
+    for (int row = 0; row < ROWS; row++) begin
+      row_gap[row] = 7;
+      row_one_at_a_time[row] = 1'b1;
+      row_enable[row] = 1'b0;
+      for (int index = 0; index < fairness_per_row; index++) void'(present(row, fresh_tile(0), 2'($urandom_range(3, 0)), GROUP_FAIR));
+    end
+    step(2);
+    start = cycle;
+    for (int row = 0; row < ROWS; row++) begin
+      row_last_present[row] = in_step ? start : start - $urandom_range(6, 0);
+      row_enable[row] = 1'b1;
+    end
+    drain(8000);
+    for (int row = 0; row < ROWS; row++) begin
+      row_gap[row] = 1;
+      row_one_at_a_time[row] = 1'b0;
+    end
+  endtask
+
+  task automatic run_fairness();
+    fairness_phase(1'b1);
+    fairness_phase(1'b0);
+    $display("FIGURE fairness_wait_cycles %0d", fairness_wait_worst);
+  endtask
+
+  task automatic run_credits();
+    logic [31:0] tiles [$];
+    logic [31:0] first_tile;
+    logic [31:0] shared_tile;
+    logic [31:0] overlap_tile;
+    logic [31:0] apart_tile;
+    logic [31:0] left_tile;
+    logic [31:0] right_tile;
+    int presented;
+    int last;
+    int first_beat;
+    int overlap_beat;
+    int apart_beat;
+    int left_end;
+    int right_beat;
+
+    set_fabric(1000, 8, 8, 0, 1'b0, 0, 0);
+    probe_credit_to_beat(3);
+    probe_credit_to_beat(12);
+
+    // a pulse while the credit is held is ignored, and a staged tile waits past the stamp range
+    row_credit_mode[4] = CREDIT_HOLD;
+    row_force_pulse[4] = 1'b1;
+    step(20);
+    presented = cycle + 1;
+    for (int index = 0; index < 10; index++) begin
+      tiles.push_back(fresh_tile(1));
+      void'(present(4, tiles[index], 2'(index)));
+      step();
+    end
+    wait_multicast_end(tiles[0], presented, last);
+    step(300);
+    if (multicast_start(tiles[1], presented) != NONE) fail("second tile delivered to a row that holds no credit");
+    if (read_rise(tiles[9], presented) != NONE) fail("tenth tile read while every staging slot is full");
+    row_credit_mode[4] = CREDIT_STALL;
+    row_drain_permille[4] = 250;
+    wait_multicast_end(tiles[9], presented, last);
+    tiles.delete();
+    drain();
+
+    // a bank waiting for a credit keeps its turn against overlapping masks only
+    row_credit_mode[0] = CREDIT_HOLD;
+    first_tile = fresh_tile(3);
+    presented = present(0, first_tile);
+    wait_multicast_end(first_tile, presented, last);
+    shared_tile = fresh_tile(0);
+    void'(present(0, shared_tile, 2'd1));
+    void'(present(1, shared_tile, 2'd2));
+    wait_staged(shared_tile);
+    step(40);
+    overlap_tile = fresh_tile(1);
+    apart_tile = fresh_tile(2);
+    void'(present(1, overlap_tile, 2'd3));
+    void'(present(2, overlap_tile, 2'd0));
+    void'(present(5, apart_tile, 2'd1));
+    wait_staged(overlap_tile);
+    wait_staged(apart_tile);
+    step(60);
+    apart_beat = multicast_start(apart_tile, presented);
+    overlap_beat = multicast_start(overlap_tile, presented);
+    if (apart_beat == NONE) fail("a tile with a disjoint mask waited behind a bank that waits for credits");
+    if (overlap_beat != NONE) fail("a tile whose mask overlaps a waiting bank's mask went first");
+    release_credit(0);
+    row_credit_mode[0] = CREDIT_EAGER;
+    wait_multicast_end(overlap_tile, presented, last);
+    first_beat = multicast_start(shared_tile, presented);
+    overlap_beat = multicast_start(overlap_tile, presented);
+    if (first_beat == NONE || overlap_beat < first_beat) fail("the waiting bank lost its turn");
+    drain();
+
+    // two staged tiles released in one cycle follow each other with no idle cycle
+    row_credit_mode[6] = CREDIT_HOLD;
+    row_credit_mode[7] = CREDIT_HOLD;
+    first_tile = fresh_tile(2);
+    presented = present(6, first_tile);
+    void'(present(7, first_tile));
+    wait_multicast_end(first_tile, presented, last);
+    left_tile = fresh_tile(0);
+    right_tile = fresh_tile(1);
+    void'(present(6, left_tile));
+    void'(present(7, right_tile));
+    wait_staged(left_tile);
+    wait_staged(right_tile);
+    step(40);
+    row_release[6] = 1'b1;
+    row_release[7] = 1'b1;
+    step();
+    wait_multicast_end(left_tile, presented, last);
+    wait_multicast_end(right_tile, presented, last);
+    left_end = multicast_finish(left_tile, presented);
+    right_beat = multicast_start(right_tile, presented);
+    if (right_beat < multicast_start(left_tile, presented)) begin
+      left_end = multicast_finish(right_tile, presented);
+      right_beat = multicast_start(left_tile, presented);
+    end
+    if (right_beat != left_end + 1) fail($sformatf("granted tiles %0d idle cycles apart", right_beat - left_end - 1));
+    drain();
+
+    // stalling rows return their credit only when empty, eager rows at the first beat
+    set_fabric(900, 6, 30, 100, 1'b1, 0, 0);
+    source_private_permille = 300;
+    for (int index = 0; index < 24; index++) source_pool.push_back(fresh_tile(index % 4));
+    for (int row = 0; row < ROWS; row++) begin
+      row_credit_mode[row] = row < 8 ? CREDIT_STALL : CREDIT_EAGER;
+      row_drain_permille[row] = 150 + 100 * (row % 4);
+      row_source_permille[row] = 150;
+      row_outstanding_limit[row] = 3;
+    end
+    step(2500);
+    drain();
+    source_pool.delete();
+  endtask
+
+  task automatic run_window();
+    logic [31:0] tile;
+    logic [31:0] long_tile;
+    logic [31:0] short_tile;
+    logic [31:0] older_tile;
+    logic [31:0] newer_tile;
+    logic [31:0] blockers [$];
+    logic [7:0]  window [BANKS];
+    logic [1:0]  mode [BANKS];
+    logic [5:0]  bit_index [BANKS];
+    int presented;
+    int long_presented;
+    int short_presented;
+    int older_rise;
+    int newer_rise;
+    int last;
+
+    set_fabric(1000, 8, 8, 0, 1'b0, 0, 0);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      mode[bank] = 2'd0;
+      bit_index[bank] = 6'd0;
+    end
+
+    // defaults, then the extremes of the window
+    for (int bank = 0; bank < BANKS; bank++) begin
+      tile = fresh_tile(bank);
+      presented = present(bank * 4, tile);
+      expect_read_delay(tile, presented, 16, "default window");
+      drain();
+    end
+    program_windows(0, 5, 40, 255);
+    check_counters("after programming");
+    for (int round = 0; round < 2; round++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        tile = fresh_tile(bank);
+        presented = present($urandom_range(15, 0), tile, 2'($urandom_range(3, 0)));
+        expect_read_delay(tile, presented, window_now[bank], "programmed window");
+        drain();
+      end
+    end
+
+    // a change in mid-traffic
+    source_private_permille = 1000;
+    for (int row = 0; row < ROWS; row++) row_source_permille[row] = 60;
+    window = '{8'd30, 8'd12, 8'd7, 8'd20};
+    ring_write(settings_image(window, mode, bit_index));
+    step(300);
+    drain();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      tile = fresh_tile(bank);
+      presented = present($urandom_range(15, 0), tile);
+      expect_read_delay(tile, presented, window_now[bank], "window changed in mid-traffic");
+      drain();
+    end
+    check_counters("after the change");
+
+    // long windows, then short ones: each entry keeps the window it was allocated with
+    window = '{8'd16, 8'd60, 8'd200, 8'd16};
+    program_settings(window, mode, bit_index);
+    row_credit_mode[9] = CREDIT_HOLD;
+    tile = fresh_tile(3);
+    presented = present(9, tile);
+    wait_multicast_end(tile, presented, last);
+    for (int index = 0; index < 8; index++) begin
+      blockers.push_back(fresh_tile(1));
+      void'(present(9, blockers[index]));
+      step();
+    end
+    foreach (blockers[index]) wait_staged(blockers[index]);
+    window = '{8'd16, 8'd5, 8'd10, 8'd16};
+    @(negedge ring_clk);
+    ring_shift_in(settings_image(window, mode, bit_index), RING_CELLS);
+    long_tile = fresh_tile(2);
+    older_tile = fresh_tile(1);
+    long_presented = present(12, long_tile);
+    step();
+    void'(present(10, older_tile));
+    step(20);
+    @(negedge ring_clk);
+    ring_update_now();
+    wait_settled();
+    short_tile = fresh_tile(2);
+    newer_tile = fresh_tile(1);
+    short_presented = present(13, short_tile);
+    step();
+    void'(present(11, newer_tile));
+    expect_read_delay(short_tile, short_presented, 10, "short window after a long one");
+    while (cycle < long_presented + 75) step();
+    release_credit(9);
+    wait_read(older_tile, long_presented, 600, older_rise);
+    newer_rise = read_rise(newer_tile, long_presented);
+    if (newer_rise != NONE && (older_rise == NONE || newer_rise < older_rise)) begin
+      fail($sformatf("bank 1 read its newer due entry (cycle %0d) before the older one (cycle %0d)", newer_rise, older_rise));
+    end
+    row_credit_mode[9] = CREDIT_EAGER;
+    release_credit(9);
+    wait_read(newer_tile, long_presented, 600, newer_rise);
+    expect_read_delay(long_tile, long_presented, 200, "long window kept after a shorter one");
+    blockers.delete();
+    drain();
+
+    // a window lengthened after an allocation does not hold that entry
+    tile = fresh_tile(2);
+    window = '{8'd16, 8'd5, 8'd250, 8'd16};
+    @(negedge ring_clk);
+    ring_shift_in(settings_image(window, mode, bit_index), RING_CELLS);
+    presented = present(3, tile);
+    step(4);
+    @(negedge ring_clk);
+    ring_update_now();
+    expect_read_delay(tile, presented, 10, "window lengthened after the allocation");
+    drain();
+  endtask
+
+  task automatic ecc_batch(input int tiles_per_bank);
+    logic [31:0] tile;
+    for (int index = 0; index < tiles_per_bank; index++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        tile = fresh_tile(bank);
+        for (int slice = 0; slice < 4; slice++) begin
+          void'(present(4 * slice + bank, tile, 2'(slice)));
+          step();
+        end
+      end
+    end
+    drain();
+  endtask
+
+  task automatic run_ecc();
+    logic [7:0] window [BANKS];
+    logic [1:0] mode [BANKS];
+    logic [5:0] bit_index [BANKS];
+
+    set_fabric(1000, 8, 16, 0, 1'b1, 0, 0);
+    window = '{8'd16, 8'd16, 8'd16, 8'd16};
+
+    // single, double and high-half injection, and the wrap of a double error
+    mode = '{2'd1, 2'd2, 2'd3, 2'd2};
+    for (int bank = 0; bank < 3; bank++) bit_index[bank] = 6'($urandom_range(63, 0));
+    bit_index[3] = 6'd63;
+    program_settings(window, mode, bit_index);
+    ecc_batch(3);
+    check_counters("first injection");
+
+    // fabric errors on top of the injection
+    set_fabric(1000, 8, 16, 0, 1'b1, 150, 0);
+    ecc_batch(3);
+    check_counters("fabric errors");
+
+    // the other modes on each bank
+    set_fabric(1000, 8, 16, 50, 1'b1, 40, 0);
+    mode = '{2'd3, 2'd1, 2'd2, 2'd1};
+    for (int bank = 0; bank < 2; bank++) bit_index[bank] = 6'($urandom_range(63, 0));
+    bit_index[2] = 6'd0;
+    bit_index[3] = 6'd31;
+    program_settings(window, mode, bit_index);
+    ecc_batch(4);
+    check_counters("second injection");
+
+    // injection off
+    mode = '{2'd0, 2'd0, 2'd0, 2'd0};
+    set_fabric(1000, 8, 16, 0, 1'b0, 0, 0);
+    program_settings(window, mode, bit_index);
+    ecc_batch(2);
+    check_counters("injection off");
+  endtask
+
+  task automatic random_traffic(input int cycles, input int pool_size, input int private_permille, input bit keep_pool = 1'b0);
+    if (!keep_pool) begin
+      source_pool.delete();
+      for (int index = 0; index < pool_size; index++) source_pool.push_back(fresh_tile(index % 4));
+      // tiles that share sets, so that ways run out
+      for (int index = 0; index < 6; index++) begin
+        fresh_tag = fresh_tag + 1;
+        source_pool.push_back(make_tile(23'(fresh_tag), 7'(fresh_set[1]), 2'd1));
+      end
+    end
+    source_private_permille = private_permille;
+    for (int row = 0; row < ROWS; row++) begin
+      row_source_permille[row] = $urandom_range(400, 50);
+      row_outstanding_limit[row] = $urandom_range(5, 1);
+      row_credit_mode[row] = $urandom_range(1, 0) ? CREDIT_STALL : CREDIT_EAGER;
+      row_drain_permille[row] = $urandom_range(900, 100);
+    end
+    step(cycles);
+  endtask
+
+  task automatic run_axi();
+    set_fabric(600, 5, 60, 200, 1'b1, 30, 30);
+    random_traffic(2500, 40, 200);
+    drain();
+    check_counters("fabric errors");
+    set_fabric(1000, 1, 3, 0, 1'b1, 10, 60);
+    random_traffic(1500, 24, 100);
+    drain();
+    set_fabric(300, 20, 80, 300, 1'b1, 0, 20);
+    random_traffic(1500, 24, 500);
+    drain();
+    check_counters("end");
+    $display("FIGURE stray_beats %0d", stray_beats);
+  endtask
+
+  task automatic run_core_reset();
+    logic [7:0] window [BANKS];
+    logic [1:0] mode [BANKS];
+    logic [5:0] bit_index [BANKS];
+    int lengths [3];
+
+    set_fabric(900, 6, 30, 50, 1'b1, 20, 0);
+    window = '{8'd50, 8'd50, 8'd50, 8'd50};
+    mode = '{2'd1, 2'd0, 2'd3, 2'd0};
+    bit_index = '{6'd5, 6'd0, 6'd40, 6'd0};
+    program_settings(window, mode, bit_index);
+    lengths = '{4, 5, 9};
+
+    for (int round = 0; round < 3; round++) begin
+      random_traffic($urandom_range(900, 500), 20, 300);
+      for (int row = 0; row < ROWS; row++) row_source_permille[row] = 0;
+      junk_in_reset = 1'b1;
+      core_reset_pulse(lengths[round]);
+      junk_in_reset = 1'b0;
+      first_access_after_reset(0, window_now[3], "first access after a core reset");
+      drain();
+    end
+
+    // the counters survive a core reset
+    check_counters("before a quiet core reset");
+    core_reset_pulse(4);
+    step(10);
+    check_counters("after a quiet core reset");
+
+    // the same tiles again after a reset that cut them off
+    random_traffic(600, 12, 0);
+    core_reset_pulse(4);
+    random_traffic(600, 0, 0, 1'b1);
+    drain();
+  endtask
+
+  task automatic run_ring_reset();
+    logic [7:0] window [BANKS];
+    logic [1:0] mode [BANKS];
+    logic [5:0] bit_index [BANKS];
+    logic [31:0] tile;
+    int presented;
+
+    set_fabric(950, 6, 20, 20, 1'b1, 0, 0);
+    window = '{8'd40, 8'd40, 8'd40, 8'd40};
+    mode = '{2'd0, 2'd0, 2'd1, 2'd3};
+    bit_index = '{6'd0, 6'd0, 6'd17, 6'd2};
+    program_settings(window, mode, bit_index);
+
+    // ring reset alone in mid-traffic: traffic goes on, settings return to defaults
+    random_traffic(500, 24, 300);
+    ring_reset_pulse(4);
+    step(400);
+    drain();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      tile = fresh_tile(bank);
+      presented = present(bank, tile);
+      expect_read_delay(tile, presented, 16, "default window after a ring reset");
+      drain();
+    end
+
+    // the first ring operation after the reset takes effect in ring cycle 3
+    window = '{8'd24, 8'd33, 8'd45, 8'd57};
+    mode = '{2'd1, 2'd0, 2'd0, 2'd1};
+    bit_index = '{6'd9, 6'd0, 6'd0, 6'd50};
+    ring_reset_pulse(4);
+    repeat (3) @(negedge ring_clk);
+    ring_shift_in(settings_image(window, mode, bit_index), RING_CELLS);
+    ring_update_now();
+    wait_settled();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      tile = fresh_tile(bank);
+      presented = present(bank + 4, tile);
+      expect_read_delay(tile, presented, window_now[bank], "window written right after a ring reset");
+      drain();
+    end
+    ecc_batch(2);
+    check_counters("counters after a ring reset");
+
+    // a quiet ring reset clears the counters
+    ring_reset_pulse(4);
+    step(20);
+    check_counters("counters cleared by a ring reset");
+  endtask
+
+  task automatic run_resets();
+    int kind;
+    int offset;
+    logic [31:0] tile;
+    int presented;
+    logic [7:0] window [BANKS];
+    logic [1:0] mode [BANKS];
+    logic [5:0] bit_index [BANKS];
+
+    window = '{8'd30, 8'd9, 8'd22, 8'd30};
+    mode = '{2'd0, 2'd1, 2'd0, 2'd0};
+    bit_index = '{6'd0, 6'd12, 6'd0, 6'd0};
+    program_settings(window, mode, bit_index);
+
+    for (int round = 0; round < 9; round++) begin
+      set_fabric($urandom_range(1000, 500), $urandom_range(10, 2), $urandom_range(40, 10), $urandom_range(200, 0),
+                 1'($urandom_range(1, 0)), 0, 0);
+      junk_in_reset = 1'($urandom_range(1, 0));
+      random_traffic($urandom_range(500, 150), $urandom_range(30, 8), $urandom_range(600, 0));
+      kind = round % 3;
+      offset = $urandom_range(40, 0);
+      if (kind != 1) begin
+        for (int row = 0; row < ROWS; row++) row_source_permille[row] = 0;
+      end
+      if (kind == 0) begin
+        core_reset_pulse(4);
+        first_access_after_reset(5, window_now[3], "first access after a core reset");
+      end else if (kind == 1) begin
+        ring_reset_pulse(4);
+      end else begin
+        fork
+          ring_reset_pulse(4);
+          begin
+            step(offset);
+            core_reset_pulse(4);
+            first_access_after_reset(5, -1, "first access after both resets");
+          end
+        join
+      end
+      junk_in_reset = 1'b0;
+      drain();
+      if (kind != 0) begin
+        tile = fresh_tile(3);
+        presented = present(9, tile);
+        expect_read_delay(tile, presented, 16, "default window after a ring reset");
+        drain();
+        program_settings(window, mode, bit_index);
+      end
+    end
+  endtask
+
+  // Resets in each cycle of a ring-to-core settings transfer. Each step shifts one bank
+  // word, so every bank takes its neighbour's window and bank 3 alternates between the
+  // two values.
+  task automatic run_transfer();
+    logic [7:0] window [BANKS];
+    logic [1:0] mode [BANKS];
+    logic [5:0] bit_index [BANKS];
+    logic [135:0] word;
+    logic [31:0] tile;
+    int presented;
+    int reset_end;
+    int transfer_cycles;
+    int update_cycle;
+    int values [2];
+
+    set_fabric(1000, 6, 6, 0, 1'b0, 0, 0);
+    values = '{3, 14};
+    window = '{8'(values[1]), 8'(values[0]), 8'(values[1]), 8'(values[0])};
+    mode = '{2'd0, 2'd0, 2'd0, 2'd0};
+    bit_index = '{6'd0, 6'd0, 6'd0, 6'd0};
+    word = settings_image(window, mode, bit_index);
+    word[135:128] = 8'(values[0]);
+    ring_write(word);
+    wait_settled();
+    transfer_cycles = 8 + cycles_from_ns(3.0 * ring_period_ns) + 2;
+
+    // core reset: the transfer completes and the window is the programmed one
+    for (int offset = 0; offset <= transfer_cycles; offset++) begin
+      @(negedge ring_clk);
+      word = '0;
+      word[31:24] = 8'(values[offset % 2]);
+      ring_shift_in(word, 32);
+      ring_update_now();
+      update_cycle = cycle;
+      step(offset);
+      core_reset_pulse(4);
+      reset_end = cycle;
+      while ($realtime < settle_time || cycle < reset_end + 3) step();
+      tile = fresh_tile(3);
+      presented = present(offset % ROWS, tile, 2'(offset));
+      expect_read_delay(tile, presented, window_now[3], $sformatf("core reset %0d cycles into a transfer", reset_end - 4 - update_cycle));
+    end
+    drain();
+
+    // ring reset: the settings return to their defaults
+    for (int offset = 0; offset < 6; offset++) begin
+      window = '{8'd7, 8'd9, 8'd11, 8'd3};
+      @(negedge ring_clk);
+      ring_shift_in(settings_image(window, mode, bit_index), RING_CELLS);
+      if (offset == 0) begin
+        ring_rst_n = 1'b0;
+        ring_reset_falls();
+      end
+      ring_update_now();
+      if (offset > 0) begin
+        repeat (offset - 1) @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        ring_reset_falls();
+      end
+      repeat (4) @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      ring_reset_rises();
+      step(cycles_from_ns(4.0 * ring_period_ns) + 12);
+      for (int bank = 0; bank < BANKS; bank += 3) begin
+        tile = fresh_tile(bank);
+        presented = present(offset + bank, tile);
+        expect_read_delay(tile, presented, 16, $sformatf("ring reset %0d ring cycles after an update", offset));
+        drain();
+      end
+    end
+  endtask
+
+  task automatic run_random();
+    int window_start;
+    int window_end;
+    set_fabric(850, 4, 40, 100, 1'b1, 5, 0);
+    window_start = cycle;
+    accepts_total = 0;
+    random_traffic(3000, 32, 250);
+    set_fabric(1000, 8, 8, 0, 1'b0, 0, 0);
+    random_traffic(3000, 12, 50);
+    window_end = cycle;
+    if (accepts_total > (window_end - window_start) + sustained_slack_accepts) begin
+      fail($sformatf("%0d accepts in %0d cycles exceed the sustained bound", accepts_total, window_end - window_start));
+    end
+    $display("FIGURE random_accepts_per_cycle %0.4f", real'(accepts_total) / real'(window_end - window_start));
+    drain();
+    check_counters("end");
+  endtask
+
+
+  // Each run has its own process, because Verilator builds one coroutine per process.
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      run_workload();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "retry") begin
+      run_retry();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fairness") begin
+      run_fairness();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "credits") begin
+      run_credits();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "window") begin
+      run_window();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ecc") begin
+      run_ecc();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "axi") begin
+      run_axi();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ring_reset") begin
+      run_ring_reset();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "resets") begin
+      run_resets();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "transfer") begin
+      run_transfer();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "random") begin
+      run_random();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (!(test_name inside {"workload", "retry", "fairness", "credits", "window", "ecc", "axi", "core_reset", "ring_reset",
+                            "resets", "transfer", "random"})) begin
+      fail($sformatf("no run named %s", test_name));
+      finished = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // MAIN
+  // ==========================================================================
+
+  initial begin
+    real watchdog_ns;
+    if ($value$plusargs("period_ns=%f", core_period_ns) == 0) core_period_ns = 0.943;
+    if ($value$plusargs("test=%s", test_name) == 0) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed) != 0) void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("per_row=%d", fairness_per_row) == 0) fairness_per_row = 3;
+    $readmemh("tests/cases/bench_limits.hex", limits);
+    fairness_refusal_cycles = limits[0];
+    sustained_slack_accepts = limits[1];
+    if (fairness_refusal_cycles <= 0 || sustained_slack_accepts <= 0) begin
+      $display("BENCH FAIL limits file tests/cases/bench_limits.hex not read");
+      $finish;
+    end
+
+    fork
+      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+      begin
+        #(ring_period_ns * real'($urandom_range(97, 3)) / 100.0);
+        forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+      end
+    join_none
+
+    watchdog_ns = 120000.0 * core_period_ns;
+    fork
+      begin
+        #(watchdog_ns);
+        $display("ERROR watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      begin
+        wait (errors >= MOST_ERRORS);
+        $display("BENCH FAIL after %0d errors", errors);
+        $finish;
+      end
+    join_none
+
+    start_up();
+    started = 1'b1;
+    wait (finished);
+    step(10);
+
+    if (accept_latency_worst > 0) $display("FIGURE accept_cycles %0d", accept_latency_worst);
+    if (credit_to_beat_worst > 0) $display("FIGURE credit_to_beat_cycles %0d", credit_to_beat_worst);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL after %0d errors", errors);
+    $finish;
+  end
+
+endmodule
