@@ -199,8 +199,23 @@ Each bank takes one request per cycle. Among the rows whose requests in one
 cycle name the same bank, the bank's round-robin pointer picks one. The
 pointer moves to the row after the winner each time the bank is given a
 request, whatever the bank then answers. All other rows that named that bank
-in that cycle are retried (cause crossbar). A row that holds the bank's
-fairness hold (see Fairness) wins over the pointer.
+in that cycle are retried (cause crossbar).
+
+The pointer alone can pass over a row that presents in other cycles than the
+rows that win, so the crossbar also keeps a turn for each bank:
+
+* A row that loses its bank waits there until it wins it.
+* When no row has the turn, the next waiting row after the row that last
+  had it, in row order, takes it one cycle later.
+* When the row with the turn wins the bank, the turn passes to the next
+  waiting row after it in row order (row 15 is followed by row 0).
+* The row that holds the bank's fairness hold (see Fairness) wins over the
+  turn, and the row with the turn wins over the pointer.
+* A core reset clears the turns and the waiting rows.
+
+A row that lost its bank therefore gets the turn after at most 15 other
+turns, and then wins the bank at its next presentation in which the holding
+row does not present too.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -258,8 +273,10 @@ row:
 A waiting row therefore gets the hold after at most 15 other holds. While it
 holds it, no other allocation takes the bank's next free fetch slot or a way
 of its set, and it wins its bank at its next presentation, so it is accepted
-once a fetch slot and a way of its set are free. Every row that keeps
-presenting its retried request is accepted within a bounded time.
+once a fetch slot and a way of its set are free. With the crossbar's turn
+(see Arbitration), every row that keeps presenting its retried request
+reaches its bank within a bounded time, and is accepted within a bounded
+time after that.
 
 Reads
 -----
@@ -559,10 +576,16 @@ transfer under way when the core reset comes still completes.
 Test ports
 ----------
 
-``scan_en`` and ``test_mode`` are 0 in functional operation. In test mode
-the reset synchronizers are bypassed, so the tester drives every reset
-directly from the pins, and every clock gate is open while ``scan_en`` is
-high. Each scan chain has its own ``scan_in`` and ``scan_out`` bit and runs
+``scan_en`` and ``test_mode`` are 0 in functional operation. Every clock
+gate is open while ``scan_en`` is high.
+
+In test mode (``test_mode`` 1) every reset reaches its registers straight
+from its pin, past the synchronizers and the banks' reset registers, so the
+tester controls it in each cycle. With ``scan_en`` at 0 the design then
+works as in functional operation, except that a reset acts at the first
+edge at which its pin is low: when ``core_rst_n`` falls in cycle 0, the
+outputs of the reset table are 0 from cycle 1, and a request presented in
+the cycle in which it rises is answered normally. Each scan chain has its own ``scan_in`` and ``scan_out`` bit and runs
 inside one clock domain and one level:
 
 .. list-table::

@@ -118,17 +118,23 @@ prints the AXI events.
    * - ``+test=retry``
      - Each retry cause on purpose: crossbar losers and the round-robin
        pointer, a row asking twice, requests around the issue of a read, three
-       tiles of one set, ``FETCH_SLOTS`` + 1 tiles of one bank, and a hold:
-       bank 0 full and stalled on held credits, row 1 refused six times, one
-       slot freed, row 2 asks for a new tile, row 3 for a tile still waiting.
+       tiles of one set, ``FETCH_SLOTS`` + 1 tiles of one bank, and the hold:
+       bank 0 full and stalled on held credits, row 1 refused three times, a
+       slot freed for row 2, row 1 refused a fourth time, a slot freed while
+       row 3 asks for a new tile and row 4 for a tile still waiting, row 1
+       accepted, then a slot freed while row 5 asks for a new tile.
      - Requests (all six causes), Arbitration, Requests that meet (same tile
        and same set in consecutive cycles, last way and last slot), Fairness
-       (a freed slot goes to the holding row, merges go on).
+       (active at exactly the fourth refusal, counting the one that records
+       the row; a freed slot goes to the holding row; merges go on; the hold
+       passes, active, to the next waiting row).
    * - ``+test=fairness``
      - The review case: bank 0's fetch slots full, then all 16 rows ask bank 0
-       for three new tiles each, one at a time, presenting every 7 cycles, in
-       step and then at random phases.
-     - Fairness bound (below).
+       for eight new tiles each, one at a time, presenting every 7 cycles in
+       step. The same traffic again with each row at a random phase of the
+       7 cycles.
+     - Fairness bound (below), in step. At random phases only the common
+       checks (see Open items).
    * - ``+test=credits``
      - A credit pulse while the credit is held. Ten tiles for one row that
        holds no credit for 300 cycles. A bank waiting for a credit against a
@@ -235,7 +241,12 @@ Figures
    * - ``fairness_wait_cycles``
      - fairness
      -
-     - worst first presentation to acceptance
+     - worst first presentation to acceptance, rows in step; each request is
+       held to its own bound (974 cycles with a free every 16 cycles)
+   * - ``fairness_spread_wait_cycles``
+     - fairness
+     -
+     - the same, rows at random phases
    * - ``stray_beats``
      - axi
      -
@@ -252,16 +263,58 @@ for each of ``4 x FETCH_SLOTS`` tiles (1,536 with 24 fetch slots).
 Fairness bound
 ~~~~~~~~~~~~~~
 
-The Interface bounds a request's wait by the time in which 17 fetch slots are
-freed at its bank plus the time for its own 4 refusals. We take a slot as
-freed when the last beat of a multicast from that bank reaches the rows. A
-request first presented in cycle ``t0`` must be accepted no later than the
-17th such free after ``t0`` plus 567 cycles. The 567 cycles are a row's own
-refusals with 16 rows in step, one crossbar turn of 112 cycles apart: the
-refusal that records the row, the 4 that make the hold active, and the 7-cycle
-round in which it is accepted. We read "retried 4 times" as four refusals
-after the one that records the row, because that is what the design does: with
-the recording refusal counted, the fairness run misses the bound by 2 cycles.
+The review case is the traffic that the hold of the Interface (section
+Fairness) exists for. Bank 0's fetch slots are full, and all 16 rows keep
+asking it for new tiles. Each answer comes 6 cycles after its request, so
+every row presents again every 7 cycles, all in the same cycle. The tree
+retires one tile every 16 cycles. With no hold the crossbar's turn and the
+slot frees fall into a fixed pattern, and 9 of the 16 rows are never
+accepted (the model shows this).
+
+With rows in step only the crossbar winner of a round reaches the bank, so a
+row joins the waiting rows only on its own turn, and while a hold is active
+the holder wins every round. A round is 7 cycles, and a rotation of the
+crossbar through 16 rows is 112 cycles. From the Interface's rules, a
+request first presented in cycle ``t0`` is accepted after at most these
+steps:
+
+* Within one rotation the row has its first decision at the bank, unless a
+  hold that the row is not part of becomes active first. That hold passes
+  only among rows that already wait, at most 15, and each takes one freed
+  slot, so its last holder is served by the 15th free.
+* The last holder takes that slot within a round, which releases the hold.
+  The next decision, a round later, is refused, because frees are at least
+  16 cycles apart. It records its row, which becomes active after 3 further
+  refusals, one rotation apart. Our row has had its decision in the first of
+  these rotations and now waits. From the 15th free this takes
+  7 + 7 + 3 x 112 = 350 cycles.
+* The row then gets the hold after at most 15 other holds, and it is
+  accepted in the round after the 16th free.
+
+We take a slot as freed in the cycle in which the last beat of a bank 0
+multicast reaches the rows, which is at most 7 cycles after the bank freed
+it. A free counts towards a step only if it is seen more than one round
+after the step starts, so that no counted free can have been taken earlier.
+With ``F(c, n)`` the ``n``-th free seen after cycle ``c + 7``, the request
+must be accepted in a presentation no later than
+
+   ``F(F(t0 + 112, 15) + 350, 16) + 7``
+
+which is 974 cycles after ``t0`` when a slot is freed every 16 cycles. The
+testbench evaluates this for every in-step request once the phase has
+drained and every free is known. A request whose bound needs frees that
+never came was accepted before them, and so within the bound.
+
+Eight tiles per row are enough for the bound to fail under the mechanism
+that the hold replaced (one record, cleared when its row is accepted,
+nothing passed on). In the model the worst wait is then 1,232 cycles, with 4
+requests past their bound, and 1,491 cycles with no hold at all. With the
+hold passed between waiting rows the model's worst wait is 644 cycles.
+
+At random phases a row can lose the crossbar in every presentation and so
+never wait, and the Interface gives no bound (see Open items). The second
+phase therefore has only the common checks and the drain, and its worst wait
+is printed as ``fairness_spread_wait_cycles``.
 
 Latency testbench
 -----------------
@@ -297,47 +350,79 @@ and the tree with its turn rule. ``FETCH_SLOTS`` is read from ``brc_pkg``.
 
 * ``python3 model/brc_model.py figures`` prints the burst and sustained
   figures (4.0 accepts and 1.0 beats per cycle, sustained accepts below 1.0).
-* ``python3 model/brc_model.py fairness`` prints the worst fairness waits,
-  with and without the hold.
+* ``python3 model/brc_model.py fairness`` prints the worst fairness waits
+  in step and at random phases, for the hold passed between waiting rows, the
+  single record that it replaced, and no hold (``--per-row N`` tiles each).
 * ``python3 model/brc_model.py cases`` writes ``tests/cases/bench_limits.hex``
-  (refusal time and sustained slack), which the testbench reads.
+  (the fairness record time, the sustained slack and the fairness bound for a
+  free every 16 cycles), which the testbench reads.
 
 ``python3 -m pytest -q tests`` runs the model's tests: each retry cause,
-merges, windows, credit to first beat, the figures, the fairness case, and two
-checks fed with bad input (a late answer and a late acceptance) to show that
-they fail.
+merges, windows, credit to first beat, the figures, the hold (active at the
+fourth refusal, passed to the next waiting row), the fairness case and its
+bound, and checks fed with bad input to show that they fail (a late answer, a
+late acceptance, and the fairness case run with the single record and with
+no hold).
 
 Results
 -------
 
 On the RTL as it stands, all twelve runs pass from registers that start at
-zero, in 8 s of simulation in all. The workload run gives 4.0 accepts and 1.0
-beats per cycle, 6 cycles from request to answer and 9 from credit to first
-beat, and at least 0.98 beats per cycle through the sustained window. The latency
-testbench measures 3 cycles from credit to staging read and 6 from staging
-read to first beat. The model's tests pass.
+zero, in 7 to 10 s of simulation in all (0.25 to 0.4 s for the fairness
+run), as Verilator's wall time with the runs eight at a time. They also
+pass from random starting registers (``+verilator+rand+reset+2``, seeds 1 to
+3). The workload run gives 4.0 accepts and 1.0 beats per cycle, 6 cycles
+from request to answer and 9 from credit to first beat, and at least 0.98
+beats per cycle through the sustained window. The latency testbench measures
+3 cycles from credit to staging read and 6 from staging read to first beat.
+The model's tests pass.
 
-From random starting registers the ``axi`` run fails with some seeds (for
-example ``+test=axi +seed=7`` with ``+verilator+rand+reset+2
-+verilator+seed+7``). A beat with an ID whose read the bank has reserved is
-taken into staging before that read's AR handshake, one cycle before
-``axi_arvalid`` rises (rid 0b, cycle 159) or in the cycle of the handshake
-(rid 19, cycle 5780). The Interface drops such a beat, so the tile is then
-staged with a beat too many. The runs that send no such beats pass from every
-start that was tried.
+.. list-table:: Fairness, eight tiles per row
+   :header-rows: 1
+
+   * - Hold
+     - Model, in step
+     - Testbench, in step
+     - Model, random phases
+     - Testbench, random phases
+   * - passed between waiting rows (Interface)
+     - 644
+     - 630 to 637
+     - 1,925
+     - 1,533 to 1,967
+   * - single record, no passing
+     - 1,232 (4 past the bound)
+     -
+     - 1,764
+     -
+   * - none
+     - 1,491 (5 past the bound)
+     -
+     - 1,827
+     -
+
+The figures are worst waits in cycles, for testbench seeds 1 to 16. In the
+testbench the in-step phase is held to its bound on 105 to 107 of its 128
+requests, with at least 328 cycles to spare. With the bound cut by 330
+cycles (a record time of 20 in place of 350) the run fails, which shows that
+the check can fail.
 
 Open items
 ----------
 
-* The fairness bound of the Interface does not hold once rows keep asking.
-  With the mechanism as the Interface states it (one hold record per bank,
-  active after the recorded row's own refusals, round-robin otherwise), the
-  model exceeds the bound when each row asks for four or more tiles in turn.
-  Case (``FETCH_SLOTS`` 24): rows in step, six tiles each, row 4's request
-  first presented in cycle 33 is accepted in cycle 1251, while the 17th slot
-  was freed in cycle 327 (bound 894). Rows that the round-robin never lines up with a free slot
-  wait for the record one after another. The fairness run therefore asks for
-  three tiles per row, which the model shows to be within the bound;
-  ``+per_row=N`` repeats it with more.
+* The Interface (section Fairness) says that every row that keeps
+  presenting its retried request is accepted within a bounded time. This
+  does not hold when rows present in different cycles. A row only starts to
+  wait after a decision at the bank, and the crossbar's pointer can keep it
+  from ever winning. Case: bank 0's fetch slots full, rows 3 and 10 present
+  new tiles for bank 0 in cycles ``7k``, row 2 in cycles ``7k + 6``, and each
+  row asks again as soon as it is answered. Row 2 wins its cycles alone and
+  leaves the pointer at row 3, so row 3 wins every cycle ``7k``. In the model
+  row 10 loses the crossbar 423 times in 3,000 cycles, never waits and is
+  never accepted, while rows 2 and 3 pass the hold between them. With all 16
+  rows at the random phases of the model's seed 1 and unlimited tiles, 9
+  rows are never accepted in 4,000 cycles (``python3 model/brc_model.py
+  fairness`` prints both cases). The fairness run's second phase ends only
+  because its rows run out of tiles, so no bound is checked there.
 * Scan and ``test_mode`` are not exercised here. The scan flush has its own
   simulation.

@@ -17,6 +17,8 @@ STAGING_SLOTS = 8
 BEATS = 16
 WINDOW_DEFAULT = 16
 HOLD_REFUSALS = 4
+FAIRNESS_PER_ROW = 8
+CROSSBAR_CASE = {2: 1, 3: 0, 10: 0}   # row 2 presents one cycle ahead of rows 3 and 10
 
 # LATENCIES, in cycles after the request, the credit or the grant (Interface, Fixed latencies)
 ANSWER = 6            # request to accept or retry at the leaf
@@ -26,6 +28,8 @@ CREDIT_TO_GRANT = 1   # credit at the leaf to the root's grant register
 GRANT_TO_READ = 2     # grant to the bank's first staging read
 READ_TO_BEAT = 6      # staging read to the beat at the leaf
 FILL_TO_STAGED = 3    # last R beat to the staged tile's root request (model figure)
+ROUND = ANSWER + 1       # a retried request is presented again at the earliest
+ROTATION = ROWS * ROUND  # the crossbar's turn through all rows presenting in step
 
 RETRY_CAUSES = ("crossbar", "waiting", "issued", "held", "set full", "slots full")
 
@@ -66,15 +70,16 @@ class Entry:
 
 
 class Bank:
-    def __init__(self, number, slots):
+    def __init__(self, number, slots, fairness="passing"):
         self.number = number
         self.slots = slots
         self.entries = []
         self.staging_free = STAGING_SLOTS
+        self.fairness = fairness      # passing (Interface), single (one record, no passing) or none
         self.hold_row = None
         self.hold_refusals = 0
         self.hold_active = False
-        self.fair = True
+        self.waiting = set()
         self.pointer = 0
         self.staged = deque()
 
@@ -84,16 +89,29 @@ class Bank:
     def ways_live(self, set_index):
         return [entry for entry in self.entries if set_of(entry.tile) == set_index]
 
-    def refuse_allocation(self, row):
-        if not self.fair:
+    def refuse(self, row, cause):
+        if self.fairness == "none":
+            return
+        if self.fairness == "passing":
+            self.waiting.add(row)
+        if cause == "held":
             return
         if self.hold_row is None:
-            self.hold_row = row
-            self.hold_refusals = 0
-        elif self.hold_row == row:
+            self.hold_row, self.hold_refusals, self.hold_active = row, 0, False
+        if self.hold_row == row and not self.hold_active:
             self.hold_refusals += 1
-            if self.hold_refusals >= HOLD_REFUSALS:
-                self.hold_active = True
+            self.hold_active = self.hold_refusals >= HOLD_REFUSALS
+
+    def accept(self, row):
+        self.waiting.discard(row)
+        if self.hold_row != row:
+            return
+        following = [(row + step) % ROWS for step in range(1, ROWS)]
+        waiting = [other for other in following if other in self.waiting]
+        if self.fairness == "passing" and waiting:
+            self.hold_row, self.hold_active = waiting[0], True
+        else:
+            self.hold_row, self.hold_refusals, self.hold_active = None, 0, False
 
     def decide(self, request, cycle, window):
         """The bank's decision for a request that won the crossbar: (accepted, cause)."""
@@ -104,21 +122,22 @@ class Bank:
             return False, "issued"
         if entry is not None:
             entry.mask[request.row] = request.slice
+            self.accept(request.row)
             return True, "merge"
         if self.hold_active and self.hold_row != request.row:
-            return False, "held"
-        if len(self.ways_live(set_of(request.tile))) >= WAYS:
-            self.refuse_allocation(request.row)
-            return False, "set full"
-        if len(self.entries) >= self.slots:
-            self.refuse_allocation(request.row)
-            return False, "slots full"
-        used = {entry.way for entry in self.ways_live(set_of(request.tile))}
-        way = 0 if 0 not in used else 1
-        self.entries.append(Entry(request.tile, way, cycle, cycle + window, {request.row: request.slice}))
-        if self.hold_row == request.row:
-            self.hold_row, self.hold_refusals, self.hold_active = None, 0, False
-        return True, "allocate"
+            cause = "held"
+        elif len(self.ways_live(set_of(request.tile))) >= WAYS:
+            cause = "set full"
+        elif len(self.entries) >= self.slots:
+            cause = "slots full"
+        else:
+            used = {entry.way for entry in self.ways_live(set_of(request.tile))}
+            way = 0 if 0 not in used else 1
+            self.entries.append(Entry(request.tile, way, cycle, cycle + window, {request.row: request.slice}))
+            self.accept(request.row)
+            return True, "allocate"
+        self.refuse(request.row, cause)
+        return False, cause
 
 
 class Fabric:
@@ -173,11 +192,9 @@ class Row:
 
 
 class Combiner:
-    def __init__(self, slots=None, latency=8, fair=True, windows=None):
+    def __init__(self, slots=None, latency=8, fairness="passing", windows=None):
         self.slots = slots or fetch_slots()
-        self.banks = [Bank(number, self.slots) for number in range(BANKS)]
-        for bank in self.banks:
-            bank.fair = fair
+        self.banks = [Bank(number, self.slots, fairness) for number in range(BANKS)]
         self.windows = list(windows or [WINDOW_DEFAULT] * BANKS)
         self.fabric = Fabric(latency)
         self.rows = [Row(number) for number in range(ROWS)]
@@ -374,10 +391,12 @@ def sustained(cycles=4000, seed=1):
     return (model.accepts - accepts_at_start) / (cycles - start), model
 
 
-def fairness(in_step=True, fair=True, per_row=3, seed=1):
-    """Review case 1: every row asks bank 0 for new tiles while its fetch slots are full."""
+def fairness(in_step=True, hold="passing", per_row=FAIRNESS_PER_ROW, seed=1, cycles=None, phases=None):
+    """The review case: bank 0's fetch slots full, then every row asks it for new tiles, one at a time.
+    phases maps each row that asks to the cycles by which it presents ahead of the others; by default
+    all rows, in step or at random phases. With cycles, the rows keep asking and the run stops there."""
     rng = random.Random(seed)
-    model = Combiner(fair=fair)
+    model = Combiner(fairness=hold)
     serial = iter(range(1, 1 << 20))
 
     def tile():
@@ -387,26 +406,67 @@ def fairness(in_step=True, fair=True, per_row=3, seed=1):
     for index in range(model.slots):
         model.rows[index % ROWS].wishes.append(Request(index % ROWS, tile()))
         model.step()
+    if phases is None:
+        phases = {row: 0 if in_step else rng.randrange(ROUND) for row in range(ROWS)}
     start = model.cycle + 2
-    for row in model.rows:
-        row.gap = 7
+    for number, phase in phases.items():
+        row = model.rows[number]
+        row.gap = ROUND
         row.one_at_a_time = True
-        row.last_present = start if in_step else start - rng.randrange(7)
-        row.wishes.extend(Request(row.number, tile(), group="fair") for _ in range(per_row))
-    model.run()
+        row.last_present = start - phase
+        row.wishes.extend(Request(number, tile(), group="fair") for _ in range(per_row if cycles is None else cycles))
+    if cycles is None:
+        model.run()
+    else:
+        while model.cycle < cycles:
+            model.step()
     waits = []
     for presented, row, tile_number, accepted, cause, request in model.log:
         if accepted and request.group == "fair":
-            frees = [cycle for cycle in model.frees[0] if cycle > request.first]
-            seventeenth = frees[16] if len(frees) >= 17 else None
-            waits.append((presented - request.first, row, request.first, presented, seventeenth))
+            latest = fairness_bound(request.first, model.frees[0])
+            waits.append((presented - request.first, row, request.first, presented, latest))
     return waits, model
 
 
-def refusal_cycles(rows=ROWS, gap=7):
-    """A row's own refusals, rows in step: the one that records it, the 4 that make the hold active,
-    each one crossbar turn of all rows apart, and the round in which it is accepted."""
-    return (1 + HOLD_REFUSALS) * rows * gap + gap
+def starved_rows(in_step=True, hold="passing", cycles=4000, phases=None):
+    """Rows that keep asking and are never accepted."""
+    waits, model = fairness(in_step, hold, cycles=cycles, phases=phases)
+    asking = phases or range(ROWS)
+    return sorted(set(asking) - {row for _, row, *_ in waits}), model
+
+
+def free_after(frees, cycle, count):
+    """The count-th slot free seen at the rows more than one round after the cycle. A free is seen
+    when the last beat of its multicast reaches the rows, at most 7 cycles after the bank freed it."""
+    later = [free for free in sorted(frees) if free > cycle + ROUND]
+    return later[count - 1] if len(later) >= count else None
+
+
+def fairness_bound(first, frees):
+    """Latest presentation that accepts a request first presented in cycle first, in the review case
+    (rows in step, one presentation a round). Within a rotation the row has its first decision, or a
+    hold without it becomes active, and that hold serves at most 15 other rows. The next hold becomes
+    active after the record time, and the row then waits for at most 15 other holds and its own.
+    None while the frees that it needs have not happened."""
+    released = free_after(frees, first + ROTATION, ROWS - 1)
+    if released is None:
+        return None
+    active = released + fairness_record_cycles()
+    last = free_after(frees, active, ROWS)
+    return None if last is None else last + ROUND
+
+
+def fairness_record_cycles():
+    """From the slot free that ends the last hold to the activation of the next: the round in which
+    the holder takes the slot, the round in which the next refusal records a row, and that row's
+    3 further refusals, one rotation apart."""
+    return ROUND + ROUND + (HOLD_REFUSALS - 1) * ROTATION
+
+
+def fairness_bound_cycles(free_gap=BEATS):
+    """The same bound with a slot freed every free_gap cycles: the worst wait."""
+    frees = range(-ROTATION, 4000, free_gap)
+    return max(fairness_bound(first, frees) - first for first in range(free_gap))
 
 
 def sustained_slack(slots=None):
@@ -414,9 +474,9 @@ def sustained_slack(slots=None):
     return BEATS * BANKS * (slots or fetch_slots())
 
 
-def fairness_violations(waits, refusal):
-    """Requests accepted later than 17 slot frees after their first try plus the refusal time."""
-    return [item for item in waits if item[4] is not None and item[3] > item[4] + refusal]
+def fairness_violations(waits):
+    """Requests accepted after the latest presentation that the fairness bound allows."""
+    return [item for item in waits if item[4] is not None and item[3] > item[4]]
 
 
 # CHECKS OF A TRACE
@@ -438,15 +498,17 @@ def check_answers(trace):
 # CASES FOR THE BENCH
 
 def limits_text():
-    values = [refusal_cycles(), sustained_slack()]
+    values = [fairness_record_cycles(), sustained_slack(), fairness_bound_cycles()]
     lines = ["// Generated by model/brc_model.py (python3 model/brc_model.py cases); do not edit",
-             f"// refusal cycles {values[0]}, sustained slack {values[1]} accepts"]
+             f"// fairness record cycles {values[0]}, sustained slack {values[1]} accepts,",
+             f"// fairness bound {values[2]} cycles with a slot freed every {BEATS} cycles"]
     return "\n".join(lines + [f"{value:x}" for value in values]) + "\n"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("what", choices=["figures", "cases", "fairness"])
+    parser.add_argument("--per-row", type=int, default=FAIRNESS_PER_ROW)
     arguments = parser.parse_args()
     if arguments.what == "cases":
         path = ROOT / "tests" / "cases" / "bench_limits.hex"
@@ -458,15 +520,21 @@ def main():
         print(f"accepts_per_cycle {accepts:.4f}")
         print(f"beats_per_cycle {beats:.4f}")
         print(f"sustained_accepts_per_cycle {rate:.4f}")
-        print(f"refusal_cycles {refusal_cycles()}")
+        print(f"fairness_bound_cycles {fairness_bound_cycles()}")
         print(f"sustained_slack {sustained_slack()}")
     else:
+        print(f"fairness bound {fairness_bound_cycles()} cycles with a slot freed every {BEATS} cycles")
         for in_step in (True, False):
-            for fair in (True, False):
-                waits, _ = fairness(in_step, fair)
-                worst = max(waits)
-                late = fairness_violations(waits, refusal_cycles())
-                print(f"in_step {in_step} hold {fair}: worst wait {worst[0]} (row {worst[1]}), over the bound {len(late)}")
+            for hold in ("passing", "single", "none"):
+                waits, model = fairness(in_step, hold, arguments.per_row)
+                worst = max(waits) if waits else (0, None)
+                late = fairness_violations(waits)
+                starved, _ = starved_rows(in_step, hold)
+                print(f"in step {in_step!s:5} hold {hold:7}: worst wait {worst[0]:5} (row {worst[1]}), "
+                      f"over the bound {len(late):3}; rows that keep asking, never accepted {starved}")
+        starved, model = starved_rows(hold="passing", cycles=3000, phases=CROSSBAR_CASE)
+        lost = sum(1 for _, row, _, _, cause, _ in model.log if row == 10 and cause == "crossbar")
+        print(f"rows 3 and 10 in cycles 7k, row 2 in 7k+6: never accepted {starved}, row 10 lost the crossbar {lost} times")
     return 0
 
 

@@ -18,15 +18,20 @@ module brc_top_tb;
 
   localparam int GROUP_NONE = 0;
   localparam int GROUP_BURST = 1;
-  localparam int GROUP_FAIR = 2;
+  localparam int GROUP_FAIR = 2;         // fairness, rows in step
   localparam int GROUP_SUSTAIN = 3;
+  localparam int GROUP_FAIR_SPREAD = 4;  // fairness, rows at random phases
+
+  localparam int ROUND = 7;              // a retried request is presented again at the earliest
+  localparam int ROTATION = ROWS * ROUND;
 
   localparam int MOST_ERRORS = 20;
 
   // LIMITS FROM THE REFERENCE MODEL
   int limits [0:7];
-  int fairness_refusal_cycles;    // time for a row's own refusals, rows in step
+  int fairness_record_cycles;     // from the free that ends a hold to the next hold's activation
   int sustained_slack_accepts;    // accepts that full tables can hold at a window start
+  int fairness_bound_cycles;      // the fairness bound with a slot freed every 16 cycles
 
   // CLOCKS AND RESETS
   real  core_period_ns = 0.943;
@@ -194,6 +199,13 @@ module brc_top_tb;
   } tile_read_t;
 
   typedef struct {
+    int          row;
+    logic [31:0] tile;
+    int          first;
+    int          accepted;
+  } fair_accept_t;
+
+  typedef struct {
     logic [31:0] tile;
     int          rise;
     logic [4:0]  id;
@@ -228,7 +240,7 @@ module brc_top_tb;
   bit    trace = 1'b0;
   bit    started = 1'b0;
   bit    finished = 1'b0;
-  int    fairness_per_row = 3;
+  int    fairness_per_row = 8;
   int    rst_history [64];
 
   // ROW MODELS
@@ -320,6 +332,8 @@ module brc_top_tb;
   int credit_probe_row = -1;
   int accepts_total = 0;
   int fairness_wait_worst = 0;
+  int fairness_spread_wait_worst = 0;
+  fair_accept_t fairness_accepts [$];
   int burst_first = NONE;
   int burst_last_accept = NONE;
   int burst_accepts = 0;
@@ -396,11 +410,15 @@ module brc_top_tb;
     outcome_log.push_back(entry);
   endfunction
 
-  function automatic int slot_frees_before(input int bank, input int from, input int count);
+  // A fetch slot is taken as freed when the last beat of a multicast from its bank
+  // reaches the rows, which is at most 7 cycles after the bank freed it. Only frees
+  // seen more than a round after the given cycle are counted, so none of them can
+  // have been taken before that cycle.
+  function automatic int free_seen_after(input int bank, input int from, input int count);
     int seen;
     seen = 0;
     foreach (multicast_ends[bank][index]) begin
-      if (multicast_ends[bank][index] > from) begin
+      if (multicast_ends[bank][index] > from + ROUND) begin
         seen = seen + 1;
         if (seen == count) return multicast_ends[bank][index];
       end
@@ -408,12 +426,24 @@ module brc_top_tb;
     return NONE;
   endfunction
 
+  // Latest presentation that accepts a request first presented in cycle first, with
+  // every row presenting in step (see Fairness bound in the verification notes), or
+  // NONE while the frees that the bound needs have not been seen.
+  function automatic int fairness_latest(input int bank, input int first);
+    int released;
+    int last;
+    released = free_seen_after(bank, first + ROTATION, ROWS - 1);
+    if (released == NONE) return NONE;
+    last = free_seen_after(bank, released + fairness_record_cycles, ROWS);
+    if (last == NONE) return NONE;
+    return last + ROUND;
+  endfunction
+
   function automatic void take_answer(input int row, input presented_t item, input bit retry);
     request_t   request;
     accepted_t  entry;
     logic [31:0] tile;
     int         wait_cycles;
-    int         seventeenth;
 
     request = item.request;
     tile = request.tile;
@@ -452,11 +482,11 @@ module brc_top_tb;
     if (request.group == GROUP_FAIR) begin
       wait_cycles = item.cycle - request.first_cycle;
       if (wait_cycles > fairness_wait_worst) fairness_wait_worst = wait_cycles;
-      seventeenth = slot_frees_before(bank_of(tile), request.first_cycle, 17);
-      if (seventeenth != NONE && item.cycle > seventeenth + fairness_refusal_cycles) begin
-        fail($sformatf("row %0d waited %0d cycles for tile %h, beyond 17 slot frees (cycle %0d) and %0d cycles of refusals",
-                       row, wait_cycles, tile, seventeenth, fairness_refusal_cycles));
-      end
+      fairness_accepts.push_back('{row: row, tile: tile, first: request.first_cycle, accepted: item.cycle});
+    end
+    if (request.group == GROUP_FAIR_SPREAD) begin
+      wait_cycles = item.cycle - request.first_cycle;
+      if (wait_cycles > fairness_spread_wait_worst) fairness_spread_wait_worst = wait_cycles;
     end
   endfunction
 
@@ -1590,6 +1620,7 @@ module brc_top_tb;
   task automatic run_retry();
     logic [31:0] tile;
     logic [31:0] other;
+    logic [31:0] third;
     logic [31:0] set_tiles [3];
     logic [31:0] fillers [$];
     logic [31:0] primer;
@@ -1720,7 +1751,7 @@ module brc_top_tb;
     fillers.delete();
     drain();
 
-    // held: row 1 holds bank 0 after four refusals, a freed slot goes to it and not to row 2
+    // held: row 1 is recorded at its first refusal and holds bank 0 from its fourth
     for (int row = 8; row < 16; row++) begin
       row_credit_mode[row] = CREDIT_HOLD;
       primer = fresh_tile(3);
@@ -1735,22 +1766,51 @@ module brc_top_tb;
     step(60);
     tile = fresh_tile(0);
     first = present(1, tile);
-    for (int refusal = 0; refusal < 6; refusal++) expect_outcome(1, first + 7 * refusal, RETRY, "slots full before the hold");
+
+    // row 1 stops after its third presentation
+    while (cycle < first + 2 * ROUND + 1) step();
     row_enable[1] = 1'b0;
-    step(8);
+    for (int refusal = 0; refusal < 3; refusal++) expect_outcome(1, first + ROUND * refusal, RETRY, "slots full");
+
+    // a slot freed after three refusals is not held
     release_credit(8);
     wait_multicast_end(fillers[0], first - 200, last);
     other = fresh_tile(0);
     second = present(2, other);
+    expect_outcome(2, second, ACCEPT, "allocation with the hold recorded, three refusals");
+
+    // the fourth refusal makes the hold active
+    row_enable[1] = 1'b1;
+    presented = cycle + 1;
     step();
-    presented = present(3, fillers[SLOTS - 1], 2'd2);
-    expect_outcome(2, second, RETRY, "held");
-    expect_outcome(3, presented, ACCEPT, "merge while the hold is active");
+    row_enable[1] = 1'b0;
+    expect_outcome(1, presented, RETRY, "slots full, fourth refusal");
+    release_credit(9);
+    wait_multicast_end(fillers[1], first - 200, last);
+    third = fresh_tile(0);
+    second = present(3, third);
+    step();
+    row_enable[3] = 1'b0;
+    presented = present(4, fillers[SLOTS - 1], 2'd2);
+    expect_outcome(3, second, RETRY, "held");
+    expect_outcome(4, presented, ACCEPT, "merge while the hold is active");
     row_enable[1] = 1'b1;
     wait_accepted(1, tile, first, at);
-    if (at > cycle) fail("hold row not accepted");
-    if (accepted_at(2, other, second) != NONE && accepted_at(2, other, second) < at) begin
-      fail($sformatf("row 2 took the freed slot in cycle %0d before the holding row 1 (cycle %0d)", accepted_at(2, other, second), at));
+    if (accepted_at(3, third, second) != NONE && accepted_at(3, third, second) < at) begin
+      fail($sformatf("row 3 took the freed slot in cycle %0d before the holding row 1 (cycle %0d)", accepted_at(3, third, second), at));
+    end
+
+    // the hold passes at once, and active, to row 3, which waits
+    release_credit(10);
+    wait_multicast_end(fillers[2], first - 200, last);
+    other = fresh_tile(0);
+    presented = present(5, other);
+    expect_outcome(5, presented, RETRY, "held for the row that the hold passed to");
+    row_enable[3] = 1'b1;
+    wait_accepted(3, third, second, at);
+    if (accepted_at(5, other, presented) != NONE && accepted_at(5, other, presented) < at) begin
+      fail($sformatf("row 5 took the freed slot in cycle %0d before row 3 (cycle %0d), which the hold passed to",
+                     accepted_at(5, other, presented), at));
     end
     fillers.delete();
     drain();
@@ -1765,15 +1825,17 @@ module brc_top_tb;
       step();
     end
     for (int row = 0; row < ROWS; row++) begin
-      row_gap[row] = 7;
+      row_gap[row] = ROUND;
       row_one_at_a_time[row] = 1'b1;
       row_enable[row] = 1'b0;
-      for (int index = 0; index < fairness_per_row; index++) void'(present(row, fresh_tile(0), 2'($urandom_range(3, 0)), GROUP_FAIR));
+      for (int index = 0; index < fairness_per_row; index++) begin
+        void'(present(row, fresh_tile(0), 2'($urandom_range(3, 0)), in_step ? GROUP_FAIR : GROUP_FAIR_SPREAD));
+      end
     end
     step(2);
     start = cycle;
     for (int row = 0; row < ROWS; row++) begin
-      row_last_present[row] = in_step ? start : start - $urandom_range(6, 0);
+      row_last_present[row] = in_step ? start : start - $urandom_range(ROUND - 1, 0);
       row_enable[row] = 1'b1;
     end
     drain(8000);
@@ -1783,10 +1845,40 @@ module brc_top_tb;
     end
   endtask
 
+  // Every slot free of the phase is known once it has drained. A request whose bound
+  // needs frees that never came was accepted before them, and so within the bound.
+  function automatic void check_fairness_bound();
+    int latest;
+    int checked;
+    int margin;
+    checked = 0;
+    margin = NONE;
+    foreach (fairness_accepts[index]) begin
+      fair_accept_t item;
+      item = fairness_accepts[index];
+      latest = fairness_latest(bank_of(item.tile), item.first);
+      if (latest == NONE) continue;
+      checked = checked + 1;
+      if (margin == NONE || latest - item.accepted < margin) margin = latest - item.accepted;
+      if (item.accepted > latest) begin
+        fail($sformatf("row %0d: tile %h first presented in cycle %0d accepted in cycle %0d, after the fairness bound (cycle %0d)",
+                       item.row, item.tile, item.first, item.accepted, latest));
+      end
+    end
+    if (fairness_accepts.size() != ROWS * fairness_per_row) begin
+      fail($sformatf("%0d of %0d in-step fairness requests accepted", fairness_accepts.size(), ROWS * fairness_per_row));
+    end
+    if (checked == 0) fail("no in-step fairness request was held to the bound");
+    $display("fairness bound checked on %0d of %0d requests, least margin %0d cycles", checked, fairness_accepts.size(), margin);
+  endfunction
+
   task automatic run_fairness();
     fairness_phase(1'b1);
+    check_fairness_bound();
     fairness_phase(1'b0);
     $display("FIGURE fairness_wait_cycles %0d", fairness_wait_worst);
+    $display("FIGURE fairness_spread_wait_cycles %0d", fairness_spread_wait_worst);
+    $display("fairness bound %0d cycles with a slot freed every 16 cycles", fairness_bound_cycles);
   endtask
 
   task automatic run_credits();
@@ -2447,11 +2539,12 @@ module brc_top_tb;
     if ($value$plusargs("test=%s", test_name) == 0) test_name = "workload";
     if ($value$plusargs("seed=%d", seed) != 0) void'($urandom(seed));
     trace = $test$plusargs("trace");
-    if ($value$plusargs("per_row=%d", fairness_per_row) == 0) fairness_per_row = 3;
+    if ($value$plusargs("per_row=%d", fairness_per_row) == 0) fairness_per_row = 8;
     $readmemh("tests/cases/bench_limits.hex", limits);
-    fairness_refusal_cycles = limits[0];
+    fairness_record_cycles = limits[0];
     sustained_slack_accepts = limits[1];
-    if (fairness_refusal_cycles <= 0 || sustained_slack_accepts <= 0) begin
+    fairness_bound_cycles = limits[2];
+    if (fairness_record_cycles <= 0 || sustained_slack_accepts <= 0 || fairness_bound_cycles <= 0) begin
       $display("BENCH FAIL limits file tests/cases/bench_limits.hex not read");
       $finish;
     end

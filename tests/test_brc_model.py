@@ -89,21 +89,44 @@ def test_crossbar_takes_rows_round_robin():
     assert answers(combiner, 0)[1] == (17, "allocate")
 
 
-def test_hold_reserves_a_freed_slot():
-    combiner = model.Combiner()
-    bank = combiner.banks[0]
+def full_bank(combiner, bank_number=0):
+    bank = combiner.banks[bank_number]
     for index in range(combiner.slots):
-        bank.entries.append(model.Entry(tile(index, index, 0), 0, 0, 10**6))
-    for _ in range(model.HOLD_REFUSALS):
+        bank.entries.append(model.Entry(tile(index, index, bank_number), 0, 0, 10**6))
+    return bank
+
+
+def test_hold_is_active_at_the_fourth_refusal():
+    bank = full_bank(model.Combiner())
+    for _ in range(model.HOLD_REFUSALS - 1):
         assert bank.decide(model.Request(1, tile(50, 50, 0)), 0, 16) == (False, "slots full")
     assert bank.hold_row == 1 and not bank.hold_active
+    bank.entries.pop()
+    assert bank.decide(model.Request(2, tile(51, 51, 0)), 0, 16) == (True, "allocate")
     assert bank.decide(model.Request(1, tile(50, 50, 0)), 0, 16) == (False, "slots full")
     assert bank.hold_active
     bank.entries.pop()
-    assert bank.decide(model.Request(2, tile(51, 51, 0)), 0, 16) == (False, "held")
-    assert bank.decide(model.Request(3, tile(1, 1, 0)), 0, 16) == (True, "merge")
+    assert bank.decide(model.Request(3, tile(52, 52, 0)), 0, 16) == (False, "held")
+    assert bank.decide(model.Request(4, tile(1, 1, 0)), 0, 16) == (True, "merge")
     assert bank.decide(model.Request(1, tile(50, 50, 0)), 0, 16) == (True, "allocate")
-    assert bank.hold_row is None
+
+
+def test_hold_passes_active_to_the_next_waiting_row():
+    bank = full_bank(model.Combiner())
+    for _ in range(model.HOLD_REFUSALS):
+        bank.decide(model.Request(9, tile(50, 50, 0)), 0, 16)
+    for row in (3, 12):
+        assert bank.decide(model.Request(row, tile(60 + row, 60 + row, 0)), 0, 16) == (False, "held")
+    bank.entries.pop()
+    assert bank.decide(model.Request(9, tile(50, 50, 0)), 0, 16) == (True, "allocate")
+    assert (bank.hold_row, bank.hold_active) == (12, True)
+    bank.entries.pop()
+    assert bank.decide(model.Request(3, tile(63, 63, 0)), 0, 16) == (False, "held")
+    assert bank.decide(model.Request(12, tile(72, 72, 0)), 0, 16) == (True, "allocate")
+    assert (bank.hold_row, bank.hold_active) == (3, True)
+    bank.entries.pop()
+    assert bank.decide(model.Request(3, tile(63, 63, 0)), 0, 16) == (True, "allocate")
+    assert bank.hold_row is None and not bank.waiting
 
 
 # RESPONSES
@@ -133,10 +156,20 @@ def test_sustained_accepts_stay_under_one_per_cycle():
 
 
 def test_fairness_review_case_is_bounded():
-    for in_step in (True, False):
-        waits, _ = model.fairness(in_step)
-        assert len(waits) == 3 * model.ROWS
-        assert model.fairness_violations(waits, model.refusal_cycles()) == []
+    waits, _ = model.fairness(in_step=True)
+    assert len(waits) == model.FAIRNESS_PER_ROW * model.ROWS
+    assert model.fairness_violations(waits) == []
+    assert max(wait for wait, *_ in waits) < model.fairness_bound_cycles()
+
+
+def test_review_case_starves_nine_rows_without_a_hold():
+    assert len(model.starved_rows(hold="none")[0]) == 9
+    assert model.starved_rows(hold="passing")[0] == []
+
+
+def test_fairness_bound_for_a_free_every_16_cycles():
+    assert model.fairness_record_cycles() == 7 + 7 + 3 * 112
+    assert model.fairness_bound_cycles() == 974
 
 
 # CHECKS ON BAD INPUT
@@ -149,10 +182,15 @@ def test_answer_check_flags_a_late_answer():
 
 
 def test_fairness_check_flags_a_late_acceptance():
-    refusal = model.refusal_cycles()
-    on_time = (500, 4, 100, 600, 400)
-    late = (900, 6, 100, 400 + refusal + 1, 400)
-    assert model.fairness_violations([on_time, late], refusal) == [late]
+    on_time = (500, 4, 100, 600, 600)
+    late = (501, 6, 100, 601, 600)
+    assert model.fairness_violations([on_time, late]) == [late]
+
+
+def test_fairness_check_fails_the_single_record():
+    for mechanism in ("single", "none"):
+        waits, _ = model.fairness(in_step=True, hold=mechanism)
+        assert model.fairness_violations(waits) != []
 
 
 # CASES FOR THE BENCH

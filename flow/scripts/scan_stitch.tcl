@@ -40,13 +40,15 @@ dict for {clock bits} $chain_bits {
     }
   }
   set chains [llength $bits]
-  set length [expr {([llength $flops] + $chains - 1) / $chains}]
+  set count [llength $flops]
 
-  # Each chain takes a vertical stripe of equal count and runs through it in
-  # rows of 5 um, alternately east and west.
+  # Each chain takes a vertical stripe of equal count, within one flop, and
+  # runs through it in rows of 5 um, alternately east and west.
   set flops [lsort -real -index 1 $flops]
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set stripe [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set stripe [lrange $flops $first $last]
     set rows {}
     foreach flop $stripe {
       dict lappend rows [expr {int([lindex $flop 2] / 5000)}] $flop

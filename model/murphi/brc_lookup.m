@@ -23,7 +23,6 @@ type
   mask_t: array [row_t] of boolean;
 
   word_t: record
-    valid: boolean;
     tag: tile_t;
     present: mask_t;
     slot: slot_t;
@@ -70,7 +69,7 @@ type
   hold_t: record
     valid: boolean;
     row: row_t;
-    count: 1..HOLD_REFUSALS;
+    count: 1..HOLD_REFUSALS;     -- active at HOLD_REFUSALS
   end;
 
 -- STATE
@@ -83,6 +82,7 @@ var
   decision_old: decision_t;      -- one cycle older, forwarding only
   pointer: row_t;
   hold: hold_t;
+  waiting: mask_t;               -- rows refused an allocation, not yet accepted
   loser: array [stage_t] of mask_t;
   expected: array [stage_t] of array [row_t] of boolean;
   owed: array [row_t] of array [tile_t] of boolean;
@@ -91,9 +91,6 @@ var
 -- TABLE LOOKUP
 function live(word: word_t; way: way_t): boolean;
 begin
-  if !word.valid then
-    return false;
-  end;
   return fetch_table[word.slot].phase != FREE & fetch_table[word.slot].way = way;
 end;
 
@@ -106,7 +103,6 @@ procedure forward(var words: words_t; decision: decision_t);
 begin
   if decision.valid then
     if decision.outcome = ALLOCATE then
-      words[decision.way].valid := true;
       words[decision.way].tag := decision.tile;
       words[decision.way].slot := decision.slot;
       for row: row_t do
@@ -214,13 +210,12 @@ begin
 end;
 
 -- STARTSTATE
--- SRAM contents are not reset, so each way starts with a valid-looking
--- stale word that may name any tile and any fetch slot.
+-- SRAM contents are not reset, so each way starts with a stale word that
+-- may name any tile and any fetch slot.
 ruleset tag0: tile_t; slot0: slot_t; tag1: tile_t; slot1: slot_t do
 startstate "reset"
 begin
   for way: way_t do
-    tag_memory[way].valid := true;
     for row: row_t do
       tag_memory[way].present[row] := true;
     end;
@@ -249,6 +244,9 @@ begin
   end;
   undefine hold;
   hold.valid := false;
+  for row: row_t do
+    waiting[row] := false;
+  end;
 
   for stage: stage_t do
     for row: row_t do
@@ -525,18 +523,31 @@ begin
 
   -- FAIRNESS HOLD
   if decision.valid then
-    if cause = SET_FULL | cause = SLOTS_FULL then
-      if !hold.valid then
-        hold.valid := true;
-        hold.row := decision.row;
-        hold.count := 1;
-      elsif hold.row = decision.row & hold.count < HOLD_REFUSALS then
-        hold.count := hold.count + 1;
-      end;
-    elsif decision.outcome != RETRY & hold.valid then
-      if hold.row = decision.row then
+    if decision.outcome != RETRY then
+      waiting[decision.row] := false;
+      if hold.valid & hold.row = decision.row then
+        -- pass the hold, active, to the next waiting row in row order
         undefine hold;
         hold.valid := false;
+        for step := ROW_COUNT - 1 to 1 by -1 do
+          candidate := (decision.row + step) % ROW_COUNT;
+          if waiting[candidate] then
+            hold.valid := true;
+            hold.row := candidate;
+            hold.count := HOLD_REFUSALS;
+          end;
+        end;
+      end;
+    elsif cause = HELD | cause = SET_FULL | cause = SLOTS_FULL then
+      waiting[decision.row] := true;
+      if cause != HELD then
+        if !hold.valid then
+          hold.valid := true;
+          hold.row := decision.row;
+          hold.count := 1;
+        elsif hold.row = decision.row & hold.count < HOLD_REFUSALS then
+          hold.count := hold.count + 1;
+        end;
       end;
     end;
   end;
@@ -586,8 +597,7 @@ begin
   words := settled_words();
   for slot: slot_t do
     if fetch_table[slot].phase != FREE then
-      if !words[fetch_table[slot].way].valid
-         | words[fetch_table[slot].way].tag != fetch_table[slot].tile
+      if words[fetch_table[slot].way].tag != fetch_table[slot].tile
          | words[fetch_table[slot].way].slot != slot then
         return false;
       end;
@@ -655,6 +665,10 @@ end;
 
 invariant "owed rows match the leaf mask"
   owed_matches_mask();
+
+-- FAIRNESS
+invariant "the hold is held by a waiting row"
+  !hold.valid | waiting[hold.row];
 
 -- PROGRESS
 -- Checked in the fairness run, where every request is presented again

@@ -5,6 +5,7 @@ const
   SLOT_COUNT: 2;                 -- FETCH_SLOTS
   STAGING_COUNT: 2;
   BEATS: 2;                      -- beats per tile
+  WINDOW_MAX: 1;
   GRANT_TO_READ: 1;              -- root grant cycle to first staging read
   READ_TO_LEAF: 1;               -- staging read to beat at the leaf
   CREDIT_TO_BEAT: 1 + GRANT_TO_READ + READ_TO_LEAF;
@@ -17,18 +18,12 @@ type
   slot_t: 0..SLOT_COUNT - 1;
   staging_t: 0..STAGING_COUNT - 1;
   beat_t: 0..BEATS - 1;
+  window_t: 0..WINDOW_MAX;
   stream_t: 0..STREAM_COUNT - 1;
   mask_t: array [row_t] of boolean;
 
-  -- ROW
-  request_t: record
-    valid: boolean;
-    tile: tile_t;
-  end;
-
-  answer_t: enum { NONE, ACCEPT, RETRY };
-
-  buffer_t: enum { EMPTY, TAKEN, FULL };   -- TAKEN: read out this cycle
+  -- LEAF
+  buffer_t: enum { EMPTY, TAKEN, FULL };   -- TAKEN: read out in this cycle
   beat_slot_t: record
     state: buffer_t;
     generation: boolean;
@@ -41,15 +36,13 @@ type
   end;
 
   row_state_t: record
-    asked: request_t;            -- the row's own copy, until answered
-    answer: answer_t;            -- on its way back
-    owed: array [tile_t] of boolean;  -- accepted, first beat not yet here
+    owed: array [tile_t] of boolean;       -- accepted, first beat not yet here
     buffer: array [beat_t] of beat_slot_t;
     next_take: beat_t;
-    generation: boolean;         -- flips with each first beat
-    drained: boolean;            -- last beat of the newest tile taken
-    credit_owed: boolean;        -- a tile has started and its credit is not back
-    credit_pulse: boolean;       -- on its way to the root
+    generation: boolean;                   -- flips with each first beat
+    drained: boolean;                      -- newest tile taken out
+    credit_owed: boolean;                  -- newest tile's credit not yet back
+    credit_pulse: boolean;                 -- on its way to the root
     early: early_t;
   end;
 
@@ -59,6 +52,7 @@ type
     phase: phase_t;
     tile: tile_t;
     mask: mask_t;
+    count: window_t;             -- window down-counter, due at 0
     rank: slot_t;                -- allocation order among live entries
     staging: staging_t;
     filled: 0..BEATS;
@@ -84,6 +78,7 @@ type
     mask: mask_t;
   end;
 
+  -- ROOT AND TREE
   stream_state_t: record
     valid: boolean;
     slot: slot_t;
@@ -107,7 +102,7 @@ var
   credit: array [row_t] of boolean;
   busy: 0..BEATS;                -- cycles until the tree takes the next tile
   streams: array [stream_t] of stream_state_t;
-  staged_order: staged_order_t;  -- observer: tiles in staging order
+  staged_order: staged_order_t;  -- observer, tiles in staging order
 
 -- HELPERS
 function live_count(): 0..SLOT_COUNT;
@@ -143,8 +138,8 @@ begin
   entries[slot].phase := FREE;
 end;
 
--- a row must take beat k of a tile whose credit went back early by
--- CREDIT_TO_BEAT - 1 + k cycles after the pulse
+-- A row that gave its credit back early must take beat k of that tile by
+-- CREDIT_TO_BEAT - 1 + k cycles after the pulse.
 function row_may_wait(row: row_t): boolean;
 begin
   if !rows[row].early.valid then
@@ -166,8 +161,6 @@ startstate "reset"
 begin
   for row: row_t do
     undefine rows[row];
-    rows[row].asked.valid := false;
-    rows[row].answer := NONE;
     for tile: tile_t do
       rows[row].owed[tile] := false;
     end;
@@ -203,21 +196,19 @@ begin
   staged_order.count := 0;
 end;
 
--- REQUEST
--- Each row has one request on its way at a time here. The window is left
--- to the lookup model, since the fetch queue below may issue at any time.
-ruleset row: row_t; tile: tile_t do
-rule "bank decides a request"
-  !rows[row].asked.valid
+-- REQUEST AND ANSWER
+-- The bank decides a request as one step, and the answer reaches the row
+-- long before any beat could.
+ruleset row: row_t; tile: tile_t; window: window_t do
+rule "request and its answer"
+  true
 ==>
 var
   hit: boolean;
   hit_slot: slot_t;
   free_slot: slot_t;
+  accepted: boolean;
 begin
-  rows[row].asked.valid := true;
-  rows[row].asked.tile := tile;
-
   hit := false;
   for slot: slot_t do
     if entries[slot].phase != FREE then
@@ -228,18 +219,14 @@ begin
     end;
   end;
 
+  accepted := false;
   if hit then
-    if entries[hit_slot].mask[row] then
-      rows[row].answer := RETRY;
-    elsif entries[hit_slot].phase != OPEN then
-      rows[row].answer := RETRY;
-    else
+    if !entries[hit_slot].mask[row] & entries[hit_slot].phase = OPEN then
       entries[hit_slot].mask[row] := true;
-      rows[row].answer := ACCEPT;
+      accepted := true;
     end;
-  elsif live_count() = SLOT_COUNT then
-    rows[row].answer := RETRY;
-  else
+    cover "merge" accepted;
+  elsif live_count() < SLOT_COUNT then
     free_slot := SLOT_COUNT - 1;
     for slot := SLOT_COUNT - 1 to 0 by -1 do
       if entries[slot].phase = FREE then
@@ -252,72 +239,18 @@ begin
     for other: row_t do
       entries[free_slot].mask[other] := other = row;
     end;
-    rows[row].answer := ACCEPT;
+    entries[free_slot].count := window;
+    accepted := true;
   end;
-end;
-end;
 
-ruleset row: row_t do
-rule "row takes its answer"
-  rows[row].answer != NONE
-==>
-var
-  tile: tile_t;
-begin
-  assert rows[row].asked.valid "answer without a request";
-  tile := rows[row].asked.tile;
-  if rows[row].answer = ACCEPT then
+  if accepted then
     assert !rows[row].owed[tile] "second accept before delivery";
     rows[row].owed[tile] := true;
   end;
-  rows[row].answer := NONE;
-  undefine rows[row].asked;
-  rows[row].asked.valid := false;
 end;
 end;
 
--- READ
-rule "fetch queue issues the oldest due entry"
-  !read_address.valid
-  & exists slot: slot_t do
-      entries[slot].phase = OPEN
-    end
-  & exists id: staging_t do
-      !staging_in_use(id)
-    end
-==>
-var
-  chosen: slot_t;
-  found: boolean;
-  id: staging_t;
-begin
-  found := false;
-  for slot: slot_t do
-    if entries[slot].phase = OPEN then
-      if !found then
-        found := true;
-        chosen := slot;
-      elsif entries[slot].rank < entries[chosen].rank then
-        chosen := slot;
-      end;
-    end;
-  end;
-
-  id := STAGING_COUNT - 1;
-  for candidate := STAGING_COUNT - 1 to 0 by -1 do
-    if !staging_in_use(candidate) then
-      id := candidate;
-    end;
-  end;
-
-  entries[chosen].phase := ISSUED;
-  entries[chosen].staging := id;
-  entries[chosen].filled := 0;
-  read_address.valid := true;
-  read_address.id := id;
-  read_address.tile := entries[chosen].tile;
-end;
-
+-- FABRIC
 rule "fabric takes the read address"
   read_address.valid
 ==>
@@ -363,42 +296,17 @@ begin
         entries[target].stage_rank := entries[target].stage_rank + 1;
       end;
     end;
+    cover "tile staged ahead of an older read"
+      exists slot: slot_t do
+        entries[slot].phase = ISSUED & entries[slot].rank < entries[target].rank
+      end;
     staged_order.slot[staged_order.count] := target;
     staged_order.count := staged_order.count + 1;
   end;
 end;
 end;
 
--- MULTICAST
-rule "bank asks the root for a multicast"
-  !multicast.valid
-  & exists slot: slot_t do
-      entries[slot].phase = STAGED
-    end
-==>
-var
-  chosen: slot_t;
-begin
-  for slot: slot_t do
-    if entries[slot].phase = STAGED & entries[slot].stage_rank = 0 then
-      chosen := slot;
-    end;
-  end;
-  for slot: slot_t do
-    if entries[slot].phase = STAGED & slot != chosen then
-      entries[slot].stage_rank := entries[slot].stage_rank - 1;
-    end;
-  end;
-
-  entries[chosen].phase := REQUESTED;
-  undefine entries[chosen].stage_rank;
-  multicast.valid := true;
-  multicast.slot := chosen;
-  multicast.tile := entries[chosen].tile;
-  multicast.mask := entries[chosen].mask;
-end;
-
--- LEAF
+-- ROW
 ruleset row: row_t do
 rule "row takes a beat out of its buffer"
   rows[row].buffer[rows[row].next_take].state = FULL
@@ -422,7 +330,7 @@ end;
 end;
 
 -- A row gives its credit back once for each tile, at any time after the
--- tile's first beat. Until the tile is drained the take deadline applies.
+-- tile's first beat, and takes on the deadline if beats are still due.
 ruleset row: row_t do
 rule "row returns its credit"
   rows[row].credit_owed
@@ -430,6 +338,7 @@ rule "row returns its credit"
 begin
   rows[row].credit_owed := false;
   rows[row].credit_pulse := true;
+  cover "credit back before the tile is drained" !rows[row].drained;
   if !rows[row].drained then
     rows[row].early.valid := true;
     rows[row].early.generation := rows[row].generation;
@@ -439,13 +348,11 @@ end;
 end;
 
 -- CYCLE
--- Everything above may happen any number of times inside one cycle. The
--- root, the tree and the take deadlines move here.
--- An answer reaches its row long before any beat can, so the row takes
--- it within the cycle of the decision here.
+-- The rules above may fire any number of times inside one cycle. The
+-- bank's own steps, the root, the tree and the deadlines move here.
 rule "clock"
   forall row: row_t do
-    row_may_wait(row) & rows[row].answer = NONE
+    row_may_wait(row)
   end
 ==>
 var
@@ -453,13 +360,16 @@ var
   free_stream: stream_t;
   beat: 0..STREAM_CYCLES;
   tile: tile_t;
+  found: boolean;
+  chosen: slot_t;
+  id: staging_t;
 begin
-  -- streams in the tree
+  -- TREE
   for stream: stream_t do
     if streams[stream].valid then
       streams[stream].age := streams[stream].age + 1;
       if streams[stream].age = GRANT_TO_READ + BEATS - 1 then
-        -- last staging read ends the entry
+        -- the last staging read ends the entry
         assert entries[streams[stream].slot].phase = STREAMING "stream without its entry";
         free_entry(streams[stream].slot);
       end;
@@ -470,9 +380,11 @@ begin
           if streams[stream].mask[row] then
             assert rows[row].buffer[beat].state = EMPTY "beat overwrites a beat the row has not taken";
             if beat = 0 then
+              cover "next tile arrives while the row still reads the last"
+                exists other: beat_t do rows[row].buffer[other].state != EMPTY end;
               assert rows[row].owed[tile] "tile for a row that does not wait for it";
-              rows[row].owed[tile] := false;
               assert !rows[row].credit_owed "tile started without a credit";
+              rows[row].owed[tile] := false;
               rows[row].generation := !rows[row].generation;
               rows[row].drained := false;
               rows[row].credit_owed := true;
@@ -489,7 +401,9 @@ begin
     end;
   end;
 
-  -- root grant, with the credits as they stood at the start of the cycle
+  -- ROOT
+  -- The grant uses the credits and the request as they stood at the start
+  -- of the cycle.
   if busy > 0 then
     busy := busy - 1;
   end;
@@ -499,7 +413,12 @@ begin
       granted := true;
     end;
   end;
+  cover "multicast waits for a credit" multicast.valid & busy = 0 & !granted;
   if granted then
+    cover "grant while the last tile streams"
+      exists stream: stream_t do streams[stream].valid end;
+    cover "one tile for two rows"
+      forall row: row_t do multicast.mask[row] end;
     assert staged_order.count > 0 & staged_order.slot[0] = multicast.slot "multicast out of staging order";
     for index := 1 to SLOT_COUNT - 1 do
       if index < staged_order.count then
@@ -531,7 +450,6 @@ begin
     multicast.valid := false;
   end;
 
-  -- credits captured at the end of the cycle
   for row: row_t do
     if rows[row].credit_pulse then
       assert !credit[row] "credit pulse while the root holds the credit";
@@ -540,7 +458,71 @@ begin
     end;
   end;
 
-  -- leaf buffers and take deadlines
+  -- MULTICAST ISSUE
+  -- The oldest staged tile by staging order asks for the tree.
+  if !multicast.valid then
+    found := false;
+    for slot: slot_t do
+      if entries[slot].phase = STAGED & entries[slot].stage_rank = 0 then
+        found := true;
+        chosen := slot;
+      end;
+    end;
+    if found then
+      for slot: slot_t do
+        if entries[slot].phase = STAGED & slot != chosen then
+          entries[slot].stage_rank := entries[slot].stage_rank - 1;
+        end;
+      end;
+      entries[chosen].phase := REQUESTED;
+      undefine entries[chosen].stage_rank;
+      multicast.valid := true;
+      multicast.slot := chosen;
+      multicast.tile := entries[chosen].tile;
+      multicast.mask := entries[chosen].mask;
+    end;
+  end;
+
+  -- FETCH QUEUE
+  -- The oldest due entry takes a free staging slot and the AR register.
+  found := false;
+  if !read_address.valid & exists candidate: staging_t do !staging_in_use(candidate) end then
+    for slot: slot_t do
+      if entries[slot].phase = OPEN then
+        if entries[slot].count = 0 then
+          if !found then
+            found := true;
+            chosen := slot;
+          elsif entries[slot].rank < entries[chosen].rank then
+            chosen := slot;
+          end;
+        end;
+      end;
+    end;
+  end;
+  for slot: slot_t do
+    if entries[slot].phase = OPEN then
+      if entries[slot].count > 0 then
+        entries[slot].count := entries[slot].count - 1;
+      end;
+    end;
+  end;
+  if found then
+    for candidate := STAGING_COUNT - 1 to 0 by -1 do
+      if !staging_in_use(candidate) then
+        id := candidate;
+      end;
+    end;
+    entries[chosen].phase := ISSUED;
+    undefine entries[chosen].count;
+    entries[chosen].staging := id;
+    entries[chosen].filled := 0;
+    read_address.valid := true;
+    read_address.id := id;
+    read_address.tile := entries[chosen].tile;
+  end;
+
+  -- LEAF BUFFERS
   for row: row_t do
     for slot: beat_t do
       if rows[row].buffer[slot].state = TAKEN then
@@ -601,16 +583,32 @@ invariant "each row has exactly one credit"
   end;
 
 -- DATA
-invariant "a row is owed only a tile that it was accepted for"
+-- A row is owed a tile exactly while it is in the mask of the tile's entry
+-- or of its multicast, until the first beat reaches it.
+function owed_in_mask(row: row_t; tile: tile_t): boolean;
+begin
+  for slot: slot_t do
+    if entries[slot].phase != FREE & entries[slot].phase != STREAMING then
+      if entries[slot].tile = tile & entries[slot].mask[row] then
+        return true;
+      end;
+    end;
+  end;
+  for stream: stream_t do
+    if streams[stream].valid then
+      if streams[stream].tile = tile & streams[stream].mask[row]
+         & streams[stream].age < GRANT_TO_READ + READ_TO_LEAF then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+invariant "owed rows match the masks"
   forall row: row_t do
     forall tile: tile_t do
-      !rows[row].owed[tile]
-      | exists slot: slot_t do
-          entries[slot].phase != FREE & entries[slot].tile = tile & entries[slot].mask[row]
-        end
-      | exists stream: stream_t do
-          streams[stream].valid & streams[stream].tile = tile & streams[stream].mask[row]
-        end
+      rows[row].owed[tile] = owed_in_mask(row, tile)
     end
   end;
 

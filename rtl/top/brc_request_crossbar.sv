@@ -57,6 +57,14 @@ module brc_request_crossbar
     logic [ROWS-1:0]           round_robin;
     logic [ROWS-1:0]           hold_onehot;
     logic                      hold_hit;
+    logic [ROWS-1:0]           lost;
+    logic                      turn_valid;
+    logic [ROW_BITS-1:0]       turn_row;
+    logic [ROWS-1:0]           turn_onehot;
+    logic                      turn_hit;
+    logic [ROWS-1:0]           lost_after;
+    logic                      turn_found;
+    logic [ROW_BITS-1:0]       turn_next;
     logic [ROW_BITS-1:0]       winner_row;
     logic [BANK_TILE_BITS-1:0] winner_tile;
     logic [SLICE_BITS-1:0]     winner_slice;
@@ -76,10 +84,54 @@ module brc_request_crossbar
     assign upper_request = request & from_pointer;
     assign round_robin = (upper_request != '0) ? first_one(upper_request) : first_one(request);
 
-    // fairness hold wins over the pointer
+    // fairness hold wins over the turn, and the turn over the pointer
     assign hold_onehot = ROWS'(1) << ack_hold_row[b];
     assign hold_hit = ack_hold_valid[b] & ((request & hold_onehot) != '0);
-    assign winner[b] = hold_hit ? hold_onehot : round_robin;
+    assign turn_onehot = ROWS'(1) << turn_row;
+    assign turn_hit = turn_valid & ((request & turn_onehot) != '0);
+
+    always_comb begin
+      if (hold_hit) begin
+        winner[b] = hold_onehot;
+      end else if (turn_hit) begin
+        winner[b] = turn_onehot;
+      end else begin
+        winner[b] = round_robin;
+      end
+    end
+
+    // LOSERS' TURN
+    // The pointer alone can pass over a row that presents in other cycles
+    // than the winners, for as long as traffic lasts. A row that loses here
+    // waits in lost until it wins, and the turn passes between waiting rows
+    // in row order, so every loser wins within ROWS - 1 other turns.
+    always_comb begin
+      lost_after = lost & ~winner[b];
+      turn_found = 1'b0;
+      turn_next = '0;
+      for (int step = ROWS; step >= 1; step--) begin
+        if (lost_after[ROW_BITS'(turn_row + ROW_BITS'(step))]) begin
+          turn_found = 1'b1;
+          turn_next = ROW_BITS'(turn_row + ROW_BITS'(step));
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lost <= '0;
+        turn_valid <= 1'b0;
+        turn_row <= '0;
+      end else begin
+        if (request != '0) begin
+          lost <= (lost | request) & ~winner[b];
+        end
+        if (!turn_valid || ((winner[b] & turn_onehot) != '0)) begin
+          turn_valid <= turn_found;
+          turn_row <= turn_next;
+        end
+      end
+    end
 
     // winner select
     always_comb begin
