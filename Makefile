@@ -12,7 +12,7 @@ RTL := $(shell cat designs/brc_top.json | $(PYTHON) -c 'import json,sys; print("
 
 # TESTS
 
-.PHONY: test model-test latency bench-top bench-bank mutants-top early ci
+.PHONY: test model-test latency bench-top bench-bank mutants-top mutants-bank early-bank early-top ci
 
 test: model-test latency bench-top bench-bank
 
@@ -21,7 +21,7 @@ model-test:
 
 latency:
 	mkdir -p $(BUILD)/latency
-	verilator --binary --timing -j $(JOBS) -Wno-fatal -Mdir $(BUILD)/latency/obj \
+	verilator --binary --timing -j $(JOBS) -Wno-fatal -O1 --output-split-cfuncs 1000 -CFLAGS -O1 -Mdir $(BUILD)/latency/obj \
 	  -Irtl/common $(RTL) tb/macros/fakeregfile_128x64.sv tb/models/icgx1_model.sv \
 	  tb/brc_latency_tb.sv --top-module brc_latency_tb -o brc_latency_tb > $(BUILD)/latency/build.log 2>&1
 	$(BUILD)/latency/obj/brc_latency_tb +period_ns=0.943 | tee $(BUILD)/latency/run.log
@@ -35,6 +35,21 @@ bench-bank:
 
 mutants-top:
 	signoff run signoff/brc_top.toml --only mutants -j $(JOBS) --out $(BUILD)/signoff/brc_top.mutants
+
+mutants-bank:
+	signoff run signoff/brc_bank.toml --only mutants -j $(JOBS) --out $(BUILD)/signoff/brc_bank.mutants
+
+# CONSTRAINTS BEFORE ROUTING
+
+early-bank: bank-ci
+	signoff run signoff/brc_bank.toml --early $(BUILD)/brc_bank/3_place.odb -j $(JOBS) --out $(BUILD)/signoff/brc_bank.early
+
+early-top: bank-views top-synth
+	signoff run signoff/brc_top.toml --early $(BUILD)/brc_top/1_synth.v -j $(JOBS) --out $(BUILD)/signoff/brc_top.early
+
+# CI
+
+ci: test mutants-top mutants-bank early-bank early-top
 
 # MODEL CHECKING (outside CI)
 

@@ -580,8 +580,11 @@ Test ports
 gate is open while ``scan_en`` is high.
 
 In test mode (``test_mode`` 1) every reset reaches its registers straight
-from its pin, past the synchronizers and the banks' reset registers, so the
-tester controls it in each cycle. With ``scan_en`` at 0 the design then
+from a pin, past the synchronizers and the banks' reset registers, so the
+tester controls it in each cycle. Each clock domain then takes the reset pin
+of its own clock: ``core_rst_n`` resets every ``core_clk`` register, the
+core copies of the ring settings, their handshake and the ring counters
+included, and ``ring_rst_n`` resets the ring cells. With ``scan_en`` at 0 the design then
 works as in functional operation, except that a reset acts at the first
 edge at which its pin is low: when ``core_rst_n`` falls in cycle 0, the
 outputs of the reset table are 0 from cycle 1, and a request presented in

@@ -67,9 +67,9 @@ value accepted. The bank stays about 6,000 cells under the estimate. We
 neither pad it nor cut function to meet the figure. The estimate assumed a
 larger pending table than the plan's memories leave in flip-flops, because
 the tag and mask words live in SRAM and the 128 x 17 check-bit array is
-most of the bank's flops. The top synthesizes to about 9,500 cells against
-its 14,000 estimate for the same reason, so the whole design is about
-90,000 cells rather than 118,000.
+most of the bank's flops. The flow's synthesis of the top gives 15,187
+cells against its 14,000 estimate (run top_place_1), so the whole design
+is about 97,000 cells rather than 118,000.
 
 Clocks and resets
 -----------------
@@ -95,7 +95,8 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode.
 mode.
 
 * ``brc_reset_sync`` in the top synchronizes ``core_rst_n`` into
-  ``core_clk``, and ``ring_rst_n`` into both ``ring_clk`` and ``core_clk``.
+  ``core_clk``, and ``ring_rst_n`` into ``ring_clk`` and from there into
+  ``core_clk``, so the ring reset pin is timed to ``ring_clk`` alone.
   ``test_mode`` bypasses the synchronizers. Each bank registers the three
   resets once more. Every flop has a synchronous reset or none, because
   ASAP7 has no scan flop with an asynchronous reset.

@@ -28,3 +28,21 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 0
      - not routed
      - 4,647 um2 (46.1%)
+   * - `bank_place_2 <bank_place_2.rst>`_
+     - ``brc_bank``
+     - global and detailed placement
+     - +4.7
+     - 0
+     - -0.2
+     - 0
+     - not routed
+     - 5,094 um2 (50.5%)
+   * - `top_place_1 <top_place_1.rst>`_
+     - ``brc_top``
+     - global and detailed placement
+     - -0.7 (-3,699 on the ring reset crossing)
+     - -0.7
+     - -2.0
+     - 0
+     - not routed
+     - 2,667 um2 (12.8% of the area outside the banks)

@@ -2,9 +2,9 @@ include = "signoff/brc_bank.limits.toml"
 design = "designs/brc_bank.json"
 
 [files]
-synth = "build/brc_bank/results/1_synth.v"
-odb = "build/brc_bank/results/6_final.odb"
-gds = "build/brc_bank/results/6_final.gds"
+synth = "build/brc_bank/1_synth.v"
+odb = "build/brc_bank/6_final.odb"
+gds = "build/brc_bank/6_final.gds"
 
 # MACROS
 

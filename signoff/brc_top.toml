@@ -3,15 +3,23 @@ design = "designs/brc_top.json"
 patience = 4
 
 [files]
-synth = "build/brc_top/results/1_synth.v"
-odb = "build/brc_top/results/6_final.odb"
-gds = "build/brc_top/results/6_final.gds"
+synth = "build/brc_top/1_synth.v"
+odb = "build/brc_top/6_final.odb"
+gds = "build/brc_top/6_final.gds"
 
 # MACROS
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# Views of the placed bank until it is routed, so timing across its pins is
+# an estimate.
+[[macro]]
+name = "brc_bank"
+lef = "build/brc_bank/brc_bank.lef"
+lib = { slow = "build/brc_bank/brc_bank_WC.lib", typical = "build/brc_bank/brc_bank_TC.lib", fast = "build/brc_bank/brc_bank_BC.lib" }
+gds = "build/brc_bank/6_final.gds"
 
 # MODES
 

@@ -30,6 +30,26 @@ proc scan_net {iterm name} {
   return $net
 }
 
+# Flops in columns of 5 um, the columns in the given x order and each
+# column alternately up and down.
+proc snake {flops order} {
+  set columns {}
+  foreach flop $flops {
+    dict lappend columns [expr {int([lindex $flop 1] / 5000)}] $flop
+  }
+  set path {}
+  set up 1
+  foreach column [lsort -integer $order [dict keys $columns]] {
+    set sorted [lsort -real -index 2 [dict get $columns $column]]
+    if {!$up} {
+      set sorted [lreverse $sorted]
+    }
+    lappend path {*}$sorted
+    set up [expr {!$up}]
+  }
+  return $path
+}
+
 dict for {clock bits} $chain_bits {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
@@ -42,27 +62,21 @@ dict for {clock bits} $chain_bits {
   set chains [llength $bits]
   set count [llength $flops]
 
-  # Each chain takes a vertical stripe of equal count, within one flop, and
-  # runs through it in rows of 5 um, alternately east and west.
-  set flops [lsort -real -index 1 $flops]
+  # Each chain takes a horizontal band of equal count, within one flop. It
+  # runs away from the edge that holds the scan ports along the lower half
+  # of its band and back along the upper half, so that its first and its
+  # last flop both lie near the ports.
+  set die [$block getDieArea]
+  lassign [[$block findBTerm "scan_out\[[lindex $bits 0]\]"] getFirstPinLocation] placed port_x
+  set outward [expr {$port_x < ([$die xMin] + [$die xMax]) / 2 ? "-increasing" : "-decreasing"}]
+  set inward [expr {$outward eq "-increasing" ? "-decreasing" : "-increasing"}]
+  set flops [lsort -real -index 2 $flops]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
-    set stripe [lrange $flops $first $last]
-    set rows {}
-    foreach flop $stripe {
-      dict lappend rows [expr {int([lindex $flop 2] / 5000)}] $flop
-    }
-    set order {}
-    set east 1
-    foreach row [lsort -integer [dict keys $rows]] {
-      set sorted [lsort -real -index 1 [dict get $rows $row]]
-      if {!$east} {
-        set sorted [lreverse $sorted]
-      }
-      lappend order {*}$sorted
-      set east [expr {!$east}]
-    }
+    set band [lrange $flops $first $last]
+    set half [expr {[llength $band] / 2}]
+    set order [concat [snake [lrange $band 0 [expr {$half - 1}]] $outward] [snake [lrange $band $half end] $inward]]
 
     set bit [lindex $bits $chain]
     set scan_in [$block findBTerm "scan_in\[$bit\]"]

@@ -27,15 +27,19 @@ module brc_reset_sync (
     .out (ring_synced)
   );
 
+  // The ring reset enters core_clk from its ring_clk synchronizer, not from
+  // the pin, so the pin is timed to ring_clk alone.
   brc_sync u_ring_core_sync (
     .clk (core_clk),
-    .in  (ring_rst_n),
+    .in  (ring_synced),
     .out (ring_core_synced)
   );
 
   // TEST MODE BYPASS
+  // In test mode each clock domain takes the reset pin of its own clock, so
+  // the core copies of the ring settings follow core_rst_n.
   assign core_reset_n = test_mode ? core_rst_n : core_synced;
   assign ring_reset_n = test_mode ? ring_rst_n : ring_synced;
-  assign ring_core_reset_n = test_mode ? ring_rst_n : ring_core_synced;
+  assign ring_core_reset_n = test_mode ? core_rst_n : ring_core_synced;
 
 endmodule

@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who reported only faults that they could
+show with a case. A second reading added R2-1 to R2-3. Each row gives the
+failing case, the fix now in the Specification and the Interface, and the
+run that covers it. Bench runs are named by their plusargs (Verification,
+section Runs), model runs by their name in the Protocol model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - 16 rows each ask for a new tile every cycle across the four banks.
+       Every fetch slot is live after about 18 cycles, and the tree retires
+       one tile per 16 cycles, so accepts fall far below 4 per cycle. A tile
+       answers at most 16 accepts, so no traffic sustains more than 1.0.
+     - serious
+     - The peak of 4.0 is measured over a burst from empty tables that the
+       tables can hold. The sustained bound of 1.0 accept per cycle is
+       stated (Interface, section Throughput).
+     - ``test=workload`` (``accepts_per_cycle``,
+       ``sustained_accepts_per_cycle``), ``test=random``
+   * - DR-2
+     - Window set to 64, a core reset in mid-traffic, a request in the first
+       cycle after it. The core's copy of the settings was reset to the
+       default and could only be refreshed from the ring, so the first
+       allocations used a window of 16.
+     - serious
+     - The core's settings copy and its half of the handshake are reset by
+       the ring reset only (Specification, section Clocks and resets).
+     - ``test=core_reset`` (window of the first allocation after each
+       reset), ``test=transfer``
+   * - DR-3
+     - In ``shift`` a bank's ``ring_clk`` flop feeds the first ``core_clk``
+       flop of the next segment of a shared chain. The two trees are never
+       balanced, so the hop carries their whole insertion difference as
+       hold skew, untimed when the clocks are asynchronous.
+     - serious
+     - One ``scan_in`` and ``scan_out`` bit per chain, each chain inside
+       one clock domain and one level (Interface, section Test ports).
+       ``scan_en`` stays free in the flow's constraints so that shift paths
+       get hold repair.
+     - scan shift simulation through every chain on the final netlists;
+       ``shift`` hold at both corners in sign-off and in flat timing
+   * - DR-4
+     - Fetch slot 5 is live with its read issued when a core reset comes.
+       Its clock gate is closed during the reset, so the slot stays live
+       with a tag word pointing back to it, and every later request for the
+       tile is retried.
+     - serious
+     - Every clock gate is open while the reset of its registers is
+       asserted (Specification, section Clocks and resets).
+     - ``test=core_reset`` (the same tiles again after a reset that cut
+       them off); four-state reset simulation with no unknown control
+       output
+   * - DR-5
+     - 26,000 cells at about 0.128 um2 each and 1,686 um2 of SRAM fill 54%
+       of a 136 x 68 um bank at synthesis. Scan, clock tree, hold buffers
+       and repair add 8 to 24% on ASAP7, which ends at 57 to 63% against the
+       56% limit.
+     - serious
+     - The bank outline is sized from the placed area of the first full
+       pass and fixed at RTL freeze (first estimate 150 x 68 um).
+     - floorplan check of the placed bank in CI (utilization at most 56%);
+       die area goal from RTL freeze
+   * - DR-6
+     - The accept table put the output register and the port one cycle
+       apart, the staging table in one cycle, so staging read to first beat
+       came out at 5 in one table and 6 in the other.
+     - minor
+     - One convention for every table: an input is captured at the end of
+       its cycle, a register drives in the next. Accept 6, staging read to
+       first beat 6, credit to bank issue 3.
+     - ``test=workload`` (``accept_cycles``, ``credit_to_beat_cycles``);
+       latency testbench
+   * - DR-7
+     - Sign-off needs all three latency bounds measured, but only throughput
+       was a goal, and the staging read and the bank issue cannot be seen
+       from the top's ports.
+     - minor
+     - Goals ``bench_accept_cycles`` (at most 8) and
+       ``bench_credit_to_beat_cycles`` (at most 12). A second testbench
+       observes the farthest bank's staging read.
+     - ``test=workload``; latency testbench (``credit_to_read_cycles``,
+       ``read_to_beat_cycles``)
+   * - DR-8
+     - Window 200, entry A allocated in cycle 50, the window set to 10 in
+       cycle 100, entry B allocated in cycle 101. With expiry tested only at
+       the head of the queue, B waits behind A until cycle 250. In a long
+       credit stall the head's wrapping stamp reads as not expired.
+     - minor
+     - Each fetch-table entry has its own down-counter and sticky due bit,
+       and the queue issues the oldest due entry (Interface, section Reads).
+     - ``test=window`` (long windows cut short while entries wait),
+       ``test=credits`` (a wait longer than a stamp's range)
+   * - DR-9
+     - The internal reset follows ``core_rst_n`` by two or three cycles, so
+       ``axi_arvalid`` and the leaf outputs keep their values after the pin
+       falls, and a row whose reset ends with the pin can present a request
+       that nothing answers.
+     - minor
+     - The Interface (section Resets) gives the cycles to quiet ports after
+       the fall and to the first answered request after the rise.
+     - ``test=core_reset``, ``test=resets``
+   * - DR-10
+     - 136 + 80 + 136 by 68 + 10 + 68 + 30 is 352 x 176 um, against the
+       stated 350 x 175 um.
+     - minor
+     - The plan states the sums with DR-5's numbers.
+     - floorplan check of the placed top
+   * - R2-1
+     - A bank's fetch slots are full and several rows retry new tiles in
+       step every 7 cycles. The round-robin pointer and the slot frees fall
+       into a fixed pattern, and some rows are never accepted.
+     - serious
+     - The fairness hold (Interface, section Fairness), passed between
+       waiting rows. The models bound the wait for windows no shorter than
+       the retry loop. Rows at random phases, and retries for cause issued
+       with shorter windows, are still open (Protocol model, section Cases
+       for the testbench).
+     - ``test=fairness``, ``test=retry``; model runs
+       ``brc_lookup_fairness`` and ``brc_lookup_free_row``
+   * - R2-2
+     - A row returns its credit early while it still drains a tile. If the
+       next tile can reach it sooner than the row empties each slot, a beat
+       that it has not taken is overwritten.
+     - serious
+     - The credit rule (Interface, section Credits): first beat no earlier
+       than 9 cycles after the credit pulse, and beat ``k`` of the current
+       tile taken by cycle ``c + 8 + k``.
+     - ``test=credits`` (first beat against the pulse, no beat into a full
+       buffer); model run ``brc_messages``
+   * - R2-3
+     - The top's IR-drop analysis counts only the top's own cells. Each
+       bank draws its cells at workload activity plus 6 x 1.0 mW of SRAM
+       through its M6 supply pins, so without these loads the top's share
+       of the drop is understated about eightfold.
+     - serious
+     - Not built yet. The top's power analysis must place each bank's full
+       load at its M6 supply pins, and fail if a bank's load is missing.
+     - sign-off IR drop at the top, with the bank loads
+   * - Cells
+     - The locked ``cells`` is twice each level's estimate (52,000 for a
+       bank, 28,000 for the top), because synthesis settings alone move the
+       count by half.
+     - none
+     - Not changed. It is a ceiling on the synthesized netlist, not the
+       size target. ``FETCH_SLOTS`` is set nearest the estimate, and at 24,
+       the largest accepted, the bank still counts below it (Specification,
+       section Sizing).
+     - sign-off cell count; the project's own count after synthesis
