@@ -46,3 +46,13 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 0
      - not routed
      - 2,667 um2 (12.8% of the area outside the banks)
+   * - `top_place_2 <top_place_2.rst>`_
+     - ``brc_top``
+     - global and detailed placement
+     - +1.0
+     - 0
+     - -0.5
+     - 0
+     - not routed
+     - 2,684 um2 of top cells; 70.9% with the banks
+

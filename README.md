@@ -8,7 +8,7 @@ asked for it. The design is ASAP7 at 943 ps (1.06 GHz) at the SS corner, in
 two levels: `brc_top` and four hardened `brc_bank` partitions around a
 spine, with 24 `fakeregfile_128x64` SRAMs.
 
-![Placed bank](runs/bank_place_1.png)
+![Placed top with the four banks](runs/top_place_2.png)
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 interface seen at the ports and ring registers (`interface.rst`), the
