@@ -48,7 +48,7 @@ section Runs), model runs by their name in the Protocol model.
        one clock domain and one level (Interface, section Test ports).
        ``scan_en`` stays free in the flow's constraints so that shift paths
        get hold repair.
-     - scan shift simulation through every chain on the final netlists;
+     - scan shift simulation through every chain on the final netlists,
        ``shift`` hold at both corners in sign-off and in flat timing
    * - DR-4
      - Fetch slot 5 is live with its read issued when a core reset comes.
@@ -59,7 +59,7 @@ section Runs), model runs by their name in the Protocol model.
      - Every clock gate is open while the reset of its registers is
        asserted (Specification, section Clocks and resets).
      - ``test=core_reset`` (the same tiles again after a reset that cut
-       them off); four-state reset simulation with no unknown control
+       them off), four-state reset simulation with no unknown control
        output
    * - DR-5
      - 26,000 cells at about 0.128 um2 each and 1,686 um2 of SRAM fill 54%
@@ -69,7 +69,7 @@ section Runs), model runs by their name in the Protocol model.
      - serious
      - The bank outline is sized from the placed area of the first full
        pass and fixed at RTL freeze (first estimate 150 x 68 um).
-     - floorplan check of the placed bank in CI (utilization at most 56%);
+     - floorplan check of the placed bank in CI (utilization at most 56%),
        die area goal from RTL freeze
    * - DR-6
      - The accept table put the output register and the port one cycle
@@ -79,7 +79,7 @@ section Runs), model runs by their name in the Protocol model.
      - One convention for every table: an input is captured at the end of
        its cycle, a register drives in the next. Accept 6, staging read to
        first beat 6, credit to bank issue 3.
-     - ``test=workload`` (``accept_cycles``, ``credit_to_beat_cycles``);
+     - ``test=workload`` (``accept_cycles``, ``credit_to_beat_cycles``),
        latency testbench
    * - DR-7
      - Sign-off needs all three latency bounds measured, but only throughput
@@ -89,7 +89,7 @@ section Runs), model runs by their name in the Protocol model.
      - Goals ``bench_accept_cycles`` (at most 8) and
        ``bench_credit_to_beat_cycles`` (at most 12). A second testbench
        observes the farthest bank's staging read.
-     - ``test=workload``; latency testbench (``credit_to_read_cycles``,
+     - ``test=workload``, latency testbench (``credit_to_read_cycles``,
        ``read_to_beat_cycles``)
    * - DR-8
      - Window 200, entry A allocated in cycle 50, the window set to 10 in
@@ -121,13 +121,15 @@ section Runs), model runs by their name in the Protocol model.
        step every 7 cycles. The round-robin pointer and the slot frees fall
        into a fixed pattern, and some rows are never accepted.
      - serious
-     - The fairness hold (Interface, section Fairness), passed between
-       waiting rows. The models bound the wait for windows no shorter than
-       the retry loop. Rows at random phases, and retries for cause issued
-       with shorter windows, are still open (Protocol model, section Cases
-       for the testbench).
-     - ``test=fairness``, ``test=retry``; model runs
-       ``brc_lookup_fairness`` and ``brc_lookup_free_row``
+     - The fairness hold, passed between waiting rows (Interface, section
+       Fairness), and the crossbar's turn for rows that lost their bank
+       (section Arbitration). The models bound the wait for windows no
+       shorter than the retry loop. Retries for cause issued with shorter
+       windows are still open (Protocol model, section Cases for the
+       testbench).
+     - ``test=fairness``, ``test=retry``, model runs
+       ``brc_lookup_fairness``, ``brc_lookup_free_row`` and
+       ``brc_lookup_three_rows``
    * - R2-2
      - A row returns its credit early while it still drains a tile. If the
        next tile can reach it sooner than the row empties each slot, a beat
@@ -137,7 +139,7 @@ section Runs), model runs by their name in the Protocol model.
        than 9 cycles after the credit pulse, and beat ``k`` of the current
        tile taken by cycle ``c + 8 + k``.
      - ``test=credits`` (first beat against the pulse, no beat into a full
-       buffer); model run ``brc_messages``
+       buffer), model run ``brc_messages``
    * - R2-3
      - The top's IR-drop analysis counts only the top's own cells. Each
        bank draws its cells at workload activity plus 6 x 1.0 mW of SRAM
@@ -156,4 +158,4 @@ section Runs), model runs by their name in the Protocol model.
        size target. ``FETCH_SLOTS`` is set nearest the estimate, and at 24,
        the largest accepted, the bank still counts below it (Specification,
        section Sizing).
-     - sign-off cell count; the project's own count after synthesis
+     - sign-off cell count, the project's own count after synthesis

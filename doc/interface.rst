@@ -276,7 +276,14 @@ of its set, and it wins its bank at its next presentation, so it is accepted
 once a fetch slot and a way of its set are free. With the crossbar's turn
 (see Arbitration), every row that keeps presenting its retried request
 reaches its bank within a bounded time, and is accepted within a bounded
-time after that.
+time after that, provided the bank's window is at least 6 cycles.
+
+With a shorter window the bound does not hold. A row retried as issued does
+not wait, so if another row allocates the same tile again as soon as each
+multicast of it ends, and the read is issued before the retried row comes
+back, that row can be retried as issued for as long as this lasts. With a
+window of 6 cycles or more, the new entry is still open when a row that
+presents every 7 cycles comes back, and it merges.
 
 Reads
 -----

@@ -11,7 +11,7 @@ rumur (v2025.02.02) with four threads:
 * ``model/murphi/brc_lookup.m`` is the lookup pipeline of one bank, cycle by
   cycle, with the tag SRAM, the fetch table, the two forwarding stages, the
   retry causes in the order of the Interface, the fetch queue, the end of
-  the multicast and the fairness hold.
+  the multicast, the crossbar's turn and the fairness hold.
 
 ``make model`` (``model/Makefile.model``) generates each verifier, compiles
 it with ``cc -O2 -mcx16`` and runs it. It runs outside CI. A run fails on a
@@ -115,15 +115,15 @@ with the bank's request register.
      - Step
    * - 0
      - 1, 2
-     - crossbar (round robin, hold row first), request register, tag SRAM
-       read captured at the end of the cycle
+     - crossbar (hold row, then turn row, then round robin), request
+       register, tag SRAM read captured at the end of the cycle
    * - 1
      - 3
      - forwarding from the two decision registers, compare, fetch-table
-       check, cause, decision; fetch table updated at the end
+       check, cause and decision, with the fetch table updated at the end
    * - 2
      - 4
-     - tag and mask SRAM write at the end; answer leaves the bank
+     - tag and mask SRAM write at the end, and the answer leaves the bank
    * - 3
      - 7
      - earliest presentation of a retried request (the retry loop is
@@ -143,6 +143,9 @@ Tables and rules in the model:
 * Back end: the fetch queue issues the oldest due entry once the staging
   slot is free. Fill, mask read (staged), multicast and end then each take
   at least one cycle, at times the model chooses.
+* Crossbar turn as in the Interface (section Arbitration): rows that lost
+  wait, the turn goes to the next waiting row one cycle after it lost, and
+  passes on when its row wins.
 * Fairness hold as in the Interface (section Fairness): waiting rows, the
   record at the first refusal for set full or slots full, active at the
   fourth refusal, passed active to the next waiting row.
@@ -153,35 +156,50 @@ time would make it, and the two must agree in outcome, way, entry and cause.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 12 14 10 30
+   :widths: 24 8 8 10 10 10 30
 
    * - Run
+     - Rows
      - Tiles
      - Fetch slots
      - Window
-     - Hold
-     - Rows
+     - Turn
+     - Rows behave
    * - ``brc_lookup``
+     - 2
      - 3
      - 2
      - 0 or 1
-     - 4
-     - free: any tile or none in any cycle
+     - no
+     - freely: any tile or none in any cycle
    * - ``brc_lookup_fairness``
+     - 2
      - 3
      - 2
      - 2
-     - 4
-     - one request each, presented again in the first cycle after each retry
+     - yes
+     - one request each, presented again in the first cycle after each
+       retry
    * - ``brc_lookup_free_row``
+     - 2
      - 3
      - 2
      - 2
+     - yes
+     - row 1 as above, row 0 freely but never asking for row 1's tile
+   * - ``brc_lookup_three_rows``
+     - 3
      - 4
-     - row 1 as above, row 0 free but never asking for row 1's tile
+     - 1
+     - 2
+     - yes
+     - as in the fairness run, and no two rows after one tile
 
-All runs have 2 rows, one set of 2 ways and one staging slot. The two
-fairness runs are the same model with constants changed by the Makefile.
+All runs have one set of 2 ways, one staging slot and a hold at the fourth
+refusal. The runs after the first are the same model with constants changed
+by the Makefile. With two rows the turn always names the row that the
+pointer favours next, so it changes no outcome. The fairness runs check this
+as an invariant, and the main run leaves the turn out.
 
 Properties
 ----------
@@ -194,28 +212,30 @@ Properties
      - Messages model
      - Lookup model
    * - ownership
-     - one live entry per tile, one staging slot per read, AR ID not
-       reused while outstanding
-     - one live entry per tile and per way, each with its tag word pointing
-       back; the hold is held by a waiting row
+     - One live entry per tile, one staging slot per read, and no AR ID
+       reused while outstanding.
+     - One live entry per tile and per way, each with its tag word pointing
+       back. The hold is held by a waiting row. With two rows the turn
+       names the pointer's next row.
    * - data
-     - each row's owed tiles are exactly those in the masks of entries and
-       multicasts whose first beat has not reached it; no tile to a row that
-       does not wait for it; each row holds exactly one credit
-     - owed tiles match the leaf masks; no second accept before delivery;
-       no delivery without an accept; no accepted row left out of the mask
+     - A row is owed exactly the tiles in the masks of entries and
+       multicasts whose first beat has not reached it. No tile goes to a
+       row that does not wait for it. Each row holds exactly one credit.
+     - Owed tiles match the leaf masks. No second accept before delivery,
+       no delivery without an accept, and no accepted row left out of the
+       mask.
    * - order
-     - multicasts in staging order; beats of a read in order; no beat into
-       a slot that the row has not emptied
-     - every answer exactly 2 model cycles after its request, at most one
-       answer per row and cycle; pipelined decision equal to the
-       one-at-a-time decision
+     - Multicasts in staging order, beats of a read in order, and no beat
+       into a slot that the row has not emptied.
+     - Every answer exactly 2 model cycles after its request, at most one
+       answer per row and cycle, and the pipelined decision equal to the
+       one-at-a-time decision.
    * - progress
-     - liveness: from every state, all entries can end and all credits
-       return; no deadlock
-     - liveness in the fairness runs; bounded wait: while a row keeps
+     - Liveness: from every state, all entries can end and all credits
+       return. No deadlock.
+     - Liveness in the fairness runs. Bounded wait: while a row keeps
        presenting a refused request, other rows make at most 5 allocations
-       (8 with a free row 0)
+       (8 with a free row 0, 6 with three rows).
 
 Covers make sure that the cases of interest happen. In the messages model:
 a merge, a tile staged ahead of an older read, a credit returned before the
@@ -225,16 +245,18 @@ tile for both rows. In the lookup model: every outcome and every cause but
 slots full (with one set of 2 ways and 2 entries, set full always comes
 first), a decision that needs the older forwarding stage, one that needs the
 newer, a stale tag word that names a reused entry, two rows in the crossbar,
-a merge in the cycle the read is issued, and the hold row winning against
-the pointer.
+a merge in the cycle the read is issued, the hold row winning against the
+pointer, and (with three rows) the turn row winning against it.
 
 Left out
 --------
 
 * Several banks: the tree's arbitration between banks and the AR arbiter.
-* More than 2 rows. The crossbar starvation of a row whose presentations
-  keep meeting other rows at random phases needs 3 rows (see Verification,
-  section Open items).
+* More than 3 rows. The bound on the wait grows with the rows, and the
+  model gives it only for its own sizes.
+* In the fairness runs, a row with several requests outstanding is
+  followed only against a free row 0 of two, and rows that give up a
+  retried request are not followed at all.
 * Data, slices, SEC-DED, error responses, resets, the ring and window
   changes. The window of an entry is chosen freely at allocation.
 * Full tile length and latencies. Both models are scaled as in the tables
@@ -258,26 +280,32 @@ Results
    * - ``brc_messages``
      - 1,840,506
      - 162
-     - 82 s
+     - 73 s
      - no error, liveness proven, 7 covers hit
    * - ``brc_lookup``
      - 466,470
-     - 147
-     - 129 s
-     - no error, 12 covers hit
+     - 155
+     - 151 s
+     - no error, 13 covers hit
    * - ``brc_lookup_fairness``
-     - 79,800
-     - 147
-     - 8 s
+     - 129,822
+     - 155
+     - 25 s
      - no error, liveness proven
    * - ``brc_lookup_free_row``
-     - 158,737
-     - 149
-     - 27 s
+     - 285,642
+     - 157
+     - 76 s
      - no error, liveness proven
+   * - ``brc_lookup_three_rows``
+     - 604,690
+     - 191
+     - 148 s
+     - no error, liveness proven, turn cover hit
 
-Times are wall clock with four threads on a shared machine. The bounds of
-the fairness runs are tight: the runs fail with bounds of 4 and 7.
+Times are wall clock with four threads on a shared machine, 8 minutes for
+all five. The bounds of the fairness runs are tight: the runs fail with
+bounds of 4, 7 and 5.
 
 Each model fails on a broken rule. These variants are not kept:
 
@@ -288,12 +316,14 @@ Each model fails on a broken rule. These variants are not kept:
    * - Broken rule
      - First failure
    * - lookup forwards one stage short
-     - pipelined cause differs from the one-at-a-time cause after 3 cycles;
-       with that check removed, two live entries for one tile
+     - pipelined cause differs from the one-at-a-time cause after 3 cycles,
+       and with that check removed, two live entries for one tile
    * - tree one stage shorter than the credit rule assumes
      - beat overwrites a beat the row has not taken
    * - multicast by allocation order
      - multicast out of staging order
+   * - three rows, crossbar without the turn
+     - row retried while other rows keep allocating
    * - root never ends its busy count
      - deadlock
    * - entry with two rows never ends (fairness run)
@@ -331,6 +361,18 @@ Staging order:
   credit, and A's read was issued before B's.
 * The fabric returns all of B's beats, then all of A's.
 * Expected: after C, B is multicast before A.
+
+Crossbar without the turn (three rows, one fetch slot, the current
+Interface fixes it):
+
+* Rows 1 and 2 present in the same cycles, row 0 in the cycle before each
+  of them, each row again as soon as it is answered.
+* Row 0 wins its cycles alone and leaves the pointer at row 1, so row 1
+  wins every contest with row 2. Row 2 holds the hold record after three
+  refusals, never reaches the bank for the fourth, and rows 0 and 1 take
+  every freed slot.
+* Expected with the turn: row 2 takes the turn one cycle after it loses and
+  wins its next presentation.
 
 Issued retries with a short window (against Interface, section Fairness):
 
@@ -382,6 +424,9 @@ What the models had to assume, and which the Specification should state:
 * A row can be accepted again for a tile whose entry has ended while the
   first tile's beats are still in the tree. It then receives the tile twice,
   in order, once for each accept.
+* The crossbar's turn, when no row has it, restarts its search after the
+  row that last had it. The crossbar RTL restarts it after row 0 instead,
+  which changes the order of turns but not the bound.
 * The fairness bound of the Interface holds in the model for rows that
   present every retried request again, with a window no shorter than the
   retry loop, and for a row with several requests of its own as long as it

@@ -126,11 +126,11 @@ its address. The tables are for the farthest bank with no contention.
      - north strip and spine to the crossbar, arbitration, crossbar output
        register
    * - 2
-     - bank pins, tag and fetch-table state read; the tag SRAMs capture the
-       set index; the bank registers the request
+     - bank pins; the tag SRAMs capture the set index; the set index is
+       compared with every fetch-table entry; the bank registers the request
    * - 3
-     - tag read, two-way compare, fetch-table check, forwarding, decision;
-       fetch table updated; decision register
+     - tag read, two-way compare, fetch-table liveness check, forwarding,
+       decision; fetch table updated; decision register
    * - 4
      - tag and mask SRAM writes captured; ``ack_`` leaves the bank; return
        station at the spine's north end
@@ -187,6 +187,22 @@ SRAM model answers with the old word. The lookup therefore forwards the
 decisions of the two requests ahead of it when they name the same set.
 Fetch-table state is held in flip-flops and updated at the end of the
 decision cycle, so it needs no forwarding.
+
+Decisions
+~~~~~~~~~
+
+These are the choices that the Interface leaves to the design, settled
+while the protocol models were written (Protocol model).
+
+* An allocation takes way 0 if it is free, and the lowest free fetch slot.
+* The crossbar sees a change of the fairness hold one cycle after the
+  decision that makes it.
+* The multicast reads the mask SRAM at least 2 cycles after the tile's read
+  is issued, so the last merge has been written.
+* Staged tiles are multicast in the order in which their last R beat
+  arrived, kept in a queue of up to 8 tiles.
+* A row can be accepted again for a tile whose beats are still in the tree.
+  It then receives the tile twice, in order.
 
 Bank partition ports
 --------------------

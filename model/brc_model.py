@@ -4,7 +4,7 @@ import pathlib
 import random
 import re
 import sys
-from collections import deque
+from collections import Counter, deque
 from dataclasses import dataclass, field
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
@@ -69,8 +69,13 @@ class Entry:
     freed_at: int = -1
 
 
+def next_after(row, rows):
+    """The first of rows after row in row order, row 15 followed by row 0."""
+    return next(((row + step) % ROWS for step in range(1, ROWS + 1) if (row + step) % ROWS in rows), None)
+
+
 class Bank:
-    def __init__(self, number, slots, fairness="passing"):
+    def __init__(self, number, slots, fairness="passing", arbiter="turn"):
         self.number = number
         self.slots = slots
         self.entries = []
@@ -81,6 +86,10 @@ class Bank:
         self.hold_active = False
         self.waiting = set()
         self.pointer = 0
+        self.arbiter = arbiter        # turn (Interface) or pointer (the pointer alone)
+        self.lost = set()             # rows that lost the crossbar and have not won since
+        self.turn = None
+        self.turn_last = ROWS - 1     # left open by the Interface; the search then starts at row 0
         self.staged = deque()
 
     def live(self, tile):
@@ -192,9 +201,9 @@ class Row:
 
 
 class Combiner:
-    def __init__(self, slots=None, latency=8, fairness="passing", windows=None):
+    def __init__(self, slots=None, latency=8, fairness="passing", windows=None, arbiter="turn"):
         self.slots = slots or fetch_slots()
-        self.banks = [Bank(number, self.slots, fairness) for number in range(BANKS)]
+        self.banks = [Bank(number, self.slots, fairness, arbiter) for number in range(BANKS)]
         self.windows = list(windows or [WINDOW_DEFAULT] * BANKS)
         self.fabric = Fabric(latency)
         self.rows = [Row(number) for number in range(ROWS)]
@@ -214,21 +223,38 @@ class Combiner:
 
     # REQUESTS
     def crossbar(self, presented):
-        """One winner per bank, round-robin from the row after the last winner, the hold row first."""
+        """One winner per bank: the active hold's row, then the row with the turn, then the pointer.
+        A loser waits until it wins. A turn passes from its winner to the next row that was already
+        waiting, and with no turn the next waiting row after the last one takes it a cycle later."""
         winners, losers = [], []
         for bank in self.banks:
             asking = [request for request in presented if bank_of(request.tile) == bank.number]
-            if not asking:
+            waiting = set(bank.lost)
+            winner = None
+            if asking:
+                rows = {request.row: request for request in asking}
+                if bank.hold_active and bank.hold_row in rows:
+                    winner = rows[bank.hold_row]
+                elif bank.arbiter == "turn" and bank.turn in rows:
+                    winner = rows[bank.turn]
+                else:
+                    order = [(bank.pointer + step) % ROWS for step in range(ROWS)]
+                    winner = rows[next(row for row in order if row in rows)]
+                bank.pointer = (winner.row + 1) % ROWS
+                winners.append(winner)
+                losers.extend(request for request in asking if request is not winner)
+                bank.lost |= {request.row for request in asking if request is not winner}
+                bank.lost.discard(winner.row)
+            if bank.arbiter != "turn":
                 continue
-            rows = {request.row: request for request in asking}
-            if bank.hold_active and bank.hold_row in rows:
-                winner = rows[bank.hold_row]
-            else:
-                order = [(bank.pointer + step) % ROWS for step in range(ROWS)]
-                winner = rows[next(row for row in order if row in rows)]
-            bank.pointer = (winner.row + 1) % ROWS
-            winners.append(winner)
-            losers.extend(request for request in asking if request is not winner)
+            won = winner.row if winner else None
+            if bank.turn is not None and won == bank.turn:
+                bank.turn = next_after(won, waiting - {won})
+                bank.turn_last = won if bank.turn is None else bank.turn
+            elif bank.turn is None:
+                bank.turn = next_after(bank.turn_last, waiting - {won})
+                if bank.turn is not None:
+                    bank.turn_last = bank.turn
         return winners, losers
 
     def present(self, requests):
@@ -236,7 +262,8 @@ class Combiner:
         answer = self.cycle + ANSWER
         for request in losers:
             self.answers.setdefault(answer, []).append((request, False, "crossbar", self.cycle))
-        self.pending.setdefault(self.cycle + DECIDE, []).extend((request, self.cycle) for request in winners)
+        if winners:
+            self.pending.setdefault(self.cycle + DECIDE, []).extend((request, self.cycle) for request in winners)
 
     def decide(self):
         for request, presented in self.pending.pop(self.cycle, []):
@@ -338,8 +365,7 @@ class Combiner:
         self.answer()
         self.decide()
         presented = [request for row in self.rows if (request := row.next_request(self.cycle))]
-        if presented:
-            self.present(presented)
+        self.present(presented)
         self.issue()
         self.grant()
         self.cycle += 1
@@ -391,48 +417,68 @@ def sustained(cycles=4000, seed=1):
     return (model.accepts - accepts_at_start) / (cycles - start), model
 
 
-def fairness(in_step=True, hold="passing", per_row=FAIRNESS_PER_ROW, seed=1, cycles=None, phases=None):
+def fairness(in_step=True, hold="passing", per_row=FAIRNESS_PER_ROW, seed=1, cycles=None, phases=None,
+             arbiter="turn"):
     """The review case: bank 0's fetch slots full, then every row asks it for new tiles, one at a time.
     phases maps each row that asks to the cycles by which it presents ahead of the others; by default
-    all rows, in step or at random phases. With cycles, the rows keep asking and the run stops there."""
+    all rows, in step or at random phases. With cycles, the rows keep asking and the run stops there.
+    Returns (first, row, first presentation, acceptance or None, latest) for every request, latest
+    being the fairness bound (None while the frees that it needs have not happened)."""
     rng = random.Random(seed)
-    model = Combiner(fairness=hold)
+    model = Combiner(fairness=hold, arbiter=arbiter)
     serial = iter(range(1, 1 << 20))
 
-    def tile():
+    def tile(row, index):
+        # every tile of the phase in its own set, so that no request is refused for set full
         number = next(serial)
-        return (number << 9) | ((number % 128) << 2)
+        return (number << 9) | (((row + ROWS * index) % 128) << 2)
 
     for index in range(model.slots):
-        model.rows[index % ROWS].wishes.append(Request(index % ROWS, tile()))
+        model.rows[index % ROWS].wishes.append(Request(index % ROWS, tile(index % ROWS, 7 - index // ROWS)))
         model.step()
     if phases is None:
         phases = {row: 0 if in_step else rng.randrange(ROUND) for row in range(ROWS)}
     start = model.cycle + 2
+    requests = []
     for number, phase in phases.items():
         row = model.rows[number]
         row.gap = ROUND
         row.one_at_a_time = True
         row.last_present = start - phase
-        row.wishes.extend(Request(number, tile(), group="fair") for _ in range(per_row if cycles is None else cycles))
+        count = per_row if cycles is None else cycles
+        row.wishes.extend(Request(number, tile(number, index), group="fair") for index in range(count))
+        requests.extend(row.wishes)
     if cycles is None:
         model.run()
     else:
         while model.cycle < cycles:
             model.step()
+    accepted = {id(request): presented for presented, _, _, done, _, request in model.log
+                if done and request.group == "fair"}
+    frees = model.frees[0]
+    if in_step:
+        latest = lambda first: fairness_bound(first, frees)
+    else:
+        gap = free_gap(frees, start)
+        latest = lambda first: spread_bound(first, frees, phases, gap)
     waits = []
-    for presented, row, tile_number, accepted, cause, request in model.log:
-        if accepted and request.group == "fair":
-            latest = fairness_bound(request.first, model.frees[0])
-            waits.append((presented - request.first, row, request.first, presented, latest))
+    for request in requests:
+        if request.first < 0:
+            continue
+        waits.append((request.row, request.first, accepted.get(id(request)), latest(request.first)))
     return waits, model
 
 
-def starved_rows(in_step=True, hold="passing", cycles=4000, phases=None):
+def waits_of(waits):
+    """(wait, row) of every accepted request."""
+    return [(done - first, row) for row, first, done, _ in waits if done is not None]
+
+
+def starved_rows(in_step=True, hold="passing", cycles=4000, phases=None, arbiter="turn"):
     """Rows that keep asking and are never accepted."""
-    waits, model = fairness(in_step, hold, cycles=cycles, phases=phases)
+    waits, model = fairness(in_step, hold, cycles=cycles, phases=phases, arbiter=arbiter)
     asking = phases or range(ROWS)
-    return sorted(set(asking) - {row for _, row, *_ in waits}), model
+    return sorted(set(asking) - {row for _, row in waits_of(waits)}), model
 
 
 def free_after(frees, cycle, count):
@@ -440,6 +486,12 @@ def free_after(frees, cycle, count):
     when the last beat of its multicast reaches the rows, at most 7 cycles after the bank freed it."""
     later = [free for free in sorted(frees) if free > cycle + ROUND]
     return later[count - 1] if len(later) >= count else None
+
+
+def free_gap(frees, start):
+    """The longest time between two frees seen after start."""
+    seen = sorted(free for free in frees if free > start)
+    return max((later - earlier for earlier, later in zip(seen, seen[1:])), default=BEATS)
 
 
 def fairness_bound(first, frees):
@@ -463,8 +515,28 @@ def fairness_record_cycles():
     return ROUND + ROUND + (HOLD_REFUSALS - 1) * ROTATION
 
 
+def crossbar_blockers(phases):
+    """Holds that can stop a turn, summed over the turns that a row waits for: a turn's row is stopped
+    only by a hold whose row presents in the same cycles, and each such row at most once."""
+    return sum(count * (count - 1) for count in Counter(phases.values()).values())
+
+
+def spread_bound(first, frees, phases, gap):
+    """Latest presentation that accepts a request first presented in cycle first, with each row
+    presenting every round at its own phase. The row reaches the bank after at most one turn of every
+    row that asks, each a round unless a hold stops it (crossbar_blockers holds, each ended by a free
+    at most gap cycles off). A hold recorded then becomes active after 3 further refusals of its row,
+    each within a round and a pass of the turn. The row then waits for at most one hold of every
+    other row and its own."""
+    rows = len(phases)
+    reach = first + 2 + rows * ROUND + crossbar_blockers(phases) * (gap + 2 * ROUND)
+    active = reach + DECIDE + (HOLD_REFUSALS - 1) * (ROUND + 2 + rows * ROUND)
+    last = free_after(frees, active, rows)
+    return None if last is None else last + ROUND
+
+
 def fairness_bound_cycles(free_gap=BEATS):
-    """The same bound with a slot freed every free_gap cycles: the worst wait."""
+    """The in-step bound with a slot freed every free_gap cycles: the worst wait."""
     frees = range(-ROTATION, 4000, free_gap)
     return max(fairness_bound(first, frees) - first for first in range(free_gap))
 
@@ -475,8 +547,10 @@ def sustained_slack(slots=None):
 
 
 def fairness_violations(waits):
-    """Requests accepted after the latest presentation that the fairness bound allows."""
-    return [item for item in waits if item[4] is not None and item[3] > item[4]]
+    """Requests accepted after the latest presentation that the fairness bound allows, or not
+    accepted although their bound has passed (late in the run, the frees that a bound needs have
+    happened)."""
+    return [item for item in waits if item[3] is not None and (item[2] is None or item[2] > item[3])]
 
 
 # CHECKS OF A TRACE
@@ -509,6 +583,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("what", choices=["figures", "cases", "fairness"])
     parser.add_argument("--per-row", type=int, default=FAIRNESS_PER_ROW)
+    parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     if arguments.what == "cases":
         path = ROOT / "tests" / "cases" / "bench_limits.hex"
@@ -523,18 +598,22 @@ def main():
         print(f"fairness_bound_cycles {fairness_bound_cycles()}")
         print(f"sustained_slack {sustained_slack()}")
     else:
-        print(f"fairness bound {fairness_bound_cycles()} cycles with a slot freed every {BEATS} cycles")
-        for in_step in (True, False):
-            for hold in ("passing", "single", "none"):
-                waits, model = fairness(in_step, hold, arguments.per_row)
-                worst = max(waits) if waits else (0, None)
-                late = fairness_violations(waits)
-                starved, _ = starved_rows(in_step, hold)
-                print(f"in step {in_step!s:5} hold {hold:7}: worst wait {worst[0]:5} (row {worst[1]}), "
-                      f"over the bound {len(late):3}; rows that keep asking, never accepted {starved}")
-        starved, model = starved_rows(hold="passing", cycles=3000, phases=CROSSBAR_CASE)
-        lost = sum(1 for _, row, _, _, cause, _ in model.log if row == 10 and cause == "crossbar")
-        print(f"rows 3 and 10 in cycles 7k, row 2 in 7k+6: never accepted {starved}, row 10 lost the crossbar {lost} times")
+        print(f"fairness bound {fairness_bound_cycles()} cycles in step with a slot freed every {BEATS} cycles")
+        cases = [(in_step, hold, "turn") for in_step in (True, False) for hold in ("passing", "single", "none")]
+        cases += [(True, "passing", "pointer"), (False, "passing", "pointer")]
+        for in_step, hold, arbiter in cases:
+            waits, _ = fairness(in_step, hold, arguments.per_row, seed=arguments.seed, arbiter=arbiter)
+            worst = max(waits_of(waits), default=(0, None))
+            late = fairness_violations(waits)
+            starved, _ = starved_rows(in_step, hold, arbiter=arbiter)
+            print(f"{'in step' if in_step else 'spread':7} hold {hold:7} {arbiter:7}: worst wait {worst[0]:5} "
+                  f"(row {worst[1]}), over the bound {len(late):3}; rows that keep asking, never accepted {starved}")
+        for arbiter in ("turn", "pointer"):
+            waits, model = fairness(False, cycles=3000, phases=CROSSBAR_CASE, arbiter=arbiter)
+            lost = sum(1 for _, row, _, _, cause, _ in model.log if row == 10 and cause == "crossbar")
+            never = sorted(set(CROSSBAR_CASE) - {row for _, row in waits_of(waits)})
+            print(f"rows 3 and 10 in cycles 7k, row 2 in 7k+6, {arbiter:7}: never accepted {never}, "
+                  f"row 10 lost the crossbar {lost} times, over the bound {len(fairness_violations(waits))}")
     return 0
 
 

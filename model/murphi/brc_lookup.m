@@ -1,6 +1,6 @@
 -- SIZES
 const
-  ROW_COUNT: 2;
+  ROW_COUNT: 2;                  -- 2 or 3
   TILE_COUNT: 3;                 -- all tiles in one bank and one set
   WAY_COUNT: 2;
   SLOT_COUNT: 2;                 -- FETCH_SLOTS
@@ -9,8 +9,11 @@ const
   WINDOW_MAX: 1;
   HOLD_REFUSALS: 4;
   ANSWER_DELAY: 2;               -- crossbar cycle to ack leaving the bank
-  FAIRNESS_CHECK: false;         -- follow one retried request (second run)
-  WAIT_BOUND: 5;                 -- allocations by other rows while it retries
+  FAIRNESS_CHECK: false;         -- rows present retried requests again
+  FREE_ROW_ZERO: false;          -- row 0 free, only row 1 followed
+  CROSSBAR_TURN: false;          -- turn for rows that lost the crossbar
+  SEPARATE_TILES: false;         -- followed rows never share a tile
+  WAIT_BOUND: 5;                 -- allocations by other rows while one retries
 
 type
   row_t: 0..ROW_COUNT - 1;
@@ -56,14 +59,19 @@ type
     slot: slot_t;
   end;
 
-  -- in the fairness run each row has one request at a time and presents
-  -- it again in the first cycle after each retry
+  -- in the fairness runs a followed row has one request at a time and
+  -- presents it again in the first cycle after each retry
   pursuit_t: record
     valid: boolean;
     tile: tile_t;
     in_flight: boolean;
     countdown: 0..ANSWER_DELAY - 1;
     others: 0..WAIT_BOUND;
+  end;
+
+  turn_t: record
+    valid: boolean;
+    row: row_t;                  -- kept as the last holder when not valid
   end;
 
   hold_t: record
@@ -81,6 +89,8 @@ var
   decision_now: decision_t;      -- decision register, drives ack and SRAM write
   decision_old: decision_t;      -- one cycle older, forwarding only
   pointer: row_t;
+  lost: mask_t;                  -- rows that lost the crossbar and wait there
+  turn: turn_t;
   hold: hold_t;
   waiting: mask_t;               -- rows refused an allocation, not yet accepted
   loser: array [stage_t] of mask_t;
@@ -201,7 +211,13 @@ end;
 function pursuit_allows(row: row_t; present: boolean; tile: tile_t): boolean;
 begin
   if !pursuit[row].valid then
-    return true;
+    return !present | !SEPARATE_TILES
+           | (forall other: row_t do
+                other = row | !pursuit[other].valid | pursuit[other].tile != tile
+              end
+              & forall slot: slot_t do
+                  fetch_table[slot].phase = FREE | fetch_table[slot].tile != tile
+                end);
   end;
   if pursuit[row].in_flight then
     return !present;
@@ -238,6 +254,9 @@ begin
   undefine decision_old;
   decision_old.valid := false;
   pointer := 0;
+  undefine turn;
+  turn.valid := false;
+  turn.row := 0;
   for row: row_t do
     undefine pursuit[row];
     pursuit[row].valid := false;
@@ -246,6 +265,7 @@ begin
   hold.valid := false;
   for row: row_t do
     waiting[row] := false;
+    lost[row] := false;
   end;
 
   for stage: stage_t do
@@ -263,16 +283,26 @@ end;
 end;
 
 -- CYCLE
--- A row that presents nothing still names a tile here; the guard keeps one
--- copy of each such rule.
+-- A row that presents nothing still names a tile here, so the guard keeps
+-- one copy of each such rule.
 ruleset present0: boolean; tile0: tile_t; present1: boolean; tile1: tile_t;
-        window: window_t; advance: boolean do
+        present2: boolean; tile2: tile_t; window: window_t; advance: boolean do
 rule "cycle"
   (present0 | tile0 = tile1)
   & (present1 | tile1 = tile0)
+  & (present2 | tile2 = tile0)
+  & (ROW_COUNT > 2 | !present2)
   & (window = WINDOW_MIN | bank_request.valid)
   & (!advance | back_end_busy())
-  & (!FAIRNESS_CHECK | (pursuit_allows(0, present0, tile0) & pursuit_allows(1, present1, tile1)))
+  & (!FAIRNESS_CHECK
+     | ((FREE_ROW_ZERO | pursuit_allows(0, present0, tile0))
+        & pursuit_allows(1, present1, tile1)
+        & (ROW_COUNT < 3 | pursuit_allows(ROW_COUNT - 1, present2, tile2))
+        & (!FREE_ROW_ZERO | !present0 | !pursuit[1].valid | tile0 != pursuit[1].tile)
+        & (!SEPARATE_TILES
+           | ((!present0 | !present1 | pursuit[0].valid | pursuit[1].valid | tile0 != tile1)
+              & (!present0 | !present2 | pursuit[0].valid | pursuit[ROW_COUNT - 1].valid | tile0 != tile2)
+              & (!present1 | !present2 | pursuit[1].valid | pursuit[ROW_COUNT - 1].valid | tile1 != tile2)))))
 ==>
 var
   present: mask_t;
@@ -298,15 +328,25 @@ var
   mask: mask_t;
   tile: tile_t;
   others: 0..SLOT_COUNT;
+  turn_found: boolean;
+  turn_next: row_t;
 begin
-  present[0] := present0;
-  present[1] := present1;
-  choice[0] := tile0;
-  choice[1] := tile1;
+  for row: row_t do
+    if row = 0 then
+      present[row] := present0;
+      choice[row] := tile0;
+    elsif row = 1 then
+      present[row] := present1;
+      choice[row] := tile1;
+    else
+      present[row] := present2;
+      choice[row] := tile2;
+    end;
+  end;
 
   -- ANSWERS
   -- The decision register and the last retry delay stage both drive the
-  -- answer; each answer must meet a request from ANSWER_DELAY cycles ago.
+  -- answer. Each answer must meet a request from ANSWER_DELAY cycles ago.
   for row: row_t do
     answered := false;
     if decision_now.valid then
@@ -325,7 +365,7 @@ begin
     assert answered = expected[ANSWER_DELAY][row] "answer not in the cycle due";
   end;
 
-  -- the pursued requests are answered ANSWER_DELAY cycles after they were presented
+  -- followed requests are answered ANSWER_DELAY cycles after they were presented
   if FAIRNESS_CHECK then
     for row: row_t do
       if pursuit[row].valid & pursuit[row].in_flight then
@@ -490,6 +530,15 @@ begin
   end;
   cover "hold row wins the crossbar against the pointer" FAIRNESS_CHECK
     | (winner_found & present0 & present1 & pointer != winner);
+  if CROSSBAR_TURN & !winner_found & turn.valid then
+    if present[turn.row] then
+      winner_found := true;
+      winner := turn.row;
+    end;
+  end;
+  cover "turn row wins the crossbar against the pointer"
+    !CROSSBAR_TURN | ROW_COUNT = 2
+    | (winner_found & turn.valid & winner = turn.row & pointer != winner & present[pointer]);
   if !winner_found then
     for step: row_t do
       candidate := (pointer + step) % ROW_COUNT;
@@ -500,10 +549,36 @@ begin
     end;
   end;
 
-  -- PURSUIT
-  if FAIRNESS_CHECK then
+  -- A row that loses here waits until it wins. The turn goes to a waiting
+  -- row one cycle after it lost, and passes on when its row wins.
+  if CROSSBAR_TURN & (!turn.valid | (winner_found & winner = turn.row)) then
+    turn_found := false;
+    for step := ROW_COUNT to 1 by -1 do
+      candidate := (turn.row + step) % ROW_COUNT;
+      if lost[candidate] & !(winner_found & winner = candidate) then
+        turn_found := true;
+        turn_next := candidate;
+      end;
+    end;
+    if turn_found then
+      turn.valid := true;
+      turn.row := turn_next;
+    elsif turn.valid then
+      turn.valid := false;
+    end;
+  end;
+  if CROSSBAR_TURN then
     for row: row_t do
       if present[row] then
+        lost[row] := !(winner_found & winner = row);
+      end;
+    end;
+  end;
+
+  -- FOLLOWED REQUESTS
+  if FAIRNESS_CHECK then
+    for row: row_t do
+      if present[row] & (!FREE_ROW_ZERO | row = 1) then
         if !pursuit[row].valid then
           pursuit[row].valid := true;
           pursuit[row].tile := choice[row];
@@ -670,9 +745,14 @@ invariant "owed rows match the leaf mask"
 invariant "the hold is held by a waiting row"
   !hold.valid | waiting[hold.row];
 
+-- With two rows the row that lost is always the one that the pointer
+-- favours next, so the turn changes no outcome and the main run omits it.
+invariant "with two rows the turn names the row that the pointer favours"
+  !CROSSBAR_TURN | ROW_COUNT != 2 | !turn.valid | pointer = turn.row;
+
 -- PROGRESS
--- Checked in the fairness run, where every request is presented again
--- until it is accepted.
+-- Checked in the fairness runs, where rows present retried requests again
+-- until they are accepted.
 liveness "every entry can drain"
   !FAIRNESS_CHECK
   | (forall slot: slot_t do

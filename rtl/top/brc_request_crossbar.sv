@@ -128,7 +128,7 @@ module brc_request_crossbar
         end
         if (!turn_valid || ((winner[b] & turn_onehot) != '0)) begin
           turn_valid <= turn_found;
-          turn_row <= turn_next;
+          turn_row <= turn_found ? turn_next : turn_row;
         end
       end
     end
