@@ -81,7 +81,8 @@
   "spec": "doc/interface.rst",
   "model": "model/brc_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "brc_bank"
   ],
   "platform": "asap7",
   "flow": {
