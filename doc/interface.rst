@@ -211,7 +211,10 @@ rows that win, so the crossbar also keeps a turn for each bank:
   waiting row after it in row order (row 15 is followed by row 0).
 * The row that holds the bank's fairness hold (see Fairness) wins over the
   turn, and the row with the turn wins over the pointer.
-* A core reset clears the turns and the waiting rows.
+* A row starts to wait in the cycle after the one in which it lost, so a
+  turn never passes to a row that lost in the same cycle.
+* A core reset clears the turns and the waiting rows, and sets each bank's
+  pointer and its last turn to row 0.
 
 A row that lost its bank therefore gets the turn after at most 15 other
 turns, and then wins the bank at its next presentation in which the holding

@@ -31,7 +31,12 @@ of the things that the combiner talks to:
 
 Inputs change at the falling edge or by non-blocking assignment at the rising
 edge, so the design samples them free of races, and the resets are driven as
-the simulation column of the reset table assumes.
+the simulation column of the reset table assumes. ``scan_en`` is 0 throughout,
+and ``test_mode`` is 0 except in the last part of the resets run.
+
+The monitor takes a reset lag of 2 cycles from the ``core_rst_n`` pin to the
+logic, and of 0 in test mode, where a reset acts at the first edge at which its
+pin is low. The reset rules below are written with this lag.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -45,9 +50,9 @@ Checks in every run
    * - answers
      - Every request is answered exactly 6 cycles later, and ``leaf_ack_valid``
        is never high otherwise. A request may go unanswered when
-       ``core_rst_n`` is low in any cycle from 2 cycles before it to 5 cycles
-       after it. Such a request may be answered only in the 2 cycles after the
-       fall.
+       ``core_rst_n`` is low in any cycle from the lag before it to 5 cycles
+       after it. Such a request may be answered only in the lag's cycles after
+       the fall.
    * - one per bank
      - At most one of the requests presented in one cycle for one bank is
        accepted.
@@ -60,6 +65,13 @@ Checks in every run
      - ``leaf_rsp_error`` is set exactly on beats that the fabric returned
        with an error response or that carry an injected double error. Data is
        checked on every other beat, so single-bit injection must be corrected.
+       A beat written to staging while the injection setting moves may carry
+       either setting, and its flag tells a double error from the other one.
+   * - counters
+     - Each ring read of ``corrected``, ``uncorrectable`` and ``axi_errors``
+       equals the beats counted from the leaves, modulo 256. The count is left
+       open only for beats cut off by a reset, and for beats written while the
+       setting moved between no injection and a single-bit one.
    * - merges
      - When a tile's multicast starts, every accepted request for that tile
        that has been answered rides on it. A second read of a tile never starts
@@ -68,6 +80,16 @@ Checks in every run
      - A request is never accepted while its row already waits on the tile,
        nor when it is presented 6 or more cycles after the tile's read rose on
        AR and before that read's multicast started.
+   * - reads
+     - An accepted request allocates unless its tile has an entry whose read
+       has not risen on AR, or rose less than 6 cycles before the request.
+       Every read on AR belongs to such an allocation, and rises no earlier
+       than ``W + 4`` cycles after it, for every window ``W`` that can be in
+       force at the allocation (a ring update is taken within 8 core cycles
+       and 3 ring cycles, a ring reset within its own length). A bank never
+       reads a tile while an entry that it allocated earlier, and that was due
+       no later, still waits for its read. Reads are judged 8 cycles after
+       they rise, once the answers to their requests are known.
    * - tree
      - One tile at a time: the rows of a multicast see the same beat in the
        same cycle, and no other row sees a beat. Each bank multicasts its tiles
@@ -83,13 +105,32 @@ Checks in every run
        ``axi_araddr[7:0]`` is 0, and ``axi_arid[4:3]`` is the tile's bank. No
        ID is issued again while its read is outstanding.
    * - reset
-     - From cycle 3 after ``core_rst_n`` falls, ``leaf_ack_valid``,
-       ``leaf_rsp_valid``, ``axi_arvalid`` and ``axi_rready`` are 0.
-       ``axi_rready`` is 1 from cycle 3 after the rise and in every cycle
-       outside reset.
+     - From cycle lag + 1 after ``core_rst_n`` falls (3, or 1 in test mode),
+       ``leaf_ack_valid``, ``leaf_rsp_valid``, ``axi_arvalid`` and
+       ``axi_rready`` are 0. ``axi_rready`` is 1 from cycle lag + 1 after the
+       rise and in every cycle outside reset. In test mode the core reset
+       also returns the core's settings and the ring counters to their
+       defaults, and the ring reset clears the ring cells alone.
    * - drain
      - At the end of each phase every accepted request has been delivered and
        every completed read has been multicast.
+
+Crossbar
+~~~~~~~~
+
+In the crossbar parts of the retry run, in its per-bank cases and in the
+three-row phase of the fairness run, the testbench follows the arbiter of
+every bank from the answers. It keeps every state that the Interface allows
+(pointer, turn, the row that last had it, the waiting rows) and drops those
+that do not give the row that the bank accepted. The state after a reset is
+open, so the pointer and the row that last had the turn start with all 16
+values. Two points of the turn rules can be read two ways, and both readings
+are kept, but one of them must then hold throughout: whether "one cycle
+later" counts from the loss or from the first cycle of waiting, and whether
+a turn passes to a row that lost in the same cycle. A row that the bank has
+retried since its last acceptance, or accepted in the last 6 cycles, may win
+out of turn, because it can hold the fairness hold. The check fails when no
+state is left.
 
 Runs
 ~~~~
@@ -108,7 +149,8 @@ prints the AXI events.
    * - ``+test=workload``
      - Credit to first beat at bank 3 for rows 0, 15 and 6. A burst from empty
        tables: four rows a cycle, one per bank, ``FETCH_SLOTS`` tiles per bank
-       with four rows each. Then 3000 cycles in which rows in groups of four
+       with four rows each, and once drained the same burst again, which every
+       fetch slot must take at once. Then 3000 cycles in which rows in groups of four
        walk shared tiles with private ones between, eager and stalling rows,
        and a fabric with gaps and interleaving. This run is also the activity
        for power.
@@ -116,25 +158,37 @@ prints the AXI events.
        (design review: peak accept rate), request to answer and credit to
        first beat at the farthest bank.
    * - ``+test=retry``
-     - Each retry cause on purpose: crossbar losers and the round-robin
-       pointer, a row asking twice, requests around the issue of a read, three
-       tiles of one set, ``FETCH_SLOTS`` + 1 tiles of one bank, and the hold:
-       bank 0 full and stalled on held credits, row 1 refused three times, a
-       slot freed for row 2, row 1 refused a fourth time, a slot freed while
-       row 3 asks for a new tile and row 4 for a tile still waiting, row 1
-       accepted, then a slot freed while row 5 asks for a new tile.
-     - Requests (all six causes), Arbitration, Requests that meet (same tile
-       and same set in consecutive cycles, last way and last slot), Fairness
-       (active at exactly the fourth refusal, counting the one that records
-       the row; a freed slot goes to the holding row; merges go on; the hold
-       passes, active, to the next waiting row).
+     - Crossbar cases: the turn against the pointer, and a turn that lapses
+       at row 13 and is then taken by row 15, where the pointer gives row 9
+       and a search from row 0 would give row 1; 20 rounds of random rows in
+       all banks. Each retry cause on purpose: a row asking twice, requests
+       around the issue of a read, three tiles of one set, ``FETCH_SLOTS`` + 1
+       tiles of one bank, and the hold: bank 0 full and stalled on held
+       credits, row 1 refused three times, a slot freed for row 2, row 1
+       refused a fourth time, a slot freed while row 3 asks for a new tile and
+       row 4 for a tile still waiting, row 1 accepted, then a slot freed while
+       row 5 asks for a new tile. Then at every bank: one tile in three
+       consecutive cycles; both ways of a set live (way 1 with an odd tag),
+       merges one and two cycles after the allocation and from the tag SRAM,
+       and a third tile of the set; a row retried six times as issued,
+       then an allocation; the bank full of row 0's tiles, row 13 refused
+       three times, a slot freed for row 6, row 13 holding the bank from its
+       fourth refusal, rows 2 and 10 held, a merge by row 14, and three freed
+       slots.
+     - Requests (all six causes), Arbitration (the turn), Requests that meet
+       (same tile and same set in consecutive cycles, last way and last
+       slot), Fairness (active at exactly the fourth refusal, counting the
+       one that records the row; issued retries record nothing; a freed slot
+       goes to the holding row; merges go on; the hold passes, active, to the
+       next waiting row, from row 13 to row 2 across row 0).
    * - ``+test=fairness``
      - The review case: bank 0's fetch slots full, then all 16 rows ask bank 0
        for eight new tiles each, one at a time, presenting every 7 cycles in
-       step. The same traffic again with each row at a random phase of the
-       7 cycles.
-     - Fairness bound (below), in step. At random phases only the common
-       checks (see Open items).
+       step. Then rows 3 and 10 in the same cycles and row 2 one cycle ahead.
+       Then all 16 rows, each at a random phase of the 7 cycles. Every tile of
+       a phase has its own set.
+     - Fairness bound (below) on every phase, and the crossbar of the
+       three-row phase.
    * - ``+test=credits``
      - A credit pulse while the credit is held. Ten tiles for one row that
        holds no credit for 300 cycles. A bank waiting for a credit against a
@@ -154,10 +208,15 @@ prints the AXI events.
    * - ``+test=ecc``
      - Injection modes 1, 2 and 3 with random bits and the wrap of a double
        error at bit 63, then other modes on each bank, fabric error responses
-       on top, and injection off. Every tile is asked for by four rows, one
-       per slice.
-     - Errors, the ``corrected``, ``uncorrectable`` and ``axi_errors``
-       counters.
+       on top. Then a sweep in three parts of 62 updates, each after a 16-cell
+       shift, which hands every bank a single-bit error at every data bit of
+       the high half and then of the low half, with a double error in every
+       fourth update, while tiles of every bank fill across the updates; the
+       counters are read after each part. Then injection off. Every tile of
+       the first batches is asked for by four rows, one per slice.
+     - Errors (correction at every bit of both halves), the ``corrected``,
+       ``uncorrectable`` and ``axi_errors`` counters, exact and with their low
+       bits in use.
    * - ``+test=axi``
      - Random traffic with AR ready 30 to 100%, latency 1 to 80 cycles, R gaps,
        interleaved reads, error responses and beats with an ID that has no
@@ -179,9 +238,17 @@ prints the AXI events.
    * - ``+test=resets``
      - Nine rounds of random traffic and fabric, each ended by a core reset, a
        ring reset or both at their minimum lengths (4 cycles, 4 ring cycles),
-       both at a random offset.
+       both at a random offset. Then in test mode: a core reset of one cycle
+       in mid-traffic, one of two cycles with a request in the cycle of the
+       rise, a ring reset of one ring cycle with a capture of counters that
+       are not zero in the ring cycle of the rise, and a ring reset in
+       mid-traffic with a ring write whose first shift is in the ring cycle
+       of the rise.
      - Resets alone and together at their minimum length from a random start
-       state; the first request after each core reset.
+       state; the first request after each core reset. Test ports (outputs
+       quiet from cycle 1, a request in the cycle of the rise answered and
+       read after the default window, the core settings and counters cleared
+       by the core reset alone, the first ring operation taking effect).
    * - ``+test=transfer``
      - A core reset in each core cycle from 0 to 8 + 3 ring cycles after an
        update (each update moves every bank's window to its neighbour by a
@@ -271,12 +338,13 @@ retires one tile every 16 cycles. With no hold the crossbar's turn and the
 slot frees fall into a fixed pattern, and 9 of the 16 rows are never
 accepted (the model shows this).
 
-With rows in step only the crossbar winner of a round reaches the bank, so a
-row joins the waiting rows only on its own turn, and while a hold is active
-the holder wins every round. A round is 7 cycles, and a rotation of the
-crossbar through 16 rows is 112 cycles. From the Interface's rules, a
-request first presented in cycle ``t0`` is accepted after at most these
-steps:
+With rows in step only the crossbar winner of a round reaches the bank, and
+while a hold is active the holder wins every round. Otherwise the row with the
+crossbar's turn wins, and the turn passes through the losers in row order, so
+a row joins the waiting rows only on its own turn. A round is 7 cycles, and a
+rotation of the turn through 16 rows is 112 cycles. From the Interface's
+rules, a request first presented in cycle ``t0`` is accepted after at most
+these steps:
 
 * Within one rotation the row has its first decision at the bank, unless a
   hold that the row is not part of becomes active first. That hold passes
@@ -300,21 +368,63 @@ must be accepted in a presentation no later than
 
    ``F(F(t0 + 112, 15) + 350, 16) + 7``
 
-which is 974 cycles after ``t0`` when a slot is freed every 16 cycles. The
-testbench evaluates this for every in-step request once the phase has
-drained and every free is known. A request whose bound needs frees that
-never came was accepted before them, and so within the bound.
+which is 974 cycles after ``t0`` when a slot is freed every 16 cycles.
 
-Eight tiles per row are enough for the bound to fail under the mechanism
-that the hold replaced (one record, cleared when its row is accepted,
-nothing passed on). In the model the worst wait is then 1,232 cycles, with 4
-requests past their bound, and 1,491 cycles with no hold at all. With the
-hold passed between waiting rows the model's worst wait is 644 cycles.
+Rows at their own phases
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-At random phases a row can lose the crossbar in every presentation and so
-never wait, and the Interface gives no bound (see Open items). The second
-phase therefore has only the common checks and the drain, and its worst wait
-is printed as ``fairness_spread_wait_cycles``.
+When each of the ``N`` rows that ask presents every round at its own phase of
+the 7 cycles, several rows can win the bank in one round. Every tile of the
+phase has its own set, so a refusal is always for slots full or held, and
+only frees decide. A request first presented in cycle ``t0`` then goes
+through these steps:
+
+* Reaching the bank. A row that loses gets the turn after at most ``N - 1``
+  other turns, one of each row at most, since the turn moves on in row order
+  and our row waits. A turn ends at its row's next presentation, a round
+  later, unless the row with an active hold presents in the same cycle. That
+  row must be one that already waited at the bank when the turn began and
+  presents at the same phase: any other row at that phase loses to the row
+  with the turn, and so cannot be refused and wait. Each such row stops a
+  given turn once, for one hold, which ends within a round after the next
+  free. With ``m`` rows at a phase, the turns of all rows therefore meet at
+  most ``B``, the sum of ``m (m - 1)`` over the 7 phases, holds. With ``G``
+  the longest gap between two frees of the phase, each such hold costs at
+  most ``G + 14`` cycles, so the row has its first decision by
+  ``t0 + 2 + 7 N + B (G + 14)`` (the 2 cycles are those before a lapsed turn
+  is taken).
+* Activation. The row is refused and waits. If no hold is active, one is
+  recorded, and its row has 3 further decisions to make. Without an active
+  hold no turn is stopped, so each comes within ``7 + 2 + 7 N`` cycles of the
+  last. We add 3 cycles for the decision itself.
+* The row then gets the hold after at most ``N - 1`` other holds, and it is
+  accepted in the round after the ``N``-th free.
+
+The request must therefore be accepted no later than ``F(R + 3 + 3 (9 + 7 N),
+N) + 7``, with ``R`` the first decision's bound above. The bound is loose: a
+phase of the fairness run gives ``B`` around 20 and bounds of 1,500 to 2,200
+cycles against worst waits near 300. It is there for a row that a
+pointer-only arbiter passes over for ever. In the three-row phase (rows 3 and
+10 at one phase, row 2 at another) ``B`` is 2, and the bound is a few hundred
+cycles.
+
+The testbench evaluates the bound for every request of a phase once it has
+drained and every free is known. A request whose bound needs frees that never
+came was accepted before them, and so within the bound. A phase fails if no
+request could be held to its bound.
+
+Eight tiles per row are enough for the in-step bound to fail under the
+mechanism that the hold replaced (one record, cleared when its row is
+accepted, nothing passed on). In the model the worst wait is then 1,169
+cycles, with 4 requests past their bound, and 1,491 cycles with no hold at
+all. With the hold passed between waiting rows the model's worst wait is 616
+cycles. At random phases, an arbiter without the turn leaves 9 rows of the
+model's seed 1 never accepted while others keep asking, and with eight tiles
+per row it breaks the bound in 11 of 20 seeds. In the three-row phase with the
+pointer alone, row 10 loses the crossbar 423 times in 3,000 cycles and is
+never accepted, which breaks its bound. With the turn, the model's worst wait
+at random phases is 273 to 357 cycles over 20 seeds, at least 1,197 cycles
+inside the bound.
 
 Latency testbench
 -----------------
@@ -343,86 +453,145 @@ Reference model
 ---------------
 
 ``model/brc_model.py`` steps the combiner one cycle at a time at transaction
-level, with the Interface's design latencies: crossbar, lookup with the
-retry causes in their order, merge and allocate, the fairness hold, windows,
-the fetch queue, eight staging slots per bank, an in-order fabric, credits
-and the tree with its turn rule. ``FETCH_SLOTS`` is read from ``brc_pkg``.
+level, with the Interface's design latencies: crossbar with its turn, lookup
+with the retry causes in their order, merge and allocate, the fairness hold,
+windows, the fetch queue, eight staging slots per bank, an in-order fabric,
+credits and the tree with its turn rule. ``FETCH_SLOTS`` is read from
+``brc_pkg``. Where the Interface leaves the crossbar open, the model passes a
+turn only to rows that waited before the cycle, takes a lapsed turn from the
+rows waiting during the cycle, and starts after reset as if row 15 had last
+had the turn. The pointer alone (``arbiter="pointer"``) is kept for
+comparison.
 
 * ``python3 model/brc_model.py figures`` prints the burst and sustained
   figures (4.0 accepts and 1.0 beats per cycle, sustained accepts below 1.0).
 * ``python3 model/brc_model.py fairness`` prints the worst fairness waits
   in step and at random phases, for the hold passed between waiting rows, the
-  single record that it replaced, and no hold (``--per-row N`` tiles each).
+  single record that it replaced, no hold, and the pointer alone, with the
+  requests past their bound, and the three-row case with and without the
+  turn (``--per-row N`` tiles each, ``--seed N``).
 * ``python3 model/brc_model.py cases`` writes ``tests/cases/bench_limits.hex``
-  (the fairness record time, the sustained slack and the fairness bound for a
-  free every 16 cycles), which the testbench reads.
+  (the fairness record time, the sustained slack and the in-step fairness
+  bound for a free every 16 cycles), which the testbench reads.
 
 ``python3 -m pytest -q tests`` runs the model's tests: each retry cause,
-merges, windows, credit to first beat, the figures, the hold (active at the
-fourth refusal, passed to the next waiting row), the fairness case and its
-bound, and checks fed with bad input to show that they fail (a late answer, a
-late acceptance, and the fairness case run with the single record and with
-no hold).
+merges, windows, the turn against the pointer and after a lapse, credit to
+first beat, the figures, the hold (active at the fourth refusal, passed to the
+next waiting row), the fairness cases and their bounds, and checks fed with
+bad input to show that they fail (a late answer, a late acceptance, an
+unserved request, the in-step case with the single record and with no hold,
+and the three-row case and random phases with the pointer alone).
 
 Results
 -------
 
 On the RTL as it stands, all twelve runs pass from registers that start at
-zero, in 7 to 10 s of simulation in all (0.25 to 0.4 s for the fairness
-run), as Verilator's wall time with the runs eight at a time. They also
-pass from random starting registers (``+verilator+rand+reset+2``, seeds 1 to
-3). The workload run gives 4.0 accepts and 1.0 beats per cycle, 6 cycles
-from request to answer and 9 from credit to first beat, and at least 0.98
-beats per cycle through the sustained window. The latency testbench measures
-3 cycles from credit to staging read and 6 from staging read to first beat.
-The model's tests pass.
+zero and from random starting registers (``+verilator+rand+reset+2``), with
+seeds 1 to 3, in about 13 s of simulation in all (2.4 and 2.9 s for the retry
+and ecc runs), as Verilator's wall time with the runs six at a time. The
+workload run gives 4.0 accepts and 1.0 beats per cycle, 6 cycles from request
+to answer and 9 from credit to first beat, and 0.99 beats per cycle through
+the sustained window. The latency testbench measures 3 cycles from credit to
+staging read and 6 from staging read to first beat. The model's tests pass.
 
-.. list-table:: Fairness, eight tiles per row
+.. list-table:: Fairness, eight tiles per row, worst wait in cycles
    :header-rows: 1
 
-   * - Hold
-     - Model, in step
-     - Testbench, in step
-     - Model, random phases
-     - Testbench, random phases
-   * - passed between waiting rows (Interface)
-     - 644
-     - 630 to 637
-     - 1,925
-     - 1,533 to 1,967
-   * - single record, no passing
-     - 1,232 (4 past the bound)
-     -
-     - 1,764
-     -
-   * - none
-     - 1,491 (5 past the bound)
-     -
-     - 1,827
-     -
+   * - Phase
+     - Model
+     - Testbench, seeds 1 to 16
+     - Held to the bound
+     - Least margin
+   * - 16 rows in step
+     - 616
+     - 616
+     - 105 to 107 of 128
+     - 345
+   * - rows 3 and 10 with row 2 one cycle ahead
+     - 
+     - 
+     - 24 of 24
+     - 152
+   * - 16 rows at random phases
+     - 273 to 357
+     - 287 to 315
+     - 32 to 77 of 128
+     - 1,176
 
-The figures are worst waits in cycles, for testbench seeds 1 to 16. In the
-testbench the in-step phase is held to its bound on 105 to 107 of its 128
-requests, with at least 328 cycles to spare. With the bound cut by 330
-cycles (a record time of 20 in place of 350) the run fails, which shows that
-the check can fail.
+Each new check was run once against a bad input, in a scratch copy of the
+testbench, to show that it fails: the random-phase bound cut to 100 cycles,
+reads required 3 cycles later than ``W + 4``, the issue order turned round,
+the test-mode part run with ``test_mode`` at 0, and double errors of a
+moving setting left uncounted. The crossbar follower failed on the turn
+search of an earlier RTL, which took the lowest waiting row after a lapse.
+
+.. list-table:: Mutants caught (bar 26 of 30 and 14 of 20)
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+   * - top, all
+     - 24 of 30
+     - 28 of 30
+   * - top, control
+     - 16 of 20
+     - 15 of 20
+   * - bank, all
+     - 24 of 30
+     - 29 of 30
+   * - bank, control
+     - 17 of 20
+     - 18 of 20
+
+The counter check had let every count pass once more than 511 beats were
+expected, because the difference modulo 256 went negative. It is now taken
+modulo 256 from below, and the counters are held exactly, which catches the
+synchronizer mutants of their low bits.
+
+The survivors change nothing that we found at the ports:
+
+* Top, the response register gate of row 11 held open: only
+  ``leaf_rsp_data`` and ``leaf_rsp_tile`` in cycles without
+  ``leaf_rsp_valid`` change, and the Interface does not specify them.
+* Top, one pair of the age order of bank 1's fetch queue: it shows only when
+  those two entries are both due and waiting, the higher-numbered one
+  allocated just before the other. The issue-order check catches the same
+  fault on other pairs (bank 0, in the workload run).
+* Top, the reset gate of check-bit row 23 in bank 2: every row is written by
+  a fill before a multicast reads it, so its value after reset never leaves
+  the bank.
+* Top, bit 3 of the hold search sum in bank 0: a scratch run with this
+  mutant passed the hold from rows 13, 5, 7 and 15, across row 0 and within
+  rows 8 to 15, and each went to the right row.
+* Top, bit 3 of the countdown of entry 11 in bank 2: with a window of 16 the
+  changed countdown still takes 16 cycles, and the runs measure other
+  windows only with few entries live.
+* Top, the clock gates of entry 13's fetch-table registers in bank 2 and of
+  entry 12's window counter in bank 3 held open: the first keeps values
+  that its own enables already keep, and the second counts on after its
+  entry is due, which the sticky due bit hides.
+* Bank, write-mask bit 0 of the way-1 tag SRAM held on: merges into way 1
+  of a tile with an odd tag, forwarded and from the SRAM, show no change, so
+  a merge rewrites that tag bit with its own value.
+* Bank, the check-bit error test of the high half's decoder: injection flips
+  data bits after the check bits are computed, so a syndrome with a single
+  bit set cannot be made at the ports.
+* Bank, the due bit of entry 21 held in the statement that sets it to 1:
+  the burst fills all 24 entries of every bank, and no read of entry 21
+  came early.
 
 Open items
 ----------
 
-* The Interface (section Fairness) says that every row that keeps
-  presenting its retried request is accepted within a bounded time. This
-  does not hold when rows present in different cycles. A row only starts to
-  wait after a decision at the bank, and the crossbar's pointer can keep it
-  from ever winning. Case: bank 0's fetch slots full, rows 3 and 10 present
-  new tiles for bank 0 in cycles ``7k``, row 2 in cycles ``7k + 6``, and each
-  row asks again as soon as it is answered. Row 2 wins its cycles alone and
-  leaves the pointer at row 3, so row 3 wins every cycle ``7k``. In the model
-  row 10 loses the crossbar 423 times in 3,000 cycles, never waits and is
-  never accepted, while rows 2 and 3 pass the hold between them. With all 16
-  rows at the random phases of the model's seed 1 and unlimited tiles, 9
-  rows are never accepted in 4,000 cycles (``python3 model/brc_model.py
-  fairness`` prints both cases). The fairness run's second phase ends only
-  because its rows run out of tiles, so no bound is checked there.
-* Scan and ``test_mode`` are not exercised here. The scan flush has its own
-  simulation.
+* The Interface leaves open the arbiter's pointer and the row that last had
+  the turn after reset, whether "one cycle later" counts from the loss or
+  from the first cycle of waiting, and whether a turn passes to a row that
+  lost in the same cycle. The testbench accepts each reading as long as it
+  holds throughout. The design passes the turn only to rows that waited
+  before the cycle.
+* ``leaf_rsp_data`` and ``leaf_rsp_tile`` in cycles without
+  ``leaf_rsp_valid`` are not specified, so they are not checked.
+* The random-phase bound is loose (see Fairness bound), and it holds for
+  the fairness run's traffic, in which every tile has its own set.
+* Scan is not exercised here. The scan flush has its own simulation.

@@ -21,9 +21,11 @@ module brc_top_tb;
   localparam int GROUP_FAIR = 2;         // fairness, rows in step
   localparam int GROUP_SUSTAIN = 3;
   localparam int GROUP_FAIR_SPREAD = 4;  // fairness, rows at random phases
+  localparam int GROUP_BURST_AGAIN = 5;
 
   localparam int ROUND = 7;              // a retried request is presented again at the earliest
   localparam int ROTATION = ROWS * ROUND;
+  localparam int HOLD_REFUSALS = 4;      // refusals that make a recorded hold active
 
   localparam int MOST_ERRORS = 20;
 
@@ -216,9 +218,9 @@ module brc_top_tb;
     logic [31:0] tile;
     int          beats;
     logic [15:0] rresp_error;
-    logic [15:0] double_error;   // injection that sets the error flag
-    logic [15:0] unknown;        // beat written while the injection setting moved
-    logic [15:0] injected;       // beat written with a single-bit injection
+    logic [31:0] inject_mode;    // injection mode of each beat as written to staging,
+    logic [31:0] inject_other;   // and the other one that it can be while a setting moves
+    logic [15:0] unknown;        // beat of a tile that is not the expected one
     int          complete;
   } fill_t;
 
@@ -229,6 +231,25 @@ module brc_top_tb;
     int          first;
     int          last;
   } multicast_t;
+
+  typedef struct {
+    logic [31:0] tile;
+    int          presented;      // the request that allocated the entry
+    int          window_low;     // the window in force at allocation, when a change
+    int          window_high;    // of the settings leaves it open
+  } allocation_t;
+
+  typedef struct {
+    logic [31:0] tile;
+    int          rise;
+  } rise_t;
+
+  typedef struct {
+    int          first;          // cycles in which the core may take the new window
+    int          last;
+    logic [7:0]  old_window;
+    logic [7:0]  new_window;
+  } window_change_t;
 
   // RUN STATE
   string test_name = "workload";
@@ -242,6 +263,8 @@ module brc_top_tb;
   bit    finished = 1'b0;
   int    fairness_per_row = 8;
   int    rst_history [64];
+  int    reset_lag = 2;           // cycles from the reset pin to the logic: 2, or 0 in test mode
+  bit    core_rst_rising = 1'b0;  // the core reset pin rises in the next cycle
 
   // ROW MODELS
   request_t   wish_queue   [ROWS][$];
@@ -305,10 +328,19 @@ module brc_top_tb;
   logic [4:0]  prev_arid = '0;
   int          stray_beats = 0;
 
+  // ENTRIES AND THEIR READS
+  allocation_t    allocations [BANKS][$];   // entries whose read has not been seen yet
+  int             allocated_at [logic [31:0]];
+  rise_t          rises [$];                // reads on AR, judged once their requests are answered
+  window_change_t window_changes [BANKS][$];
+
   // ARBITRATION
-  bit rr_check = 1'b0;
-  bit rr_known [BANKS];
-  int rr_pointer [BANKS];
+  longint crossbar_states [BANKS][$];
+  int     crossbar_accepted_at [BANKS][ROWS];
+  int     crossbar_overflows = 0;
+  bit     crossbar_enable = 1'b0;     // follow the crossbar of every bank in this phase
+  int     row_count = ROWS;       // loop bounds that Verilator does not unroll
+  int     bank_count = BANKS;
 
   // SETTINGS AND COUNTERS AS THE BENCH EXPECTS THEM
   logic [135:0] ring_image = '0;
@@ -338,6 +370,7 @@ module brc_top_tb;
   int burst_last_accept = NONE;
   int burst_accepts = 0;
   int burst_retries = 0;
+  int burst_again_retries = 0;
   int burst_tiles = 0;
   int burst_multicasts = 0;
   int burst_beat_first = NONE;
@@ -368,10 +401,10 @@ module brc_top_tb;
     return rst_in(at - 1) && !rst_in(at);
   endfunction
 
-  // A request may be lost when the core reset is low in any cycle from 2 cycles
+  // A request may be lost when the core reset is low in any cycle from the reset lag
   // before it to 5 cycles after it.
   function automatic bit excused(input int presented);
-    return rst_low_in(presented - 2, presented + 5);
+    return rst_low_in(presented - reset_lag, presented + 5);
   endfunction
 
   // SLICES OF PACKED PORTS
@@ -450,6 +483,7 @@ module brc_top_tb;
     if (retry) begin
       log_outcome(row, item, RETRY);
       if (request.group == GROUP_BURST) burst_retries = burst_retries + 1;
+      if (request.group == GROUP_BURST_AGAIN) burst_again_retries = burst_again_retries + 1;
       request.ready = cycle + 1 + row_retry_delay[row];
       retry_queue[row].push_back(request);
       return;
@@ -457,6 +491,7 @@ module brc_top_tb;
 
     log_outcome(row, item, ACCEPT);
     accepts_total = accepts_total + 1;
+    note_acceptance(tile, item.cycle);
     if (row_waits_on(row, tile, item.cycle)) begin
       fail($sformatf("row %0d accepted for tile %h in cycle %0d while it already waits on that tile", row, tile, item.cycle));
     end
@@ -487,43 +522,263 @@ module brc_top_tb;
     if (request.group == GROUP_FAIR_SPREAD) begin
       wait_cycles = item.cycle - request.first_cycle;
       if (wait_cycles > fairness_spread_wait_worst) fairness_spread_wait_worst = wait_cycles;
+      fairness_accepts.push_back('{row: row, tile: tile, first: request.first_cycle, accepted: item.cycle});
     end
   endfunction
 
-  function automatic void check_arbitration(input logic [15:0] asked [BANKS], input logic [15:0] taken [BANKS]);
-    int expected;
+  // The crossbar of each bank is followed as a set of possible states, because the
+  // Interface leaves the pointer and the last turn after reset open, and two of its
+  // turn rules can be read two ways (see crossbar_next). Each state is packed as:
+  //   [15:0] rows waiting at the bank, [31:16] rows retried by the bank since their
+  //   last acceptance (candidates for the fairness hold), [35:32] pointer,
+  //   [36] turn valid, [40:37] turn row, [44:41] row that last had the turn,
+  //   [47:45] reading of the turn rules (see crossbar_next).
+  function automatic int next_after(input int row, input logic [15:0] rows);
+    for (int step = 1; step <= row_count; step++) begin
+      if (rows[(row + step) % ROWS]) return (row + step) % ROWS;
+    end
+    return -1;
+  endfunction
+
+  function automatic longint crossbar_pack(input logic [15:0] waiting, input logic [15:0] refused, input int pointer,
+                                           input bit turn_valid, input int turn, input int last, input int reading);
+    longint state;
+    state = 0;
+    state[15:0] = waiting;
+    state[31:16] = refused;
+    state[35:32] = 4'(pointer);
+    state[36] = turn_valid;
+    state[40:37] = 4'(turn);
+    state[44:41] = 4'(last);
+    state[47:45] = 3'(reading);
+    return state;
+  endfunction
+
+  function automatic void crossbar_restart(input int bank);
+    crossbar_states[bank].delete();
+    for (int index = 0; index < 8 * row_count * row_count; index++) begin
+      crossbar_states[bank].push_back(crossbar_pack('0, '0, index % ROWS, 1'b0, 0, (index / ROWS) % ROWS, index / (ROWS * ROWS)));
+    end
+    for (int row = 0; row < row_count; row++) crossbar_accepted_at[bank][row] = NONE;
+  endfunction
+
+  // Reading bit 0: a row with no turn takes it from the rows waiting after this
+  // cycle's arbitration (1) or from those waiting during it (0). Bit 2, with bit 0
+  // at 0: this cycle's winner is left out. Bit 1: the turn passes from its winner to
+  // the rows waiting after this cycle's arbitration (0) or before it (1).
+  function automatic longint crossbar_next(input longint state, input logic [15:0] asked, input int winner, input bit retried);
+    logic [15:0] waiting;
+    logic [15:0] refused;
+    logic [15:0] after;
+    logic [15:0] source;
+    int pointer;
+    bit turn_valid;
+    int turn;
+    int last;
+    int reading;
+    int next;
+
+    waiting = state[15:0];
+    refused = state[31:16];
+    pointer = int'(state[35:32]);
+    turn_valid = state[36];
+    turn = int'(state[40:37]);
+    last = int'(state[44:41]);
+    reading = int'(state[47:45]);
+
+    after = waiting;
+    if (asked != 0) begin
+      after = (waiting | asked) & ~(16'd1 << winner);
+      pointer = (winner + 1) % ROWS;
+      if (retried) refused[winner] = 1'b1;
+      else refused[winner] = 1'b0;
+    end
+
+    if (turn_valid && asked != 0 && winner == turn) begin
+      source = reading[1] ? (waiting & ~(16'd1 << turn)) : after;
+      next = next_after(turn, source);
+      if (next >= 0) begin
+        turn = next;
+        last = next;
+      end else begin
+        turn_valid = 1'b0;
+        last = turn;
+      end
+    end else if (!turn_valid) begin
+      if (reading[0]) source = after;
+      else if (reading[2] && asked != 0) source = waiting & ~(16'd1 << winner);
+      else source = waiting;
+      next = next_after(last, source);
+      if (next >= 0) begin
+        turn_valid = 1'b1;
+        turn = next;
+        last = next;
+      end
+    end
+    return crossbar_pack(after, refused, pointer, turn_valid, turn, last, reading);
+  endfunction
+
+  // One presentation cycle of one bank: asked holds the rows that named the bank,
+  // accepted the row that the bank accepted (or -1). The row with the fairness hold
+  // wins over the turn and the pointer, so a row that the bank has retried, or
+  // accepted in the last 6 cycles, may also win.
+  function automatic void crossbar_cycle(input int bank, input int presented, input logic [15:0] asked, input int accepted);
+    longint next_states [$];
+    bit     seen [longint];
+    longint state;
+    logic [15:0] refused;
+    int     predicted;
+    int     pointer;
+    bit     hold_candidate;
+    string  predictions;
+
+    if (crossbar_states[bank].size() == 0) crossbar_restart(bank);
+    predictions = "";
+    foreach (crossbar_states[bank][index]) begin
+      state = crossbar_states[bank][index];
+      if (asked == 0) begin
+        next_states.push_back(crossbar_next(state, asked, -1, 1'b0));
+        continue;
+      end
+      refused = state[31:16];
+      pointer = int'(state[35:32]);
+      predicted = -1;
+      if (state[36] && asked[state[40:37]]) predicted = int'(state[40:37]);
+      for (int step = 0; step < row_count && predicted < 0; step++) begin
+        if (asked[(pointer + step) % ROWS]) predicted = (pointer + step) % ROWS;
+      end
+      if (predictions.len() < 40) predictions = {predictions, $sformatf(" %0d", predicted)};
+      for (int row = 0; row < row_count; row++) begin
+        if (!asked[row]) continue;
+        if (accepted >= 0 && row != accepted) continue;
+        hold_candidate = refused[row] || (crossbar_accepted_at[bank][row] != NONE && crossbar_accepted_at[bank][row] >= presented - 6);
+        if (row == predicted || hold_candidate) next_states.push_back(crossbar_next(state, asked, row, accepted < 0));
+      end
+    end
+
+    if (trace && asked != 0) $display("TRACE crossbar presented %0d bank %0d asked %h accepted %0d states %0d predicted%s",
+                                      presented, bank, asked, accepted, crossbar_states[bank].size(), predictions);
+    crossbar_states[bank].delete();
+    foreach (next_states[index]) begin
+      if (!seen.exists(next_states[index])) begin
+        seen[next_states[index]] = 1'b1;
+        crossbar_states[bank].push_back(next_states[index]);
+      end
+    end
+    if (accepted >= 0) crossbar_accepted_at[bank][accepted] = presented;
+
+    if (crossbar_states[bank].size() == 0) begin
+      fail($sformatf("bank %0d took row %0d of rows %h presented in cycle %0d; the pointer and the turn give row%s",
+                     bank, accepted, asked, presented, predictions));
+      crossbar_restart(bank);
+    end else if (crossbar_states[bank].size() > 4096) begin
+      crossbar_overflows = crossbar_overflows + 1;
+      crossbar_restart(bank);
+    end
+  endfunction
+
+  function automatic void check_arbitration(input int presented, input logic [15:0] asked [BANKS], input logic [15:0] taken [BANKS]);
     int winner;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (asked[bank] == 0) continue;
+    for (int bank = 0; bank < bank_count; bank++) begin
       if ($countones(taken[bank]) > 1) begin
         fail($sformatf("bank %0d accepted rows %h from one cycle", bank, taken[bank]));
       end
-      if (!rr_check) begin
-        rr_known[bank] = 1'b0;
+      if (!crossbar_enable) begin
+        crossbar_states[bank].delete();
+        continue;
+      end
+      if (excused(presented)) begin
+        crossbar_restart(bank);
         continue;
       end
       winner = -1;
-      for (int row = 0; row < ROWS; row++) begin
+      for (int row = 0; row < row_count; row++) begin
         if (taken[bank][row]) winner = row;
       end
-      if (rr_known[bank]) begin
-        expected = -1;
-        for (int step = 0; step < ROWS; step++) begin
-          if (expected < 0 && asked[bank][(rr_pointer[bank] + step) % ROWS]) expected = (rr_pointer[bank] + step) % ROWS;
+      crossbar_cycle(bank, presented, asked[bank], winner);
+    end
+  endfunction
+
+
+  // WINDOWS AND READS
+
+  // The core takes a new window at some cycle from first to last.
+  function automatic void note_window_change(input int bank, input int first, input int last, input logic [7:0] after);
+    window_change_t change;
+    change.first = first;
+    change.last = last;
+    change.old_window = window_now[bank];
+    change.new_window = after;
+    window_changes[bank].push_back(change);
+    if (window_changes[bank].size() > 8) void'(window_changes[bank].pop_front());
+  endfunction
+
+  // The windows that can be in force in cycle at.
+  function automatic void window_range(input int bank, input int at, output int low, output int high);
+    int base;
+    base = window_changes[bank].size() > 0 ? int'(window_changes[bank][0].old_window) : int'(window_now[bank]);
+    foreach (window_changes[bank][index]) begin
+      if (window_changes[bank][index].last < at) base = int'(window_changes[bank][index].new_window);
+    end
+    low = base;
+    high = base;
+    foreach (window_changes[bank][index]) begin
+      if (window_changes[bank][index].first <= at && at <= window_changes[bank][index].last) begin
+        low = low < int'(window_changes[bank][index].new_window) ? low : int'(window_changes[bank][index].new_window);
+        high = high > int'(window_changes[bank][index].new_window) ? high : int'(window_changes[bank][index].new_window);
+        low = low < int'(window_changes[bank][index].old_window) ? low : int'(window_changes[bank][index].old_window);
+        high = high > int'(window_changes[bank][index].old_window) ? high : int'(window_changes[bank][index].old_window);
+      end
+    end
+  endfunction
+
+  // An accepted request allocates unless its tile has an entry whose read rose less
+  // than 6 cycles before the request or has not risen yet.
+  function automatic void note_acceptance(input logic [31:0] tile, input int presented);
+    allocation_t entry;
+    int          bank;
+    if (allocated_at.exists(tile)) begin
+      if (!tile_reads.exists(tile) || tile_reads[tile].rise < allocated_at[tile] || tile_reads[tile].rise > presented - 6) return;
+    end
+    bank = bank_of(tile);
+    entry.tile = tile;
+    entry.presented = presented;
+    window_range(bank, presented + 3, entry.window_low, entry.window_high);
+    allocations[bank].push_back(entry);
+    allocated_at[tile] = presented;
+  endfunction
+
+  // A read is judged 8 cycles after it rose on AR, when the answers to every request
+  // that it could belong to have been seen. It must follow its allocation by at least
+  // W + 4 cycles, and no older entry of its bank that was due as early may still wait.
+  function automatic void judge_reads();
+    rise_t       read;
+    allocation_t mine;
+    int          bank;
+    int          found;
+    while (rises.size() > 0 && rises[0].rise + 8 <= cycle) begin
+      read = rises.pop_front();
+      bank = bank_of(read.tile);
+      found = -1;
+      foreach (allocations[bank][index]) begin
+        if (found < 0 && allocations[bank][index].tile == read.tile && allocations[bank][index].presented <= read.rise - 4) found = index;
+      end
+      if (found < 0) begin
+        fail($sformatf("read of tile %h rose on AR in cycle %0d with no accepted request for it", read.tile, read.rise));
+        continue;
+      end
+      mine = allocations[bank][found];
+      allocations[bank].delete(found);
+      if (read.rise - mine.presented < mine.window_low + 4) begin
+        fail($sformatf("tile %h allocated by the request of cycle %0d read in cycle %0d, earlier than the window %0d allows",
+                       read.tile, mine.presented, read.rise, mine.window_low));
+      end
+      foreach (allocations[bank][index]) begin
+        if (allocations[bank][index].presented < mine.presented &&
+            allocations[bank][index].presented + allocations[bank][index].window_high <= mine.presented + mine.window_low) begin
+          fail($sformatf("bank %0d read tile %h (allocated in cycle %0d) in cycle %0d before tile %h, allocated in cycle %0d and due as early",
+                         bank, read.tile, mine.presented, read.rise, allocations[bank][index].tile, allocations[bank][index].presented));
         end
-        if (winner >= 0 && winner != expected) begin
-          fail($sformatf("bank %0d took row %0d of rows %h, round-robin pointer %0d gives row %0d",
-                         bank, winner, asked[bank], rr_pointer[bank], expected));
-        end
-        rr_pointer[bank] = (expected + 1) % ROWS;
-      end else if ($countones(asked[bank]) == 1) begin
-        for (int row = 0; row < ROWS; row++) begin
-          if (asked[bank][row]) rr_pointer[bank] = (row + 1) % ROWS;
-        end
-        rr_known[bank] = 1'b1;
-      end else if (winner >= 0) begin
-        rr_pointer[bank] = (winner + 1) % ROWS;
-        rr_known[bank] = 1'b1;
       end
     end
   endfunction
@@ -538,7 +793,7 @@ module brc_top_tb;
     int          latency;
 
     n = cycle;
-    window_open = fall_at(n - 2) || fall_at(n - 1);
+    window_open = (reset_lag >= 2 && fall_at(n - 2)) || (reset_lag >= 1 && fall_at(n - 1));
     for (int index = 0; index < BANKS; index++) begin
       asked[index] = '0;
       taken[index] = '0;
@@ -598,12 +853,12 @@ module brc_top_tb;
         end
       end
     end
-    if (n >= check_from) check_arbitration(asked, taken);
+    if (n >= check_from) check_arbitration(n - 6, asked, taken);
   endfunction
 
   function automatic void monitor_credits();
     for (int row = 0; row < ROWS; row++) begin
-      if (leaf_credit[row] && !rst_low_in(cycle - 3, cycle) && !credit_held[row]) begin
+      if (leaf_credit[row] && !rst_low_in(cycle - reset_lag - 1, cycle) && !credit_held[row]) begin
         credit_held[row] = 1'b1;
         credit_cycle[row] = cycle;
       end
@@ -644,7 +899,6 @@ module brc_top_tb;
       if (stream_fill.tile != tile) begin
         fail($sformatf("bank %0d multicast tile %h ahead of tile %h, which was staged first", stream_bank, tile, stream_fill.tile));
         stream_fill.unknown = '1;
-        stream_fill.double_error = '0;
         stream_fill.rresp_error = '0;
       end
     end
@@ -714,9 +968,56 @@ module brc_top_tb;
     multicast_log.push_back(entry);
   endfunction
 
+  function automatic bit single_injection(input logic [1:0] mode);
+    return mode == 2'd1 || mode == 2'd3;
+  endfunction
+
+  // The error flag tells a double error from the other setting of a beat written while
+  // the setting moved, so the counters stay exact unless no injection and a single one
+  // are both possible.
   function automatic void check_beat();
     logic [31:0] expected;
+    logic [1:0]  mode;
+    logic [1:0]  other;
+    bit          rresp;
+    bit          seen_flag;
     bit          flag;
+    bit          double;
+    bit          check_data;
+    int          first_row;
+
+    mode = stream_fill.inject_mode[2*stream_beat +: 2];
+    other = stream_fill.inject_other[2*stream_beat +: 2];
+    rresp = stream_fill.rresp_error[stream_beat];
+    first_row = -1;
+    for (int row = ROWS - 1; row >= 0; row--) if (stream_mask[row]) first_row = row;
+    seen_flag = leaf_rsp_error[first_row];
+
+    // expected flag and counters
+    if (stream_fill.unknown[stream_beat]) begin
+      counter_slack[stream_bank] = counter_slack[stream_bank] + 1;
+    end else if (rresp) begin
+      flag = 1'b1;
+      double = mode == 2'd2 && other == 2'd2;
+      check_data = mode != 2'd2 && other != 2'd2;
+      if (double) uncorrectable_expect[stream_bank] = uncorrectable_expect[stream_bank] + 1;
+      else if (single_injection(mode) && single_injection(other)) corrected_expect[stream_bank] = corrected_expect[stream_bank] + 1;
+      else if (mode != other) counter_slack[stream_bank] = counter_slack[stream_bank] + 1;
+    end else begin
+      double = seen_flag && (mode == 2'd2 || other == 2'd2);
+      if (mode == 2'd2 && other == 2'd2) double = 1'b1;
+      flag = double;
+      check_data = !double;
+      if (double) begin
+        uncorrectable_expect[stream_bank] = uncorrectable_expect[stream_bank] + 1;
+      end else begin
+        if (mode == 2'd2) mode = other;
+        if (other == 2'd2) other = mode;
+        if (single_injection(mode) && single_injection(other)) corrected_expect[stream_bank] = corrected_expect[stream_bank] + 1;
+        else if (mode != other) counter_slack[stream_bank] = counter_slack[stream_bank] + 1;
+      end
+    end
+
     for (int row = 0; row < ROWS; row++) begin
       if (!stream_mask[row]) continue;
       if (slice_of(leaf_rsp_tile, row) != stream_tile) begin
@@ -726,11 +1027,10 @@ module brc_top_tb;
         fail($sformatf("row %0d: last flag %0d on beat %0d of tile %h", row, leaf_rsp_last[row], stream_beat, stream_tile));
       end
       if (!stream_fill.unknown[stream_beat]) begin
-        flag = stream_fill.rresp_error[stream_beat] || stream_fill.double_error[stream_beat];
         if (leaf_rsp_error[row] != flag) begin
           fail($sformatf("row %0d: error flag %0d on beat %0d of tile %h, expected %0d", row, leaf_rsp_error[row], stream_beat, stream_tile, flag));
         end
-        if (!stream_fill.double_error[stream_beat]) begin
+        if (check_data) begin
           expected = expected_slice(stream_tile, stream_beat, stream_slice[row]);
           if (slice_of(leaf_rsp_data, row) != expected) begin
             fail($sformatf("row %0d: beat %0d of tile %h slice %0d is %h, expected %h",
@@ -742,11 +1042,6 @@ module brc_top_tb;
       row_buffer[row] = row_buffer[row] + 1;
       if (stream_beat == BEATS - 1) row_tile_complete[row] = 1'b1;
     end
-
-    // staging read counters
-    if (stream_fill.unknown[stream_beat]) counter_slack[stream_bank] = counter_slack[stream_bank] + 1;
-    else if (stream_fill.double_error[stream_beat]) uncorrectable_expect[stream_bank] = uncorrectable_expect[stream_bank] + 1;
-    else if (stream_fill.injected[stream_beat]) corrected_expect[stream_bank] = corrected_expect[stream_bank] + 1;
 
     stream_beat = stream_beat + 1;
     if (stream_beat == BEATS) begin
@@ -779,10 +1074,8 @@ module brc_top_tb;
   function automatic void mark_fill_beat(inout fill_t fill, input int bank, input int beat);
     bit unsure;
     unsure = cycle >= inject_unsure_from && cycle <= inject_unsure_until;
-    fill.double_error[beat] = (inject_mode_now[bank] == 2'd2);
-    fill.injected[beat] = (inject_mode_now[bank] == 2'd1 || inject_mode_now[bank] == 2'd3);
-    if (unsure && (inject_mode_before[bank] == 2'd2) != (inject_mode_now[bank] == 2'd2)) fill.unknown[beat] = 1'b1;
-    if (unsure && inject_mode_before[bank] != inject_mode_now[bank]) counter_slack[bank] = counter_slack[bank] + 1;
+    fill.inject_mode[2*beat +: 2] = inject_mode_now[bank];
+    fill.inject_other[2*beat +: 2] = unsure ? inject_mode_before[bank] : inject_mode_now[bank];
   endfunction
 
   function automatic void monitor_axi();
@@ -793,7 +1086,7 @@ module brc_top_tb;
     int          bank;
 
     n = cycle;
-    live = !rst_low_in(n - 3, n);
+    live = !rst_low_in(n - reset_lag - 1, n);
 
     if (n >= check_from) begin
       // read address
@@ -803,17 +1096,17 @@ module brc_top_tb;
       if (axi_arvalid) begin
         if (axi_araddr[7:0] != 8'h00) fail($sformatf("araddr %h is not tile aligned", axi_araddr));
         if (axi_arid[4:3] != axi_araddr[9:8]) fail($sformatf("arid %h does not name the bank of tile %h", axi_arid, axi_araddr[39:8]));
-        if (!rst_in(n - 3)) fail("arvalid high while the core is in reset");
+        if (!rst_in(n - reset_lag - 1)) fail("arvalid high while the core is in reset");
       end
-      if (prev_arvalid && !prev_arready && !rst_low_in(n - 3, n)) begin
+      if (prev_arvalid && !prev_arready && !rst_low_in(n - reset_lag - 1, n)) begin
         if (!axi_arvalid || axi_araddr != prev_araddr || axi_arid != prev_arid) begin
           fail($sformatf("AR for tile %h changed before arready", prev_araddr[39:8]));
         end
       end
 
       // read data ready
-      if (!rst_low_in(n - 3, n) && !axi_rready) fail("rready low outside reset");
-      if (!rst_in(n - 3) && axi_rready) fail("rready high while the core is in reset");
+      if (!rst_low_in(n - reset_lag - 1, n) && !axi_rready) fail("rready low outside reset");
+      if (!rst_in(n - reset_lag - 1) && axi_rready) fail("rready high while the core is in reset");
     end
 
     if (trace && axi_arvalid && !(prev_arvalid && !prev_arready)) $display("TRACE %0d AR rise id %h tile %h", n, axi_arid, axi_araddr[39:8]);
@@ -827,6 +1120,7 @@ module brc_top_tb;
           fail($sformatf("second read of tile %h while its read of cycle %0d has no multicast yet", tile, tile_reads[tile].rise));
         end
         tile_reads[tile] = '{tile: tile, rise: n, first_beat: NONE};
+        rises.push_back('{tile: tile, rise: n});
         event_entry.tile = tile;
         event_entry.rise = n;
         event_entry.id = axi_arid;
@@ -880,14 +1174,35 @@ module brc_top_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       foreach (staged[bank][index]) counter_slack[bank] = counter_slack[bank] + BEATS;
       staged[bank].delete();
-      rr_known[bank] = 1'b0;
     end
     for (int id = 0; id < 32; id++) fills[id].valid = 1'b0;
     tile_reads.delete();
+    for (int bank = 0; bank < BANKS; bank++) allocations[bank].delete();
+    allocated_at.delete();
+    rises.delete();
     stream_active = 1'b0;
-    stream_ignore_until = cycle + 2;
+    stream_ignore_until = cycle + reset_lag;
     last_multicast_end = NONE;
     credit_probe_row = -1;
+
+    // in test mode the core reset also clears the core's copy of the settings and the
+    // ring counters, while the ring cells keep their values
+    if (test_mode) begin
+      inject_unsure_from = cycle - 1;
+      inject_unsure_until = cycle + 1;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        note_window_change(bank, cycle - 1, cycle + 1, 8'd16);
+        inject_mode_before[bank] = inject_mode_now[bank];
+        window_now[bank] = 8'd16;
+        inject_mode_now[bank] = 2'd0;
+        inject_bit_now[bank] = 6'd0;
+        corrected_expect[bank] = 0;
+        uncorrectable_expect[bank] = 0;
+        counter_slack[bank] = 0;
+      end
+      axi_errors_expect = 0;
+      axi_errors_slack = 0;
+    end
   endfunction
 
   function automatic void monitor_cycle();
@@ -896,6 +1211,7 @@ module brc_top_tb;
     monitor_credits();
     monitor_responses();
     monitor_axi();
+    judge_reads();
     if (fall_at(cycle)) flush_for_reset();
   endfunction
 
@@ -1002,7 +1318,7 @@ module brc_top_tb;
 
       // requests
       present = 1'b0;
-      if (!core_rst_n) begin
+      if (!core_rst_n && !core_rst_rising) begin
         if (junk_in_reset && $urandom_range(3, 0) == 0) begin
           request = new_request(fresh_tile($urandom_range(BANKS - 1, 0)), 2'($urandom_range(3, 0)), GROUP_NONE);
           present = 1'b1;
@@ -1292,6 +1608,7 @@ module brc_top_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       base = bank_base(bank);
       inject_mode_before[bank] = inject_mode_now[bank];
+      note_window_change(bank, cycle - 4, cycle + settle_cycles + 4, ring_image[base +: 8]);
       window_now[bank] = ring_image[base +: 8];
       inject_mode_now[bank] = ring_image[base + 8 +: 2];
       inject_bit_now[bank] = ring_image[base + 10 +: 6];
@@ -1365,15 +1682,19 @@ module brc_top_tb;
   endtask
 
   function automatic int wrap_difference(input int seen, input int expected);
-    return (seen - expected + 256) % 256;
+    return ((seen - expected) % 256 + 256) % 256;
   endfunction
 
   // Counters are compared modulo 256, with a slack for beats whose count a reset or a
   // moving setting leaves open.
   task automatic check_counters(input string what);
     logic [135:0] image;
-    int seen;
     ring_read(image);
+    check_ring_image(image, what);
+  endtask
+
+  function automatic void check_ring_image(input logic [135:0] image, input string what);
+    int seen;
     for (int bank = 0; bank < BANKS; bank++) begin
       if (image[bank_base(bank) +: 8] != window_now[bank]) begin
         fail($sformatf("%s: bank %0d window reads %0d, expected %0d", what, bank, image[bank_base(bank) +: 8], window_now[bank]));
@@ -1382,6 +1703,8 @@ module brc_top_tb;
         fail($sformatf("%s: bank %0d injection reads mode %0d bit %0d", what, bank,
                        image[bank_base(bank) + 8 +: 2], image[bank_base(bank) + 10 +: 6]));
       end
+      if (trace) $display("TRACE %s: bank %0d corrected %0d uncorrectable %0d, slack %0d", what, bank,
+                          corrected_expect[bank] % 256, uncorrectable_expect[bank] % 256, counter_slack[bank]);
       seen = int'(image[bank_base(bank) + 16 +: 8]);
       if (wrap_difference(seen, corrected_expect[bank]) > counter_slack[bank]) begin
         fail($sformatf("%s: bank %0d corrected reads %0d, expected %0d", what, bank, seen, corrected_expect[bank] % 256));
@@ -1395,7 +1718,7 @@ module brc_top_tb;
     if (wrap_difference(seen, axi_errors_expect) > axi_errors_slack) begin
       fail($sformatf("%s: axi_errors reads %0d, expected %0d", what, seen, axi_errors_expect % 256));
     end
-  endtask
+  endfunction
 
   function automatic void expect_ring_defaults();
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -1416,6 +1739,7 @@ module brc_top_tb;
   // ==========================================================================
 
   function automatic void ring_reset_falls();
+    for (int bank = 0; bank < BANKS; bank++) note_window_change(bank, cycle - 4, cycle + 1000000, 8'd16);
     inject_unsure_from = cycle - 4;
     inject_unsure_until = cycle + cycles_from_ns(10.0 * ring_period_ns) + 12;
     for (int bank = 0; bank < BANKS; bank++) inject_mode_before[bank] = inject_mode_now[bank];
@@ -1423,13 +1747,26 @@ module brc_top_tb;
   endfunction
 
   // Beats read from staging while the reset clears the counters may be counted or not.
+  // In test mode the ring reset clears the ring cells alone, and the core may take
+  // their defaults or keep its settings until the next update.
   function automatic void ring_reset_rises();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      window_changes[bank][window_changes[bank].size() - 1].last = cycle + cycles_from_ns(4.0 * ring_period_ns) + 12;
+    end
+    ring_image = '0;
+    if (test_mode) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        window_now[bank] = 8'd16;
+        inject_mode_now[bank] = 2'd0;
+        inject_bit_now[bank] = 6'd0;
+      end
+      return;
+    end
     expect_ring_defaults();
     if (ring_busy_at_reset) begin
       for (int bank = 0; bank < BANKS; bank++) counter_slack[bank] = 3 * BEATS;
       axi_errors_slack = 3 * BEATS;
     end
-    ring_image = '0;
   endfunction
 
   // Ring cycle 0 is the one whose falling edge changes the reset.
@@ -1477,8 +1814,7 @@ module brc_top_tb;
       driven[row] = new_request('0, 2'd0, GROUP_NONE);
     end
     for (int bank = 0; bank < BANKS; bank++) begin
-      rr_known[bank] = 1'b0;
-      rr_pointer[bank] = 0;
+      crossbar_restart(bank);
       fresh_set[bank] = $urandom_range(127, 0);
     end
     for (int id = 0; id < 32; id++) fills[id] = '{default: 0};
@@ -1580,6 +1916,19 @@ module brc_top_tb;
       fail($sformatf("burst: %0d beats took %0d cycles, the tree idled", BEATS * burst_multicasts, multicast_span));
     end
 
+    // the same burst again: every fetch slot of every bank was freed and takes a tile
+    // again at once, and the tiles themselves are no longer live
+    burst_again_retries = 0;
+    for (int offset = 0; offset < 4 * tiles_per_bank; offset++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        void'(present(4 * ((offset + 1) % 4) + bank, make_tile(23'(tag), 7'((set_base + offset / 4) % 128), 2'(bank)),
+                      2'($urandom_range(3, 0)), GROUP_BURST_AGAIN));
+      end
+      step();
+    end
+    drain();
+    if (burst_again_retries != 0) fail($sformatf("second burst of the same tiles: %0d requests retried", burst_again_retries));
+
     // sustained traffic: rows in groups of four walk shared tiles, with private ones between
     set_fabric(950, 10, 40, 20, 1'b1, 0, 0);
     source_walk = 1'b1;
@@ -1617,6 +1966,162 @@ module brc_top_tb;
   endtask
 
   // Causes of retry and the meetings of the Interface table, each provoked on purpose.
+  // The lookup cases of the Interface at one bank, with rows of every number.
+  task automatic bank_cases(input int bank);
+    logic [31:0] tile;
+    logic [31:0] way0;
+    logic [31:0] way1;
+    logic [31:0] third;
+    logic [31:0] primer;
+    int first;
+    int at;
+    int set;
+    int last;
+    int reads;
+
+    // one tile in three consecutive cycles: one entry and one read
+    tile = fresh_tile(bank);
+    first = present(13, tile, 2'd0);
+    step();
+    void'(present(2, tile, 2'd1));
+    step();
+    void'(present(10, tile, 2'd2));
+    expect_outcome(13, first, ACCEPT, "allocation");
+    expect_outcome(2, first + 1, ACCEPT, "merge in the next cycle");
+    expect_outcome(10, first + 2, ACCEPT, "merge two cycles after the allocation");
+    drain();
+    reads = 0;
+    foreach (ar_log[index]) if (ar_log[index].tile == tile && ar_log[index].rise >= first) reads++;
+    if (reads != 1) fail($sformatf("bank %0d: tile %h merged in consecutive cycles read %0d times", bank, tile, reads));
+
+    // both ways of a set live, way 1 with an odd tag, merges one and two cycles after
+    // the allocation and from the tag SRAM, then a third tile of the set
+    set = (fresh_set[bank] + 64) % 128;
+    fresh_tag = (fresh_tag | 1) + 1;
+    way0 = make_tile(23'(fresh_tag), 7'(set), 2'(bank));
+    way1 = make_tile(23'(fresh_tag + 1), 7'(set), 2'(bank));
+    third = make_tile(23'(fresh_tag + 3), 7'(set), 2'(bank));
+    fresh_tag = fresh_tag + 4;
+    first = present(12, way0, 2'd0);
+    step();
+    void'(present(11, way1, 2'd1));
+    step();
+    void'(present(9, way1, 2'd2));
+    step();
+    void'(present(7, way1, 2'd3));
+    step();
+    void'(present(14, way0, 2'd1));
+    step(2);
+    void'(present(15, way1, 2'd0));
+    step(2);
+    void'(present(3, way1, 2'd2));
+    step();
+    void'(present(4, third, 2'd1));
+    expect_outcome(12, first, ACCEPT, "way 0");
+    expect_outcome(11, first + 1, ACCEPT, "way 1, the set's last way");
+    expect_outcome(9, first + 2, ACCEPT, "merge into way 1 in the next cycle");
+    expect_outcome(7, first + 3, ACCEPT, "merge into way 1 two cycles later");
+    expect_outcome(14, first + 4, ACCEPT, "merge into way 0");
+    expect_outcome(15, first + 6, ACCEPT, "merge into way 1 from the tag SRAM");
+    expect_outcome(3, first + 8, ACCEPT, "second merge into way 1 from the tag SRAM");
+    expect_outcome(4, first + 9, RETRY, "set full");
+    wait_accepted(4, third, first + 9, at);
+    last = multicast_start(way0, first);
+    if (multicast_start(way1, first) != NONE && (last == NONE || multicast_start(way1, first) < last)) last = multicast_start(way1, first);
+    if (last == NONE || at <= last) fail($sformatf("bank %0d: tile %h accepted in cycle %0d while both ways of its set were live", bank, third, at));
+    drain();
+
+    // a row retried six times because the read of its tile was issued records no hold
+    row_credit_mode[5] = CREDIT_HOLD;
+    primer = fresh_tile((bank + 1) % BANKS);
+    first = present(5, primer);
+    wait_multicast_end(primer, first, last);
+    tile = fresh_tile(bank);
+    void'(present(5, tile));
+    wait_staged(tile);
+    first = present(6, tile, 2'd3);
+    while (cycle < first + 6 * ROUND) step();
+    at = present(8, fresh_tile(bank));
+    for (int refusal = 0; refusal < 6; refusal++) expect_outcome(6, first + ROUND * refusal, RETRY, "issued");
+    expect_outcome(8, at, ACCEPT, "allocation after another row was retried (issued) six times");
+    drain();
+
+    hold_case(bank, '{13, 2, 10}, 14, 6);
+  endtask
+
+  // The bank full with tiles of row 0, which holds its credit. Row order[0] is refused
+  // three times, a slot freed then goes to row early, and the fourth refusal makes the
+  // hold active. Rows order[1] and order[2] wait, and a merge by row merger goes on.
+  // Each freed slot goes to the holding row, and the hold passes to the next waiting
+  // row after it in row order: order[1], then order[2].
+  task automatic hold_case(input int bank, input int order [3], input int merger, input int early);
+    logic [31:0] primer;
+    logic [31:0] fillers [$];
+    logic [31:0] wanted [3];
+    int presented [3];
+    int merged;
+    int first;
+    int at;
+    int last;
+    int taken;
+    int seen;
+    int phase;                     // a presentation of the holding row
+
+    row_credit_mode[0] = CREDIT_HOLD;
+    primer = fresh_tile((bank + 1) % BANKS);
+    first = present(0, primer);
+    wait_multicast_end(primer, first, last);
+    for (int index = 0; index < SLOTS; index++) begin
+      fillers.push_back(fresh_tile(bank));
+      void'(present(0, fillers[index], 2'(index)));
+      step();
+    end
+    step(60);
+    wanted[0] = fresh_tile(bank);
+    presented[0] = present(order[0], wanted[0]);
+
+    // a slot freed after three refusals goes to any row
+    while (cycle < presented[0] + (HOLD_REFUSALS - 2) * ROUND + 1) step();
+    row_enable[order[0]] = 1'b0;
+    for (int refusal = 0; refusal < HOLD_REFUSALS - 1; refusal++) expect_outcome(order[0], presented[0] + ROUND * refusal, RETRY, "slots full");
+    release_credit(0);
+    wait_multicast_end(fillers[0], first, last);
+    seen = present(early, fresh_tile(bank));
+    expect_outcome(early, seen, ACCEPT, "allocation with the hold recorded, three refusals");
+    row_enable[order[0]] = 1'b1;
+    phase = cycle + 1;
+    step();
+    expect_outcome(order[0], phase, RETRY, "slots full, fourth refusal");
+    wanted[1] = fresh_tile(bank);
+    presented[1] = present(order[1], wanted[1]);
+    step(2);
+    wanted[2] = fresh_tile(bank);
+    presented[2] = present(order[2], wanted[2]);
+    step();
+    if ((presented[2] + 1 - phase) % ROUND == 0) step();
+    merged = present(merger, fillers[SLOTS - 1], 2'd3);
+    expect_outcome(order[1], presented[1], RETRY, "held");
+    expect_outcome(order[2], presented[2], RETRY, "held");
+    expect_outcome(merger, merged, ACCEPT, "merge while the hold is active");
+    foreach (fillers[index]) if (accepted_at(0, fillers[index], first) == NONE) fail($sformatf("bank %0d: filler %0d not accepted", bank, index));
+
+    taken = 0;
+    for (int turn = 0; turn < 3; turn++) begin
+      release_credit(0);
+      wait_accepted(order[turn], wanted[turn], presented[turn], at);
+      for (int other = 0; other < 3; other++) begin
+        seen = accepted_at(order[other], wanted[other], presented[other]);
+        if (other != turn && seen != NONE && seen > taken && seen <= at) begin
+          fail($sformatf("bank %0d: row %0d took a freed slot in cycle %0d ahead of row %0d, which held the bank",
+                         bank, order[other], seen, order[turn]));
+        end
+      end
+      taken = at;
+    end
+    fillers.delete();
+    drain();
+  endtask
+
   task automatic run_retry();
     logic [31:0] tile;
     logic [31:0] other;
@@ -1635,29 +2140,73 @@ module brc_top_tb;
 
     set_fabric(1000, 8, 8, 0, 1'b0, 0, 0);
 
-    // crossbar: the round-robin pointer after a lone request of row 7 is row 8
-    rr_check = 1'b1;
+    // crossbar: after a lone request of row 7 the pointer is at row 8, so row 8 beats
+    crossbar_enable = 1'b1;
+    // row 3, which takes the turn and ends it alone, leaving the pointer at row 4
     void'(present(7, fresh_tile(2)));
     step(10);
-    first = present(0, fresh_tile(2));
-    void'(present(5, fresh_tile(2)));
-    void'(present(9, fresh_tile(2)));
-    expect_outcome(9, first, ACCEPT, "crossbar, pointer at row 8");
-    expect_outcome(0, first, RETRY, "crossbar loser");
-    expect_outcome(5, first, RETRY, "crossbar loser");
-    expect_outcome(0, first + 7, ACCEPT, "crossbar, pointer at row 10");
-    expect_outcome(5, first + 7, RETRY, "crossbar loser");
-    expect_outcome(5, first + 14, ACCEPT, "crossbar, last row");
+    first = present(3, fresh_tile(2));
+    void'(present(8, fresh_tile(2)));
+    expect_outcome(8, first, ACCEPT, "crossbar, pointer at row 8");
+    expect_outcome(3, first, RETRY, "crossbar loser");
+    expect_outcome(3, first + ROUND, ACCEPT, "crossbar, lone row with the turn");
+    void'(present(6, fresh_tile(2)));
+    step(10);
 
-    // crossbar in all four banks at once
-    for (int round = 0; round < 6; round++) begin
+    // the pointer at row 7 takes row 7, rows 5 and 12 wait, and the turn goes to row 5,
+    // the first waiting row after row 3, where the pointer at row 8 would take row 12
+    first = present(5, fresh_tile(2));
+    void'(present(7, fresh_tile(2)));
+    void'(present(12, fresh_tile(2)));
+    while (cycle < first + ROUND - 1) step();
+    second = present(9, fresh_tile(2));
+    if (second != first + ROUND) fail($sformatf("crossbar case placed in cycle %0d, expected %0d", second, first + ROUND));
+    expect_outcome(7, first, ACCEPT, "crossbar, pointer at row 7");
+    expect_outcome(5, first, RETRY, "crossbar loser");
+    expect_outcome(12, first, RETRY, "crossbar loser");
+    expect_outcome(5, first + ROUND, ACCEPT, "crossbar, turn at row 5 against the pointer at row 8");
+    expect_outcome(9, first + ROUND, RETRY, "crossbar loser to the turn");
+    expect_outcome(12, first + ROUND, RETRY, "crossbar loser to the turn");
+    drain();
+
+    // the turn lapses at row 13. Rows 1, 9 and 15 then lose, and row 15, the first
+    // waiting row after row 13, takes the turn, where the pointer at row 6 gives row 9
+    // and a search from row 0 would give row 1.
+    void'(present(4, fresh_tile(1)));
+    step(10);
+    first = present(5, fresh_tile(1));
+    void'(present(13, fresh_tile(1)));
+    expect_outcome(5, first, ACCEPT, "crossbar, pointer at row 5");
+    expect_outcome(13, first, RETRY, "crossbar loser");
+    expect_outcome(13, first + ROUND, ACCEPT, "crossbar, lone row with the turn");
+    first = present(1, fresh_tile(1));
+    void'(present(9, fresh_tile(1)));
+    void'(present(14, fresh_tile(1)));
+    void'(present(15, fresh_tile(1)));
+    step(2);
+    second = present(5, fresh_tile(1));
+    expect_outcome(14, first, ACCEPT, "crossbar, pointer at row 14");
+    expect_outcome(1, first, RETRY, "crossbar loser");
+    expect_outcome(9, first, RETRY, "crossbar loser");
+    expect_outcome(15, first, RETRY, "crossbar loser");
+    expect_outcome(5, second, ACCEPT, "crossbar, lone row while row 15 has the turn");
+    expect_outcome(15, first + ROUND, ACCEPT, "crossbar, turn after row 13 at row 15");
+    expect_outcome(1, first + ROUND, RETRY, "crossbar loser to the turn");
+    expect_outcome(9, first + ROUND, RETRY, "crossbar loser to the turn");
+    expect_outcome(1, first + 2 * ROUND, ACCEPT, "crossbar, turn passed to row 1");
+    expect_outcome(9, first + 3 * ROUND, ACCEPT, "crossbar, turn passed to row 9");
+    drain();
+
+    // crossbar in all four banks at once, with losers presenting new tiles in the
+    // cycles right after their loss
+    for (int round = 0; round < 20; round++) begin
       for (int row = 0; row < ROWS; row++) begin
-        if ($urandom_range(1, 0)) void'(present(row, fresh_tile($urandom_range(3, 0)), 2'($urandom_range(3, 0))));
+        if ($urandom_range(3, 0) == 0) void'(present(row, fresh_tile($urandom_range(3, 0)), 2'($urandom_range(3, 0))));
       end
-      step(3);
+      step($urandom_range(3, 1));
     end
     drain();
-    rr_check = 1'b0;
+    crossbar_enable = 1'b0;
 
     // same row, same tile, consecutive cycles: the second waits
     tile = fresh_tile(1);
@@ -1814,28 +2363,41 @@ module brc_top_tb;
     end
     fillers.delete();
     drain();
+
+    crossbar_enable = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) bank_cases(bank);
+    crossbar_enable = 1'b0;
   endtask
 
-  // All rows ask bank 0 for new tiles while its fetch slots are full.
-  task automatic fairness_phase(input bit in_step);
-    int start;
+  // Every tile of a fairness phase has its own set, so that no request is refused for
+  // set full and frees of fetch slots alone decide the bounds.
+  function automatic logic [31:0] fairness_tile(input int row, input int index);
+    fresh_tag = fresh_tag + 1;
+    return make_tile(23'(fresh_tag), 7'((row + ROWS * index) % 128), 2'd0);
+  endfunction
+
+  // Bank 0's fetch slots are filled, then the rows with a phase of 0 or more ask it for
+  // new tiles, one at a time, each presenting again every round at its own
+  // phase (cycles ahead of the others).
+  task automatic fairness_phase(input int phase [ROWS], input int tiles, input int group, output int start);
     set_fabric(1000, 8, 12, 0, 1'b0, 0, 0);
+    fairness_accepts.delete();
     for (int index = 0; index < SLOTS; index++) begin
-      void'(present(index % ROWS, fresh_tile(0), 2'($urandom_range(3, 0))));
+      void'(present(index % ROWS, fairness_tile(index % ROWS, 7 - index / ROWS), 2'($urandom_range(3, 0))));
       step();
     end
     for (int row = 0; row < ROWS; row++) begin
+      if (phase[row] < 0) continue;
       row_gap[row] = ROUND;
       row_one_at_a_time[row] = 1'b1;
       row_enable[row] = 1'b0;
-      for (int index = 0; index < fairness_per_row; index++) begin
-        void'(present(row, fresh_tile(0), 2'($urandom_range(3, 0)), in_step ? GROUP_FAIR : GROUP_FAIR_SPREAD));
-      end
+      for (int index = 0; index < tiles; index++) void'(present(row, fairness_tile(row, index), 2'($urandom_range(3, 0)), group));
     end
     step(2);
     start = cycle;
     for (int row = 0; row < ROWS; row++) begin
-      row_last_present[row] = in_step ? start : start - $urandom_range(ROUND - 1, 0);
+      if (phase[row] < 0) continue;
+      row_last_present[row] = start - phase[row];
       row_enable[row] = 1'b1;
     end
     drain(8000);
@@ -1845,40 +2407,102 @@ module brc_top_tb;
     end
   endtask
 
+  // Latest presentation that accepts a request first presented in cycle first, with
+  // each row presenting every round at its own phase (see Fairness bound in the
+  // verification notes), or NONE while the frees that it needs have not been seen.
+  function automatic int spread_latest(input int first, input int rows, input int blockers, input int gap);
+    int reach;
+    int active;
+    int last;
+    reach = first + 2 + rows * ROUND + blockers * (gap + 2 * ROUND);
+    active = reach + 3 + (HOLD_REFUSALS - 1) * (ROUND + 2 + rows * ROUND);
+    last = free_seen_after(0, active, rows);
+    return last == NONE ? NONE : last + ROUND;
+  endfunction
+
   // Every slot free of the phase is known once it has drained. A request whose bound
   // needs frees that never came was accepted before them, and so within the bound.
-  function automatic void check_fairness_bound();
+  function automatic void check_fairness_bound(input string what, input int phase [ROWS], input int tiles, input int start);
     int latest;
     int checked;
     int margin;
+    int rows;
+    int blockers;
+    int gap;
+    int previous;
+    int count [ROUND];
+    bit in_step;
+
+    rows = 0;
+    in_step = 1'b1;
+    for (int index = 0; index < ROUND; index++) count[index] = 0;
+    for (int row = 0; row < ROWS; row++) begin
+      if (phase[row] < 0) continue;
+      rows = rows + 1;
+      count[phase[row]] = count[phase[row]] + 1;
+      if (phase[row] != 0) in_step = 1'b0;
+    end
+    if (rows < ROWS) in_step = 1'b0;
+    blockers = 0;
+    for (int index = 0; index < ROUND; index++) blockers = blockers + count[index] * (count[index] - 1);
+    gap = BEATS;
+    previous = NONE;
+    foreach (multicast_ends[0][index]) begin
+      if (multicast_ends[0][index] <= start) continue;
+      if (previous != NONE && multicast_ends[0][index] - previous > gap) gap = multicast_ends[0][index] - previous;
+      previous = multicast_ends[0][index];
+    end
+
     checked = 0;
     margin = NONE;
     foreach (fairness_accepts[index]) begin
       fair_accept_t item;
       item = fairness_accepts[index];
-      latest = fairness_latest(bank_of(item.tile), item.first);
+      latest = in_step ? fairness_latest(0, item.first) : spread_latest(item.first, rows, blockers, gap);
       if (latest == NONE) continue;
       checked = checked + 1;
       if (margin == NONE || latest - item.accepted < margin) margin = latest - item.accepted;
       if (item.accepted > latest) begin
-        fail($sformatf("row %0d: tile %h first presented in cycle %0d accepted in cycle %0d, after the fairness bound (cycle %0d)",
-                       item.row, item.tile, item.first, item.accepted, latest));
+        fail($sformatf("%s: row %0d tile %h first presented in cycle %0d accepted in cycle %0d, after the fairness bound (cycle %0d)",
+                       what, item.row, item.tile, item.first, item.accepted, latest));
       end
     end
-    if (fairness_accepts.size() != ROWS * fairness_per_row) begin
-      fail($sformatf("%0d of %0d in-step fairness requests accepted", fairness_accepts.size(), ROWS * fairness_per_row));
+    if (fairness_accepts.size() != rows * tiles) begin
+      fail($sformatf("%s: %0d of %0d fairness requests accepted", what, fairness_accepts.size(), rows * tiles));
     end
-    if (checked == 0) fail("no in-step fairness request was held to the bound");
-    $display("fairness bound checked on %0d of %0d requests, least margin %0d cycles", checked, fairness_accepts.size(), margin);
+    if (checked == 0) fail($sformatf("%s: no fairness request was held to the bound", what));
+    $display("fairness bound, %s: checked on %0d of %0d requests, least margin %0d cycles", what, checked, fairness_accepts.size(), margin);
   endfunction
 
   task automatic run_fairness();
-    fairness_phase(1'b1);
-    check_fairness_bound();
-    fairness_phase(1'b0);
+    int phase [ROWS];
+    int start;
+
+    // the review case, rows in step
+    for (int row = 0; row < ROWS; row++) phase[row] = 0;
+    fairness_phase(phase, fairness_per_row, GROUP_FAIR, start);
+    check_fairness_bound("rows in step", phase, fairness_per_row, start);
+
+    // rows 3 and 10 present in the same cycles and row 2 one cycle ahead: the pointer
+    // alone would give every cycle of rows 3 and 10 to row 3
+    for (int row = 0; row < ROWS; row++) phase[row] = -1;
+    phase[2] = 1;
+    phase[3] = 0;
+    phase[10] = 0;
+    crossbar_enable = 1'b1;
+    fairness_phase(phase, fairness_per_row, GROUP_FAIR_SPREAD, start);
+    crossbar_enable = 1'b0;
+    check_fairness_bound("rows 2, 3 and 10", phase, fairness_per_row, start);
+
+    // every row at a random phase
+    for (int row = 0; row < ROWS; row++) phase[row] = $urandom_range(ROUND - 1, 0);
+    fairness_spread_wait_worst = 0;
+    fairness_phase(phase, fairness_per_row, GROUP_FAIR_SPREAD, start);
+    check_fairness_bound("rows at random phases", phase, fairness_per_row, start);
+
     $display("FIGURE fairness_wait_cycles %0d", fairness_wait_worst);
     $display("FIGURE fairness_spread_wait_cycles %0d", fairness_spread_wait_worst);
-    $display("fairness bound %0d cycles with a slot freed every 16 cycles", fairness_bound_cycles);
+    $display("fairness bound %0d cycles in step with a slot freed every 16 cycles", fairness_bound_cycles);
   endtask
 
   task automatic run_credits();
@@ -2122,6 +2746,51 @@ module brc_top_tb;
     drain();
   endtask
 
+  // Word k of the injection sweep: a double error in every fourth word, otherwise a
+  // single error in the high half and then in the low half at each data bit in turn.
+  function automatic logic [15:0] sweep_word(input int index);
+    int single;
+    if (index % 4 == 3) return {6'((index * 7) % 64), 2'd2, 8'd16};
+    single = (index - index / 4) % 128;
+    return {6'(single % 64), single < 64 ? 2'd3 : 2'd1, 8'd16};
+  endfunction
+
+  // Each update after a 16-cell shift hands every bank the next word of the sweep (bank
+  // b takes word step + 2 * (3 - b)), while tiles of every bank are filled and read.
+  // Tiles whose fill spans an update mix the two settings.
+  task automatic ecc_sweep(input int first_word, input int steps);
+    logic [16*16-1:0] stream;
+    bit ignored;
+    bit sweeping;
+    for (int index = 0; index < 16; index++) stream[16*index +: 16] = sweep_word(first_word + index);
+    sweeping = 1'b1;
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_shift_in(stream[RING_CELLS-1:0], RING_CELLS);
+        ring_update_now();
+        for (int step_index = 0; step_index < steps; step_index++) begin
+          for (int index = 0; index < 16; index++) begin
+            int position;
+            position = RING_CELLS + 16 * step_index + index;
+            ring_step(1'b0, 1'b1, 1'b0, sweep_word(first_word + position / 16)[position % 16], ignored);
+          end
+          ring_update_now();
+        end
+        sweeping = 1'b0;
+      end
+      begin
+        while (sweeping) begin
+          for (int bank = 0; bank < BANKS; bank++) begin
+            void'(present(4 * $urandom_range(3, 0) + bank, fresh_tile(bank), 2'($urandom_range(3, 0))));
+          end
+          step($urandom_range(100, 70));
+        end
+      end
+    join
+    drain();
+  endtask
+
   task automatic run_ecc();
     logic [7:0] window [BANKS];
     logic [1:0] mode [BANKS];
@@ -2152,6 +2821,14 @@ module brc_top_tb;
     program_settings(window, mode, bit_index);
     ecc_batch(4);
     check_counters("second injection");
+
+    // every data bit of both halves in every bank, with double errors between, read
+    // back three times so that the low counter bits take many values
+    set_fabric(1000, 6, 20, 100, 1'b1, 0, 0);
+    for (int part = 0; part < 3; part++) begin
+      ecc_sweep(60 * part, 62);
+      check_counters($sformatf("injection sweep, part %0d", part));
+    end
 
     // injection off
     mode = '{2'd0, 2'd0, 2'd0, 2'd0};
@@ -2330,6 +3007,89 @@ module brc_top_tb;
         program_settings(window, mode, bit_index);
       end
     end
+
+    run_test_mode_resets();
+  endtask
+
+  // Test mode with scan_en at 0: each reset acts at the first edge at which its pin is
+  // low, so the outputs are quiet from cycle 1 and a request in the cycle of the rise
+  // is answered.
+  task automatic run_test_mode_resets();
+    logic [7:0]   window [BANKS];
+    logic [1:0]   mode [BANKS];
+    logic [5:0]   bit_index [BANKS];
+    logic [135:0] image;
+    logic [31:0]  tile;
+    int presented;
+    bit ignored;
+
+    drain();
+    test_mode = 1'b1;
+    reset_lag = 0;
+    window = '{8'd12, 8'd27, 8'd19, 8'd33};
+    mode = '{2'd0, 2'd0, 2'd0, 2'd0};
+    bit_index = '{6'd0, 6'd0, 6'd0, 6'd0};
+    program_settings(window, mode, bit_index);
+
+    // a core reset of one cycle in mid-traffic, then of two cycles with a request in
+    // the cycle of the rise
+    set_fabric(900, 4, 20, 50, 1'b1, 0, 0);
+    junk_in_reset = 1'b1;
+    random_traffic(300, 16, 300);
+    core_reset_pulse(1);
+    random_traffic(200, 0, 300, 1'b1);
+    for (int row = 0; row < ROWS; row++) row_source_permille[row] = 0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    step();
+    tile = fresh_tile(3);
+    presented = present(6, tile, 2'd2);
+    core_rst_rising = 1'b1;
+    step();
+    core_rst_n = 1'b1;
+    core_rst_rising = 1'b0;
+    junk_in_reset = 1'b0;
+    if (!fall_at(presented - 2)) fail($sformatf("test mode: request placed in cycle %0d, not in the cycle of the rise", presented));
+    expect_outcome(6, presented, ACCEPT, "test mode, request in the cycle in which the core reset rises");
+    expect_read_delay(tile, presented, window_now[3], "test mode, request in the cycle in which the core reset rises");
+    drain();
+
+    // counters that read other than their reset values, then a ring reset of one ring
+    // cycle with a capture in the cycle of the rise
+    mode = '{2'd1, 2'd3, 2'd1, 2'd2};
+    bit_index = '{6'd7, 6'd44, 6'd63, 6'd20};
+    program_settings(window, mode, bit_index);
+    set_fabric(1000, 4, 12, 0, 1'b1, 100, 0);
+    ecc_batch(2);
+    ring_reset_pulse(1);
+    ring_step(1'b1, 1'b0, 1'b0, 1'b0, ignored);
+    for (int index = 0; index < RING_CELLS; index++) ring_step(1'b0, 1'b1, 1'b0, 1'b0, image[index]);
+    check_ring_image(image, "test mode, capture in the cycle in which the ring reset rises");
+    mode = '{2'd0, 2'd0, 2'd0, 2'd0};
+    bit_index = '{6'd0, 6'd0, 6'd0, 6'd0};
+    program_settings(window, mode, bit_index);
+
+    // a ring reset of one ring cycle, with the first shift of a ring write in the
+    // cycle of the rise
+    set_fabric(900, 4, 20, 50, 1'b1, 0, 0);
+    random_traffic(200, 16, 300);
+    window = '{8'd21, 8'd6, 8'd40, 8'd15};
+    ring_reset_pulse(1);
+    ring_shift_in(settings_image(window, mode, bit_index), RING_CELLS);
+    ring_update_now();
+    wait_settled();
+    drain();
+    check_counters("test mode, ring write from the cycle in which the ring reset rises");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      tile = fresh_tile(bank);
+      presented = present(bank + 8, tile);
+      expect_read_delay(tile, presented, window_now[bank], "test mode, window written from the ring reset's rise");
+      drain();
+    end
+
+    test_mode = 1'b0;
+    reset_lag = 2;
+    step(4);
   endtask
 
   // Resets in each cycle of a ring-to-core settings transfer. Each step shifts one bank
@@ -2577,6 +3337,7 @@ module brc_top_tb;
     wait (finished);
     step(10);
 
+    if (crossbar_overflows > 0) $display("crossbar followed from scratch %0d times, with too many possible states", crossbar_overflows);
     if (accept_latency_worst > 0) $display("FIGURE accept_cycles %0d", accept_latency_worst);
     if (credit_to_beat_worst > 0) $display("FIGURE credit_to_beat_cycles %0d", credit_to_beat_worst);
     $display("FIGURE cycles %0d", cycle);

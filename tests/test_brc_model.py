@@ -81,6 +81,30 @@ def test_slots_run_out():
     assert answers(combiner, 1)[0] == (5 + slots, "slots full")
 
 
+def test_crossbar_turn_wins_over_the_pointer():
+    # row 3 takes the turn and ends it alone; rows 5 and 12 then lose to row 7, and row 5, the
+    # first waiting row after row 3, wins where the pointer at row 8 gives row 9
+    schedule = {3: [(7, tile(1, 1, 2), 0)], 10: [(3, tile(2, 2, 2), 0), (8, tile(3, 3, 2), 0)],
+                20: [(6, tile(4, 4, 2), 0)], 30: [(5, tile(5, 5, 2), 0), (7, tile(6, 6, 2), 0), (12, tile(7, 7, 2), 0)],
+                37: [(9, tile(8, 8, 2), 0)]}
+    combiner = run(model.Combiner(), schedule, 60)
+    assert answers(combiner, 3) == [(10, "crossbar"), (17, "allocate")]
+    assert answers(combiner, 5) == [(30, "crossbar"), (37, "allocate")]
+    assert answers(combiner, 9)[0] == (37, "crossbar")
+
+
+def test_turn_after_a_lapse_starts_after_its_last_row():
+    # the turn lapses at row 13; rows 1, 9 and 15 lose, and row 15 takes the turn where the
+    # pointer at row 6 gives row 9 and a search from row 0 would give row 1
+    schedule = {3: [(4, tile(1, 1, 1), 0)], 10: [(5, tile(2, 2, 1), 0), (13, tile(3, 3, 1), 0)],
+                25: [(1, tile(4, 4, 1), 0), (9, tile(8, 8, 1), 0), (14, tile(5, 5, 1), 0), (15, tile(6, 6, 1), 0)],
+                27: [(5, tile(7, 7, 1), 0)]}
+    combiner = run(model.Combiner(), schedule, 70)
+    assert answers(combiner, 15) == [(25, "crossbar"), (32, "allocate")]
+    assert answers(combiner, 1) == [(25, "crossbar"), (32, "crossbar"), (39, "allocate")]
+    assert answers(combiner, 9) == [(25, "crossbar"), (32, "crossbar"), (39, "crossbar"), (46, "allocate")]
+
+
 def test_crossbar_takes_rows_round_robin():
     schedule = {3: [(7, tile(1, 1, 2), 0)], 10: [(0, tile(2, 2, 2), 0), (5, tile(3, 3, 2), 0), (9, tile(4, 4, 2), 0)]}
     combiner = run(model.Combiner(), schedule, 30)
@@ -157,14 +181,28 @@ def test_sustained_accepts_stay_under_one_per_cycle():
 
 def test_fairness_review_case_is_bounded():
     waits, _ = model.fairness(in_step=True)
-    assert len(waits) == model.FAIRNESS_PER_ROW * model.ROWS
+    assert len(model.waits_of(waits)) == model.FAIRNESS_PER_ROW * model.ROWS
     assert model.fairness_violations(waits) == []
-    assert max(wait for wait, *_ in waits) < model.fairness_bound_cycles()
+    assert max(wait for wait, _ in model.waits_of(waits)) < model.fairness_bound_cycles()
 
 
 def test_review_case_starves_nine_rows_without_a_hold():
     assert len(model.starved_rows(hold="none")[0]) == 9
     assert model.starved_rows(hold="passing")[0] == []
+
+
+def test_random_phases_are_bounded():
+    for seed in (1, 2, 3):
+        waits, _ = model.fairness(in_step=False, seed=seed)
+        assert len(model.waits_of(waits)) == model.FAIRNESS_PER_ROW * model.ROWS
+        assert any(latest is not None for *_, latest in waits)
+        assert model.fairness_violations(waits) == []
+
+
+def test_crossbar_case_serves_every_row():
+    waits, _ = model.fairness(in_step=False, cycles=3000, phases=model.CROSSBAR_CASE)
+    assert {row for _, row in model.waits_of(waits)} == set(model.CROSSBAR_CASE)
+    assert model.fairness_violations(waits) == []
 
 
 def test_fairness_bound_for_a_free_every_16_cycles():
@@ -182,15 +220,25 @@ def test_answer_check_flags_a_late_answer():
 
 
 def test_fairness_check_flags_a_late_acceptance():
-    on_time = (500, 4, 100, 600, 600)
-    late = (501, 6, 100, 601, 600)
-    assert model.fairness_violations([on_time, late]) == [late]
+    on_time = (4, 100, 600, 600)
+    late = (6, 100, 601, 600)
+    unserved = (7, 100, None, 600)
+    pending = (8, 100, None, None)
+    assert model.fairness_violations([on_time, late, unserved, pending]) == [late, unserved]
 
 
 def test_fairness_check_fails_the_single_record():
     for mechanism in ("single", "none"):
         waits, _ = model.fairness(in_step=True, hold=mechanism)
         assert model.fairness_violations(waits) != []
+
+
+def test_fairness_check_fails_the_pointer_alone():
+    waits, _ = model.fairness(in_step=False, cycles=3000, phases=model.CROSSBAR_CASE, arbiter="pointer")
+    assert 10 not in {row for _, row in model.waits_of(waits)}
+    assert [row for row, *_ in model.fairness_violations(waits)] == [10]
+    waits, _ = model.fairness(in_step=False, seed=1, arbiter="pointer")
+    assert model.fairness_violations(waits) != []
 
 
 # CASES FOR THE BENCH
