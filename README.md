@@ -18,7 +18,7 @@ review.
 ## Status
 
 The design is placed at both levels and is not signed off. Every figure
-below comes from commit STATUS_COMMIT or earlier, as the run named beside
+below comes from commit b3e1c06 or earlier, as the run named beside
 it. Placement figures are at the slow corner with 5% OCV, the clock
 uncertainty, scan flops and clock gates in, and ideal clocks; the top's
 figures across bank pins rest on views of the placed bank and are
@@ -86,7 +86,7 @@ It runs the reference model's tests, the latency testbench, `signoff run
 --only lock,design,bench` and the mutants at both levels, the bank flow
 through global placement with its floorplan and scan check, and `signoff
 run --early` on the placed bank and on the top's synthesized netlist. It
-takes about 25 minutes on four cores. `make model` runs the Murphi models
+takes about 20 minutes on four cores. `make model` runs the Murphi models
 (about 8 minutes). The flow's stages have a target each (`make bank-place`,
 `make bank-views`, `make top-place`, `make top-check` and so on), and each
 stage is rerun when the content of its inputs changes.
