@@ -49,7 +49,37 @@ early-top: bank-views top-synth
 
 # CI
 
-ci: test mutants-top mutants-bank early-bank early-top
+# The early top check takes views of the placed bank, so that CI stops at
+# placement.
+ci: test coverage mutants-top mutants-bank early-bank
+	$(MAKE) early-top BANK_STAGE=3_place
+
+# SIGN-OFF
+# Both levels from the sources to GDS, the whole sign-off of each, and the
+# project's own checks on the final layouts. The top's run reads the bank's
+# from build/signoff/brc_bank. With -k every check runs despite a failure.
+
+.PHONY: signoff signoff-bank signoff-top own-checks
+
+signoff: signoff-bank signoff-top own-checks
+
+signoff-bank: bank-gds bank-views
+	signoff run signoff/brc_bank.toml -j $(JOBS)
+
+signoff-top: top-gds signoff-bank
+	signoff run signoff/brc_top.toml -j $(JOBS)
+
+own-checks: scan-flush-bank scan-flush-top reset-x-bank reset-x-top layout-bank layout-top flat-timing
+
+# The own checks read the final layouts, which these build first.
+scan-flush-bank reset-x-bank layout-bank: | bank-final
+scan-flush-top reset-x-top layout-top flat-timing: | bank-final top-final
+
+# OWN CHECKS
+
+include checks/coverage.mk
+include checks/scan.mk
+include checks/reset.mk
 
 # MODEL CHECKING (outside CI)
 

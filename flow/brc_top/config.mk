@@ -22,6 +22,8 @@ export SYNTH_ARGS = -noabc -nofsm
 # BANK VIEWS
 export BANK_VIEWS ?= build/brc_bank
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/brc_bank.lef
+export ADDITIONAL_GDS = $(BANK_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # CORNERS
 export CORNERS = WC BC

@@ -1,8 +1,19 @@
 source flow/scripts/open.tcl
 read_db $::env(BUILD_DIR)/$::env(REPORT_STAGE).odb
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc constraints/$::env(DESIGN_NAME)_func.sdc
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set spef $::env(BUILD_DIR)/$::env(REPORT_STAGE).spef
+if {[file exists $spef]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 set reports $::env(REPORTS_DIR)/$::env(REPORT_STAGE)
 
 # TIMING IN THE FUNCTIONAL MODE

@@ -1,0 +1,12 @@
+# Settings of the top's stages from the clock tree on.
+
+# CLOCK TREE
+set ::env(CTS_BUFFERS) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Each bank's clock pins are hung on the top's register tree after it is
+# built, ahead of the top's registers by the bank's own mean insertion at the
+# slow corner, so that the bank's registers are clocked with the top's.
+source $::env(BANK_VIEWS)/brc_bank_latency_WC.tcl
+set ::off_tree [list \
+  [list brc_bank core_clk core_clk $bank_latency(core_clk)] \
+  [list brc_bank ring_clk ring_clk $bank_latency(ring_clk)]]

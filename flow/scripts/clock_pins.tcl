@@ -1,0 +1,201 @@
+# Clock pins that the tree builder would put on a tree of their own: taken
+# off before the tree is built and hung on the register tree after it.
+
+# Disconnects the pins named in the spec, a list of {master pin clock lead},
+# and returns {iterm net clock lead} for each.
+proc take_off_tree {block spec} {
+  set taken {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      foreach entry $spec {
+        lassign $entry spec_master spec_pin clock lead
+        if {$spec_master ne $master || $spec_pin ne $pin} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend taken [list $iterm $net $clock $lead]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "clock pins taken off the tree: [llength $taken]"
+  return $taken
+}
+
+proc iterm_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list $x $y]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nets below the root net that a chain of tree buffers reaches without a
+# clock gate, and that clock at least one register: the leaves of the
+# ungated register tree.
+proc ungated_leaves {root} {
+  set leaves {}
+  set front [list $root]
+  set seen [dict create]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[string match BUF* $name]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+            lappend front [$out getNet]
+          }
+        }
+      } elseif {[string match *DFF* $name] || [string match SDF* $name]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Arrival, in ps, of a rising clock edge at an instance pin at the corner,
+# midway between early and late.
+proc clock_arrival_at {iterm corner} {
+  set pin [sta::get_port_pin_error pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  # Arrivals are searched only when a slack is asked for.
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  dict for {clock corners} $arrivals {
+    if {[dict exists $corners $corner]} {
+      return [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  error "no clock arrival at [[$iterm getInst] getName]"
+}
+
+# A location just outside the edge of the box nearest to the point.
+proc outside_edge {box x y} {
+  set step [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set west [expr {$x - [$box xMin]}]
+  set east [expr {[$box xMax] - $x}]
+  set south [expr {$y - [$box yMin]}]
+  set north [expr {[$box yMax] - $y}]
+  set nearest [tcl::mathfunc::min $west $east $south $north]
+  if {$nearest == $west} {
+    return [list [expr {[$box xMin] - $step}] $y]
+  } elseif {$nearest == $east} {
+    return [list [expr {[$box xMax] + $step / 2}] $y]
+  } elseif {$nearest == $south} {
+    return [list $x [expr {[$box yMin] - $step}]]
+  }
+  return [list $x [expr {[$box yMax] + $step / 2}]]
+}
+
+# Hangs the taken pins of each instance and clock on a buffer of their own
+# beside them. The buffer has the master of the ungated leaf buffer nearest
+# to the pins, and is fed from the net above that leaf buffer, or from one
+# further up the tree, whichever clocks the pins nearest to the target at the
+# corner: the lead (ps) ahead of the clock's mean arrival at the registers.
+proc hang_on_tree {block taken corner} {
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach entry $taken {
+    lassign $entry iterm root clock lead
+    dict lappend groups [list [[$iterm getInst] getName] $clock] $entry
+  }
+  set count 0
+  dict for {key pairs} $groups {
+    lassign $key name clock
+    lassign [lindex $pairs 0] iterm root clock lead
+    set target [expr {[mean_clock_arrival $clock $corner] - $lead}]
+    set leaves [ungated_leaves $root]
+    lassign [iterm_xy $iterm] px py
+    set best ""
+    foreach leaf $leaves {
+      set driver [net_driver $leaf]
+      if {$driver eq ""} continue
+      set master [[$driver getInst] getMaster]
+      if {![string match BUF* [$master getName]]} continue
+      lassign [iterm_xy $driver] dx dy
+      set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no ungated leaf buffer below [$root getName] for $name"
+    }
+    # The nets above the leaf buffer, nearest first, up to the root.
+    set leaf_buffer [$best getInst]
+    set feeds {}
+    set inst $leaf_buffer
+    while {1} {
+      set input ""
+      foreach candidate [$inst getITerms] {
+        if {[[$candidate getMTerm] getIoType] eq "INPUT" && [$candidate getNet] ne "NULL"} {
+          set input [$candidate getNet]
+        }
+      }
+      if {$input eq ""} break
+      lappend feeds $input
+      set driver [net_driver $input]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set inst [$driver getInst]
+    }
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$count"]
+    set net [odb::dbNet_create $block "clknet_macro_$count"]
+    $net setSigType CLOCK
+    set buffer_input ""
+    foreach bterm [$buffer getITerms] {
+      set mterm [$bterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[$mterm getIoType] eq "INPUT"} {
+        set buffer_input $bterm
+      } elseif {[$mterm getIoType] eq "OUTPUT"} {
+        set buffer_output $bterm
+        $bterm connect $net
+      }
+    }
+    $buffer setLocation {*}[outside_edge [[$iterm getInst] getBBox] $px $py]
+    $buffer setPlacementStatus PLACED
+    foreach pair $pairs {
+      [lindex $pair 0] connect $net
+    }
+    set chosen ""
+    foreach feed $feeds {
+      $buffer_input connect $feed
+      estimate_parasitics -placement
+      # A block's timing view can carry arcs into its clock pins, so the
+      # arrival is taken at the buffer's output, a few um from the pins.
+      set arrival [clock_arrival_at $buffer_output $corner]
+      puts [format "  %s fed by %s: arrival %.1f ps" $name [$feed getName] $arrival]
+      if {$chosen eq "" || abs($arrival - $target) < abs($chosen_arrival - $target)} {
+        set chosen $feed
+        set chosen_arrival $arrival
+      }
+      $buffer_input disconnect
+    }
+    $buffer_input connect $chosen
+    puts [format "%s pins of %s on %s, fed by %s: arrival %.1f ps against %.1f" \
+      $clock $name [$buffer getName] [$chosen getName] $chosen_arrival $target]
+    incr count
+  }
+}

@@ -1,0 +1,41 @@
+source flow/scripts/open.tcl
+read_db $::env(BUILD_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# OUTPUTS
+# Extraction drops the router's patches from the session, so the database
+# and the DEF are written before it.
+write_db $::env(BUILD_DIR)/6_final.odb
+set physical [get_lib_cells -quiet {TAPCELL* FILLER* DECAP*}]
+write_verilog -remove_cells $physical $::env(BUILD_DIR)/6_final.v
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(BUILD_DIR)/6_final.def
+
+# EXTRACTION
+# The kit has one set of extraction rules, read for every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD_DIR)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(BUILD_DIR)/6_final.spef
+}
+
+# REPORTS
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+foreach corner $::env(CORNERS) {
+  puts "$corner setup"
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+  puts "$corner hold"
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+}
+report_checks -path_delay max -group_path_count 20 -format end -scenes WC
+report_checks -path_delay max -group_path_count 3 -scenes WC -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -scenes BC
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+source flow/scripts/clock_report.tcl

@@ -1,0 +1,28 @@
+source flow/scripts/open.tcl
+source flow/$::env(DESIGN_NAME)/backend.tcl
+read_db $::env(BUILD_DIR)/5_1_grt.odb
+source flow/scripts/layers.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+
+# DETAILED ROUTE
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
+  -output_maze $::env(BUILD_DIR)/maze.log -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Each repair moves wires, so the router runs again after it.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.rpt
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+write_db $::env(BUILD_DIR)/5_route.odb
