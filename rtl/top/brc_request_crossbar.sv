@@ -62,7 +62,12 @@ module brc_request_crossbar
     logic [ROW_BITS-1:0]       turn_row;
     logic [ROWS-1:0]           turn_onehot;
     logic                      turn_hit;
-    logic [ROWS-1:0]           lost_after;
+    logic                      first_found;
+    logic [ROW_BITS-1:0]       first_row;
+    logic [ROWS-1:0]           lost_but_first;
+    logic                      second_found;
+    logic [ROW_BITS-1:0]       second_row;
+    logic                      first_wins;
     logic                      turn_found;
     logic [ROW_BITS-1:0]       turn_next;
     logic [ROW_BITS-1:0]       winner_row;
@@ -105,17 +110,33 @@ module brc_request_crossbar
     // than the winners, for as long as traffic lasts. A row that loses here
     // waits in lost until it wins, and the turn passes between waiting rows
     // in row order, so every loser wins within ROWS - 1 other turns.
+    // The next turn is the first waiting row after the turn that does not
+    // win now. The winner arrives late from the banks' hold and is one-hot,
+    // so the first and second waiting rows are searched from registers alone
+    // and the winner only chooses between them.
     always_comb begin
-      lost_after = lost & ~winner[b];
-      turn_found = 1'b0;
-      turn_next = '0;
+      first_found = 1'b0;
+      first_row = '0;
       for (int step = ROWS; step >= 1; step--) begin
-        if (lost_after[ROW_BITS'(turn_row + ROW_BITS'(step))]) begin
-          turn_found = 1'b1;
-          turn_next = ROW_BITS'(turn_row + ROW_BITS'(step));
+        if (lost[ROW_BITS'(turn_row + ROW_BITS'(step))]) begin
+          first_found = 1'b1;
+          first_row = ROW_BITS'(turn_row + ROW_BITS'(step));
+        end
+      end
+      lost_but_first = lost & ~(ROWS'(first_found) << first_row);
+      second_found = 1'b0;
+      second_row = '0;
+      for (int step = ROWS; step >= 1; step--) begin
+        if (lost_but_first[ROW_BITS'(turn_row + ROW_BITS'(step))]) begin
+          second_found = 1'b1;
+          second_row = ROW_BITS'(turn_row + ROW_BITS'(step));
         end
       end
     end
+
+    assign first_wins = winner[b][first_row];
+    assign turn_found = first_wins ? second_found : first_found;
+    assign turn_next = first_wins ? second_row : first_row;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
