@@ -80,6 +80,8 @@ scan-flush-top reset-x-top layout-top flat-timing: | bank-final top-final
 include checks/coverage.mk
 include checks/scan.mk
 include checks/reset.mk
+include checks/layout.mk
+include checks/flat.mk
 
 # MODEL CHECKING (outside CI)
 

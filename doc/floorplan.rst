@@ -161,10 +161,32 @@ Clocking
 --------
 
 ``core_clk`` enters at the south edge in the middle of the spine, and
-``ring_clk`` in the west channel. Clocks are ideal up to placement. The
-planned ``core_clk`` trunk runs up the spine to the four banks' clock pins
-and on into the strip, balanced against the banks' insertion delay as their
-routed views give it.
+``ring_clk`` in the west channel. Both levels build their trees with LVT
+buffers (BUFx4, BUFx8 and BUFx12 at the root), and estimate clock wires
+with the resistance of M5, which carries the trunks.
+
+The tree builder would put macros on a tree of their own, clocked well
+ahead of the registers. Their clock pins are therefore taken off before the
+tree is built and hung on the register tree afterwards, each instance on a
+buffer of its own beside its pins. That buffer is fed from the net above the
+nearest ungated leaf buffer, or from a net further up, whichever clocks the
+pins nearest to a target at the slow corner:
+
+* In the bank, each SRAM is clocked 40 ps ahead of the registers' mean,
+  which eases the hold of its inputs and the setup of its reads.
+* At the top, each bank's pins are clocked ahead of the top's registers by
+  the bank's own mean insertion as its finished views give it, less 20 ps,
+  so that the bank's registers are clocked with the top's. The 20 ps keep
+  the feed off the clock port's own net, which reaches the banks
+  unbuffered.
+
+Sign-off holds the registers on port paths within 5% of the period (47 ps)
+of the clock's mean arrival. The flow finds them (registers that an input
+reaches, or that reach an output, other than through scan and test pins)
+and holds them within 25 ps: after the tree on estimated wires, and again
+on the routed layout's own parasitics. An early register gets a buffer on
+its clock pin, one for each leaf net, and a late one moves a level up the
+tree.
 
 Scan
 ----

@@ -30,6 +30,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
 
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bank_ring.acknowledge", "u_bank_ring.request", "u_bank_ring.u_corrected_counter.gray", "u_bank_ring.u_uncorrectable_counter.gray"]
+reason = "request and acknowledge of the settings handshake, and the Gray-coded error counters read by the ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bank_ring.transfer"]
+to = ["u_bank_ring.setting"]
+reason = "the settings word stands still in transfer while request and acknowledge differ; setting loads it through a clock gate opened by the synchronized request"
+
 # PORT BUDGETS
 # One set for R0 and MY, from the cycle tables of the Specification.
 

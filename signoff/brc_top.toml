@@ -13,8 +13,7 @@ gds = "build/brc_top/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
-# Views of the placed bank until it is routed, so timing across its pins is
-# an estimate.
+# Views of the finished bank, each corner written in a session of its own.
 [[macro]]
 name = "brc_bank"
 lef = "build/brc_bank/brc_bank.lef"

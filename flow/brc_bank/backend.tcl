@@ -11,3 +11,6 @@ set ::off_tree {
   {fakeregfile_128x64 rclk core_clk 40}
   {fakeregfile_128x64 wclk core_clk 40}
 }
+
+# Registers on port paths are held within this (ps) of the mean arrival.
+set ::env(PORT_SKEW_LIMIT) 25

@@ -5,8 +5,14 @@ set ::env(CTS_BUFFERS) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Each bank's clock pins are hung on the top's register tree after it is
 # built, ahead of the top's registers by the bank's own mean insertion at the
-# slow corner, so that the bank's registers are clocked with the top's.
+# slow corner, so that the bank's registers are clocked with the top's. The
+# lead is 20 ps short of the insertion, which keeps the feed off the clock
+# port's own net: that net reaches the banks unbuffered, with over 500 ps of
+# slew at the far end.
 source $::env(BANK_VIEWS)/brc_bank_latency_WC.tcl
 set ::off_tree [list \
-  [list brc_bank core_clk core_clk $bank_latency(core_clk)] \
-  [list brc_bank ring_clk ring_clk $bank_latency(ring_clk)]]
+  [list brc_bank core_clk core_clk [expr {$bank_latency(core_clk) - 20}]] \
+  [list brc_bank ring_clk ring_clk [expr {$bank_latency(ring_clk) - 20}]]]
+
+# Registers on port paths are held within this (ps) of the mean arrival.
+set ::env(PORT_SKEW_LIMIT) 25

@@ -31,12 +31,23 @@ source flow/scripts/clock_report.tcl
 
 hang_on_tree $block $macro_pins [lindex $::env(CORNERS) 0]
 detailed_placement
+
+# PORT REGISTERS
+# The limit is held tighter than sign-off's, since routing moves arrivals by
+# 10 to 20 ps.
+foreach clock {core_clk ring_clk} {
+  balance_port_registers $clock [lindex $::env(CORNERS) 0] $::env(PORT_SKEW_LIMIT) 3
+}
 estimate_parasitics -placement
 
 # REPAIR
 report_clock_skew -digits 1
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+# The platform bars the HB delay cells with every other xp cell. Hold
+# repair takes them, which needs about half the buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,5 +1,5 @@
 source flow/scripts/open.tcl
-read_db $::env(BUILD_DIR)/5_route.odb
+read_db $::env(BUILD_DIR)/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -8,7 +8,15 @@ set_propagated_clock [all_clocks]
 # Extraction drops the router's patches from the session, so the database
 # and the DEF are written before it.
 write_db $::env(BUILD_DIR)/6_final.odb
-set physical [get_lib_cells -quiet {TAPCELL* FILLER* DECAP*}]
+# Taps and fill have no Liberty, so they are named from the database.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      lappend physical [$master getName]
+    }
+  }
+}
 write_verilog -remove_cells $physical $::env(BUILD_DIR)/6_final.v
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions

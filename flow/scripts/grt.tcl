@@ -21,7 +21,11 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+# The platform bars the HB delay cells with every other xp cell. Hold
+# repair takes them, which needs about half the buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt

@@ -36,7 +36,7 @@ set counts {}
 set total 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {![$master isCore] || [$master getType] eq "CORE_WELLTAP"} {
+  if {![$master isCore] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
   regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour

@@ -26,3 +26,10 @@ check_placement -verbose
 global_connect
 
 write_db $::env(BUILD_DIR)/5_route.odb
+
+# PARASITICS
+# Extraction drops the router's patches from the session, so it follows the
+# database. The repair of the routed layout reads this SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD_DIR)/5_route.spef
