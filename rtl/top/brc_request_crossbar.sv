@@ -70,6 +70,9 @@ module brc_request_crossbar
     logic                      first_wins;
     logic                      turn_found;
     logic [ROW_BITS-1:0]       turn_next;
+    logic [ROW_BITS-1:0]       robin_row;
+    logic [BANK_TILE_BITS-1:0] robin_tile;
+    logic [SLICE_BITS-1:0]     robin_slice;
     logic [ROW_BITS-1:0]       winner_row;
     logic [BANK_TILE_BITS-1:0] winner_tile;
     logic [SLICE_BITS-1:0]     winner_slice;
@@ -155,16 +158,31 @@ module brc_request_crossbar
     end
 
     // winner select
+    // The hold row arrives late from the bank, so each candidate's request
+    // is selected by its row number and the priority picks among the three.
     always_comb begin
-      winner_row = '0;
-      winner_tile = '0;
-      winner_slice = '0;
+      robin_row = '0;
+      robin_tile = '0;
+      robin_slice = '0;
       for (int r = 0; r < ROWS; r++) begin
-        if (winner[b][r]) begin
-          winner_row = winner_row | ROW_BITS'(r);
-          winner_tile = winner_tile | row_bank_tile[r];
-          winner_slice = winner_slice | row_slice[r];
+        if (round_robin[r]) begin
+          robin_row = robin_row | ROW_BITS'(r);
+          robin_tile = robin_tile | row_bank_tile[r];
+          robin_slice = robin_slice | row_slice[r];
         end
+      end
+      if (hold_hit) begin
+        winner_row = ack_hold_row[b];
+        winner_tile = row_bank_tile[ack_hold_row[b]];
+        winner_slice = row_slice[ack_hold_row[b]];
+      end else if (turn_hit) begin
+        winner_row = turn_row;
+        winner_tile = row_bank_tile[turn_row];
+        winner_slice = row_slice[turn_row];
+      end else begin
+        winner_row = robin_row;
+        winner_tile = robin_tile;
+        winner_slice = robin_slice;
       end
     end
 
