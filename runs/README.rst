@@ -56,3 +56,30 @@ overflow, and area is standard-cell and SRAM area over the core.
      - not routed
      - 2,684 um2 of top cells; 70.9% with the banks
 
+   * - `bank_route_1 <bank_route_1.rst>`_
+     - ``brc_bank``
+     - global route after the tree and repair
+     - -13.3
+     - -13.3
+     - +7.7
+     - 0
+     - not routed
+     - 5,672 um2 (56.2%)
+   * - `bank_route_1 <bank_route_1.rst>`_
+     - ``brc_bank``
+     - detailed route, extracted
+     - +0.4
+     - 0
+     - +3.8
+     - 0
+     - 0 in the router; 963 in the deck, and 5 wires missing from the GDS
+     - 5,672 um2 (56.2%)
+   * - `top_route_1 <top_route_1.rst>`_
+     - ``brc_top``
+     - detailed route, extracted
+     - -104.3
+     - -5,166.7
+     - -11.8 (sign-off, one corner a session: -3.6)
+     - 0
+     - 0 in the router; deck not run
+     - 23,954 top cells; 72% with the banks

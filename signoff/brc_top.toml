@@ -37,3 +37,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
+
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every read is one whole 256-byte tile: the address is tile-aligned and the burst is fixed at 16 beats of 16 bytes, incrementing, as the Interface states"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_top.u_axi_errors.gray"]
+reason = "Gray-coded AXI error counter read by the ring"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.u_ring_sync.out"]
+reason = "the ring reset reaches core_clk only through its own synchronizer"
