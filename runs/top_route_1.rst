@@ -39,11 +39,17 @@ With the routed parasitics, in the functional mode::
 
 All 40 endpoints that fail setup are in the crossbar: 16 turn rows, 2 turn
 flags, 21 output tile bits and one slice bit. Every one starts at a bank's
-``ack_hold_row``, which leaves the bank 566 ps after its clock pin. The
-turn search ran 16 steps through the winner, and the output register took
-the tile through the one-hot winner. Both are restructured (commits 7746344
-and 217ace4), so that the late hold row only selects among candidates
-computed from registers. Hold misses by 3.6 ps at a leaf station's
+``ack_hold_row``, which leaves the bank 566 ps after its clock pin.
+
+Two restructurings of the crossbar were tried on this evidence (commits
+7746344 and 217ace4, then a third that wrote the winner's bits from row
+compares): the next turn searched from registers with the late winner only
+choosing, and the winner's request selected by row number. Under the flow's
+synthesis, which runs no ABC, each made the placed top worse, not better.
+Placed on the finished bank's views, the original crossbar gives -22.3 ps,
+the two commits -37.2 ps, all three -91.6 ps, and the original with ABC's
+delay script -50.9 ps. The original crossbar is restored, and the path stays
+open. Hold misses by 3.6 ps at a leaf station's
 ``req_slice`` input at the fast corner.
 
 Sign-off
@@ -62,7 +68,7 @@ levels check did not run on this layout.
    * - slack
      - setup -104.3 ps at SS, 213 of 7,157 endpoints; hold -3.6 ps at FF,
        one endpoint
-     - crossbar restructured; hold left to the repair of the routed layout
+     - open (see above); hold left to the repair of the routed layout
    * - electrical
      - 68 pins over the 320 ps slew limit at SS
      - repair of the routed layout

@@ -62,17 +62,9 @@ module brc_request_crossbar
     logic [ROW_BITS-1:0]       turn_row;
     logic [ROWS-1:0]           turn_onehot;
     logic                      turn_hit;
-    logic                      first_found;
-    logic [ROW_BITS-1:0]       first_row;
-    logic [ROWS-1:0]           lost_but_first;
-    logic                      second_found;
-    logic [ROW_BITS-1:0]       second_row;
-    logic                      first_wins;
+    logic [ROWS-1:0]           lost_after;
     logic                      turn_found;
     logic [ROW_BITS-1:0]       turn_next;
-    logic [ROW_BITS-1:0]       robin_row;
-    logic [BANK_TILE_BITS-1:0] robin_tile;
-    logic [SLICE_BITS-1:0]     robin_slice;
     logic [ROW_BITS-1:0]       winner_row;
     logic [BANK_TILE_BITS-1:0] winner_tile;
     logic [SLICE_BITS-1:0]     winner_slice;
@@ -113,33 +105,17 @@ module brc_request_crossbar
     // than the winners, for as long as traffic lasts. A row that loses here
     // waits in lost until it wins, and the turn passes between waiting rows
     // in row order, so every loser wins within ROWS - 1 other turns.
-    // The next turn is the first waiting row after the turn that does not
-    // win now. The winner arrives late from the banks' hold and is one-hot,
-    // so the first and second waiting rows are searched from registers alone
-    // and the winner only chooses between them.
     always_comb begin
-      first_found = 1'b0;
-      first_row = '0;
+      lost_after = lost & ~winner[b];
+      turn_found = 1'b0;
+      turn_next = '0;
       for (int step = ROWS; step >= 1; step--) begin
-        if (lost[ROW_BITS'(turn_row + ROW_BITS'(step))]) begin
-          first_found = 1'b1;
-          first_row = ROW_BITS'(turn_row + ROW_BITS'(step));
-        end
-      end
-      lost_but_first = lost & ~(ROWS'(first_found) << first_row);
-      second_found = 1'b0;
-      second_row = '0;
-      for (int step = ROWS; step >= 1; step--) begin
-        if (lost_but_first[ROW_BITS'(turn_row + ROW_BITS'(step))]) begin
-          second_found = 1'b1;
-          second_row = ROW_BITS'(turn_row + ROW_BITS'(step));
+        if (lost_after[ROW_BITS'(turn_row + ROW_BITS'(step))]) begin
+          turn_found = 1'b1;
+          turn_next = ROW_BITS'(turn_row + ROW_BITS'(step));
         end
       end
     end
-
-    assign first_wins = winner[b][first_row];
-    assign turn_found = first_wins ? second_found : first_found;
-    assign turn_next = first_wins ? second_row : first_row;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -158,31 +134,16 @@ module brc_request_crossbar
     end
 
     // winner select
-    // The hold row arrives late from the bank, so each candidate's request
-    // is selected by its row number and the priority picks among the three.
     always_comb begin
-      robin_row = '0;
-      robin_tile = '0;
-      robin_slice = '0;
+      winner_row = '0;
+      winner_tile = '0;
+      winner_slice = '0;
       for (int r = 0; r < ROWS; r++) begin
-        if (round_robin[r]) begin
-          robin_row = robin_row | ROW_BITS'(r);
-          robin_tile = robin_tile | row_bank_tile[r];
-          robin_slice = robin_slice | row_slice[r];
+        if (winner[b][r]) begin
+          winner_row = winner_row | ROW_BITS'(r);
+          winner_tile = winner_tile | row_bank_tile[r];
+          winner_slice = winner_slice | row_slice[r];
         end
-      end
-      if (hold_hit) begin
-        winner_row = ack_hold_row[b];
-        winner_tile = row_bank_tile[ack_hold_row[b]];
-        winner_slice = row_slice[ack_hold_row[b]];
-      end else if (turn_hit) begin
-        winner_row = turn_row;
-        winner_tile = row_bank_tile[turn_row];
-        winner_slice = row_slice[turn_row];
-      end else begin
-        winner_row = robin_row;
-        winner_tile = robin_tile;
-        winner_slice = robin_slice;
       end
     end
 
