@@ -581,6 +581,56 @@ The survivors change nothing that we found at the ports:
   the burst fills all 24 entries of every bank, and no read of entry 21
   came early.
 
+Checks on the layout
+--------------------
+
+Sign-off judges the layout at each level. The checks below are the
+project's own, for what it does not trace or does not gate, and run in
+``make signoff`` after the final stage of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Seen to fail on
+   * - ``scan-flush-bank``, ``scan-flush-top``
+     - Traces every chain from ``scan_in`` to ``scan_out`` through the
+       final netlist (the top's with the bank's netlist under its four
+       instances), checks that no chain mixes clocks or ends on a
+       synchronizer's first stage, and shifts a pseudo-random stream
+       through each chain in Verilator with cell models built from the
+       Liberty. Every bit must come back after exactly the chain's length,
+       with its polarity.
+     - a swapped SI, a flop taken out of a chain, a flop moved to the other
+       clock, a chain ending on a first stage, a clock gate's test enable
+       tied low
+   * - ``reset-x-bank``, ``reset-x-top``
+     - Icarus simulation of the final netlist with every flop and SRAM
+       word unknown, both resets held for the minimum of the Interface's
+       reset table, inputs idle; no handshake, answer or error output may
+       be X or Z in the 256 cycles after.
+     - a reset synchronizer's input tied high, a clock gate held closed
+   * - ``layout-bank``, ``layout-top``
+     - Utilization of each partition (cells and macros over the core, at
+       most 56%), channel widths at the top (at most 12 um), SLVT share by
+       cell count (at most 32%), and a report of the clock arrival at port
+       registers and of clock slew.
+     - a copy with cells swapped to SLVT and buffers added, a bank moved
+       4 um, a SPEF of another database
+   * - ``flat-timing``
+     - The top's and the bank's final netlists together with both levels'
+       parasitics, one mode and one corner a session, and the slack across
+       each group of bank pins.
+     - a SPEF with nets removed, a netlist with a cell that has no Liberty
+
+The four-state simulation covers DR-4 only in part: with the gate of the
+fetch slot held closed through reset, which is DR-4's own case, it still
+passes, because that slot's unknown state reaches no control output while
+the inputs are idle. DR-4 rests on the ``core_reset`` run of the testbench.
+Coverage is measured by sign-off's own check (``make coverage``), which
+needs no script of ours.
+
 Open items
 ----------
 

@@ -83,3 +83,21 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 0
      - 0 in the router; deck not run
      - 23,954 top cells; 72% with the banks
+   * - `bank_route_2 <bank_route_2.rst>`_
+     - ``brc_bank``
+     - global route after the tree and repair (flow constraints)
+     - -3.1
+     - 
+     - -0.6
+     - 0
+     - not routed
+     - 5,708 um2 (56.6%)
+   * - `bank_route_2 <bank_route_2.rst>`_
+     - ``brc_bank``
+     - detailed route, extracted; sign-off
+     - -12.7
+     - -25.1
+     - -7.9
+     - 0
+     - 0 in the router, routing check and deck
+     - 5,708 um2 (56.6%)
