@@ -198,8 +198,18 @@ equal count by height. It runs east along the lower half of its band and
 back west along the upper half, so that both of its ends lie near the west
 edge. The banks' chains (bits 0 to 19) pass through the top as wires.
 
-Not yet built
--------------
+Outline for the next pass
+-------------------------
 
-Clock trees, routing and the drop analysis, so every timing figure at the
-top rests on the placed banks' views and is an estimate.
+The layouts of this pass stand at the first outline. The routed bank holds
+5,708 um2 of cells and SRAMs, 56.6% of its core, against 5,094 um2 placed:
+the tree, hold repair and routing added 12.1%. At 56% that area needs a
+core of 10,193 um2, so the bank grows to 2,797 sites (151.038 um) of core,
+151.578 x 68.040 um of die, and the top to 353.160 x 176.040 um. The
+spine, the channels and the strip keep their widths.
+
+Not analysed
+------------
+
+The drop in the top with each bank's load at its supply pins (design review
+R2-3) has not been run beyond sign-off's own IR check.
