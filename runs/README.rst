@@ -101,3 +101,12 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 0
      - 0 in the router, routing check and deck
      - 5,708 um2 (56.6%)
+   * - `top_route_2 <top_route_2.rst>`_
+     - ``brc_top``
+     - detailed route, extracted; sign-off
+     - -91.2
+     - -2,380.6
+     - -51.9 (sign-off, one corner a session: -31.6)
+     - 0
+     - 0 in the router; 475 in the deck (M7.W.2)
+     - 21,528 top cells; 72% with the banks

@@ -138,7 +138,12 @@ which it uses the hold, and ``fetch_ready`` and ``mc_req_*`` are 10 to
 Sign-off
 --------
 
-``SIGNOFF FAIL brc_top``, with the checks as below.
+``SIGNOFF FAIL brc_top``: 21 checks pass (among them lvs, equivalence,
+the RTL check, crossings, structure, gatesim, bench, coverage, mutants,
+power and the goals), and macros, routing, IR drop, drc, slack, clocks,
+electrical and levels fail, each with its row in ``signoff/pending``. The
+deck finds 475 markers of M7's 640 nm maximum width in the north strip,
+whose cause is not yet found, and the drop on VSS is 9.1% against 2%.
 
 Scan flush through all 25 chains and the four-state reset simulation pass
 on the final netlists (the top's with the banks'). The own layout check
