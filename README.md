@@ -126,7 +126,7 @@ It runs the reference model's tests, the latency testbench, `signoff run
 --only lock,design,bench`, coverage and the mutants at both levels, the bank
 flow through global placement with its floorplan and scan check, and
 `signoff run --early` on the placed bank and on the top's synthesized
-netlist. It took 18 minutes on four cores in a clean clone.
+netlist. It took 18 to 24 minutes on four cores in a clean clone.
 
 `make signoff` builds both levels from the sources to GDS, runs the whole
 `signoff run` at each (the bank's first, which the top's levels check
