@@ -32,3 +32,8 @@ ir_drop_pct = 1.0
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.0
+
+# Bank outline fixed at RTL freeze: 151.578 x 68.040 um.
+[[goal]]
+figure = "die_area_um2"
+max = 10313.4

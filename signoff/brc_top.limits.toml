@@ -85,3 +85,8 @@ max = 8
 [[goal]]
 figure = "bench_credit_to_beat_cycles"
 max = 12
+
+# Top outline fixed at RTL freeze: 353.160 x 176.040 um.
+[[goal]]
+figure = "die_area_um2"
+max = 62170.3

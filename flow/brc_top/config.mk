@@ -35,6 +35,10 @@ export SPINE_WIDTH = 50.004
 export BANK_CHANNEL = 10.008
 export STRIP_HEIGHT = 29.952
 export CORE_MARGIN = 0.27
+# The leaf and AXI pins stand on M5 along the north and south edges and stop
+# the M5 straps 0.3 um short of them. The core keeps two rows off those
+# edges, so that the straps cross its outer rails.
+export CORE_MARGIN_NS = 0.54
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4

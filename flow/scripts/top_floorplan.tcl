@@ -20,8 +20,9 @@ set channel $::env(BANK_CHANNEL)
 set width [expr {2 * $bank_width + $spine}]
 set height [expr {2 * $bank_height + $channel + $::env(STRIP_HEIGHT)}]
 set margin $::env(CORE_MARGIN)
+set margin_ns $::env(CORE_MARGIN_NS)
 initialize_floorplan -die_area "0 0 $width $height" \
-  -core_area "$margin $margin [expr {$width - $margin}] [expr {$height - $margin}]" \
+  -core_area "$margin $margin_ns [expr {$width - $margin}] [expr {$height - $margin_ns}]" \
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 puts [format "floorplan: die %.3f x %.3f um, bank %.3f x %.3f um, spine %.3f um, channel %.3f um" \

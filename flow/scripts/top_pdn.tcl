@@ -11,11 +11,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and the M5 and M6 straps serve the top's own cells in the strip,
 # the spine and the channels. pdngen cuts them at the banks, whose abstracts
 # block M1 to M6. M7 carries no supply, so that it stays free for the top's
-# signals above the banks.
+# signals above the banks. The M5 straps run to the die's edge: trimmed at
+# the last M6 strap, they left the top row's VSS rail fed only along M1 and
+# M2, which dropped 63.6 mV at the north-east corner.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -30,18 +32,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 # wide-metal spacing rule) and placed in the gaps that both phases leave:
 # VDD at 2.199 um and VSS at 4.899 um above each multiple of 5.4 um. The
 # default via arrays above M6 break the cut spacing rules, so the cut pitch
-# is set.
+# is set. A stack from M6 to M9 leaves an M7 pad as wide as its via array,
+# and across a whole M9 strap that is 1.6 um, over M7's maximum width of
+# 0.64 um, so the stacks take 4 columns of cuts.
 add_pdn_stripe -grid core -layer M8 -width 0.48 -pitch 5.4 -offset 1.929 -nets VDD
 add_pdn_stripe -grid core -layer M8 -width 0.48 -pitch 5.4 -offset 4.629 -nets VSS
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # BANK GRID
 # Each bank brings its supply as M6 pins, which are joined to the M9 straps
 # above it.
 define_pdn_grid -name bank -macro -cells brc_bank -voltage_domains CORE
-add_pdn_connect -grid bank -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid bank -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
 
 pdngen
 
