@@ -25,28 +25,34 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
+# PORT BUDGETS
+# Each figure is the delay outside the bank. Those of the fetch and
+# multicast ports follow flat timing of the second pass: the worst of the
+# four banks, in R0 and MY, plus about 30 ps. ack_hold_* now ends on a
+# register at the crossbar, as the other answer ports do.
+
 # REQUEST AND ANSWER
 set_input_delay {*}$core -max 377 [get_ports {req_valid req_row* req_tile* req_slice*}]
 set_input_delay {*}$core -min 0 [get_ports {req_valid req_row* req_tile* req_slice*}]
 set_output_delay {*}$core -max 472 [get_ports {ack_valid ack_retry ack_row*}]
 set_output_delay {*}$core -min 0 [get_ports {ack_valid ack_retry ack_row*}]
-set_output_delay {*}$core -max 566 [get_ports ack_hold_*]
+set_output_delay {*}$core -max 472 [get_ports ack_hold_*]
 set_output_delay {*}$core -min 0 [get_ports ack_hold_*]
 
 # READ REQUEST AND FILL
-set_output_delay {*}$core -max 566 [get_ports {fetch_valid fetch_tile* fetch_slot*}]
+set_output_delay {*}$core -max 610 [get_ports {fetch_valid fetch_tile* fetch_slot*}]
 set_output_delay {*}$core -min 0 [get_ports {fetch_valid fetch_tile* fetch_slot*}]
-set_input_delay {*}$core -max 600 [get_ports fetch_ready]
+set_input_delay {*}$core -max 650 [get_ports fetch_ready]
 set_input_delay {*}$core -min 0 [get_ports fetch_ready]
 set_input_delay {*}$core -max 377 [get_ports fill_*]
 set_input_delay {*}$core -min 0 [get_ports fill_*]
 
 # MULTICAST
-set_output_delay {*}$core -max 613 [get_ports mc_req_*]
+set_output_delay {*}$core -max 745 [get_ports mc_req_*]
 set_output_delay {*}$core -min 0 [get_ports mc_req_*]
 set_input_delay {*}$core -max 519 [get_ports mc_grant]
 set_input_delay {*}$core -min 0 [get_ports mc_grant]
-set_output_delay {*}$core -max 519 [get_ports mc_beat_*]
+set_output_delay {*}$core -max 610 [get_ports mc_beat_*]
 set_output_delay {*}$core -min 0 [get_ports mc_beat_*]
 
 # RESETS AND TEST
@@ -63,6 +69,18 @@ set_input_delay {*}$ring -max 5000 [get_ports {scan_in[4]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring -max 5000 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
+
+# Scan data is not captured in this mode. scan_en is held at 0, and every
+# scan flop's SE pin is driven from scan_en through buffers alone (the scan
+# flush check traces each one on the final netlist), so each flop takes D.
+# Setup into SI and out of the scan ports is timed in the shift mode only.
+# Hold stays, since the same paths shift at the fast corner.
+set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
+  -filter "lib_pin_name == SI"]
+if {[llength $scan_data_pins]} {
+  set_false_path -setup -to $scan_data_pins
+}
+set_false_path -setup -to [get_ports scan_out*]
 
 # RING
 set_input_delay {*}$ring -max 5000 [get_ports {ring_rst_n ring_si ring_capture ring_shift ring_update}]

@@ -69,6 +69,18 @@ set_input_delay {*}$ring -min 0 [get_ports $ring_scan_in]
 set_output_delay {*}$ring -max 5000 [get_ports $ring_scan_out]
 set_output_delay {*}$ring -min 0 [get_ports $ring_scan_out]
 
+# Scan data is not captured in this mode. scan_en is held at 0, and every
+# scan flop's SE pin is driven from scan_en through buffers alone (the scan
+# flush check traces each one on the final netlist), so each flop takes D.
+# Setup into SI and out of the scan ports is timed in the shift mode only.
+# Hold stays, since the same paths shift at the fast corner.
+set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
+  -filter "lib_pin_name == SI"]
+if {[llength $scan_data_pins]} {
+  set_false_path -setup -to $scan_data_pins
+}
+set_false_path -setup -to [get_ports scan_out*]
+
 # RING
 set_input_delay {*}$ring -max 4500 [get_ports {ring_rst_n ring_si ring_capture ring_shift ring_update}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_rst_n ring_si ring_capture ring_shift ring_update}]

@@ -11,8 +11,5 @@ set ::env(CTS_BUFFERS) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # slew at the far end.
 source $::env(BANK_VIEWS)/brc_bank_latency_WC.tcl
 set ::off_tree [list \
-  [list brc_bank core_clk core_clk [expr {$bank_latency(core_clk) - 20}]] \
-  [list brc_bank ring_clk ring_clk [expr {$bank_latency(ring_clk) - 20}]]]
-
-# Registers on port paths are held within this (ps) of the mean arrival.
-set ::env(PORT_SKEW_LIMIT) 25
+  [list brc_bank core_clk core_clk [expr {$bank_latency(core_clk) - 20}] *] \
+  [list brc_bank ring_clk ring_clk [expr {$bank_latency(ring_clk) - 20}] *]]

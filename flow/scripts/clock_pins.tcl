@@ -1,8 +1,9 @@
 # Clock pins that the tree builder would put on a tree of their own: taken
 # off before the tree is built and hung on the register tree after it.
 
-# Disconnects the pins named in the spec, a list of {master pin clock lead},
-# and returns {iterm net clock lead} for each.
+# Disconnects the pins named in the spec, a list of {master pin clock lead
+# feeds}, and returns {iterm net clock lead feeds} for each. feeds is a
+# pattern for the names of the nets that may feed the pins.
 proc take_off_tree {block spec} {
   set taken {}
   foreach inst [$block getInsts] {
@@ -10,11 +11,11 @@ proc take_off_tree {block spec} {
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       foreach entry $spec {
-        lassign $entry spec_master spec_pin clock lead
+        lassign $entry spec_master spec_pin clock lead feeds
         if {$spec_master ne $master || $spec_pin ne $pin} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        lappend taken [list $iterm $net $clock $lead]
+        lappend taken [list $iterm $net $clock $lead $feeds]
         $iterm disconnect
       }
     }
@@ -117,13 +118,13 @@ proc hang_on_tree {block taken corner} {
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
   set groups [dict create]
   foreach entry $taken {
-    lassign $entry iterm root clock lead
+    lassign $entry iterm root clock lead feeds
     dict lappend groups [list [[$iterm getInst] getName] $clock] $entry
   }
   set count 0
   dict for {key pairs} $groups {
     lassign $key name clock
-    lassign [lindex $pairs 0] iterm root clock lead
+    lassign [lindex $pairs 0] iterm root clock lead pattern
     set target [expr {[mean_clock_arrival $clock $corner] - $lead}]
     set leaves [ungated_leaves $root]
     lassign [iterm_xy $iterm] px py
@@ -154,7 +155,7 @@ proc hang_on_tree {block taken corner} {
           set input [$candidate getNet]
         }
       }
-      if {$input eq ""} break
+      if {$input eq "" || ![string match $pattern [$input getName]]} break
       lappend feeds $input
       set driver [net_driver $input]
       if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
@@ -197,137 +198,5 @@ proc hang_on_tree {block taken corner} {
     puts [format "%s pins of %s on %s, fed by %s: arrival %.1f ps against %.1f" \
       $clock $name [$buffer getName] [$chosen getName] $chosen_arrival $target]
     incr count
-  }
-}
-
-# PORT REGISTERS
-# Sign-off holds the registers on port paths near the clock's mean arrival.
-# Registers that a port reaches or that reach a port, other than through the
-# scan and test pins, which the sign-off modes hold constant.
-proc port_registers {clock} {
-  set block [ord::get_db_block]
-  set registers [dict create]
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[string match scan_* $name] || $name in {test_mode core_clk ring_clk}} continue
-    set port [get_ports $name]
-    if {[$bterm getIoType] ne "INPUT"} {
-      # The timer's fan-in search crashes on some outputs, so the registers
-      # that drive an output are found in the netlist.
-      foreach inst [driving_registers [$bterm getNet]] {
-        dict set registers [$inst getName] [$inst findITerm CLK]
-      }
-      continue
-    }
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-      if {[$pin is_top_level_port]} continue
-      set inst [$block findInst [get_full_name [$pin instance]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-      set clock_pin [$inst findITerm CLK]
-      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-      dict set registers [$inst getName] $clock_pin
-    }
-  }
-  set found {}
-  dict for {name iterm} $registers {
-    if {[catch {clock_arrival_at $iterm [lindex $::env(CORNERS) 0]}]} continue
-    set clocks [dict keys [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $name/CLK] vertices] 0] rise]]
-    if {$clock in $clocks} { lappend found $iterm }
-  }
-  return $found
-}
-
-# Registers behind a net, through any combinational cells.
-proc driving_registers {net} {
-  set found {}
-  set front [list $net]
-  set seen [dict create]
-  while {[llength $front]} {
-    set net [lindex $front 0]
-    set front [lrange $front 1 end]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    set driver [net_driver $net]
-    if {$driver eq ""} continue
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    if {[$inst findITerm CLK] ne "NULL"} {
-      lappend found $inst
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-        lappend front [$iterm getNet]
-      }
-    }
-  }
-  return $found
-}
-
-# Delays early port registers by a buffer on their clock pins, one for each
-# leaf net, and moves late ones one level up the tree, until each lies
-# within the limit (ps) of the mean at the corner or the rounds run out.
-# Parasitics are estimated from placement each round unless the session
-# holds extracted ones.
-proc balance_port_registers {clock corner limit rounds {estimate 1} {prefix port}} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
-  set registers [port_registers $clock]
-  puts "port registers of $clock: [llength $registers]"
-  for {set round 0} {$round < $rounds} {incr round} {
-    if {$estimate} {
-      estimate_parasitics -placement
-    }
-    set mean [mean_clock_arrival $clock $corner]
-    set early [dict create]
-    set late {}
-    foreach iterm $registers {
-      set arrival [clock_arrival_at $iterm $corner]
-      if {$arrival < $mean - $limit} {
-        dict lappend early [[$iterm getNet] getName] $iterm
-      } elseif {$arrival > $mean + $limit} {
-        lappend late $iterm
-      }
-    }
-    puts [format "round %d: mean %.1f ps, %d early on %d leaves, %d late" $round $mean \
-      [llength [concat {*}[dict values $early]]] [dict size $early] [llength $late]]
-    if {![dict size $early] && ![llength $late]} break
-    dict for {net_name iterms} $early {
-      set buffer [odb::dbInst_create $block $master "clkbuf_${prefix}_[incr ::port_buffers]"]
-      set net [odb::dbNet_create $block "clknet_${prefix}_$::port_buffers"]
-      $net setSigType CLOCK
-      set x 0
-      set y 0
-      foreach iterm $iterms {
-        lassign [iterm_xy $iterm] px py
-        set x [expr {$x + $px}]
-        set y [expr {$y + $py}]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      foreach bterm [$buffer getITerms] {
-        set mterm [$bterm getMTerm]
-        if {[$mterm getSigType] in {POWER GROUND}} continue
-        if {[$mterm getIoType] eq "INPUT"} {
-          $bterm connect [$block findNet $net_name]
-        } elseif {[$mterm getIoType] eq "OUTPUT"} {
-          $bterm connect $net
-        }
-      }
-      $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-      $buffer setPlacementStatus PLACED
-    }
-    foreach iterm $late {
-      set driver [net_driver [$iterm getNet]]
-      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-      foreach input [[$driver getInst] getITerms] {
-        if {[[$input getMTerm] getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
-          set parent [$input getNet]
-        }
-      }
-      $iterm disconnect
-      $iterm connect $parent
-    }
-    detailed_placement
   }
 }

@@ -32,12 +32,8 @@ source flow/scripts/clock_report.tcl
 hang_on_tree $block $macro_pins [lindex $::env(CORNERS) 0]
 detailed_placement
 
-# PORT REGISTERS
-# The limit is held tighter than sign-off's, since routing moves arrivals by
-# 10 to 20 ps.
-foreach clock {core_clk ring_clk} {
-  balance_port_registers $clock [lindex $::env(CORNERS) 0] $::env(PORT_SKEW_LIMIT) 3
-}
+# SCAN ORDER
+source flow/scripts/scan_order.tcl
 estimate_parasitics -placement
 
 # REPAIR

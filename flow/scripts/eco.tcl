@@ -39,11 +39,12 @@ proc net_shapes {block} {
 # routes them into the untouched layout.
 remove_fillers
 set before [net_shapes $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 source flow/scripts/clock_report.tcl
-foreach clock {core_clk ring_clk} {
-  balance_port_registers $clock [lindex $::env(CORNERS) 0] $::env(PORT_SKEW_LIMIT) 2 0 eco
-}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 # The platform bars the HB delay cells with every other xp cell. Hold
@@ -51,7 +52,23 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# Only new and resized cells are legalised. Left free, the legaliser moved
+# 26,244 cells by up to 4.4 um in the second pass, which took the wires of
+# 2,279 nets.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set after [net_shapes $block]
 set changed 0
 dict for {name pins} $after {
@@ -65,12 +82,38 @@ dict for {name pins} $after {
 }
 puts "nets changed by the repair: $changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# A pin that the router finds without an access point stops it (DRT-1231),
+# also on a net that kept its wires. The nets of that pin's cell lose their
+# wires too, and the router runs again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter 64 -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error "eco: detailed routing failed: $message"
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    puts "eco: no access point at $pin, its cell's nets are routed again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
 
 # ANTENNAS AND FILL
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.rpt
 filler_placement $::env(FILL_CELLS)
