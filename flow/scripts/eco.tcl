@@ -83,11 +83,13 @@ dict for {name pins} $after {
 puts "nets changed by the repair: $changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 # A pin that the router finds without an access point stops it (DRT-1231),
 # also on a net that kept its wires. The nets of that pin's cell lose their
 # wires too, and the router runs again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter 64 -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
