@@ -159,3 +159,83 @@ section Runs), model runs by their name in the Protocol model.
        the largest accepted, the bank still counts below it (Specification,
        section Sizing).
      - sign-off cell count, the project's own count after synthesis
+
+Changes after RTL freeze
+------------------------
+
+Two changes after the RTL freeze were reviewed in the same way, by a reader
+who had the requirements, the Specification, the Interface and the change
+only: the register that the crossbar puts on each bank's hold, and the
+lower bound of 6 on the ring register ``window``. The reader worked the
+cases below cycle by cycle on the RTL, in a testbench of the reader's own
+outside the repository. Every request was answered exactly once, 6 cycles
+after it was presented, in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RF-1
+     - The hold becomes active in the bank at the decision on a request
+       presented at t=303. Row 5 presents a tile that would merge at t=306.
+       Before the change the crossbar saw the hold at t=307 and retried
+       row 5; with the register it sees it at t=308, and row 5 wins and is
+       accepted. Release behaves alike. The Specification still said that
+       the crossbar sees a change of the hold one cycle after the decision.
+     - medium
+     - Specification (Decisions, Bank partition ports) and Interface
+       (Fairness) now give the lag: a change of the hold reaches requests
+       presented 4 or more cycles after the request whose decision made it.
+       No RTL fix, since the lag costs a new holder at most one
+       presentation for each change of the hold.
+     - reference model and protocol model with the lag (Protocol model);
+       no directed bench case yet
+   * - RF-2
+     - Window 16. Row 3 presents tile 0x100 in every cycle in which row 5
+       does not. Rows 4, 5 and 6 present in the same cycles, so the turn
+       lets row 5 reach the bank only on every third presentation, 21
+       cycles apart. Row 3 allocates the tile again as each multicast ends,
+       and the new entry takes merges for only W + 2 cycles, so row 5 always
+       finds the read issued. Row 5 was retried 7,111 times in 50,000 cycles
+       and never accepted. Starvation was found for every window from 6 to
+       17, so the lower bound of 6 does not give the fairness bound.
+     - high
+     - Open. The fix is to count a retry for cause issued as a refused
+       allocation in the hold, so that the row waits and can take the hold,
+       and then allocates the tile itself once the entry ends. It changes
+       the bank's lookup and the throughput of the sustained workload, and
+       is left to the next pass. The Interface (Fairness) states that the
+       bound does not hold for a row that is retried as issued.
+     - none yet: a directed bench case with these rows, which fails today
+   * - RF-3
+     - Window 16. Rows 1 and 2 present, in every cycle, tiles of one set
+       that is full, and the hold passes between them from t=300. The
+       holder presents in every cycle, so it wins the crossbar every time.
+       Row 5 was retried by the crossbar 2,814 times in 20,000 cycles and
+       never reached the bank. The fault is there with and without the hold
+       register.
+     - medium
+     - Open. The fix is to let the turn win over the hold in the crossbar;
+       the holder still reaches the bank within 15 turns, because only it
+       can allocate there while it holds. It changes the arbitration and
+       its models, and is left to the next pass.
+     - none yet: a directed bench case with these rows, which fails today
+   * - RF-4
+     - A ring write of ``window`` = 3 reads back 6, and the core uses 6, so
+       the read of a tile comes at d + 9 rather than d + 6. The Interface
+       still gave the range as 0 to 255.
+     - low
+     - The Interface (Ring registers, Reads) gives the range as 6 to 255,
+       a value below 6 stored and read back as 6, and ``W`` as the stored
+       value.
+     - ``test=window`` (write and read back 0, 1, 5, 6, 7 and 255)
+
+The fetch register of the bank's fetch queue was also taken off its clock
+gate after the freeze and loaded by enable (Specification, Units), because
+``fetch_ready`` could not settle the gate's enable ahead of its early
+clock. The function is unchanged, and this change was not reviewed.

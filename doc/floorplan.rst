@@ -1,23 +1,24 @@
 Floorplan
 =========
 
-The combiner is a rectangle of 350.028 x 176.040 um. Four banks fill its
+The combiner is a rectangle of 353.160 x 176.040 um. Four banks fill its
 corners: ``u_bank0`` north-west and ``u_bank2`` south-west in R0,
 ``u_bank1`` north-east and ``u_bank3`` south-east in MY, so that every
 bank's pins face the vertical spine between them. The banks stand against
 the west, east and south edges. A plain channel separates the north and the
 south bank of each side, and a strip along the north edge holds the 16 leaf
 stations under their pins. These notes describe the layout as the flow
-builds it today, which is through placement.
+builds it, to GDS.
 
 Sizes
 -----
 
 The bank outline comes first. Its height is set by two stacked SRAMs
 (2 x 33.6 um) plus one row at the top and the bottom, rounded up to a whole
-row count: 252 rows of 0.27 um, 68.04 um. Its width of 150.012 um (2,778
-sites) leaves about 100 um of logic beside the three SRAM columns and their
-8 um escape channels. The top is then built around four such outlines:
+row count: 252 rows of 0.27 um, 68.04 um. Its width was set at RTL freeze
+from the routed area of the second pass (see Utilization): 151.578 um, or
+2,807 sites, which leaves about 100 um of logic beside the three SRAM
+columns and their 8 um escape channels. The top is then built around four such outlines:
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ sites) leaves about 100 um of logic beside the three SRAM columns and their
      - Value
      - Derivation
    * - bank
-     - 150.012 x 68.040 um
+     - 151.578 x 68.040 um
      - as above
    * - channel
      - 10.008 um
@@ -37,15 +38,18 @@ sites) leaves about 100 um of logic beside the three SRAM columns and their
      - makes the die height 652 rows (176.040 um)
    * - spine
      - 50.004 um
-     - 926 sites, for a die width of 6,482 sites
+     - 926 sites, for a die width of 6,540 sites
    * - die
-     - 350.028 x 176.040 um
-     - 2 x 150.012 + 50.004 by 2 x 68.04 + 10.008 + 29.952, a ratio of
-       1.99
+     - 353.160 x 176.040 um
+     - 2 x 151.578 + 50.004 by 2 x 68.04 + 10.008 + 29.952, a ratio of
+       2.01
 
-The channel stays under the 12 um limit for plain channels. The core
-stands one row in from the die, and the banks are placed in the database
-directly so that they can stand on the die edge.
+The channel stays under the 12 um limit for plain channels. The bank's
+core stands one row in from its die. The top's core stands one row in from
+the west and east edges and two rows in from the north and south edges,
+whose M5 pins stop the M5 straps about 0.3 um short of the edge: with one
+row, the outermost rails got no via to the straps. The banks are placed in
+the database directly so that they can stand on the die edge.
 
 Utilization
 -----------
@@ -162,31 +166,57 @@ Clocking
 
 ``core_clk`` enters at the south edge in the middle of the spine, and
 ``ring_clk`` in the west channel. Both levels build their trees with LVT
-buffers (BUFx4, BUFx8 and BUFx12 at the root), and estimate clock wires
-with the resistance of M5, which carries the trunks.
+buffers (BUFx4, BUFx8 and BUFx12 at the root), sink clusters of at most 10
+registers within 50 um, and estimate clock wires with the resistance of M5,
+which carries the trunks. Clock gates are sinks of the tree like registers,
+and each gate's registers get a subtree of their own below it.
+
+The budget follows from the period and the port budgets, which count from
+the clock's mean arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Reason
+   * - registers on port paths
+     - within 47 ps of the mean, at every corner
+     - 5% of 943 ps; a register early or late by ``d`` takes ``d`` from
+       the paths through it, on both sides of the boundary
+   * - skew between other registers
+     - not budgeted apart
+     - it is timed on every path, with 28 ps of setup and 8 ps of hold
+       uncertainty on top
+   * - clock slew at every clock pin
+     - 60 ps at TT
+     - the kit's limit; leaf clusters of 10 and the smallest tree buffer
+       BUFx4 keep it at about half
+   * - bank insertion
+     - whatever the tree gives, handed to the top
+     - the top clocks each bank's pins ahead of its own registers by the
+       bank's mean insertion at SS from the bank's final views, less 20 ps
+   * - SRAM clock pins
+     - 40 ps ahead of the bank's mean, where the tree allows it
+     - eases the hold of the SRAM's inputs and the setup of its reads
 
 The tree builder would put macros on a tree of their own, clocked well
 ahead of the registers. Their clock pins are therefore taken off before the
 tree is built and hung on the register tree afterwards, each instance on a
-buffer of its own beside its pins. That buffer is fed from the net above the
-nearest ungated leaf buffer, or from a net further up, whichever clocks the
-pins nearest to a target at the slow corner:
+buffer of its own. That buffer is fed from the net above the nearest ungated
+leaf buffer, or from a net further up, whichever clocks the pins nearest to
+the target at the slow corner. In the bank only the tree's own nets may feed
+it, since a buffer hung on the root or on the delay chain ahead of it loads
+the trunk and moves every register. At the top the feed is usually the
+delay chain at the root, 100 to 150 um from a bank's pins, so the buffer is
+the largest tree buffer and stands beside the feed's driver, where it takes
+the long wire on its own output.
 
-* In the bank, each SRAM is clocked 40 ps ahead of the registers' mean,
-  which eases the hold of its inputs and the setup of its reads.
-* At the top, each bank's pins are clocked ahead of the top's registers by
-  the bank's own mean insertion as its finished views give it, less 20 ps,
-  so that the bank's registers are clocked with the top's. The 20 ps keep
-  the feed off the clock port's own net, which reaches the banks
-  unbuffered.
-
-Sign-off holds the registers on port paths within 5% of the period (47 ps)
-of the clock's mean arrival. The flow finds them (registers that an input
-reaches, or that reach an output, other than through scan and test pins)
-and holds them within 25 ps: after the tree on estimated wires, and again
-on the routed layout's own parasitics. An early register gets a buffer on
-its clock pin, one for each leaf net, and a late one moves a level up the
-tree.
+The flow no longer moves registers in the tree to hold port registers near
+the mean. The second pass did, and hung up to 86 registers on one BUFx4.
+On the bank's placement of this pass the stock tree keeps every register
+within 47 ps of the mean at both corners; the routed figures are in the run
+records.
 
 Scan
 ----
@@ -196,7 +226,17 @@ The top's ``core_clk`` flops form four chains on ``scan_in`` and
 ``ring_clk`` flops one chain on bit 24 (18 flops). Each chain is a band of
 equal count by height. It runs east along the lower half of its band and
 back west along the upper half, so that both of its ends lie near the west
-edge. The banks' chains (bits 0 to 19) pass through the top as wires.
+edge. The banks' chains (bits 0 to 19) pass through the top as wires. The
+bank's chains are cut the same way, four on ``core_clk`` (1,178 or 1,179
+flops) and one on ``ring_clk`` (84 flops).
+
+Once the clock tree is built, each chain is put in a new order: it keeps
+its flops and its ports, but the flops of one leaf net of the tree follow
+each other, in the order in which the leaf first appears along the band.
+Neighbours on one leaf share their clock edge, so only the hops between
+leaves need hold delay. In the bank this took the hops between leaves from
+about 900 to about 200 a chain, and the hold buffers placed after the tree
+from 2,877 to 276.
 
 Outline for the next pass
 -------------------------

@@ -22,7 +22,7 @@ Conventions
   address bits 39:8. The bank of a tile is ``tile[1:0]``, its set is
   ``tile[8:2]`` and its tag is ``tile[31:9]``.
 * A beat is 128 bits. Slice ``s`` of a beat is bits ``[32*s+31 : 32*s]``.
-* ``W`` is the window of the tile's bank (ring register ``window``).
+* ``W`` is the window stored in the tile's bank (ring register ``window``).
 
 Ports
 -----
@@ -209,16 +209,17 @@ rows that win, so the crossbar also keeps a turn for each bank:
   had it, in row order, takes it one cycle later.
 * When the row with the turn wins the bank, the turn passes to the next
   waiting row after it in row order (row 15 is followed by row 0).
-* The row that holds the bank's fairness hold (see Fairness) wins over the
-  turn, and the row with the turn wins over the pointer.
+* The row that holds the bank's fairness hold, as the crossbar sees it (see
+  Fairness), wins over the turn, and the row with the turn wins over the
+  pointer.
 * A row starts to wait in the cycle after the one in which it lost, so a
   turn never passes to a row that lost in the same cycle.
 * A core reset clears the turns and the waiting rows, and sets each bank's
   pointer and its last turn to row 0.
 
 A row that lost its bank therefore gets the turn after at most 15 other
-turns, and then wins the bank at its next presentation in which the holding
-row does not present too.
+turns, and then wins the bank at its next presentation in which the row
+with the hold, as the crossbar sees it, does not present too.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -266,34 +267,62 @@ row:
 * When no row holds the hold, the first row refused for set full or slots
   full records it. Once that row has been refused for these causes 4 times,
   counting the refusal that recorded it, the hold becomes active.
-* While the hold is active, its row wins its bank in the crossbar, and every
-  other row that would allocate in the bank is retried (held). Merges go on.
+* While the hold is active, every other row that would allocate in the bank
+  is retried (held). Merges go on.
 * When the holding row is accepted at the bank, the hold passes at once, and
   active, to the next waiting row after it in row order (row 15 is followed
   by row 0). If no row waits, the hold is released.
 * A core reset clears the hold and every waiting row.
 
-A waiting row therefore gets the hold after at most 15 other holds. While it
-holds it, no other allocation takes the bank's next free fetch slot or a way
-of its set, and it wins its bank at its next presentation, so it is accepted
-once a fetch slot and a way of its set are free. With the crossbar's turn
-(see Arbitration), every row that keeps presenting its retried request
-reaches its bank within a bounded time, and is accepted within a bounded
-time after that, provided the bank's window is at least 6 cycles.
+Every change of the hold (activation, passing or release) comes from the
+bank's decision on one request, and the bank applies it to the next request
+that it decides. The crossbar registers the bank's hold once more, so it
+sees the change later. A request presented in cycle ``q`` is arbitrated with
+the hold as the decisions on the requests presented up to cycle ``q - 4``
+left it. While that hold is active, its row wins its bank in the crossbar
+whenever it presents a request for that bank.
 
-With a shorter window the bound does not hold. A row retried as issued does
-not wait, so if another row allocates the same tile again as soon as each
-multicast of it ends, and the read is issued before the retried row comes
-back, that row can be retried as issued for as long as this lasts. With a
-window of 6 cycles or more, the new entry is still open when a row that
-presents every 7 cycles comes back, and it merges.
+A change made by the decision on a request presented in cycle ``p``
+therefore reaches the crossbar with the requests presented in cycle
+``p + 4``. The requests presented in cycles ``p + 1`` to ``p + 3`` are still
+arbitrated with the hold as it was before:
+
+* After an activation, the new holding row does not yet win in the crossbar.
+* After a passing, the previous holder still wins the bank in the crossbar
+  with any request for it, and the bank retries that request (held) if it
+  would allocate.
+* After a release, the previous holder still wins the bank in the crossbar
+  with any request for it, and the bank decides that request normally.
+
+A waiting row gets the hold after at most 15 other holds. While it
+holds it, no other allocation takes the bank's next free fetch slot or a way
+of its set. It wins its bank at its first presentation from cycle ``p + 4``
+on, where ``p`` is the cycle of the request whose decision gave it the hold,
+so it is accepted once a fetch slot and a way of its set are free.
+
+The bound holds for a row that is refused an allocation. It does not hold in
+two cases, which are known faults of this design (Design review, RF-2 and
+RF-3):
+
+* A row retried as issued does not wait. If another row allocates the same
+  tile again as soon as each multicast of it ends, and the read is issued
+  before the retried row comes back, that row can be retried as issued for
+  as long as this lasts. The window register keeps ``W`` at 6 cycles or more
+  (see Ring registers), which closes the case of a row that reaches the bank
+  at every presentation 7 cycles apart. A row that also loses the crossbar
+  reaches the bank less often, and can then be retried as issued for every
+  window.
+* While a hold is active, its row wins its bank in the crossbar at every
+  presentation, ahead of the turn. A holding row that presents in every
+  cycle therefore keeps another row from reaching that bank for as long as
+  the hold stays with it or passes between rows that do the same.
 
 Reads
 -----
 
 A new entry waits for its window. It becomes due ``W`` cycles after it was
-allocated, where ``W`` is the window in force when it was allocated, and it
-stays due however the window changes later. Each bank issues its due entries
+allocated, where ``W`` is the stored window in force at its allocation, and
+it stays due however the window changes later. Each bank issues its due entries
 oldest first (by allocation), each as one AXI read once one of its 8 staging
 slots is free. With no other read waiting and ``axi_arready`` high, the read
 of a tile appears on AR between ``W + 4`` and ``W + 8`` cycles after the
@@ -520,7 +549,8 @@ once, and each shift brings the next cell.
      - ``window``
      - read, write
      - 16
-     - window ``W`` in cycles, 0 to 255
+     - window ``W`` in cycles, 6 to 255. An update stores a value below 6
+       as 6, and a capture reads the stored value
    * - bank base + ``[9:8]``
      - ``inject_mode``
      - read, write

@@ -2,7 +2,7 @@ Protocol model
 ==============
 
 We check the request protocol with two small Murphi models, verified by
-rumur (v2025.02.02) with four threads:
+rumur (v2025.02.02):
 
 * ``model/murphi/brc_messages.m`` follows every message from request to the
   returned credit, between the rows, one bank, the AXI fabric and the root
@@ -11,7 +11,8 @@ rumur (v2025.02.02) with four threads:
 * ``model/murphi/brc_lookup.m`` is the lookup pipeline of one bank, cycle by
   cycle, with the tag SRAM, the fetch table, the two forwarding stages, the
   retry causes in the order of the Interface, the fetch queue, the end of
-  the multicast, the crossbar's turn and the fairness hold.
+  the multicast, the crossbar's turn, the fairness hold and the crossbar's
+  own register of the hold.
 
 ``make model`` (``model/Makefile.model``) generates each verifier, compiles
 it with ``cc -O2 -mcx16`` and runs it. It runs outside CI. A run fails on a
@@ -98,6 +99,11 @@ is an overwrite.
 Sizes: 2 rows, 2 tiles, 2 fetch slots, 2 staging slots, window 0 or 1, one
 request in flight per row, up to 2 multicasts in the tree.
 
+The window of this model counts clock rules, and the rows and the fabric are
+not timed against it, so it only sets how soon a new entry can be issued. It
+stays at 0 or 1, because the lower bound of the window register matters only
+to the fairness runs of the lookup model.
+
 Lookup model
 ------------
 
@@ -149,6 +155,13 @@ Tables and rules in the model:
 * Fairness hold as in the Interface (section Fairness): waiting rows, the
   record at the first refusal for set full or slots full, active at the
   fourth refusal, passed active to the next waiting row.
+* Hold at the crossbar: the crossbar registers the bank's hold output again
+  and arbitrates with that copy, so a change of the hold reaches the
+  crossbar in the second cycle after the decision that made it.
+* Window in design cycles, as the register stores it. The entry counts down
+  from 4 less (``WINDOW_OFFSET``), because the model's retry loop is 4
+  cycles shorter than the leaf's. This keeps the race between a new entry's
+  read and a retried row as it is at the leaf.
 
 Every decision is also made a second time from the settled words (the SRAM
 with the pending write applied), as a lookup that decides one request at a
@@ -169,14 +182,14 @@ time would make it, and the two must agree in outcome, way, entry and cause.
      - 2
      - 3
      - 2
-     - 0 or 1
+     - 6
      - no
      - freely: any tile or none in any cycle
    * - ``brc_lookup_fairness``
      - 2
      - 3
      - 2
-     - 2
+     - 6
      - yes
      - one request each, presented again in the first cycle after each
        retry
@@ -184,19 +197,20 @@ time would make it, and the two must agree in outcome, way, entry and cause.
      - 2
      - 3
      - 2
-     - 2
+     - 6
      - yes
      - row 1 as above, row 0 freely but never asking for row 1's tile
    * - ``brc_lookup_three_rows``
      - 3
      - 4
      - 1
-     - 2
+     - 6
      - yes
      - as in the fairness run, and no two rows after one tile
 
 All runs have one set of 2 ways, one staging slot and a hold at the fourth
-refusal. The runs after the first are the same model with constants changed
+refusal. Every run uses a window of 6, the smallest that the register
+stores. The runs after the first are the same model with constants changed
 by the Makefile. With two rows the turn always names the row that the
 pointer favours next, so it changes no outcome. The fairness runs check this
 as an invariant, and the main run leaves the turn out.
@@ -246,7 +260,9 @@ slots full (with one set of 2 ways and 2 entries, set full always comes
 first), a decision that needs the older forwarding stage, one that needs the
 newer, a stale tag word that names a reused entry, two rows in the crossbar,
 a merge in the cycle the read is issued, the hold row winning against the
-pointer, and (with three rows) the turn row winning against it.
+pointer, the crossbar taking a row for a hold that the bank has already
+passed on or released, and (with three rows) the turn row winning against
+the pointer.
 
 Left out
 --------
@@ -257,8 +273,11 @@ Left out
 * In the fairness runs, a row with several requests outstanding is
   followed only against a free row 0 of two, and rows that give up a
   retried request are not followed at all.
-* Data, slices, SEC-DED, error responses, resets, the ring and window
-  changes. The window of an entry is chosen freely at allocation.
+* Data, slices, SEC-DED, error responses, resets and the ring.
+* Windows other than 6 in ``make model``. With the window chosen freely
+  between 6 and 7 at each allocation, which also covers a window changed
+  between two allocations, the main run takes longer than the time limit.
+  It and the fairness run were run once that way (see Results).
 * Full tile length and latencies. Both models are scaled as in the tables
   above.
 * In the messages model, more than one request in flight per row and the
@@ -280,32 +299,56 @@ Results
    * - ``brc_messages``
      - 1,840,506
      - 162
-     - 73 s
+     - 111 s
      - no error, liveness proven, 7 covers hit
    * - ``brc_lookup``
-     - 466,470
-     - 155
-     - 151 s
-     - no error, 13 covers hit
+     - 404,284
+     - 159
+     - 120 s
+     - no error, 14 covers hit
    * - ``brc_lookup_fairness``
-     - 129,822
-     - 155
-     - 25 s
+     - 138,602
+     - 159
+     - 31 s
      - no error, liveness proven
    * - ``brc_lookup_free_row``
-     - 285,642
-     - 157
-     - 76 s
+     - 328,083
+     - 161
+     - 102 s
      - no error, liveness proven
    * - ``brc_lookup_three_rows``
-     - 604,690
-     - 191
-     - 148 s
+     - 657,502
+     - 195
+     - 236 s
      - no error, liveness proven, turn cover hit
 
-Times are wall clock with four threads on a shared machine, 8 minutes for
-all five. The bounds of the fairness runs are tight: the runs fail with
-bounds of 4, 7 and 5.
+Times are wall clock with two threads on a shared machine
+(``MODEL_RUMUR_FLAGS="--threads 2 --set-capacity 268435456"``), 10 minutes
+for all five. The three-row run is the closest to the limit. The bounds of
+the fairness runs are tight: the runs fail with bounds of 4, 7 and 5.
+
+Two runs with the window chosen freely between 6 and 7 at each allocation
+were made once by hand, outside ``make model``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 12 12 36
+
+   * - Run, window 6 or 7
+     - States
+     - Bits each
+     - Time
+     - Result
+   * - ``brc_lookup``
+     - 795,268
+     - 161
+     - 450 s
+     - no error, 14 covers hit
+   * - ``brc_lookup_fairness``
+     - 185,412
+     - 161
+     - 78 s
+     - no error, liveness proven
 
 Each model fails on a broken rule. These variants are not kept:
 
@@ -316,8 +359,8 @@ Each model fails on a broken rule. These variants are not kept:
    * - Broken rule
      - First failure
    * - lookup forwards one stage short
-     - pipelined cause differs from the one-at-a-time cause after 3 cycles,
-       and with that check removed, two live entries for one tile
+     - pipelined decision differs from the one-at-a-time decision after 4
+       cycles, and with that check removed, two live entries for one tile
    * - tree one stage shorter than the credit rule assumes
      - beat overwrites a beat the row has not taken
    * - multicast by allocation order
@@ -328,6 +371,9 @@ Each model fails on a broken rule. These variants are not kept:
      - deadlock
    * - entry with two rows never ends (fairness run)
      - liveness "every entry can drain" violated
+   * - window of 4 or 5, below the register's bound (fairness run)
+     - row retried while other rows keep allocating, also with a bound of
+       30 allocations
 
 Cases for the testbench
 -----------------------
@@ -374,7 +420,8 @@ Interface fixes it):
 * Expected with the turn: row 2 takes the turn one cycle after it loses and
   wins its next presentation.
 
-Issued retries with a short window (against Interface, section Fairness):
+Issued retries with a short window (closed by the window register's lower
+bound):
 
 * Window 0 at bank b. Row 2 asks for tile X, and asks again in the first
   cycle after each multicast of X has ended, so it allocates X each time.
@@ -383,10 +430,18 @@ Issued retries with a short window (against Interface, section Fairness):
 * Row 5 presents X every 7 cycles in step, with the fabric's latency chosen
   so that its decisions never fall in that cycle. Every answer is retry
   (issued), and row 5 never waits, so the hold never reaches it.
-* The model finds this with windows 0 and 1: its row 0 is retried while
-  its row 1 allocates X 8 times, and the pattern repeats. With a window of
-  2 (one less than the model's retry loop) it passes. At the leaf a window
-  of 5 or less is enough.
+* The model finds this with windows of 4 and 5: its row 1 is retried while
+  its row 0 allocates X again and again, and the pattern repeats past a
+  bound of 30 allocations. With a window of 6 it passes.
+* The window register stores a value below 6 as 6 (Interface, section Ring
+  registers), which closes this case. Expected: a window of 0 written at
+  bank b reads back as 6, and with the same traffic row 5 merges into an
+  entry of X.
+* The model's rows reach the bank at every presentation. The review of the
+  change (Design review, RF-2) found the same retries for every window from
+  6 to 17 once a row also loses the crossbar to the turn of two other rows,
+  which the model's two and three rows cannot show. That case is open, and
+  so is RF-3, a holder that keeps another row from its bank.
 
 Found against the first fairness rule, in which one record cleared when its
 row was accepted and nothing passed on:
@@ -413,9 +468,11 @@ What the models had to assume, and which the Specification should state:
   the flip-flops as they stand, so it sees every change up to the end of
   cycle 2. The request table of the Specification (section Request and
   response flow) lists the fetch-table read in cycle 2.
-* The crossbar sees the hold from the bank's registered output, one cycle
-  after the decision that changes it. Requests already past the crossbar
-  are decided by the bank's own hold.
+* The crossbar registers the bank's hold output again, so it sees a change
+  of the hold in the second cycle after the decision that made it. For that
+  cycle it can still favour the row that held it. Requests already past the
+  crossbar are decided by the bank's own hold. The fairness runs pass with
+  the same bounds as with the hold seen one cycle earlier.
 * The multicast reads the mask at least two cycles after the read was
   issued, so that the last merge's mask write has landed. The AXI latency
   makes this so by a wide margin.
@@ -428,8 +485,8 @@ What the models had to assume, and which the Specification should state:
   row that last had it. The crossbar RTL restarts it after row 0 instead,
   which changes the order of turns but not the bound.
 * The fairness bound of the Interface holds in the model for rows that
-  present every retried request again, with a window no shorter than the
-  retry loop, and for a row with several requests of its own as long as it
-  does not share the waiting row's tile. For shorter windows the case above
-  stands. Either the bound is stated for windows of at least 6 cycles, or a
-  retry for cause issued also makes the row wait.
+  present every retried request again, with a window of 6 (and of 6 or 7
+  in the run by hand), and for a row with several requests of its own as
+  long as it does not share the waiting row's tile. With a window of 4 or
+  5 the case above stands. The window register now stores any value below
+  6 as 6, so such a window can no longer be set.

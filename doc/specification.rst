@@ -195,8 +195,8 @@ These are the choices that the Interface leaves to the design, settled
 while the protocol models were written (Protocol model).
 
 * An allocation takes way 0 if it is free, and the lowest free fetch slot.
-* The crossbar sees a change of the fairness hold one cycle after the
-  decision that makes it.
+* The crossbar sees a change of the fairness hold two cycles after the
+  decision that makes it (see Bank partition ports).
 * The multicast reads the mask SRAM at least 2 cycles after the tile's read
   is issued, so the last merge has been written.
 * Staged tiles are multicast in the order in which their last R beat
@@ -255,7 +255,8 @@ top adds the bank bits.
    * - ``ack_hold_valid``, ``ack_hold_row``
      - out
      - 1, 4
-     - fairness hold active, and the row that holds it
+     - fairness hold active, and the row that holds it, from the lookup's
+       hold registers
    * - ``fetch_valid``, ``fetch_tile``, ``fetch_slot``
      - out
      - 1, 30, 3
@@ -302,6 +303,15 @@ registered in the bank and the first staging read follows one cycle later.
 The bank then reads its 16 beats in consecutive cycles and drops
 ``mc_req_valid`` until its next staged tile has its mask.
 
+The crossbar registers ``ack_hold_valid`` and ``ack_hold_row`` once more and
+arbitrates with them in the next cycle, so a change of the hold made in a
+request's decision cycle 3 reaches the arbiters in its cycle 5 (Interface,
+section Fairness). In a single cycle, the path from the lookup's hold
+registers through the crossbar's arbiters ended 99 ps over the period in
+flat timing, with 713 ps of it outside the bank (run top_route_2). No split
+of the port budget can close a path that is longer than the period. The hold
+is not on the request and answer path, so the fixed latencies are unchanged.
+
 ``fetch_valid`` is high in the cycle after the entry is chosen, and stays
 with its tile and slot until ``fetch_ready``. ``fill_slot`` is the low three
 bits of the beat's ``axi_rid``; the top raises ``fill_valid`` only at the
@@ -316,8 +326,9 @@ Top (``brc_top``):
   accept/retry output register, credit input register, slice select and
   response output registers.
 * ``brc_request_crossbar`` (spine, north end): 16 x 4, a round-robin
-  arbiter per bank that gives way to the bank's fairness hold, retry for
-  losers, and the retry delay that keeps the answer at 6 cycles.
+  arbiter per bank that gives way to the bank's fairness hold, a register
+  for each bank's hold, retry for losers, and the retry delay that keeps the
+  answer at 6 cycles.
 * ``brc_response_root`` (spine, north end): one credit per row, the
   multicast arbiter, the grant register and the 4:1 root select register.
 * ``brc_branch_station`` (4, north strip): one pipeline station for each
@@ -335,9 +346,13 @@ Bank (``brc_bank``):
 * ``brc_fetch_table``: ``FETCH_SLOTS`` entries in flip-flops, each following
   one tile from allocation to the end of its multicast (tile, set, way,
   state, staging slot).
-* ``brc_window_timer``: one down-counter and sticky due bit per entry.
+* ``brc_window_timer``: one down-counter and sticky due bit per entry. No
+  entry is due at allocation, because the window is at least 6 cycles.
 * ``brc_fetch_queue``: issues the oldest due entry once a staging slot is
-  free, and reserves the slot.
+  free, and reserves the slot. Its fetch register is loaded by enable and
+  not behind a clock gate, because ``fetch_ready`` arrives late in the cycle
+  from the AXI arbiter and a gate's enable must settle ahead of the gate's
+  early clock.
 * ``brc_staging``: two staging SRAMs (low and high halves of a beat, 8 tiles
   of 16 beats), SEC-DED (72,64) encode on fill and decode with correction on
   read, and the 128 x 17 check-bit array (8 check bits for each half and the
@@ -345,7 +360,9 @@ Bank (``brc_bank``):
 * ``brc_multicast_issue``: oldest staged tile first, mask read, root
   request, 16 staging reads.
 * ``brc_bank_ring``: the bank's ring segment, the settings handshake into
-  ``core_clk`` and the counters.
+  ``core_clk`` and the counters. An update stores a window below 6
+  (``WINDOW_MIN``) as 6, because the fairness bound fails for shorter
+  windows (Interface, section Fairness).
 
 Wrappers: ``brc_sram_128x64`` (the only place that names
 ``fakeregfile_128x64``), ``brc_clock_gate`` (``ICGx1_ASAP7_75t_R``) and

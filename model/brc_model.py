@@ -16,6 +16,7 @@ WAYS = 2
 STAGING_SLOTS = 8
 BEATS = 16
 WINDOW_DEFAULT = 16
+WINDOW_MIN = 6        # ring register window stores a smaller value as this
 HOLD_REFUSALS = 4
 FAIRNESS_PER_ROW = 8
 CROSSBAR_CASE = {2: 1, 3: 0, 10: 0}   # row 2 presents one cycle ahead of rows 3 and 10
@@ -37,6 +38,10 @@ RETRY_CAUSES = ("crossbar", "waiting", "issued", "held", "set full", "slots full
 def fetch_slots(package=ROOT / "rtl" / "common" / "brc_pkg.sv"):
     found = re.search(r"FETCH_SLOTS\s*=\s*(\d+)", package.read_text())
     return int(found[1]) if found else 16
+
+
+def stored_window(value):
+    return max(value, WINDOW_MIN)
 
 
 def bank_of(tile):
@@ -84,6 +89,7 @@ class Bank:
         self.hold_row = None
         self.hold_refusals = 0
         self.hold_active = False
+        self.crossbar_hold = None     # the crossbar's own register of the active hold's row
         self.waiting = set()
         self.pointer = 0
         self.arbiter = arbiter        # turn (Interface) or pointer (the pointer alone)
@@ -204,7 +210,7 @@ class Combiner:
     def __init__(self, slots=None, latency=8, fairness="passing", windows=None, arbiter="turn"):
         self.slots = slots or fetch_slots()
         self.banks = [Bank(number, self.slots, fairness, arbiter) for number in range(BANKS)]
-        self.windows = list(windows or [WINDOW_DEFAULT] * BANKS)
+        self.windows = [stored_window(value) for value in windows or [WINDOW_DEFAULT] * BANKS]
         self.fabric = Fabric(latency)
         self.rows = [Row(number) for number in range(ROWS)]
         self.credit = [True] * ROWS
@@ -223,7 +229,8 @@ class Combiner:
 
     # REQUESTS
     def crossbar(self, presented):
-        """One winner per bank: the active hold's row, then the row with the turn, then the pointer.
+        """One winner per bank: the row of the hold in the crossbar's register, then the row with the turn,
+        then the pointer.
         A loser waits until it wins. A turn passes from its winner to the next row that was already
         waiting, and with no turn the next waiting row after the last one takes it a cycle later."""
         winners, losers = [], []
@@ -233,8 +240,8 @@ class Combiner:
             winner = None
             if asking:
                 rows = {request.row: request for request in asking}
-                if bank.hold_active and bank.hold_row in rows:
-                    winner = rows[bank.hold_row]
+                if bank.crossbar_hold in rows:
+                    winner = rows[bank.crossbar_hold]
                 elif bank.arbiter == "turn" and bank.turn in rows:
                     winner = rows[bank.turn]
                 else:
@@ -264,6 +271,10 @@ class Combiner:
             self.answers.setdefault(answer, []).append((request, False, "crossbar", self.cycle))
         if winners:
             self.pending.setdefault(self.cycle + DECIDE, []).extend((request, self.cycle) for request in winners)
+
+    def register_holds(self):
+        for bank in self.banks:
+            bank.crossbar_hold = bank.hold_row if bank.hold_active else None
 
     def decide(self):
         for request, presented in self.pending.pop(self.cycle, []):
@@ -363,7 +374,12 @@ class Combiner:
         self.credits()
         self.fire_events()
         self.answer()
+
+        # The crossbar registers each bank's hold before this cycle's decisions change it, so a
+        # request presented now is arbitrated with the hold of the decisions up to last cycle.
+        self.register_holds()
         self.decide()
+
         presented = [request for row in self.rows if (request := row.next_request(self.cycle))]
         self.present(presented)
         self.issue()

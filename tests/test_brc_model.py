@@ -36,9 +36,18 @@ def test_lone_request_is_accepted_read_and_delivered():
 
 
 def test_window_sets_the_read_delay():
-    combiner = run(model.Combiner(windows=[0, 5, 40, 255]), {4: [(0, tile(1, 1, 0), 0), (1, tile(1, 1, 2), 0)]}, 400)
+    combiner = run(model.Combiner(windows=[6, 5, 40, 255]), {4: [(0, tile(1, 1, 0), 0), (1, tile(1, 1, 2), 0)]}, 400)
     delays = sorted(cycle - 4 for cycle, _ in combiner.reads)
-    assert delays == [0 + 6, 40 + 6]
+    assert delays == [6 + 6, 40 + 6]
+
+
+def test_window_below_six_is_stored_as_six():
+    combiner = model.Combiner(windows=[0, 5, 6, 7])
+    assert combiner.windows == [6, 6, 6, 7]
+    schedule = {4: [(bank, tile(1, 1, bank), 0) for bank in range(model.BANKS)]}
+    run(combiner, schedule, 200)
+    delays = sorted(cycle - 4 for cycle, _ in combiner.reads)
+    assert delays == [6 + 6, 6 + 6, 6 + 6, 7 + 6]
 
 
 def test_same_tile_in_consecutive_cycles_merges():
@@ -151,6 +160,23 @@ def test_hold_passes_active_to_the_next_waiting_row():
     bank.entries.pop()
     assert bank.decide(model.Request(3, tile(63, 63, 0)), 0, 16) == (True, "allocate")
     assert bank.hold_row is None and not bank.waiting
+
+
+def test_crossbar_sees_the_hold_a_cycle_late():
+    # row 9's fourth refusal makes the hold active in cycle 13; the crossbar still takes row 2 by
+    # the pointer in that cycle, and row 9 over row 5 in the next
+    combiner = model.Combiner()
+    bank = full_bank(combiner)
+    for _ in range(model.HOLD_REFUSALS - 1):
+        bank.decide(model.Request(9, tile(50, 50, 0)), 0, 16)
+    schedule = {10: [(9, tile(50, 50, 0), 0)], 13: [(2, tile(61, 61, 0), 0), (9, tile(62, 62, 0), 0)],
+                14: [(5, tile(63, 63, 0), 0), (9, tile(64, 64, 0), 0)]}
+    run(combiner, schedule, 13)
+    assert (bank.hold_row, bank.hold_active) == (9, False)
+    run(combiner, schedule, 30)
+    assert answers(combiner, 9)[:3] == [(10, "slots full"), (13, "crossbar"), (14, "slots full")]
+    assert answers(combiner, 2)[0] == (13, "held")
+    assert answers(combiner, 5)[0] == (14, "crossbar")
 
 
 # RESPONSES

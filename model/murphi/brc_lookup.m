@@ -5,8 +5,9 @@ const
   WAY_COUNT: 2;
   SLOT_COUNT: 2;                 -- FETCH_SLOTS
   STAGING_COUNT: 1;
-  WINDOW_MIN: 0;
-  WINDOW_MAX: 1;
+  WINDOW_MIN: 6;                 -- design cycles, the ring register's lower bound
+  WINDOW_MAX: 6;
+  WINDOW_OFFSET: 4;              -- retry loop 7 cycles at the leaf, 3 here
   HOLD_REFUSALS: 4;
   ANSWER_DELAY: 2;               -- crossbar cycle to ack leaving the bank
   FAIRNESS_CHECK: false;         -- rows present retried requests again
@@ -21,7 +22,7 @@ type
   way_t: 0..WAY_COUNT - 1;
   slot_t: 0..SLOT_COUNT - 1;
   window_t: WINDOW_MIN..WINDOW_MAX;
-  count_t: 0..WINDOW_MAX;
+  count_t: 0..WINDOW_MAX - WINDOW_OFFSET;
   stage_t: 1..ANSWER_DELAY;
   mask_t: array [row_t] of boolean;
 
@@ -80,6 +81,11 @@ type
     count: 1..HOLD_REFUSALS;     -- active at HOLD_REFUSALS
   end;
 
+  crossbar_hold_t: record
+    valid: boolean;
+    row: row_t;
+  end;
+
 -- STATE
 var
   tag_memory: words_t;
@@ -92,6 +98,7 @@ var
   lost: mask_t;                  -- rows that lost the crossbar and wait there
   turn: turn_t;
   hold: hold_t;
+  crossbar_hold: crossbar_hold_t; -- active hold as the crossbar registered it
   waiting: mask_t;               -- rows refused an allocation, not yet accepted
   loser: array [stage_t] of mask_t;
   expected: array [stage_t] of array [row_t] of boolean;
@@ -263,6 +270,8 @@ begin
   end;
   undefine hold;
   hold.valid := false;
+  undefine crossbar_hold;
+  crossbar_hold.valid := false;
   for row: row_t do
     waiting[row] := false;
     lost[row] := false;
@@ -396,18 +405,24 @@ begin
   end;
 
   -- COVERAGE OF THE LOOKUP
+  -- A stage that holds no accept forwards nothing, so the lookup without it
+  -- is only repeated when it holds one. The fairness runs skip this.
   changed_by_old := false;
   changed_by_now := false;
   stale_hit := false;
-  if bank_request.valid then
-    words := read_data;
-    forward(words, decision_now);
-    decide(bank_request, words, short, short_cause);
-    changed_by_old := short != decision | short_cause != cause;
-    words := read_data;
-    forward(words, decision_old);
-    decide(bank_request, words, short, short_cause);
-    changed_by_now := short != decision | short_cause != cause;
+  if !FAIRNESS_CHECK & bank_request.valid then
+    if decision_old.valid then
+      words := read_data;
+      forward(words, decision_now);
+      decide(bank_request, words, short, short_cause);
+      changed_by_old := short != decision | short_cause != cause;
+    end;
+    if decision_now.valid & decision_now.outcome != RETRY then
+      words := read_data;
+      forward(words, decision_old);
+      decide(bank_request, words, short, short_cause);
+      changed_by_now := short != decision | short_cause != cause;
+    end;
     for way: way_t do
       if live(read_data[way], way) then
         if read_data[way].tag != fetch_table[read_data[way].slot].tile then
@@ -513,23 +528,30 @@ begin
       next_table[decision.slot].phase := OPEN;
       next_table[decision.slot].tile := decision.tile;
       next_table[decision.slot].way := decision.way;
-      next_table[decision.slot].count := window;
+      -- The model's retry loop is WINDOW_OFFSET cycles shorter than the
+      -- leaf's, so the window is shortened by as much to keep its race
+      -- against a retried row.
+      next_table[decision.slot].count := window - WINDOW_OFFSET;
       next_table[decision.slot].rank := others;
     end;
   end;
   fetch_table := next_table;
 
   -- CROSSBAR
-  -- The crossbar sees the hold as it stood before this cycle's decision.
+  -- The crossbar registers the bank's hold register again, so it sees the
+  -- hold as it stood before the last cycle's decision.
   winner_found := false;
-  if hold_active() then
-    if present[hold.row] then
+  if crossbar_hold.valid then
+    if present[crossbar_hold.row] then
       winner_found := true;
-      winner := hold.row;
+      winner := crossbar_hold.row;
     end;
   end;
   cover "hold row wins the crossbar against the pointer" FAIRNESS_CHECK
     | (winner_found & present0 & present1 & pointer != winner);
+  cover "crossbar hold names a row that no longer holds it" FAIRNESS_CHECK
+    | (winner_found & crossbar_hold.valid & winner = crossbar_hold.row
+       & !(hold_active() & hold.row = winner));
   if CROSSBAR_TURN & !winner_found & turn.valid then
     if present[turn.row] then
       winner_found := true;
@@ -573,6 +595,13 @@ begin
         lost[row] := !(winner_found & winner = row);
       end;
     end;
+  end;
+
+  -- crossbar hold register, loaded before this cycle's decision changes the hold
+  undefine crossbar_hold;
+  crossbar_hold.valid := hold_active();
+  if hold_active() then
+    crossbar_hold.row := hold.row;
   end;
 
   -- FOLLOWED REQUESTS

@@ -248,7 +248,6 @@ module brc_bank
   brc_fetch_queue u_fetch_queue (
     .clk               (core_clk),
     .rst_n             (rst_n),
-    .scan_en           (scan_en),
     .alloc_valid       (alloc_valid),
     .alloc_entry       (alloc_entry),
     .entry_valid       (entry_valid),

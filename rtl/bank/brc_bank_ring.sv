@@ -89,11 +89,17 @@ module brc_bank_ring
     .gated_clk   (update_clk)
   );
 
+  // A window below WINDOW_MIN is stored as WINDOW_MIN, since the fairness
+  // bound does not hold for shorter windows. A capture reads the stored value.
+  logic [7:0] window_written;
+
+  assign window_written = (shift_stage[7:0] < WINDOW_MIN) ? WINDOW_MIN : shift_stage[7:0];
+
   always_ff @(posedge update_clk) begin
     if (!ring_rst_n) begin
       update_stage <= SETTING_DEFAULT;
     end else begin
-      update_stage <= shift_stage[SETTING_BITS-1:0];
+      update_stage <= {shift_stage[SETTING_BITS-1:8], window_written};
     end
   end
 

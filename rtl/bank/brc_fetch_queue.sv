@@ -4,7 +4,6 @@ module brc_fetch_queue
 (
   input  logic                                         clk,
   input  logic                                         rst_n,
-  input  logic                                         scan_en,
 
   // ALLOCATION ORDER
   input  logic                                         alloc_valid,
@@ -121,8 +120,9 @@ module brc_fetch_queue
   end
 
   // FETCH REGISTER
-  logic fetch_clk;
-
+  // Loaded by enable, not behind a clock gate: fetch_ready arrives late
+  // from the AXI arbiter, and a gate's enable would have to settle a clock
+  // gate's setup ahead of its early clock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
@@ -133,13 +133,6 @@ module brc_fetch_queue
     end
   end
 
-  brc_clock_gate u_fetch_gate (
-    .clk         (clk),
-    .enable      (select_valid | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (fetch_clk)
-  );
-
   logic [BANK_TILE_BITS-1:0] select_tile;
 
   always_comb begin
@@ -149,10 +142,12 @@ module brc_fetch_queue
     end
   end
 
-  always_ff @(posedge fetch_clk) begin
-    fetch_entry <= select_entry;
-    fetch_tile <= select_tile;
-    fetch_slot <= select_slot;
+  always_ff @(posedge clk) begin
+    if (select_valid) begin
+      fetch_entry <= select_entry;
+      fetch_tile <= select_tile;
+      fetch_slot <= select_slot;
+    end
   end
 
   assign issue_valid = fetch_valid & fetch_ready;

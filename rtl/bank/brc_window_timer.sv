@@ -24,7 +24,7 @@ module brc_window_timer
       if (!rst_n) begin
         entry_due[e] <= 1'b1;
       end else if (load) begin
-        entry_due[e] <= window == 8'd0;
+        entry_due[e] <= 1'b0;
       end else if (remaining == 8'd1) begin
         entry_due[e] <= 1'b1;
       end

@@ -24,6 +24,7 @@ package brc_pkg;
   localparam int TOP_RING_CELLS = 8;
   localparam int BANK_RING_CELLS = 32;
   localparam logic [7:0] WINDOW_DEFAULT = 8'd16;
+  localparam logic [7:0] WINDOW_MIN = 8'd6;       // fairness bound needs 6 cycles or more
 
   // FAIRNESS
   localparam int HOLD_REFUSALS = 4;

@@ -42,6 +42,25 @@ module brc_request_crossbar
   logic [ROWS-1:0]                     taken;
   logic [ROWS-1:0]                     loser;
 
+  // HOLD REGISTER
+  // The banks' hold is registered at the crossbar and used one cycle later,
+  // so that no path runs from a bank's hold register through the arbiters
+  // in one cycle.
+  logic [BANKS-1:0]               hold_valid;
+  logic [BANKS-1:0][ROW_BITS-1:0] hold_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= '0;
+    end else begin
+      hold_valid <= ack_hold_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hold_row <= ack_hold_row;
+  end
+
   // BANK BITS
   for (genvar r = 0; r < ROWS; r++) begin : gen_row
     assign row_bank[r] = row_tile[r][1:0];
@@ -85,8 +104,8 @@ module brc_request_crossbar
     assign round_robin = (upper_request != '0) ? first_one(upper_request) : first_one(request);
 
     // fairness hold wins over the turn, and the turn over the pointer
-    assign hold_onehot = ROWS'(1) << ack_hold_row[b];
-    assign hold_hit = ack_hold_valid[b] & ((request & hold_onehot) != '0);
+    assign hold_onehot = ROWS'(1) << hold_row[b];
+    assign hold_hit = hold_valid[b] & ((request & hold_onehot) != '0);
     assign turn_onehot = ROWS'(1) << turn_row;
     assign turn_hit = turn_valid & ((request & turn_onehot) != '0);
 
