@@ -9,6 +9,10 @@ set ::env(CTS_BUFFERS) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # lead is 20 ps short of the insertion, which keeps the feed off the clock
 # port's own net: that net reaches the banks unbuffered, with over 500 ps of
 # slew at the far end.
+# Each bank's clock pins lie 50 to 150 um from the root, so their buffer
+# stands at the feed's driver: the long wire hung on the root itself slowed
+# the whole tree by about 25 ps.
+set ::hang_launch 1
 source $::env(BANK_VIEWS)/brc_bank_latency_WC.tcl
 set ::off_tree [list \
   [list brc_bank core_clk core_clk [expr {$bank_latency(core_clk) - 20}] *] \

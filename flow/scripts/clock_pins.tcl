@@ -91,6 +91,21 @@ proc clock_arrival_at {iterm corner} {
   error "no clock arrival at [[$iterm getInst] getName]"
 }
 
+# Where a net is driven: its driver's pin, or its port.
+proc net_source_xy {net} {
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    return [iterm_xy $driver]
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  error "no driver or port on [$net getName]"
+}
+
 # A location just outside the edge of the box nearest to the point.
 proc outside_edge {box x y} {
   set step [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
@@ -161,7 +176,15 @@ proc hang_on_tree {block taken corner} {
       if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
       set inst [$driver getInst]
     }
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$count"]
+    # A feed far from the pins gets the largest tree buffer, which is moved
+    # beside the feed's driver once the feed is chosen, so that the long
+    # wire loads the buffer and not the tree's net.
+    set launched [expr {[info exists ::hang_launch] && $::hang_launch}]
+    set master [$leaf_buffer getMaster]
+    if {$launched} {
+      set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+    }
+    set buffer [odb::dbInst_create $block $master "clkbuf_macro_$count"]
     set net [odb::dbNet_create $block "clknet_macro_$count"]
     $net setSigType CLOCK
     set buffer_input ""
@@ -181,6 +204,20 @@ proc hang_on_tree {block taken corner} {
       [lindex $pair 0] connect $net
     }
     set chosen ""
+    if {$launched} {
+      # The buffer beside a feed's driver adds about 40 ps to the feed's own
+      # arrival, so the feed is chosen by that arrival.
+      foreach feed $feeds {
+        set driver [net_driver $feed]
+        set arrival [expr {($driver eq "" ? 0.0 : [clock_arrival_at $driver $corner]) + 40.0}]
+        puts [format "  %s fed by %s: about %.1f ps" $name [$feed getName] $arrival]
+        if {$chosen eq "" || abs($arrival - $target) < abs($chosen_arrival - $target)} {
+          set chosen $feed
+          set chosen_arrival $arrival
+        }
+      }
+      set feeds {}
+    }
     foreach feed $feeds {
       $buffer_input connect $feed
       estimate_parasitics -placement
@@ -197,6 +234,11 @@ proc hang_on_tree {block taken corner} {
     $buffer_input connect $chosen
     puts [format "%s pins of %s on %s, fed by %s: arrival %.1f ps against %.1f" \
       $clock $name [$buffer getName] [$chosen getName] $chosen_arrival $target]
+    if {$launched} {
+      $buffer setLocation {*}[net_source_xy $chosen]
+      estimate_parasitics -placement
+      puts [format "  moved beside the feed's driver: arrival %.1f ps" [clock_arrival_at $buffer_output $corner]]
+    }
     incr count
   }
 }
