@@ -406,7 +406,7 @@ Fixed latencies
    * - request at the leaf to accept or retry at the leaf
      - 6
      - 8
-     - top testbench
+     - top testbench, latency testbench
    * - credit at the leaf to first beat at the leaf, no contention
      - 9
      - 12

@@ -5,6 +5,7 @@ module brc_latency_tb;
 
   localparam int ROWS = 16;
   localparam int NONE = -1000000;
+  localparam int ANSWER_BOUND = 8;
   localparam int CREDIT_TO_READ_BOUND = 5;
   localparam int READ_TO_BEAT_BOUND = 7;
 
@@ -91,6 +92,11 @@ module brc_latency_tb;
   int reads_done = 0;
   int worst_to_read = 0;
   int worst_to_beat = 0;
+  int worst_accept = 0;
+  int worst_retry = 0;
+  int accepts = 0;
+  int retries = 0;
+  int presented [ROWS][$];
   bit staging_read;
 
   assign staging_read = dut.u_bank3.u_staging.read_valid;
@@ -100,8 +106,41 @@ module brc_latency_tb;
     for (int row = 0; row < ROWS; row++) begin
       if (leaf_rsp_valid[row] && first_beat[row] == NONE) first_beat[row] = cycle;
     end
+    if (core_rst_n) check_answers();
     cycle = cycle + 1;
   end
+
+  // Request at the leaf to its accept or retry at the same leaf, answers in request order.
+  function automatic void check_answers();
+    int latency;
+    for (int row = 0; row < ROWS; row++) begin
+      if (leaf_ack_valid[row]) begin
+        if (presented[row].size() == 0) begin
+          $display("ERROR row %0d: answer in cycle %0d with no request", row, cycle);
+          errors = errors + 1;
+        end else begin
+          latency = cycle - presented[row].pop_front();
+          if (leaf_ack_retry[row]) begin
+            retries = retries + 1;
+            if (latency > worst_retry) worst_retry = latency;
+          end else begin
+            accepts = accepts + 1;
+            if (latency > worst_accept) worst_accept = latency;
+          end
+          if (latency > ANSWER_BOUND) begin
+            $display("ERROR row %0d: answer %0d cycles after the request, bound %0d", row, latency, ANSWER_BOUND);
+            errors = errors + 1;
+          end
+        end
+      end
+      if (presented[row].size() > 0 && cycle - presented[row][0] > ANSWER_BOUND) begin
+        $display("ERROR row %0d: request of cycle %0d not answered within %0d cycles", row, presented[row][0], ANSWER_BOUND);
+        errors = errors + 1;
+        void'(presented[row].pop_front());
+      end
+      if (leaf_req_valid[row]) presented[row].push_back(cycle);
+    end
+  endfunction
 
   // FABRIC, one read at a time, 8 cycles after AR
   logic [4:0]  read_id;
@@ -140,15 +179,22 @@ module brc_latency_tb;
   end
 
   // LEAF DRIVERS, changed at the falling edge
+  // The tile is presented twice in a row: the first request allocates and the second is
+  // retried, because the row already waits on the tile.
   task automatic request(input int row, input logic [31:0] tile);
+    int accepted_before;
+    int retried_before;
+    accepted_before = accepts;
+    retried_before = retries;
     @(negedge core_clk);
     leaf_req_valid[row] = 1'b1;
     leaf_req_tile[32*row +: 32] = tile;
-    @(negedge core_clk);
+    repeat (2) @(negedge core_clk);
     leaf_req_valid[row] = 1'b0;
-    repeat (5) @(negedge core_clk);
-    if (!leaf_ack_valid[row] || leaf_ack_retry[row]) begin
-      $display("ERROR row %0d: tile %h not accepted 6 cycles after the request", row, tile);
+    repeat (ANSWER_BOUND + 1) @(negedge core_clk);
+    if (accepts != accepted_before + 1 || retries != retried_before + 1) begin
+      $display("ERROR row %0d: tile %h presented twice got %0d accepts and %0d retries, expected one of each",
+               row, tile, accepts - accepted_before, retries - retried_before);
       errors = errors + 1;
     end
   endtask
@@ -233,6 +279,14 @@ module brc_latency_tb;
     probe(15, reads);
     probe(7, reads);
 
+    if (accepts == 0 || retries == 0) begin
+      $display("ERROR no accept or no retry was measured");
+      errors = errors + 1;
+    end
+    $display("request to accept %0d cycles, request to retry %0d cycles, worst of %0d accepts and %0d retries at u_bank3",
+             worst_accept, worst_retry, accepts, retries);
+    $display("FIGURE accept_cycles %0d", worst_accept);
+    $display("FIGURE retry_cycles %0d", worst_retry);
     $display("FIGURE credit_to_read_cycles %0d", worst_to_read);
     $display("FIGURE read_to_beat_cycles %0d", worst_to_beat);
     if (errors == 0) $display("BENCH PASS");

@@ -38,9 +38,24 @@ package brc_tb_pkg;
   // RING LAYOUT
   localparam int RING_CELLS = 136;
   localparam int AXI_ERRORS_BASE = 128;
+  localparam int BANK_BASE [4] = '{96, 64, 32, 0};
 
   function automatic int bank_base(input int bank);
-    return 32 * (3 - bank);
+    return BANK_BASE[bank];
+  endfunction
+
+  // FIELDS OF A BANK
+  localparam int WINDOW_FIELD = 0;
+  localparam int INJECT_MODE_FIELD = 8;
+  localparam int INJECT_BIT_FIELD = 10;
+  localparam int CORRECTED_FIELD = 16;
+  localparam int UNCORRECTABLE_FIELD = 24;
+
+  // An update stores a window below WINDOW_MIN as WINDOW_MIN.
+  localparam int WINDOW_MIN = 6;
+
+  function automatic logic [7:0] stored_window(input logic [7:0] written);
+    return (written < 8'(WINDOW_MIN)) ? 8'(WINDOW_MIN) : written;
   endfunction
 
 endpackage

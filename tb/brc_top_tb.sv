@@ -1425,9 +1425,9 @@ module brc_top_tb;
     return NONE;
   endfunction
 
-  task automatic wait_accepted(input int row, input logic [31:0] tile, input int after, output int at);
+  task automatic wait_accepted(input int row, input logic [31:0] tile, input int after, output int at, input int limit_cycles = 4000);
     int limit;
-    limit = cycle + 4000;
+    limit = cycle + limit_cycles;
     at = accepted_at(row, tile, after);
     while (at == NONE && cycle < limit) begin
       step();
@@ -1542,6 +1542,10 @@ module brc_top_tb;
         foreach (staged[bank][index]) fail($sformatf("tile %h read but never multicast", staged[bank][index].tile));
       end
       fail("the combiner did not drain");
+
+      // Every later check would wait on the same stuck state, so the run ends here.
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
     end
   endtask
 
@@ -1608,8 +1612,8 @@ module brc_top_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       base = bank_base(bank);
       inject_mode_before[bank] = inject_mode_now[bank];
-      note_window_change(bank, cycle - 4, cycle + settle_cycles + 4, ring_image[base +: 8]);
-      window_now[bank] = ring_image[base +: 8];
+      note_window_change(bank, cycle - 4, cycle + settle_cycles + 4, stored_window(ring_image[base +: 8]));
+      window_now[bank] = stored_window(ring_image[base +: 8]);
       inject_mode_now[bank] = ring_image[base + 8 +: 2];
       inject_bit_now[bank] = ring_image[base + 10 +: 6];
     end
@@ -2046,15 +2050,19 @@ module brc_top_tb;
     expect_outcome(8, at, ACCEPT, "allocation after another row was retried (issued) six times");
     drain();
 
-    hold_case(bank, '{13, 2, 10}, 14, 6);
+    hold_case(bank, '{13, 2, 10}, 14, 6, 15);
+
+    // the hold passes thirteen rows on, across row 15
+    if (bank == 0) hold_case(bank, '{10, 7, 9}, 14, 6, 12);
   endtask
 
   // The bank full with tiles of row 0, which holds its credit. Row order[0] is refused
   // three times, a slot freed then goes to row early, and the fourth refusal makes the
   // hold active. Rows order[1] and order[2] wait, and a merge by row merger goes on.
   // Each freed slot goes to the holding row, and the hold passes to the next waiting
-  // row after it in row order: order[1], then order[2].
-  task automatic hold_case(input int bank, input int order [3], input int merger, input int early);
+  // row after it in row order: order[1], then order[2]. Row issued, between order[0]
+  // and order[1], is retried once (issued) while the bank is full and must not wait.
+  task automatic hold_case(input int bank, input int order [3], input int merger, input int early, input int issued);
     logic [31:0] primer;
     logic [31:0] fillers [$];
     logic [31:0] wanted [3];
@@ -2066,6 +2074,7 @@ module brc_top_tb;
     int taken;
     int seen;
     int phase;                     // a presentation of the holding row
+    int issued_at;
 
     row_credit_mode[0] = CREDIT_HOLD;
     primer = fresh_tile((bank + 1) % BANKS);
@@ -2077,6 +2086,10 @@ module brc_top_tb;
       step();
     end
     step(60);
+    issued_at = present(issued, fillers[5], 2'd1);
+    step();
+    row_enable[issued] = 1'b0;
+    step();
     wanted[0] = fresh_tile(bank);
     presented[0] = present(order[0], wanted[0]);
 
@@ -2084,6 +2097,7 @@ module brc_top_tb;
     while (cycle < presented[0] + (HOLD_REFUSALS - 2) * ROUND + 1) step();
     row_enable[order[0]] = 1'b0;
     for (int refusal = 0; refusal < HOLD_REFUSALS - 1; refusal++) expect_outcome(order[0], presented[0] + ROUND * refusal, RETRY, "slots full");
+    expect_outcome(issued, issued_at, RETRY, "issued while every fetch slot is live");
     release_credit(0);
     wait_multicast_end(fillers[0], first, last);
     seen = present(early, fresh_tile(bank));
@@ -2108,7 +2122,7 @@ module brc_top_tb;
     taken = 0;
     for (int turn = 0; turn < 3; turn++) begin
       release_credit(0);
-      wait_accepted(order[turn], wanted[turn], presented[turn], at);
+      wait_accepted(order[turn], wanted[turn], presented[turn], at, 1000);
       for (int other = 0; other < 3; other++) begin
         seen = accepted_at(order[other], wanted[other], presented[other]);
         if (other != turn && seen != NONE && seen > taken && seen <= at) begin
@@ -2618,6 +2632,262 @@ module brc_top_tb;
     source_pool.delete();
   endtask
 
+  // Each bank takes every value of the list once. A window below WINDOW_MIN reads back,
+  // and times its reads, as WINDOW_MIN.
+  task automatic window_boundary();
+    int written [6];
+    int stored [6];
+    int pick [BANKS];
+    logic [135:0] image;
+    logic [31:0] tile;
+    int presented;
+
+    written = '{0, 1, 5, 6, 7, 255};
+    stored = '{6, 6, 6, 6, 7, 255};
+    for (int round = 0; round < 6; round++) begin
+      for (int bank = 0; bank < BANKS; bank++) pick[bank] = (round + bank) % 6;
+      program_windows(written[pick[0]], written[pick[1]], written[pick[2]], written[pick[3]]);
+
+      // reads of every bank while the ring is read back
+      fork
+        ring_read(image);
+        for (int bank = 0; bank < BANKS; bank++) begin
+          tile = fresh_tile(bank);
+          presented = present(4 * bank + round % 4, tile, 2'(round));
+          expect_read_delay(tile, presented, stored[pick[bank]], $sformatf("bank %0d window written as %0d", bank, written[pick[bank]]));
+          drain();
+        end
+      join
+
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (image[BANK_BASE[bank] + WINDOW_FIELD +: 8] != 8'(stored[pick[bank]])) begin
+          fail($sformatf("bank %0d window written as %0d reads %0d, expected %0d", bank, written[pick[bank]],
+                         image[BANK_BASE[bank] + WINDOW_FIELD +: 8], stored[pick[bank]]));
+        end
+      end
+      check_ring_image(image, $sformatf("window boundary, round %0d", round));
+    end
+  endtask
+
+  function automatic void check_map(input logic [135:0] image, input logic [7:0] window [BANKS], input logic [1:0] mode [BANKS],
+                                    input logic [5:0] bit_index [BANKS], input int corrected [BANKS],
+                                    input int uncorrectable [BANKS], input string what);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (image[BANK_BASE[bank] + WINDOW_FIELD +: 8] != window[bank]) begin
+        fail($sformatf("%s: bank %0d window reads %0d, expected %0d", what, bank, image[BANK_BASE[bank] + WINDOW_FIELD +: 8], window[bank]));
+      end
+      if (image[BANK_BASE[bank] + INJECT_MODE_FIELD +: 2] != mode[bank]) begin
+        fail($sformatf("%s: bank %0d inject_mode reads %0d, expected %0d", what, bank, image[BANK_BASE[bank] + INJECT_MODE_FIELD +: 2], mode[bank]));
+      end
+      if (image[BANK_BASE[bank] + INJECT_BIT_FIELD +: 6] != bit_index[bank]) begin
+        fail($sformatf("%s: bank %0d inject_bit reads %0d, expected %0d", what, bank, image[BANK_BASE[bank] + INJECT_BIT_FIELD +: 6], bit_index[bank]));
+      end
+      if (image[BANK_BASE[bank] + CORRECTED_FIELD +: 8] != 8'(corrected[bank])) begin
+        fail($sformatf("%s: bank %0d corrected reads %0d, expected %0d", what, bank, image[BANK_BASE[bank] + CORRECTED_FIELD +: 8], corrected[bank]));
+      end
+      if (image[BANK_BASE[bank] + UNCORRECTABLE_FIELD +: 8] != 8'(uncorrectable[bank])) begin
+        fail($sformatf("%s: bank %0d uncorrectable reads %0d, expected %0d", what, bank,
+                       image[BANK_BASE[bank] + UNCORRECTABLE_FIELD +: 8], uncorrectable[bank]));
+      end
+    end
+    if (image[AXI_ERRORS_BASE +: 8] != 8'(axi_errors_expect)) begin
+      fail($sformatf("%s: axi_errors reads %0d, expected %0d", what, image[AXI_ERRORS_BASE +: 8], axi_errors_expect % 256));
+    end
+  endfunction
+
+  // Tiles of each bank in its own number, each asked for by four rows, one per slice.
+  task automatic fill_banks(input int tiles [BANKS]);
+    logic [31:0] tile;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int index = 0; index < tiles[bank]; index++) begin
+        tile = fresh_tile(bank);
+        for (int slice = 0; slice < 4; slice++) begin
+          void'(present(4 * slice + bank, tile, 2'(slice)));
+          step();
+        end
+      end
+    end
+    drain();
+  endtask
+
+  // Every field read at its place in the ring register table. The banks hold other
+  // settings and counts, so a bank or a field read from the wrong place does not match.
+  task automatic ring_map();
+    logic [7:0]   window [BANKS];
+    logic [1:0]   mode [BANKS];
+    logic [5:0]   bit_index [BANKS];
+    int           tiles [BANKS];
+    int           corrected [BANKS];
+    int           uncorrectable [BANKS];
+    logic [135:0] image;
+    logic [135:0] marker;
+    int           mismatches;
+    bit           value;
+
+    // settings alone, with a pattern shifted into the read-only cells
+    window = '{8'd23, 8'd41, 8'd77, 8'd130};
+    mode = '{2'd0, 2'd1, 2'd2, 2'd3};
+    bit_index = '{6'd5, 6'd22, 6'd41, 6'd58};
+    corrected = '{0, 0, 0, 0};
+    uncorrectable = '{0, 0, 0, 0};
+    image = settings_image(window, mode, bit_index);
+    image[AXI_ERRORS_BASE +: 8] = 8'ha5;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      image[BANK_BASE[bank] + CORRECTED_FIELD +: 8] = 8'h3c ^ 8'(bank);
+      image[BANK_BASE[bank] + UNCORRECTABLE_FIELD +: 8] = 8'hc3 ^ 8'(bank);
+    end
+    ring_write(image);
+    wait_settled();
+
+    // capture, then a marker shifted through, which must leave ring_so after exactly 136 cells
+    marker = {$urandom(), $urandom(), $urandom(), $urandom(), 8'($urandom())};
+    @(negedge ring_clk);
+    ring_idle(4);
+    ring_step(1'b1, 1'b0, 1'b0, 1'b0, value);
+    for (int index = 0; index < RING_CELLS; index++) ring_step(1'b0, 1'b1, 1'b0, marker[index], image[index]);
+    mismatches = 0;
+    for (int index = 0; index < RING_CELLS; index++) begin
+      ring_step(1'b0, 1'b1, 1'b0, 1'b0, value);
+      if (value != marker[index]) mismatches = mismatches + 1;
+    end
+    ring_idle(1);
+    if (mismatches != 0) fail($sformatf("ring map: %0d of 136 marker bits did not come out 136 shifts later", mismatches));
+    check_map(image, window, mode, bit_index, corrected, uncorrectable, "ring map, settings");
+
+    // single errors, one to four tiles a bank
+    window = '{8'd130, 8'd77, 8'd41, 8'd23};
+    mode = '{2'd1, 2'd3, 2'd1, 2'd3};
+    bit_index = '{6'd9, 6'd30, 6'd47, 6'd63};
+    program_settings(window, mode, bit_index);
+    tiles = '{1, 2, 3, 4};
+    fill_banks(tiles);
+    for (int bank = 0; bank < BANKS; bank++) corrected[bank] = BEATS * tiles[bank];
+
+    // double errors in other numbers, with fabric errors for axi_errors
+    window = '{8'd41, 8'd130, 8'd23, 8'd77};
+    mode = '{2'd2, 2'd2, 2'd2, 2'd2};
+    bit_index = '{6'd60, 6'd33, 6'd17, 6'd2};
+    program_settings(window, mode, bit_index);
+    set_fabric(1000, 8, 8, 0, 1'b0, 150, 0);
+    tiles = '{3, 4, 1, 2};
+    fill_banks(tiles);
+    for (int bank = 0; bank < BANKS; bank++) uncorrectable[bank] = BEATS * tiles[bank];
+    set_fabric(1000, 8, 8, 0, 1'b0, 0, 0);
+
+    ring_read(image);
+    check_map(image, window, mode, bit_index, corrected, uncorrectable, "ring map, counters");
+    if (axi_errors_expect == 0) fail("ring map: the fabric returned no error beat, so axi_errors was not read");
+    check_ring_image(image, "ring map");
+  endtask
+
+  // Every fetch slot times its own window. Entries of a long window take the lowest
+  // slots while the short window is shifted in, and after the update eight probes a
+  // bank take the next eight slots. Each probe is read with no other read waiting,
+  // and the short windows keep the banks' reads in different cycles.
+  task automatic slot_windows();
+    logic [7:0]  window [BANKS];
+    logic [1:0]  mode [BANKS];
+    logic [5:0]  bit_index [BANKS];
+    logic [31:0] probes [BANKS][8];
+    int          presented [BANKS][8];
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      mode[bank] = 2'd0;
+      bit_index[bank] = 6'd0;
+    end
+    for (int first = 0; first < SLOTS; first += 8) begin
+      window = '{8'd255, 8'd255, 8'd255, 8'd255};
+      program_settings(window, mode, bit_index);
+      window = '{8'd12, 8'd16, 8'd20, 8'd8};
+      @(negedge ring_clk);
+      ring_shift_in(settings_image(window, mode, bit_index), RING_CELLS);
+      for (int index = 0; index < first; index++) begin
+        for (int bank = 0; bank < BANKS; bank++) void'(present((index + 4 * bank) % ROWS, fresh_tile(bank)));
+        step();
+      end
+      @(negedge ring_clk);
+      ring_update_now();
+      wait_settled();
+
+      for (int index = 0; index < 8; index++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          probes[bank][index] = fresh_tile(bank);
+          presented[bank][index] = present((4 * index + bank) % ROWS, probes[bank][index], 2'(index));
+          step();
+        end
+      end
+      for (int index = 0; index < 8; index++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          expect_read_delay(probes[bank][index], presented[bank][index], window[bank],
+                            $sformatf("bank %0d, fetch slot %0d", bank, first + index));
+        end
+      end
+      drain();
+    end
+  endtask
+
+  // Due entries are issued oldest first, also when a slot is taken again. Slots 0 to 5
+  // wait on slow reads, slot 6 is freed early, and slots 7 to 19 belong to rows that
+  // hold their credit, so staging fills and slots 9 to 19 wait. Slot 6 is then taken
+  // again, and slot 19 must be read before it.
+  task automatic reused_slot_order();
+    logic [31:0] primers [BANKS];
+    logic [31:0] slow [BANKS][6];
+    logic [31:0] quick [BANKS];
+    int          first;
+    int          rise;
+    int          last;
+
+    // rows 4 to 7 take their credit with a first tile and then hold it
+    first = cycle + 1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      row_credit_mode[4 + bank] = CREDIT_HOLD;
+      primers[bank] = fresh_tile(bank);
+      void'(present(4 + bank, primers[bank]));
+    end
+    for (int bank = 0; bank < BANKS; bank++) wait_multicast_end(primers[bank], first, last);
+
+    // slots 0 to 5
+    set_fabric(1000, 400, 400, 0, 1'b1, 0, 0);
+    first = cycle + 1;
+    for (int index = 0; index < 6; index++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        slow[bank][index] = fresh_tile(bank);
+        void'(present(8 + 4 * (index % 2) + bank, slow[bank][index]));
+      end
+      step();
+    end
+    for (int index = 0; index < 6; index++) begin
+      for (int bank = 0; bank < BANKS; bank++) wait_read(slow[bank][index], first, 300, rise);
+    end
+
+    // slot 6, then slots 7 to 19 with slower data, so that slot 6 is staged first
+    first = cycle + 1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      quick[bank] = fresh_tile(bank);
+      void'(present(bank, quick[bank]));
+    end
+    set_fabric(1000, 8, 8, 0, 1'b1, 0, 0);
+    for (int bank = 0; bank < BANKS; bank++) wait_read(quick[bank], first, 300, rise);
+    set_fabric(1000, 60, 60, 0, 1'b1, 0, 0);
+    for (int index = 7; index < 20; index++) begin
+      for (int bank = 0; bank < BANKS; bank++) void'(present(4 + bank, fresh_tile(bank)));
+      step();
+    end
+    for (int bank = 0; bank < BANKS; bank++) wait_multicast_end(quick[bank], first, last);
+    set_fabric(1000, 8, 8, 0, 1'b1, 0, 0);
+
+    // slot 6 again, due before the held rows let staging drain
+    for (int bank = 0; bank < BANKS; bank++) void'(present(bank, fresh_tile(bank)));
+    step(40);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      row_credit_mode[4 + bank] = CREDIT_EAGER;
+      row_release[4 + bank] = 1'b1;
+    end
+    drain();
+    set_fabric(1000, 8, 8, 0, 1'b0, 0, 0);
+  endtask
+
   task automatic run_window();
     logic [31:0] tile;
     logic [31:0] long_tile;
@@ -2648,16 +2918,7 @@ module brc_top_tb;
       expect_read_delay(tile, presented, 16, "default window");
       drain();
     end
-    program_windows(0, 5, 40, 255);
-    check_counters("after programming");
-    for (int round = 0; round < 2; round++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        tile = fresh_tile(bank);
-        presented = present($urandom_range(15, 0), tile, 2'($urandom_range(3, 0)));
-        expect_read_delay(tile, presented, window_now[bank], "programmed window");
-        drain();
-      end
-    end
+    window_boundary();
 
     // a change in mid-traffic
     source_private_permille = 1000;
@@ -2730,6 +2991,10 @@ module brc_top_tb;
     ring_update_now();
     expect_read_delay(tile, presented, 10, "window lengthened after the allocation");
     drain();
+
+    slot_windows();
+    reused_slot_order();
+    ring_map();
   endtask
 
   task automatic ecc_batch(input int tiles_per_bank);

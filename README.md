@@ -120,7 +120,7 @@ from `signoff` counts as signed off.
 
 The test command, which CI runs:
 
-    make ci
+    make -j4 ci
 
 It runs the reference model's tests, the latency testbench, `signoff run
 --only lock,design,bench`, coverage and the mutants at both levels, the bank
