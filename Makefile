@@ -90,3 +90,4 @@ include checks/flat.mk
 # FLOW
 
 -include flow/Makefile.flow
+-include flow/Makefile.handoff

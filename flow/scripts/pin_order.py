@@ -1,0 +1,203 @@
+import hashlib
+import os
+import re
+
+import odb
+
+LEAF_WIDTHS = {"leaf_req_tile": 32, "leaf_req_slice": 2, "leaf_rsp_tile": 32, "leaf_rsp_data": 32}
+EDGES = ("north", "east", "south", "west")
+
+
+def load(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"pin_order: no database at {path}")
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    with open(path, "rb") as stream:
+        digest = hashlib.sha256(stream.read()).hexdigest()[:12]
+    return database.getChip().getBlock(), digest
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def edge_of(die, box):
+    gaps = {
+        "north": die.yMax() - box.yMax(),
+        "east": die.xMax() - box.xMax(),
+        "south": box.yMin() - die.yMin(),
+        "west": box.xMin() - die.xMin(),
+    }
+    return min(EDGES, key=lambda edge: gaps[edge])
+
+
+def leaf_row(name):
+    match = re.fullmatch(r"(leaf_\w+)\[(\d+)\]", name)
+    if not match:
+        return None
+    return int(match.group(2)) // LEAF_WIDTHS.get(match.group(1), 1)
+
+
+# North and south edges run west to east, east and west edges south to north.
+def signal_pins(block):
+    die = block.getDieArea()
+    pins = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if len(boxes) != 1:
+            raise SystemExit(f"pin_order: {bterm.getName()} has {len(boxes)} shapes, expected one")
+        box = boxes[0]
+        edge = edge_of(die, box)
+        along = (box.xMin() + box.xMax()) / 2 if edge in ("north", "south") else (box.yMin() + box.yMax()) / 2
+        pins.append({
+            "name": bterm.getName(),
+            "edge": edge,
+            "layer": box.getTechLayer().getName(),
+            "along": microns(block, along),
+        })
+    pins.sort(key=lambda pin: (EDGES.index(pin["edge"]), pin["along"]))
+    order = {}
+    for pin in pins:
+        order[pin["edge"]] = order.get(pin["edge"], 0) + 1
+        pin["order"] = order[pin["edge"]]
+    return pins
+
+
+def supplies(block):
+    names = []
+    layers = set()
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            names.append(f"``{bterm.getName()}``")
+            layers |= {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
+    return f"The supplies {' and '.join(sorted(names))} are pins on {', '.join(sorted(layers))}."
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def summary(pins):
+    rows = []
+    for edge in EDGES:
+        group = [pin for pin in pins if pin["edge"] == edge]
+        if group:
+            layers = ", ".join(sorted({pin["layer"] for pin in group}))
+            rows.append([edge, len(group), layers, f"{group[0]['along']:.3f}", f"{group[-1]['along']:.3f}"])
+    return table(["Edge", "Pins", "Layer", "First (um)", "Last (um)"], rows)
+
+
+# CHECKS
+# Leaf pins on the north edge in row order from the west, AXI on the south,
+# ring and test on the west.
+def check_top(pins):
+    problems = []
+    rows = [leaf_row(pin["name"]) for pin in pins if pin["edge"] == "north"]
+    if None in rows:
+        problems.append("a pin other than a leaf port is on the north edge")
+    elif rows != sorted(rows) or rows[0] != 0:
+        problems.append("the north pins are not in row order from row 0 at the west end")
+    for pin in pins:
+        name = pin["name"]
+        if name.startswith("leaf_") and pin["edge"] != "north":
+            problems.append(f"{name} is on the {pin['edge']} edge")
+        if name.startswith("axi_") and pin["edge"] != "south":
+            problems.append(f"{name} is on the {pin['edge']} edge")
+        if re.match(r"(ring_|scan_|test_mode)", name) and pin["edge"] != "west":
+            problems.append(f"{name} is on the {pin['edge']} edge")
+    if problems:
+        raise SystemExit("pin_order: " + "; ".join(problems[:10]))
+
+
+bank_path = os.environ["PIN_ORDER_BANK"]
+top_path = os.environ["PIN_ORDER_TOP"]
+bank, bank_digest = load(bank_path)
+top, top_digest = load(top_path)
+bank_pins = signal_pins(bank)
+top_pins = signal_pins(top)
+check_top(top_pins)
+
+
+def source(path, digest):
+    level = os.path.basename(os.path.dirname(os.path.abspath(path)))
+    return f"``{level}/{os.path.basename(path)}`` (sha256 ``{digest}``)"
+
+
+def outline(block):
+    die = block.getDieArea()
+    return f"{microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um"
+
+
+lines = [
+    "Pin order",
+    "=========",
+    "",
+    "This page is generated by ``flow/scripts/pin_order.py`` (``make pin-order``)",
+    f"from {source(bank_path, bank_digest)} and {source(top_path, top_digest)}",
+    "in the flow's build folder. Regenerate it rather than edit it.",
+    "",
+    "Positions are pin centres in um from the south-west corner of the level's",
+    "die, measured along the edge. The order counts from 1 along each edge, from",
+    "west to east on the north and south edges and from south to north on the",
+    "east and west edges.",
+    "",
+]
+
+# COMBINER
+lines += [
+    "Combiner",
+    "--------",
+    "",
+    f"``brc_top`` is {outline(top)}. The leaf ports of PE row ``r`` lie in the",
+    "``r``-th sixteenth of the north edge, row 0 at the west end. The AXI read",
+    "port, ``core_clk`` and ``core_rst_n`` are on the south edge, and the ring and",
+    f"test ports on the west edge. {supplies(top)}",
+    "",
+]
+lines += summary(top_pins)
+lines += [""]
+rows = []
+for pin in top_pins:
+    row = leaf_row(pin["name"]) if pin["edge"] == "north" else None
+    rows.append([pin["name"], pin["edge"], pin["layer"], pin["order"], f"{pin['along']:.3f}", "" if row is None else row])
+lines += table(["Pin", "Edge", "Layer", "Order", "Position", "Row"], rows)
+lines += [""]
+
+# BANK
+instances = []
+for inst in top.getInsts():
+    if inst.getMaster().getName() == "brc_bank":
+        box = inst.getBBox()
+        instances.append([inst.getName(), inst.getOrient(), f"{microns(top, box.xMin()):.3f}", f"{microns(top, box.yMin()):.3f}"])
+instances.sort()
+lines += [
+    "Bank",
+    "----",
+    "",
+    f"``brc_bank`` is {outline(bank)}, listed here in R0. {supplies(bank)}",
+    "",
+    "MY mirrors the bank about its vertical axis. Pins of the east edge move to",
+    "the west edge at the same height, so their order from south to north is",
+    "kept, and pins of the north and south edges stay on their edge in reverse",
+    "order. The top places the banks as follows:",
+    "",
+]
+lines += table(["Instance", "Orientation", "x (um)", "y (um)"], instances)
+lines += [""]
+lines += summary(bank_pins)
+lines += [""]
+rows = [[pin["name"], pin["edge"], pin["layer"], pin["order"], f"{pin['along']:.3f}"] for pin in bank_pins]
+lines += table(["Pin", "Edge", "Layer", "Order", "Position"], rows)
+
+with open(os.environ["PIN_ORDER_OUT"], "w") as output:
+    output.write("\n".join(lines) + "\n")
+print(f"pin_order: {len(top_pins)} top pins and {len(bank_pins)} bank pins written to {os.environ['PIN_ORDER_OUT']}")
