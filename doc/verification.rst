@@ -529,57 +529,60 @@ search of an earlier RTL, which took the lowest waiting row after a lapse.
    :header-rows: 1
 
    * - Draw
-     - Before
-     - After
+     - First pass
+     - Second pass
+     - After the window bound
    * - top, all
      - 24 of 30
+     - 28 of 30
      - 28 of 30
    * - top, control
      - 16 of 20
      - 15 of 20
+     - 16 of 20
    * - bank, all
      - 24 of 30
+     - 29 of 30
      - 29 of 30
    * - bank, control
      - 17 of 20
      - 18 of 20
+     - 19 of 20
 
 The counter check had let every count pass once more than 511 beats were
 expected, because the difference modulo 256 went negative. It is now taken
 modulo 256 from below, and the counters are held exactly, which catches the
 synchronizer mutants of their low bits.
 
-The survivors change nothing that we found at the ports:
+The draws changed with the RTL after freeze. Five survivors of the new
+draws were killed by new cases: the age order of a reused fetch slot against
+an older one, the window of every fetch slot of every bank timed alone
+(which catches a countdown or a due bit changed in one slot), a hold passed
+among rows 10, 7 and 9, and a row retried as issued while the bank is full,
+which must not wait. The eight left change nothing that we found at the
+ports:
 
 * Top, the response register gate of row 11 held open: only
   ``leaf_rsp_data`` and ``leaf_rsp_tile`` in cycles without
   ``leaf_rsp_valid`` change, and the Interface does not specify them.
-* Top, one pair of the age order of bank 1's fetch queue: it shows only when
-  those two entries are both due and waiting, the higher-numbered one
-  allocated just before the other. The issue-order check catches the same
-  fault on other pairs (bank 0, in the workload run).
-* Top, the reset gate of check-bit row 23 in bank 2: every row is written by
+* Top, three terms of the window counters' gate enables (the reset term of
+  two entries and the due term of a third): the counter is loaded at every
+  allocation and matters only while its entry is not due.
+* Top, the reset term of a fetch-table entry's gate: an entry's tile and
+  way are loaded at allocation and read only while it is live.
+* Top, the reset gate of a check-bit row in bank 2: every row is written by
   a fill before a multicast reads it, so its value after reset never leaves
   the bank.
-* Top, bit 3 of the hold search sum in bank 0: a scratch run with this
-  mutant passed the hold from rows 13, 5, 7 and 15, across row 0 and within
-  rows 8 to 15, and each went to the right row.
-* Top, bit 3 of the countdown of entry 11 in bank 2: with a window of 16 the
-  changed countdown still takes 16 cycles, and the runs measure other
-  windows only with few entries live.
-* Top, the clock gates of entry 13's fetch-table registers in bank 2 and of
-  entry 12's window counter in bank 3 held open: the first keeps values
-  that its own enables already keep, and the second counts on after its
-  entry is due, which the sticky due bit hides.
-* Bank, write-mask bit 0 of the way-1 tag SRAM held on: merges into way 1
-  of a tile with an odd tag, forwarded and from the SRAM, show no change, so
-  a merge rewrites that tag bit with its own value.
+* Bank, write-mask bit 0 of the way-1 tag SRAM held on: a merge rewrites
+  that tag bit with its own value, since the tags are equal on a hit.
 * Bank, the check-bit error test of the high half's decoder: injection flips
   data bits after the check bits are computed, so a syndrome with a single
   bit set cannot be made at the ports.
-* Bank, the due bit of entry 21 held in the statement that sets it to 1:
-  the burst fills all 24 entries of every bank, and no read of entry 21
-  came early.
+
+The slot-aimed cases take the lowest free fetch slot as the one allocated,
+which the RTL does and the Interface leaves free. If that choice changed,
+they would still check what the Interface specifies, but would no longer
+reach those particular slots.
 
 Checks on the layout
 --------------------
