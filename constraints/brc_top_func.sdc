@@ -74,8 +74,13 @@ set_output_delay {*}$ring -min 0 [get_ports $ring_scan_out]
 # flush check traces each one on the final netlist), so each flop takes D.
 # Setup into SI and out of the scan ports is timed in the shift mode only.
 # Hold stays, since the same paths shift at the fast corner.
-set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
-  -filter "lib_pin_name == SI"]
+# The synthesized netlist has no scan flops yet.
+set scan_data_pins {}
+foreach register [all_registers -cells] {
+  if {[string match SDFH* [get_property $register ref_name]]} {
+    lappend scan_data_pins {*}[get_pins -of_objects $register -filter "lib_pin_name == SI"]
+  }
+}
 if {[llength $scan_data_pins]} {
   set_false_path -setup -to $scan_data_pins
 }

@@ -32,7 +32,12 @@ set die [$block getDieArea]
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $command unchecked_$command
   proc $command {args} [string map [list COMMAND $command] {
-    if {"-of_objects" ni $args && [llength $args]} {
+    if {"-of_objects" ni $args && [lindex $args end-1] eq "-filter"} {
+      # A call with a filter and no pattern is checked as a whole.
+      if {![llength [unchecked_COMMAND -quiet {*}$args]]} {
+        fail "constraint names nothing: COMMAND $args"
+      }
+    } elseif {"-of_objects" ni $args && [llength $args]} {
       foreach pattern [lindex $args end] {
         if {![llength [unchecked_COMMAND -quiet {*}[lrange $args 0 end-1] $pattern]]} {
           fail "constraint names nothing: COMMAND $pattern"
