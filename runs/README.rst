@@ -110,3 +110,21 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 0
      - 0 in the router; 475 in the deck (M7.W.2)
      - 21,528 top cells; 72% with the banks
+   * - `bank_route_3 <bank_route_3.rst>`_
+     - ``brc_bank``
+     - global route after the tree and repair (flow constraints)
+     - -37.2
+     - -1,335.2
+     - +10.1
+     - 0
+     - not routed
+     - 5,401 um2 (53.0%)
+   * - `bank_route_3 <bank_route_3.rst>`_
+     - ``brc_bank``
+     - detailed route, extracted; sign-off (repair stage not applied)
+     - -35.2
+     - -1,155
+     - +5.6
+     - 0
+     - 0 in the router, routing check and deck
+     - 5,401 um2 (53.0%)

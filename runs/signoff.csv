@@ -6,25 +6,25 @@ brc_bank,bench_credit_to_beat_cycles,9
 brc_bank,bench_cycles,8316
 brc_bank,bench_fairness_spread_wait_cycles,301
 brc_bank,bench_fairness_wait_cycles,616
-brc_bank,bench_random_accepts_per_cycle,0.0733
-brc_bank,bench_stray_beats,102
+brc_bank,bench_random_accepts_per_cycle,0.079
+brc_bank,bench_stray_beats,125
 brc_bank,bench_sustained_accepts_per_cycle,0.0963
 brc_bank,bench_sustained_beats_per_cycle,0.992
 brc_bank,bench_sustained_from_ns,3933.6
 brc_bank,bench_sustained_to_ns,6765.6
-brc_bank,cell_area_um2,3964.29
-brc_bank,core_area_um2,10089.4
-brc_bank,die_area_um2,10206.8
-brc_bank,excepted_endpoints,136
-brc_bank,exceptions,12
-brc_bank,hold_slack_ns,-0.009655
+brc_bank,cell_area_um2,3657.07
+brc_bank,core_area_um2,10195.1
+brc_bank,die_area_um2,10313.4
+brc_bank,excepted_endpoints,4938
+brc_bank,exceptions,14
+brc_bank,hold_slack_ns,0.005633
 brc_bank,max_delays_ns,0.943
 brc_bank,period_ns,0.943
-brc_bank,power_mw,48.4945
-brc_bank,setup_slack_ns,-0.012739
-brc_bank,synth_cells,20539
-brc_bank,timed_endpoints,21500
-brc_bank,wire_length_um,189592
+brc_bank,power_mw,48.3985
+brc_bank,setup_slack_ns,-0.035186
+brc_bank,synth_cells,20501
+brc_bank,timed_endpoints,16696
+brc_bank,wire_length_um,198189
 brc_top,bench_accept_cycles,6
 brc_top,bench_accepts_per_cycle,4
 brc_top,bench_beats_per_cycle,1
