@@ -146,8 +146,10 @@ section Runs), model runs by their name in the Protocol model.
        through its M6 supply pins, so without these loads the top's share
        of the drop is understated about eightfold.
      - serious
-     - Not built yet. The top's power analysis must place each bank's full
-       load at its M6 supply pins, and fail if a bank's load is missing.
+     - Sign-off's drop analysis at the top gives each bank instance its
+       own run's power, read from the bank's sign-off: its script's power
+       list names ``u_bank0`` to ``u_bank3`` at 48.5 mW each in
+       ``top_route_2`` (cells at workload activity and six SRAMs).
      - sign-off IR drop at the top, with the bank loads
    * - Cells
      - The locked ``cells`` is twice each level's estimate (52,000 for a

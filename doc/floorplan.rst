@@ -54,14 +54,16 @@ the database directly so that they can stand on the die edge.
 Utilization
 -----------
 
-Placed at 24 fetch slots, a bank holds 5,094 um2 of cells and SRAMs in
-10,089 um2 of core, 50.5%. Scan is in, but the clock tree, hold buffers and
-routing repair are not. They added 8 to 24% elsewhere on ASAP7, which would
-take the bank to between 55% and 63%. We therefore expect the outline to
-need a second look after the first routed bank, before RTL freeze.
+The outline was set at RTL freeze from the second pass, in which cells and
+SRAMs grew from 5,094 um2 placed to 5,708 um2 routed (12.1%): at 56% that
+needs a core of 10,193 um2, and with the height fixed by the SRAMs the core
+became 151.038 um (2,797 sites) wide, 10,195.1 um2. The third pass came in under
+it. Cells and SRAMs take 5,401 um2 of the bank's core (52.98%, the layout
+check on ``bank_route_3``), mainly because the scan chains now follow the
+clock tree and hold repair needed 308 buffers instead of 4,277.
 
-The top's own cells (2,667 um2 placed) take 12.8% of the 20,790 um2 that
-the banks leave. Cells and banks together fill 70.9% of the core.
+The top's own cells (2,864 um2 in ``top_route_3``) take 13.85% of the
+20,678 um2 that the banks leave.
 
 Pins
 ----
@@ -116,7 +118,9 @@ Banks route M2 to M6 and bring their supplies as M6 pins. Top signals use M2
 to M6 in the strip, the spine and the channels, and M7 everywhere,
 including above the banks. M8 and M9 carry only supply. Global routing
 counts M7 over the banks as full when M7 is the highest layer of its range,
-so the top's range reaches M8 with no capacity on it.
+so the top's global-routing range reaches M8 with no capacity on it. The
+detailed router is held to M2 to M7, since with the global router's range
+it put 22 nets on M8 in the second pass.
 
 Power grid
 ----------
@@ -150,7 +154,12 @@ Power grid
      - whole die, top pins
 
 M9 crosses the M6 straps of the top and the M6 pins of the banks, and joins
-both by vias stacked through M7 and M8, 182 per supply on each bank. pdngen
+both by vias stacked through M7 and M8, 182 per supply on each bank. Each
+stack takes four columns of cuts, which keeps its M7 pad 0.63 um wide,
+under M7's maximum width of 0.64 um; across the whole 1.6 um strap it broke
+that rule at every crossing. The M5 straps run to the die's edge, and the
+core stands two rows in from the north and south edges, so that the
+outermost rails cross the straps (see Sizes). pdngen
 drops such a stack wherever an M8 strap lies in its way, and the banks'
 M6 pins repeat every 5.4 um in two phases, 2.448 um apart, because the
 north banks stand 78.048 um up. The M8 straps are therefore narrow enough
@@ -158,8 +167,12 @@ to keep the 0.04 um spacing of thin M8 (a 1.6 um strap would need 1 um)
 and are placed in the gaps that both phases leave, VDD at 2.199 um and VSS
 at 4.899 um above each multiple of 5.4 um. No supply runs on M7.
 
-The drop budget is 2% of the supply in the top and 1% in the bank. It is
-not yet analysed.
+The drop budget is 2% of the supply in the top and 1% in the bank, which
+add to the 3% a rail of the requirements. Sign-off feeds the top over its
+M9 straps, which are its supply pins along their whole length, and loads
+each bank instance with its own run's power at its pins (48.4 mW in
+``bank_route_3``: cells at workload activity and six SRAMs). The bank
+drops 0.56%; the top's figure is in ``top_route_3``.
 
 Clocking
 --------

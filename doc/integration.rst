@@ -208,7 +208,14 @@ Power
 ``VDD`` and ``VSS`` are the combiner's only supply pins. They are straps of
 the top grid on M9, which the chip's grid lands on from above.
 
-PLACEHOLDER (final run): layer, width, pitch and offsets of the VDD and VSS straps of the top grid.
+The straps run north to south across the whole die, 1.6 um wide, a pair
+every 10.8 um with 3.8 um between the two nets of a pair, set off by
+2.0 um from the core's west edge (``flow/scripts/top_pdn.tcl``). Each strap is a pin along its whole length, so
+the chip's grid can land anywhere on it. Below them, M8 straps 0.48 um wide
+(VDD at 2.199 um and VSS at 4.899 um above each multiple of 5.4 um) run east
+to west, and sign-off's drop analysis feeds the top over the M9 straps
+(``top_route_3``: VDD 2.91%, VSS 3.24% at the south banks, over the top's
+2% share, see Open items).
 
 Inside, the top's M9 reaches each bank's ``VDD`` and ``VSS`` pins, M6 straps
 0.288 um wide at a pitch of 5.4 um per net, through stacked vias.
@@ -245,7 +252,13 @@ Clocking). The models carry the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin. ``ring_clk`` is asynchronous
 to ``core_clk`` and needs no balancing against it.
 
-PLACEHOLDER (final run): insertion delay of core_clk and ring_clk from the pin to the mean register at WC and BC, and their spread at the port registers.
+In ``top_route_3`` the top's ``core_clk`` registers are clocked at a
+mean of about 380 ps from the pin at SS (343.7 to 440.5 ps at global
+routing) and about 227 ps at FF; the banks' registers at 362 to 429 ps at
+SS (flat timing). ``ring_clk`` reaches its registers at about 221 ps at SS
+and 137 ps at FF. Nine of the top's port registers stand more than 47 ps
+from the mean, and the chip's tree should take the combiner's timing views,
+not these figures, which are estimates until the design is signed off.
 
 Resets
 ------

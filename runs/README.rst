@@ -128,3 +128,21 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 0
      - 0 in the router, routing check and deck
      - 5,401 um2 (53.0%)
+   * - `top_route_3 <top_route_3.rst>`_
+     - ``brc_top``
+     - global route after the tree and repair (flow constraints)
+     - -55.4
+     - -119.0
+     - -13.7
+     - 0
+     - not routed
+     - 44,102 um2 with the banks (71%)
+   * - `top_route_3 <top_route_3.rst>`_
+     - ``brc_top``
+     - detailed route, extracted; sign-off (repair stage not run)
+     - -36.5
+     - -244.5
+     - -24.3
+     - 0
+     - 5 in the router and the routing check
+     - 2,864 um2 of top cells (13.85% outside the banks); 72% with the banks

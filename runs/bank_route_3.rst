@@ -3,7 +3,7 @@ Bank, third pass at the frozen outline
 
 The bank at the outline fixed at RTL freeze (151.578 x 68.040 um), with
 the RTL after freeze (the window's lower bound, the fetch register loaded
-by enable) and the stage scripts of commit 8184439. It went from synthesis
+by enable) and the sources of commit 2e336f1. It went from synthesis
 to the repair stage on the routed layout by ``make bank-final`` on 8
 threads. Two hand steps followed, both said below: the build's stamps were
 taken over once, and the final stage ran on the detailed route because the

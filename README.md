@@ -8,105 +8,92 @@ asked for it. The design is ASAP7 at 943 ps (1.06 GHz) at the SS corner, in
 two levels: `brc_top` and four hardened `brc_bank` partitions around a
 spine, with 24 `fakeregfile_128x64` SRAMs.
 
-![Routed top with the four banks](runs/top_route_2.png)
+![Routed top with the four banks](runs/top_route_3.png)
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 interface seen at the ports and ring registers (`interface.rst`), the
-floorplan as built, the verification plan, the protocol model and the design
-review.
+floorplan as built, the integration notes, the pin order, the verification
+plan, the protocol model and the design review.
 
 ## Status
 
-Both levels have been taken to GDS and through the whole `signoff run`
-once, and neither is signed off: `signoff` says `SIGNOFF FAIL` at both
-levels. Every miss stands in `signoff/pending` with its figure. The figures
-below come from the runs named beside them, on the RTL of commit 37b7244,
-which this commit keeps; each run record gives the scripts' commit and the
-steps that were run by hand.
+The design is not signed off: `signoff` says `SIGNOFF FAIL` at both levels.
+Every miss stands in `signoff/pending` with its figure and cause. The
+figures below come from the third pass, built from commit 2e336f1's
+sources with the two hand steps that the run records give; the RTL is that
+of commit 1d6964b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, bank | 943 ps | setup -12.7 ps (11 endpoints), hold -7.9 ps at FF | `runs/bank_route_2` |
-| core clock at SS, top | 943 ps | setup -91.2 ps (119 endpoints, the crossbar behind the banks' hold row), hold -31.6 ps at FF | `runs/top_route_2` |
-| request to accept or retry | at most 8 cycles | 6 | top testbench, `test=workload` |
-| credit to first beat | at most 12 cycles | 9 | top testbench, `test=workload` |
-| credit to bank issue | at most 5 cycles | 3 | latency testbench (`make latency`) |
-| staging read to first beat | at most 7 cycles | 6 | latency testbench (`make latency`) |
+| core clock at SS, bank | 943 ps | setup -35.2 ps (59 endpoints, `fetch_ready` to the fetch register), hold met at FF | `runs/bank_route_3` |
+| core clock at SS, top | 943 ps | setup -36.5 ps (20 endpoints, a leaf request into the crossbar's output register), hold -24.3 ps at SS and -22.6 ps at FF (`axi_rid` to `fill_valid`) | `runs/top_route_3` |
+| flat timing, both levels | 943 ps, hold at FF | func SS setup -40.3 ps, func FF hold -7.0 ps, shift FF hold -7.0 ps; shift SS passes | `runs/top_route_3` |
+| request to accept or retry | at most 8 cycles | 6 (accept), 6 (retry) at `u_bank3` | latency testbench, `make latency`; top testbench, `test=workload` |
+| staging read to first beat | at most 7 cycles | 6 | latency testbench |
+| leaf credit to bank issue | at most 5 cycles | 3 | latency testbench |
 | peak accepts per cycle | at least 4.0 | 4.0 | top testbench, `test=workload` |
-| beats per cycle | at least 1.0 | 1.0 | top testbench, `test=workload` |
-| bank cells | about 26,000 | 20,545 at synthesis (`FETCH_SLOTS` 24, the largest accepted) | `runs/bank_place_2` |
-| top cells | about 14,000 | 15,187 at synthesis | `runs/top_place_1` |
-| utilization in partitions | 56% | 56.58% of the core (5,708 um2 of cells and SRAMs), over the limit | `runs/bank_route_2` |
-| channel between partitions | at most 12 um | 10.0 um | `runs/top_route_2` |
-| SLVT share | at most 32% | 7.5% of bank cells, 17.6% of top cells | `runs/bank_route_2`, `runs/top_route_2` |
+| beats per cycle | at least 1.0 | 1.0 (0.992 sustained) | top testbench, `test=workload` |
+| bank cells | about 26,000 | 20,501 at synthesis (`FETCH_SLOTS` 24, the largest accepted) | bank sign-off, `runs/bank_route_3` |
+| top cells | about 14,000 | 15,355 at synthesis, 19,521 placed and routed (scan, tree, repair and buffers) | `runs/top_route_3` |
+| utilization in partitions | 56% | 52.98% of the bank's core | `runs/bank_route_3` |
+| bank outline | 10,313.4 um2 | 151.578 x 68.040 um, met | `runs/bank_route_3` |
+| top outline | 62,170.3 um2 | 353.160 x 176.040 um, met | `runs/top_route_3` |
+| channel between partitions | at most 12 um | 10.008 um | `runs/top_route_3` |
+| SLVT share | at most 32% | 9.2% of bank cells, 10.0% of top cells | `runs/bank_route_3`, `runs/top_route_3` |
+| static IR drop | 3% a rail (bank 1%, top 2%) | bank 0.56%, top VDD 2.91%, VSS 3.24%, over | `runs/bank_route_3`, `runs/top_route_3` |
 | coverage, lines and branches | at least 90% | 100% at both levels | `make coverage` |
-| mutants caught | 85% of 30, 70% of 20 | pass at both levels | `make mutants-top mutants-bank` |
+| mutants caught | 85% of 30, 70% of 20 | top 28/30 and 16/20, bank 29/30 and 19/20 | `make mutants-top mutants-bank` |
 
-## RTL freeze
-
-The RTL is frozen at this commit. Its last change in this pass, a
-restructured crossbar turn search and winner select, was withdrawn because
-it made the placed top slower under the flow's synthesis (see
-`runs/top_route_1`), so the RTL equals that of commit 37b7244.
-
-The bank outline is set from this pass. Cells and SRAMs took 5,094 um2
-placed (`runs/bank_place_2`) and 5,708 um2 after the tree, hold repair
-and routing, a growth of 12.1%. At 56% that area needs a core of
-10,193 um2. With the height fixed by the two stacked SRAMs the core is
-2,797 sites wide, which gives 55.99%:
-
-| Outline | Width | Height | Area |
-|---|---|---|---|
-| bank (die) | 151.578 um | 68.040 um | 10,313.4 um2 |
-| bank core | 151.038 um | 67.500 um | 10,195.1 um2 |
-| top (die) | 353.160 um | 176.040 um | 62,170.3 um2 |
-
-The top keeps its spine (50.004 um), channels (10.008 um) and north strip
-(29.952 um). The layouts of this pass were built at the old outline
-(150.012 x 68.040 um for the bank, 350.028 x 176.040 um for the die).
+The sustained workload's power is 48.4 mW a bank (cells at workload
+activity plus its six SRAMs), from the bank's sign-off power check on its
+final netlist (`runs/bank_route_3`); the top's figure is in
+`runs/signoff.csv`.
 
 ## Closed and open
 
-Closed:
+Closed in this pass:
 
-* The specification, the interface and the design review, with the
-  protocol models (`make model`).
-* The RTL of every unit at full size, the reference model, the sign-off
-  testbench (twelve runs) and the latency testbench.
-* Constraints for both levels and modes, and the flow from synthesis to
-  GDS at both levels: clock trees with the macros' clock pins hung on the
-  register tree, repair after the tree and after global routing, detailed
-  routing, extraction and the stream (`make bank-gds`, `make top-gds`).
-* Own checks in `make signoff`: scan flush through every chain and a
-  four-state reset simulation on the final netlists, utilization, channels,
-  SLVT share, port-register skew and clock slew on the final layouts, and
-  flat timing across both levels.
+* The outline fixed at RTL freeze is in the locked limits and both levels
+  are built at it.
+* The clock trees: the port-register balancing is gone, and at the bank
+  every port register stands within 34 ps of the mean at every corner
+  (sign-off allows 47 ps) with 50 ps of clock slew at TT (limit 60).
+* Hold: scan chains are ordered along the built tree, which took the
+  bank's hold buffers from 4,277 to 308.
+* The crossbar's hold row is registered (the -91 ps path of the second
+  pass is gone), the ring's window keeps a lower bound of 6, and the bank's
+  fetch register is loaded by enable. The change was reviewed (Design
+  review, RF-1 to RF-4) and the models and benches follow it.
+* Functional mode does not time setup into scan inputs; the scan flush
+  check traces every SE pin to `scan_en`.
+* The top's grid reaches its outer rails (the 9.1% drop of the second
+  pass), its M6-M9 stacks keep M7 within its maximum width, and detailed
+  routing is held to M7.
+* `make handoff` builds and reads back every hand-off view.
 
-Open (each with its figure in `signoff/pending` or the run records):
+Open:
 
-* Timing at both levels. The bank misses setup by 12.7 ps and hold by
-  7.9 ps, which its repair stage on the routed layout would have taken, but
-  that stage stopped with DRT-1231 on an untouched net. The top misses setup
-  by 91.2 ps in the crossbar behind the banks' hold row, where flat timing
-  shows the bank's and the top's shares summing to 99 ps over the period.
-  Two restructurings of the crossbar made it slower under the flow's
-  synthesis and were withdrawn (`runs/top_route_1`).
-* Clock skew at port registers and clock slew at both levels. The flow's
-  own port-register balancing overshot and hung up to 86 registers on one
-  buffer (`runs/bank_route_2`).
-* The bank's port budgets: flat timing gives the measured figures
-  (`runs/top_route_2`), and they are not applied yet.
-* Utilization: the routed bank is at 56.58% of its core, over the 56%
-  limit. The outline above is for the next pass.
-* The top: 22 nets on M8, its IR drop (9.1% on VSS against 2%), slew on
-  6 to 34 pins, and the bank LEF that it was built on. The top's IR-drop
-  analysis with each bank's load (design review R2-3) is not run.
-* The repair stage on the routed layout needs to route round DRT-1231
-  before either level can be rebuilt by `make signoff` without a hand step.
-* The fairness bound holds only for windows of at least 6 cycles
-  (Interface, section Fairness).
-* The four-state reset simulation covers DR-4 only in part (verification
-  notes, section Checks on the layout).
+* The repair stage on the routed layout: its detailed routing stops with
+  DRT-1231 on a different scan pin at each attempt and then does not
+  converge, so both levels' final stages ran on the detailed route by hand.
+  `make signoff` does not yet rebuild without a hand step.
+* Bank setup from `fetch_ready` (-35.2 ps): the 650 ps budget outside the
+  bank is about 35 ps too much for the fetch selection inside.
+* The top: setup -36.5 ps in the crossbar and hold -24.3 ps at the AXI
+  read port (the repair stage would have taken both), 16 slew pins, 9 port
+  registers late by up to 67 ps, 5 routing markers where vias meet the
+  west banks' abstracts at their edge, and IR drop of 2.91% and 3.24%
+  against 2% at the south banks, since the M6 to M9 stacks were cut to four
+  columns to keep M7 within its width.
+* Flat timing: `fetch_ready` and `mc_req_*` still sum over the period by
+  17.6 and 40.1 ps, and the north banks are clocked about 60 ps after the
+  south ones, because their clock buffers' arrival is read before the long
+  wire to their pins.
+* Fairness (Design review RF-2 and RF-3): a row retried as issued while it
+  also loses the crossbar, and a holder that presents every cycle, can
+  keep a row from its bank; the Interface says so.
+* Release 1.0 is not made: `make signoff` has not run from a clean
+  checkout, and the design is not signed off.
 
 ## Tools
 
@@ -126,14 +113,15 @@ It runs the reference model's tests, the latency testbench, `signoff run
 --only lock,design,bench`, coverage and the mutants at both levels, the bank
 flow through global placement with its floorplan and scan check, and
 `signoff run --early` on the placed bank and on the top's synthesized
-netlist. It took 18 to 24 minutes on four cores in a clean clone.
+netlist. It took 10 minutes on seven cores in a clean clone.
 
 `make signoff` builds both levels from the sources to GDS, runs the whole
 `signoff run` at each (the bank's first, which the top's levels check
 reads) and then the own checks on the final layouts; `make -k signoff` runs
 every part despite a failure. It takes about three hours on eight cores,
-most of it in detailed routing. In this pass its repair stage on the
-routed layout failed in the bank and was stopped at the top for time (see
-Open), so the final stages were run by hand on the detailed route. `make
-model` runs the Murphi models (about 8 minutes). Each flow stage has a target (`make bank-cts`, `make
-top-route` and so on) and is rerun when the content of its inputs changes.
+most of it in detailed routing, and in this pass its repair stage on the
+routed layout did not finish (see Open). `make handoff` then builds the
+hand-off views, and `make pin-order` writes `doc/pin_order.rst`. `make
+model` runs the Murphi models (about 10 minutes). Each flow stage has a
+target (`make bank-cts`, `make top-route` and so on) and is rerun when the
+content of its inputs changes.
