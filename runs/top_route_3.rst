@@ -50,7 +50,11 @@ router cannot move a via that lands there. No net is on M8.
 Sign-off
 --------
 
-``signoff run signoff/brc_top.toml --record``:
+``SIGNOFF FAIL brc_top`` from ``signoff run signoff/brc_top.toml
+--record``: 21 checks pass (lvs, drc, equiv, bench, gatesim, coverage,
+mutants, crossings, power and the goals among them), and slack, clocks,
+routing, ir and electrical fail, with levels, because the bank fails. The
+combiner draws 200.9 mW with its banks.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +90,9 @@ Sign-off
    * - macros
      - built on the first bank's LEF
      - passes
+   * - drc
+     - 475 M7.W.2 markers in the north strip
+     - passes (130 of 648 windows)
 
 The drop has moved from the top row, whose VSS rail had no via to the
 straps, to the banks: each M6 to M9 stack over a bank now takes four

@@ -34,7 +34,7 @@ of commit 1d6964b.
 | peak accepts per cycle | at least 4.0 | 4.0 | top testbench, `test=workload` |
 | beats per cycle | at least 1.0 | 1.0 (0.992 sustained) | top testbench, `test=workload` |
 | bank cells | about 26,000 | 20,501 at synthesis (`FETCH_SLOTS` 24, the largest accepted) | bank sign-off, `runs/bank_route_3` |
-| top cells | about 14,000 | 15,355 at synthesis, 19,521 placed and routed (scan, tree, repair and buffers) | `runs/top_route_3` |
+| top cells | about 14,000 | 15,351 at synthesis, 19,521 placed and routed (scan, tree, repair and buffers) | `runs/top_route_3` |
 | utilization in partitions | 56% | 52.98% of the bank's core | `runs/bank_route_3` |
 | bank outline | 10,313.4 um2 | 151.578 x 68.040 um, met | `runs/bank_route_3` |
 | top outline | 62,170.3 um2 | 353.160 x 176.040 um, met | `runs/top_route_3` |
@@ -46,8 +46,8 @@ of commit 1d6964b.
 
 The sustained workload's power is 48.4 mW a bank (cells at workload
 activity plus its six SRAMs), from the bank's sign-off power check on its
-final netlist (`runs/bank_route_3`); the top's figure is in
-`runs/signoff.csv`.
+final netlist (`runs/bank_route_3`), and 200.9 mW for the whole combiner
+with its four banks (`runs/top_route_3`).
 
 ## Closed and open
 
@@ -67,8 +67,8 @@ Closed in this pass:
 * Functional mode does not time setup into scan inputs; the scan flush
   check traces every SE pin to `scan_en`.
 * The top's grid reaches its outer rails (the 9.1% drop of the second
-  pass), its M6-M9 stacks keep M7 within its maximum width, and detailed
-  routing is held to M7.
+  pass), its M6-M9 stacks keep M7 within its maximum width (the deck's
+  M7.W.2 markers are gone), and detailed routing is held to M7.
 * `make handoff` builds and reads back every hand-off view.
 
 Open:
