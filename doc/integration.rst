@@ -281,6 +281,22 @@ means:
 * In test mode the resets act straight from their pins (Interface, section
   Test ports).
 
+Register ring
+-------------
+
+Each combiner's ring is 136 cells from ``ring_si`` to ``ring_so``: the top's
+8 cells (``axi_errors``) and the four banks' 32 cells each, in the order and
+at the places that Interface, section Ring registers, gives. A chip chains
+its eight combiners by wiring each ``ring_so`` to the next combiner's
+``ring_si``, and drives ``ring_clk``, ``ring_rst_n``, ``ring_capture``,
+``ring_shift`` and ``ring_update`` to all eight at once. The chain is then
+1,088 cells long: the controller shifts 1,088 cycles to load or read every
+combiner, the first bit shifted in lands in the last combiner's ``R[0]``, and
+the last combiner on the chain is the first read out. One update makes
+every combiner take its new settings at once. The ring ports have 4.5 ns of
+budget outside each combiner at 100 MHz, so a chain of eight needs no
+retiming as long as each hop between combiners stays within it.
+
 Scan
 ----
 
@@ -309,7 +325,7 @@ The scan flush check traces and shifts every chain on each final netlist
    * - 20 to 23
      - top
      - ``core_clk``
-     - 791, 791, 791 and 792
+     - 796, 796, 796 and 797
    * - 24
      - top
      - ``ring_clk``
@@ -331,8 +347,9 @@ and no layout. These figures rest on it and are estimates:
   arrives. The models are written without the derate, so they carry the
   typical SRAM figures at every corner. No other arc of either level's
   models passes through an SRAM.
-* The SRAM clock pins' lead of 40 ps on the bank's registers (Floorplan,
-  section Clocking), set at WC.
+* The SRAM clock pins' place on the bank's tree (Floorplan, section
+  Clocking), chosen at WC: in ``bank_route_3`` they are clocked 5 to 25 ps
+  after the registers' mean, not the 40 ps ahead that was the target.
 * Static IR drop and power, which take 1.0 mW for each SRAM at 1.06 GHz.
 
 The SRAM cells in both streams are empty, so the chip's DRC and LVS see
