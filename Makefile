@@ -82,6 +82,7 @@ include checks/scan.mk
 include checks/reset.mk
 include checks/layout.mk
 include checks/flat.mk
+include checks/misses.mk
 
 # MODEL CHECKING (outside CI)
 

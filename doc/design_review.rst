@@ -213,7 +213,9 @@ after it was presented, in every run.
        the bank's lookup and the throughput of the sustained workload, and
        is left to the next pass. The Interface (Fairness) states that the
        bound does not hold for a row that is retried as issued.
-     - none yet: a directed bench case with these rows, which fails today
+     - ``make fairness-misses``, run ``test=starve_issued``, which fails
+       today (row 5 retried 142 times in 988 cycles). It reproduces the case
+       at one fabric latency (23 cycles) and phase only.
    * - RF-3
      - Window 16. Rows 1 and 2 present, in every cycle, tiles of one set
        that is full, and the hold passes between them from t=300. The
@@ -226,7 +228,9 @@ after it was presented, in every run.
        the holder still reaches the bank within 15 turns, because only it
        can allocate there while it holds. It changes the arbitration and
        its models, and is left to the next pass.
-     - none yet: a directed bench case with these rows, which fails today
+     - ``make fairness-misses``, run ``test=starve_holder``, which fails
+       today; the bench sees only the ports, so it checks that row 5 is
+       accepted within the bound
    * - RF-4
      - A ring write of ``window`` = 3 reads back 6, and the core uses 6, so
        the read of a tile comes at d + 9 rather than d + 6. The Interface

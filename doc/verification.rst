@@ -584,6 +584,34 @@ which the RTL does and the Interface leaves free. If that choice changed,
 they would still check what the Interface specifies, but would no longer
 reach those particular slots.
 
+Listed misses
+-------------
+
+``make fairness-misses`` builds the top testbench alone and runs two
+directed cases of the design review that fail on the current RTL, so they
+stay out of ``make test`` and CI until the design is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Result today
+   * - ``test=starve_issued``
+     - RF-2: row 5 is retried as issued while rows 4 to 6 share the turn
+       and row 3 allocates the tile again as each multicast ends (fabric
+       latency 23 cycles, rows joining 12 cycles into a 21-cycle round)
+     - fails: row 5 retried 142 times in 988 cycles, never accepted,
+       against the bench's fairness bound of 974 cycles
+   * - ``test=starve_holder``
+     - RF-3: rows 1 and 2 pass the hold between them and present every
+       cycle; row 5 asks for a tile in a free set of the same bank
+     - fails: row 5 retried 142 times in 988 cycles, never accepted
+
+The first case starves only at that latency and phase. With the bench's
+default latency of 8 cycles row 5 was accepted within 28 to 91 cycles, so a
+change of the pipeline's depth could make it pass without a fix.
+
 Checks on the layout
 --------------------
 

@@ -2519,6 +2519,123 @@ module brc_top_tb;
     $display("fairness bound %0d cycles in step with a slot freed every 16 cycles", fairness_bound_cycles);
   endtask
 
+  // ==========================================================================
+  // STARVATION CASES (DESIGN REVIEW RF-2 AND RF-3)
+  // ==========================================================================
+
+  // These two runs fail on the current RTL, because the fairness bound does not
+  // hold for them (Interface, Fairness). They stay out of the sign-off list and run
+  // under make fairness-misses.
+
+  // The victim is held to the bench's own fairness bound from its first presentation.
+  function automatic void judge_victim(input string what, input int row, input logic [31:0] tile, input int first);
+    int retries;
+    int last;
+    int accepted_cycle;
+
+    retries = 0;
+    last = first;
+    accepted_cycle = NONE;
+    foreach (outcome_log[index]) begin
+      if (outcome_log[index].row != row || outcome_log[index].tile != tile || outcome_log[index].cycle < first) continue;
+      if (accepted_cycle != NONE) break;
+      if (outcome_log[index].result == ACCEPT) accepted_cycle = outcome_log[index].cycle;
+      if (outcome_log[index].result == RETRY) begin
+        retries = retries + 1;
+        last = outcome_log[index].cycle;
+      end
+    end
+
+    if (accepted_cycle == NONE) begin
+      fail($sformatf("%s: row %0d retried %0d times in %0d cycles, never accepted (fairness bound %0d cycles)",
+                     what, row, retries, last - first + 1, fairness_bound_cycles));
+    end else if (accepted_cycle - first > fairness_bound_cycles) begin
+      fail($sformatf("%s: row %0d retried %0d times and accepted %0d cycles after its first presentation (fairness bound %0d cycles)",
+                     what, row, retries, accepted_cycle - first, fairness_bound_cycles));
+    end else begin
+      $display("%s: row %0d accepted %0d cycles after its first presentation, after %0d retries",
+               what, row, accepted_cycle - first, retries);
+    end
+  endfunction
+
+  // The rows of these runs re-present by script, so their own retry queue is parked.
+  function automatic void park_retries(input int first_row, input int last_row, input int delay);
+    for (int row = first_row; row <= last_row; row++) begin
+      row_retry_delay[row] = delay;
+      retry_queue[row].delete();
+    end
+  endfunction
+
+  // Row 3 takes tile 0x100 in every cycle that rows 4, 5 and 6 leave free, and these
+  // three present it together once a round, so the turn brings row 5 to bank 0 only
+  // every third round. Row 3 allocates the tile again as each multicast ends.
+  task automatic run_starve_issued();
+    logic [31:0] tile;
+    int first;
+    int stop;
+
+    // A read latency of 23 cycles makes each entry of the tile last 84 cycles, four
+    // visits of row 5, so row 5 meets every entry at the same points.
+    set_fabric(1000, 23, 23, 0, 1'b0, 0, 0);
+    park_retries(3, 6, 1000000);
+    tile = 32'h100;
+    // rows 4 to 6 join 12 cycles after row 3, so row 5 reaches the bank only once the read is issued
+    first = cycle + 13;
+    stop = first + fairness_bound_cycles + 2 * ROUND;
+    while (cycle + 1 < stop) begin
+      if (cycle + 1 >= first && (cycle + 1 - first) % ROUND == 0) begin
+        for (int row = 4; row <= 6; row++) void'(present(row, tile));
+      end else begin
+        void'(present(3, tile));
+      end
+      step();
+      park_retries(3, 6, 1000000);
+    end
+
+    step(8);
+    park_retries(3, 6, 0);
+    judge_victim("starve_issued", 5, tile, first);
+    drain();
+  endtask
+
+  // Rows 1 and 2 present a tile of one full set of bank 0 in every cycle, so the hold
+  // passes between them and its holder always presents. Row 5 asks bank 0 for a tile
+  // of another set once a round. If it reached the bank it would be retried (held),
+  // wait there and take the hold within two passes, so acceptance shows arrival.
+  task automatic run_starve_holder();
+    logic [31:0] tile;
+    logic [31:0] full_set [2][ROUND + 1];
+    int start;
+    int first;
+    int stop;
+
+    set_fabric(1000, 8, 8, 0, 1'b0, 0, 0);
+    park_retries(1, 5, 1000000);
+    for (int index = 0; index <= ROUND; index++) begin
+      full_set[0][index] = make_tile(23'(fresh_tag + 1 + index), 7'd5, 2'd0);
+      full_set[1][index] = make_tile(23'(fresh_tag + 17 + index), 7'd5, 2'd0);
+    end
+    tile = make_tile(23'(fresh_tag + 33), 7'd6, 2'd0);
+    fresh_tag = fresh_tag + 40;
+
+    // the hold has passed between rows 1 and 2 for a while before row 5 starts
+    start = cycle + 1;
+    first = start + 300;
+    stop = first + fairness_bound_cycles + 2 * ROUND;
+    while (cycle + 1 < stop) begin
+      void'(present(1, full_set[0][(cycle + 1 - start) % (ROUND + 1)]));
+      void'(present(2, full_set[1][(cycle + 1 - start) % (ROUND + 1)]));
+      if (cycle + 1 >= first && (cycle + 1 - first) % ROUND == 0) void'(present(5, tile));
+      step();
+      park_retries(1, 5, 1000000);
+    end
+
+    step(8);
+    park_retries(1, 5, 0);
+    judge_victim("starve_holder", 5, tile, first);
+    drain();
+  endtask
+
   task automatic run_credits();
     logic [31:0] tiles [$];
     logic [31:0] first_tile;
@@ -3547,8 +3664,24 @@ module brc_top_tb;
 
   initial begin
     wait (started);
+    if (test_name == "starve_issued") begin
+      run_starve_issued();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "starve_holder") begin
+      run_starve_holder();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
     if (!(test_name inside {"workload", "retry", "fairness", "credits", "window", "ecc", "axi", "core_reset", "ring_reset",
-                            "resets", "transfer", "random"})) begin
+                            "resets", "transfer", "random", "starve_issued", "starve_holder"})) begin
       fail($sformatf("no run named %s", test_name));
       finished = 1'b1;
     end

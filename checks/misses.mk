@@ -1,0 +1,25 @@
+# FAIRNESS MISSES
+# Design review RF-2 and RF-3 as directed runs of the top testbench. Both fail on
+# the current RTL, so the target stays out of test and ci.
+
+BUILD ?= build
+JOBS ?= 4
+
+MISSES_TESTS := starve_issued starve_holder
+
+.PHONY: fairness-misses
+
+fairness-misses:
+	mkdir -p $(BUILD)/misses
+	verilator --binary --timing --timescale 1ns/1ps -j $(JOBS) -Wno-fatal -O1 --output-split-cfuncs 1000 -CFLAGS -O1 -Mdir $(BUILD)/misses/obj \
+	  -Irtl/common $(RTL) tb/macros/fakeregfile_128x64.sv tb/models/icgx1_model.sv \
+	  tb/brc_tb_pkg.sv tb/brc_tb_axi_slave.sv tb/brc_top_tb.sv --top-module brc_top_tb -o brc_top_tb > $(BUILD)/misses/build.log 2>&1
+	status=0; \
+	for test in $(MISSES_TESTS); do \
+	  timeout 120 $(BUILD)/misses/obj/brc_top_tb +test=$$test > $(BUILD)/misses/$$test.log 2>&1 || status=1; \
+	  grep '^ERROR' $(BUILD)/misses/$$test.log | sed "s/^/$$test: /" || true; \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/misses/$$test.log | tail -n 1 || true); \
+	  echo "$$test: $${result:-BENCH FAIL, no result line}"; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status

@@ -91,7 +91,8 @@ Open:
   wire to their pins.
 * Fairness (Design review RF-2 and RF-3): a row retried as issued while it
   also loses the crossbar, and a holder that presents every cycle, can
-  keep a row from its bank; the Interface says so.
+  keep a row from its bank; the Interface says so, and `make
+  fairness-misses` runs both cases, which fail today.
 * Release 1.0 is not made: `make signoff` has not run from a clean
   checkout, and the design is not signed off.
 
