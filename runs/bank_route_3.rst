@@ -93,8 +93,13 @@ routing stopped with DRT-1231 at a different pin in each attempt, each time
 on a scan pin of an unchanged flop (SE of ``u_staging.g_check_row[8]
 .row_check[5]``, then SI of ``u_window_timer.g_entry[14].remaining[7]``).
 Pin access itself finds an access point on every pin (``#stdCellPinNoAp
-= 0``), so the error comes from the router's workers, not from the
-placement or the grid. The stage's third attempt ran without the error but
+= 0``), and a rerun of the repair on a copy stopped at the same pin, so the
+error is repeatable. A dump of the repaired placement found no new or
+resized cell within 2 um of any of the three flops named so far (these two
+and ``u_staging.g_check_row[61].row_check[15]`` of the second pass). All
+three are SDFHx1, whose SE pin includes an M2 bar. The cause therefore lies
+in the router's workers on a routed layout, not in the placement or the
+grid; it is not found yet. The stage's third attempt ran without the error but
 did not converge: its iterations ended at 2,947, 2,682 and 2,683
 violations, where the full route had fallen from 7,052 to 227 in as many.
 It was stopped after 40 minutes, and the final stage was run on the
