@@ -200,7 +200,54 @@ nearest the mean arrival), not from its clock pin. Every input is driven by
      - 5.0, 0 ns
      - 4 fF
 
-In the shift mode every port has 2.0 ns each way of the 5 ns period.
+In the shift mode every port has 2.0 ns each way of the 5 ns period. In
+the functional mode the scan ports keep their hold checks only: setup into
+the scan flops' SI pins and out of ``scan_out`` is timed in the shift mode
+(Specification, section Bank partition ports, and the functional
+constraints).
+
+The banks are hardened inside the combiner with their own budgets, one set
+for R0 and MY. They are given here for the partition's hand-off, with the
+delay that flat timing of ``top_route_3`` measured outside the bank (worst
+of the four banks) and the flat slack through the boundary. The set does not
+hold yet: ``fetch_ready`` and ``mc_req_*`` sum over the period, and
+``fetch_*`` and ``mc_beat_*`` take more outside than their budgets.
+
+.. list-table:: Bank, functional mode, at SS
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside
+     - Measured outside
+     - Flat slack
+   * - ``req_*``, ``fill_*`` (in)
+     - 377 ps
+     - 243.4, 175.2 ps
+     - 305.3, 223.7 ps
+   * - ``fetch_ready`` (in)
+     - 650 ps
+     - 646.7 ps
+     - -17.6 ps
+   * - ``mc_grant`` (in)
+     - 519 ps
+     - 176.3 ps
+     - 442.1 ps
+   * - ``ack_*``, ``ack_hold_*`` (out)
+     - 472 ps
+     - 153.4 ps
+     - 389.0 ps
+   * - ``fetch_*`` (out)
+     - 610 ps
+     - 705.2 ps
+     - 0.2 ps
+   * - ``mc_req_*`` (out)
+     - 745 ps
+     - 750.8 ps
+     - -40.1 ps
+   * - ``mc_beat_*`` (out)
+     - 610 ps
+     - 671.2 ps
+     - 33.6 ps
 
 Power
 -----
