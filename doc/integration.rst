@@ -203,8 +203,7 @@ nearest the mean arrival), not from its clock pin. Every input is driven by
 In the shift mode every port has 2.0 ns each way of the 5 ns period. In
 the functional mode the scan ports keep their hold checks only: setup into
 the scan flops' SI pins and out of ``scan_out`` is timed in the shift mode
-(Specification, section Bank partition ports, and the functional
-constraints).
+(Specification, section Clocks and resets).
 
 The banks are hardened inside the combiner with their own budgets, one set
 for R0 and MY. They are given here for the partition's hand-off, with the

@@ -92,7 +92,12 @@ Clocks and resets
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode.
 ``scan_en`` and ``test_mode`` are held by case analysis in each sign-off
-mode.
+mode. In the functional mode no scan flop captures its SI input, since
+every SE pin is driven from ``scan_en`` through buffers alone (the scan
+flush check traces each one). Setup into SI pins and out of ``scan_out`` is
+therefore timed in the shift mode only, at 200 MHz; hold is timed in both,
+since the same paths shift at the fast corner. The levels' scan budgets
+need not add up within the functional period.
 
 * ``brc_reset_sync`` in the top synchronizes ``core_rst_n`` into
   ``core_clk``, and ``ring_rst_n`` into ``ring_clk`` and from there into
