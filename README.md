@@ -34,7 +34,7 @@ of commit 1d6964b.
 | peak accepts per cycle | at least 4.0 | 4.0 | top testbench, `test=workload` |
 | beats per cycle | at least 1.0 | 1.0 (0.992 sustained) | top testbench, `test=workload` |
 | bank cells | about 26,000 | 20,501 at synthesis (`FETCH_SLOTS` 24, the largest accepted) | bank sign-off, `runs/bank_route_3` |
-| top cells | about 14,000 | 15,351 at synthesis, 19,521 placed and routed (scan, tree, repair and buffers) | `runs/top_route_3` |
+| top cells | about 14,000 | 15,351 at synthesis | `runs/top_route_3` |
 | utilization in partitions | 56% | 52.98% of the bank's core | `runs/bank_route_3` |
 | bank outline | 10,313.4 um2 | 151.578 x 68.040 um, met | `runs/bank_route_3` |
 | top outline | 62,170.3 um2 | 353.160 x 176.040 um, met | `runs/top_route_3` |
@@ -62,8 +62,9 @@ Closed in this pass:
   bank's hold buffers from 4,277 to 308.
 * The crossbar's hold row is registered (the -91 ps path of the second
   pass is gone), the ring's window keeps a lower bound of 6, and the bank's
-  fetch register is loaded by enable. The change was reviewed (Design
-  review, RF-1 to RF-4) and the models and benches follow it.
+  fetch register is loaded by enable. The first two were reviewed (Design
+  review, RF-1 to RF-4), the third was not; the models and benches follow
+  all three.
 * Functional mode does not time setup into scan inputs; the scan flush
   check traces every SE pin to `scan_en`.
 * The top's grid reaches its outer rails (the 9.1% drop of the second
@@ -80,7 +81,8 @@ Open:
 * Bank setup from `fetch_ready` (-35.2 ps): the 650 ps budget outside the
   bank is about 35 ps too much for the fetch selection inside.
 * The top: setup -36.5 ps in the crossbar and hold -24.3 ps at the AXI
-  read port (the repair stage would have taken both), 16 slew pins, 9 port
+  read port (the repair stage on the routed layout was not run), 16 slew
+  pins, 9 port
   registers late by up to 67 ps, 5 routing markers where vias meet the
   west banks' abstracts at their edge, and IR drop of 2.91% and 3.24%
   against 2% at the south banks, since the M6 to M9 stacks were cut to four
@@ -114,7 +116,7 @@ It runs the reference model's tests, the latency testbench, `signoff run
 --only lock,design,bench`, coverage and the mutants at both levels, the bank
 flow through global placement with its floorplan and scan check, and
 `signoff run --early` on the placed bank and on the top's synthesized
-netlist. It took 10 minutes on seven cores in a clean clone.
+netlist. It took 9 to 10 minutes on 7 to 14 cores in a clean clone.
 
 `make signoff` builds both levels from the sources to GDS, runs the whole
 `signoff run` at each (the bank's first, which the top's levels check
