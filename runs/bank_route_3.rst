@@ -97,9 +97,16 @@ Pin access itself finds an access point on every pin (``#stdCellPinNoAp
 error is repeatable. A dump of the repaired placement found no new or
 resized cell within 2 um of any of the three flops named so far (these two
 and ``u_staging.g_check_row[61].row_check[15]`` of the second pass). All
-three are SDFHx1, whose SE pin includes an M2 bar. The cause therefore lies
-in the router's workers on a routed layout, not in the placement or the
-grid; it is not found yet. The stage's third attempt ran without the error but
+three are SDFHx1, whose SE pin includes an M2 bar. Two further trials on a
+copy of the routed bank settle where it comes from: ``detailed_route`` run
+again in a new session on ``5_route.odb`` with no repair at all stops with
+DRT-1231 at the same pin, with the fillers removed and with them in place,
+with and without an incremental global route before it. The routed layout
+read back from disk cannot be routed again in a new session; what the
+repair changes does not matter. The cause is therefore not in the placement
+or the grid. A repair that runs inside the routing stage's own session,
+after its detailed route and before the database is written, avoids the
+second session and is the next thing to try. The stage's third attempt ran without the error but
 did not converge: its iterations ended at 2,947, 2,682 and 2,683
 violations, where the full route had fallen from 7,052 to 227 in as many.
 It was stopped after 40 minutes, and the final stage was run on the
