@@ -57,7 +57,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["fetch_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

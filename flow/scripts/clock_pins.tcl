@@ -205,16 +205,22 @@ proc hang_on_tree {block taken corner} {
     }
     set chosen ""
     if {$launched} {
-      # The buffer beside a feed's driver adds about 40 ps to the feed's own
-      # arrival, so the feed is chosen by that arrival.
+      # The buffer is tried beside each feed's driver, and the feed is chosen
+      # by the arrival at the block's own pin, after the long wire. Read at
+      # the buffer's output, the north banks were clocked about 60 ps late.
+      set block_pin [lindex $pairs 0 0]
       foreach feed $feeds {
-        set driver [net_driver $feed]
-        set arrival [expr {($driver eq "" ? 0.0 : [clock_arrival_at $driver $corner]) + 40.0}]
-        puts [format "  %s fed by %s: about %.1f ps" $name [$feed getName] $arrival]
+        $buffer setLocation {*}[net_source_xy $feed]
+        $buffer_input connect $feed
+        estimate_parasitics -placement
+        set arrival [clock_arrival_at $block_pin $corner]
+        puts [format "  %s fed by %s: arrival %.1f ps at the pin, %.1f ps at the buffer" $name [$feed getName] \
+          $arrival [clock_arrival_at $buffer_output $corner]]
         if {$chosen eq "" || abs($arrival - $target) < abs($chosen_arrival - $target)} {
           set chosen $feed
           set chosen_arrival $arrival
         }
+        $buffer_input disconnect
       }
       set feeds {}
     }
@@ -237,7 +243,6 @@ proc hang_on_tree {block taken corner} {
     if {$launched} {
       $buffer setLocation {*}[net_source_xy $chosen]
       estimate_parasitics -placement
-      puts [format "  moved beside the feed's driver: arrival %.1f ps" [clock_arrival_at $buffer_output $corner]]
     }
     incr count
   }

@@ -17,28 +17,10 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Each net's pins and their places, to find the nets that the repair touches.
-proc net_shapes {block} {
-  set shapes [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation] \
-        [[$iterm getInst] getOrient]
-    }
-    dict set shapes [$net getName] [lsort $pins]
-  }
-  return $shapes
-}
-
 # REPAIR
 # Detailed routing lengthens some nets past their slew limit and moves slack
-# by a few ps, so the routed layout is repaired on its own parasitics. Only
-# the nets that the repair changes lose their wires, and the router then
-# routes them into the untouched layout.
+# by a few ps, so the routed layout is repaired on its own parasitics.
 remove_fillers
-set before [net_shapes $block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -69,48 +51,27 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set after [net_shapes $block]
-set changed 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
+
+# ROUTING
+# The router, run on a routed database read back from disk, reroutes every
+# net in its first pass and stopped there with DRT-1231 on a scan pin, also
+# with no change at all. Every signal net therefore loses its wires, keeps
+# its guide, and is routed again as in the routing stage.
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-puts "nets changed by the repair: $changed"
+puts "nets routed again: $rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# A pin that the router finds without an access point stops it (DRT-1231),
-# also on a net that kept its wires. The nets of that pin's cell lose their
-# wires too, and the router runs again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$attempt == 3 || [llength $pins] == 0} {
-    error "eco: detailed routing failed: $message"
-  }
-  foreach {line pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    puts "eco: no access point at $pin, its cell's nets are routed again"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
 
 # ANTENNAS AND FILL
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

@@ -34,10 +34,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # default via arrays above M6 break the cut spacing rules, so the cut pitch
 # is set. A stack from M6 to M9 leaves an M7 pad as wide as its via array,
 # and across a whole M9 strap that is 1.6 um, over M7's maximum width of
-# 0.64 um, so the stacks take 4 columns of cuts.
+# 0.64 um, so the stacks take 4 columns of cuts. With those stacks, M9
+# every 10.8 um per net dropped 3.2% at the south banks, so each net has an
+# M9 strap every 5.4 um, 1.1 um apart, which doubles the stacks into each
+# bank and keeps M9's 1 um spacing for wide straps.
 add_pdn_stripe -grid core -layer M8 -width 0.48 -pitch 5.4 -offset 1.929 -nets VDD
 add_pdn_stripe -grid core -layer M8 -width 0.48 -pitch 5.4 -offset 4.629 -nets VSS
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
