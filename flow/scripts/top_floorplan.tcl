@@ -69,6 +69,27 @@ dict for {index inst} $banks {
     [expr {[[$inst getBBox] xMin] / 1000.0}] [expr {[[$inst getBBox] yMin] / 1000.0}]]
 }
 
+# BANK EDGES
+# Every bank pin is on the spine edge, and an M7 track lies 10 nm from that
+# edge. The router dropped V6 vias from it, whose M6 pads reached into the
+# abstract's M6 blockage (4 shorts that 60 iterations did not clear), and
+# ended an M2 wire short of the M2 spacing. V6 is kept off a strip across
+# that edge, and M2 off a strip along it outside.
+set tech [ord::get_db_tech]
+dict for {index inst} $banks {
+  set box [$inst getBBox]
+  if {$index % 2} {
+    set edge [$box xMin]
+    set outside [expr {$edge - 72}]
+  } else {
+    set edge [$box xMax]
+    set outside [expr {$edge + 72}]
+  }
+  odb::dbObstruction_create $block [$tech findLayer V6] [expr {$edge - 100}] [$box yMin] [expr {$edge + 100}] [$box yMax]
+  odb::dbObstruction_create $block [$tech findLayer M2] [expr {min($edge, $outside)}] [$box yMin] \
+    [expr {max($edge, $outside)}] [$box yMax]
+}
+
 # PINS
 # Pins of one group are spread evenly over their span of the edge, in the
 # order given, on the layer's own tracks.
