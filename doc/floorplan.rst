@@ -150,14 +150,18 @@ Power grid
      - whole die
    * - M9
      - 1.6 um
-     - 10.8 um
+     - 5.4 um
      - whole die, top pins
 
 M9 crosses the M6 straps of the top and the M6 pins of the banks, and joins
-both by vias stacked through M7 and M8, 182 per supply on each bank. Each
+both by vias stacked through M7 and M8, 364 per supply on each bank. Each
 stack takes four columns of cuts, which keeps its M7 pad 0.63 um wide,
 under M7's maximum width of 0.64 um; across the whole 1.6 um strap it broke
-that rule at every crossing. The M5 straps run to the die's edge, and the
+that rule at every crossing. A stack thus has 4 of the 14 columns that
+the strap's width would take, so the straps stand twice as dense as the first
+grid (one of each net every 5.4 um, 1.1 um apart, above M9's 1 um spacing
+for wide metal): at 10.8 um the top dropped 3.24% at the south banks in
+``top_route_3``. The M5 straps run to the die's edge, and the
 core stands two rows in from the north and south edges, so that the
 outermost rails cross the straps (see Sizes). pdngen
 drops such a stack wherever an M8 strap lies in its way, and the banks'

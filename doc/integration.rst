@@ -254,8 +254,8 @@ Power
 ``VDD`` and ``VSS`` are the combiner's only supply pins. They are straps of
 the top grid on M9, which the chip's grid lands on from above.
 
-The straps run north to south across the whole die, 1.6 um wide, a pair
-every 10.8 um with 3.8 um between the two nets of a pair, set off by
+The straps run north to south across the whole die, 1.6 um wide, one of
+each net every 5.4 um with 1.1 um between the two nets, set off by
 2.0 um from the core's west edge (``flow/scripts/top_pdn.tcl``). Each strap is a pin along its whole length, so
 the chip's grid can land anywhere on it. Below them, M8 straps 0.48 um wide
 (VDD at 2.199 um and VSS at 4.899 um above each multiple of 5.4 um) run east
