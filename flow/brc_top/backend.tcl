@@ -17,3 +17,10 @@ source $::env(BANK_VIEWS)/brc_bank_latency_WC.tcl
 set ::off_tree [list \
   [list brc_bank core_clk core_clk [expr {$bank_latency(core_clk) - 20}] *] \
   [list brc_bank ring_clk ring_clk [expr {$bank_latency(ring_clk) - 20}] *]]
+
+# The registers at the south end of the spine, beside the root, were put in
+# sink clusters hung on a branch from the north half, on a long repaired
+# wire, and were clocked 62 ps after the registers' mean. A leaf more than
+# 30 ps late is fed again from the tree net within 150 um that clocks its
+# registers nearest the mean.
+set ::late_leaves {core_clk 30 150}

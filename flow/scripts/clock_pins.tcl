@@ -247,3 +247,83 @@ proc hang_on_tree {block taken corner} {
     incr count
   }
 }
+
+# Nets of the ungated tree below the root that a buffer drives.
+proc ungated_buffered_nets {root} {
+  set nets {}
+  set front [list $root]
+  set seen [dict create]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend nets $net
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      foreach out [[$iterm getInst] getITerms] {
+        if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+          lappend front [$out getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Feeds each ungated leaf buffer whose registers are clocked more than limit
+# ps after the registers' mean at the corner again, from the tree net within
+# reach um of it that clocks them nearest the mean. A sink cluster far from
+# its branch can hang on a long repaired wire.
+proc rehang_late_leaves {root clock corner limit reach} {
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  set mean [mean_clock_arrival $clock $corner]
+  set tree [ungated_buffered_nets $root]
+  foreach leaf [ungated_leaves $root] {
+    set driver [net_driver $leaf]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set register ""
+    foreach iterm [$leaf getITerms] {
+      set name [[[$iterm getInst] getMaster] getName]
+      if {[string match *DFF* $name] || [string match SDF* $name]} {
+        set register $iterm
+        break
+      }
+    }
+    if {$register eq ""} continue
+    set arrival [clock_arrival_at $register $corner]
+    if {$arrival - $mean <= $limit} continue
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+      }
+    }
+    set feed [$input getNet]
+    set chosen $feed
+    set chosen_arrival $arrival
+    lassign [iterm_xy $driver] lx ly
+    foreach net $tree {
+      if {$net eq $leaf || $net eq $feed} continue
+      lassign [net_source_xy $net] nx ny
+      if {abs($nx - $lx) + abs($ny - $ly) > $reach * $micron} continue
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set trial [clock_arrival_at $register $corner]
+      if {abs($trial - $mean) < abs($chosen_arrival - $mean)} {
+        set chosen $net
+        set chosen_arrival $trial
+      }
+    }
+    $input disconnect
+    $input connect $chosen
+    estimate_parasitics -placement
+    puts [format "late leaf %s: %.1f ps against a mean of %.1f, fed by %s: %.1f ps" [$leaf getName] \
+      $arrival $mean [$chosen getName] $chosen_arrival]
+  }
+}
