@@ -165,13 +165,14 @@ section Runs), model runs by their name in the Protocol model.
 Changes after RTL freeze
 ------------------------
 
-Two changes after the RTL freeze were reviewed in the same way, by a reader
+Three changes after the RTL freeze were reviewed in the same way, by a reader
 who had the requirements, the Specification, the Interface and the change
-only: the register that the crossbar puts on each bank's hold, and the
-lower bound of 6 on the ring register ``window``. The reader worked the
-cases below cycle by cycle on the RTL, in a testbench of the reader's own
-outside the repository. Every request was answered exactly once, 6 cycles
-after it was presented, in every run.
+only: the register that the crossbar puts on each bank's hold, the
+lower bound of 6 on the ring register ``window``, and the turn winning over
+the hold (RF-3a, not taken). The reader worked the cases below cycle by
+cycle on the RTL or in the reference model, outside the repository. Every
+request was answered exactly once, 6 cycles after it was presented, in
+every run.
 
 .. list-table::
    :header-rows: 1
@@ -224,13 +225,27 @@ after it was presented, in every run.
        never reached the bank. The fault is there with and without the hold
        register.
      - medium
-     - Open. The fix is to let the turn win over the hold in the crossbar;
-       the holder still reaches the bank within 15 turns, because only it
-       can allocate there while it holds. It changes the arbitration and
-       its models, and is left to the next pass.
+     - Open. Letting the turn win over the hold in the crossbar was tried
+       and reviewed as below (RF-3a), and was not taken.
      - ``make fairness-misses``, run ``test=starve_holder``, which fails
        today; the bench sees only the ports, so it checks that row 5 is
        accepted within the bound
+   * - RF-3a
+     - Review of the tried fix, turn over hold over pointer. Window 16,
+       rows 1 (holder), 3 and 5 on bank 0. Row 1 fills every fetch slot,
+       then presents its allocating request and, one cycle later, a tile
+       that it already waits on. Row 3 holds the turn in the cycle of the
+       allocating request, so row 1 loses there and wins on the hold only
+       with the waiting tile, which is retried. Slots free from t=71, but
+       bank 0 allocates nothing until t=437, and row 5 is accepted at
+       t=439 instead of t=96 (reference model).
+     - medium
+     - Not taken. A fix must also let the holder's allocating request win
+       within a stated number of its own presentations, and the Interface
+       and the reference model's bound must say how many. The
+       ``starve_holder`` run passed with the tried fix, but its bound of
+       974 cycles is not reached by this case, so the bench cannot show it.
+     - reference model case only, kept outside the repository
    * - RF-4
      - A ring write of ``window`` = 3 reads back 6, and the core uses 6, so
        the read of a tile comes at d + 9 rather than d + 6. The Interface
@@ -240,6 +255,13 @@ after it was presented, in every run.
        a value below 6 stored and read back as 6, and ``W`` as the stored
        value.
      - ``test=window`` (write and read back 0, 1, 5, 6, 7 and 255)
+
+The review of RF-3a also found that the reference model searched for the
+first turn after a reset from row 0, where the Interface (Arbitration) and
+the RTL search from row 1. The model now follows the Interface. One model
+test expected the old order and was corrected, and it fails on the old
+model. Of the model's fairness figures, only the run with a single hold
+changed (Verification, Fairness bound).
 
 The fetch register of the bank's fetch queue was also taken off its clock
 gate after the freeze and loaded by enable (Specification, Units), because

@@ -415,8 +415,8 @@ request could be held to its bound.
 
 Eight tiles per row are enough for the in-step bound to fail under the
 mechanism that the hold replaced (one record, cleared when its row is
-accepted, nothing passed on). In the model the worst wait is then 1,169
-cycles, with 4 requests past their bound, and 1,491 cycles with no hold at
+accepted, nothing passed on). In the model the worst wait is then 1,645
+cycles, with 2 requests past their bound, and 1,491 cycles with no hold at
 all. With the hold passed between waiting rows the model's worst wait is 616
 cycles. At random phases, an arbiter without the turn leaves 9 rows of the
 model's seed 1 never accepted while others keep asking, and with eight tiles

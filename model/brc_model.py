@@ -95,7 +95,7 @@ class Bank:
         self.arbiter = arbiter        # turn (Interface) or pointer (the pointer alone)
         self.lost = set()             # rows that lost the crossbar and have not won since
         self.turn = None
-        self.turn_last = ROWS - 1     # left open by the Interface; the search then starts at row 0
+        self.turn_last = 0            # core reset (Interface, Arbitration)
         self.staged = deque()
 
     def live(self, tile):

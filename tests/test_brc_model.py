@@ -116,10 +116,12 @@ def test_turn_after_a_lapse_starts_after_its_last_row():
 
 def test_crossbar_takes_rows_round_robin():
     schedule = {3: [(7, tile(1, 1, 2), 0)], 10: [(0, tile(2, 2, 2), 0), (5, tile(3, 3, 2), 0), (9, tile(4, 4, 2), 0)]}
-    combiner = run(model.Combiner(), schedule, 30)
+    combiner = run(model.Combiner(), schedule, 40)
     assert answers(combiner, 9) == [(10, "allocate")]
-    assert answers(combiner, 0)[0] == (10, "crossbar")
-    assert answers(combiner, 0)[1] == (17, "allocate")
+
+    # after reset the last turn is row 0, so row 5 takes the turn ahead of row 0
+    assert answers(combiner, 5) == [(10, "crossbar"), (17, "allocate")]
+    assert answers(combiner, 0) == [(10, "crossbar"), (17, "crossbar"), (24, "allocate")]
 
 
 def full_bank(combiner, bank_number=0):
