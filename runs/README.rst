@@ -146,3 +146,21 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 0
      - 5 in the router and the routing check
      - 2,864 um2 of top cells (13.85% outside the banks); 72% with the banks
+   * - `bank_route_4 <bank_route_4.rst>`_
+     - ``brc_bank``
+     - global route after the tree and repair (flow constraints)
+     - -26.6
+     - -337.4
+     - +10.0
+     - 0
+     - not routed
+     - 5,446 um2 (53.4%)
+   * - `bank_route_4 <bank_route_4.rst>`_
+     - ``brc_bank``
+     - repair stage, all nets routed again; sign-off
+     - -16.1
+     - -223.8
+     - +9.5
+     - 0
+     - 0 in the router, routing check and deck
+     - 5,446 um2 (53.4%)
