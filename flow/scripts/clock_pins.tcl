@@ -276,12 +276,16 @@ proc ungated_buffered_nets {root} {
 }
 
 # Feeds each ungated leaf buffer whose registers are clocked more than limit
-# ps after the registers' mean at the corner again, from the tree net within
-# reach um of it that clocks them nearest the mean. A sink cluster far from
-# its branch can hang on a long repaired wire.
-proc rehang_late_leaves {root clock corner limit reach} {
+# ps after the registers' mean at the first corner again, from the tree net
+# within reach um of it that clocks them nearest the mean at the worse of
+# the corners. A sink cluster far from its branch can hang on a long
+# repaired wire.
+proc rehang_late_leaves {root clock corners limit reach} {
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-  set mean [mean_clock_arrival $clock $corner]
+  set means {}
+  foreach corner $corners {
+    lappend means [mean_clock_arrival $clock $corner]
+  }
   set tree [ungated_buffered_nets $root]
   foreach leaf [ungated_leaves $root] {
     set driver [net_driver $leaf]
@@ -295,8 +299,8 @@ proc rehang_late_leaves {root clock corner limit reach} {
       }
     }
     if {$register eq ""} continue
-    set arrival [clock_arrival_at $register $corner]
-    if {$arrival - $mean <= $limit} continue
+    set arrival [clock_arrival_at $register [lindex $corners 0]]
+    if {$arrival - [lindex $means 0] <= $limit} continue
     set input ""
     foreach iterm [[$driver getInst] getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
@@ -305,25 +309,46 @@ proc rehang_late_leaves {root clock corner limit reach} {
     }
     set feed [$input getNet]
     set chosen $feed
-    set chosen_arrival $arrival
+    set chosen_offset [clock_offset $register $corners $means]
+
+    # Each trial estimates the whole design's parasitics again. With every
+    # net within reach tried, a late leaf took about 3 minutes at the top
+    # (runs/top_route_4), so only the 12 nearest nets are tried.
     lassign [iterm_xy $driver] lx ly
+    set near {}
     foreach net $tree {
       if {$net eq $leaf || $net eq $feed} continue
       lassign [net_source_xy $net] nx ny
-      if {abs($nx - $lx) + abs($ny - $ly) > $reach * $micron} continue
+      set distance [expr {abs($nx - $lx) + abs($ny - $ly)}]
+      if {$distance <= $reach * $micron} {
+        lappend near [list $distance $net]
+      }
+    }
+    foreach pair [lrange [lsort -integer -index 0 $near] 0 11] {
+      set net [lindex $pair 1]
       $input disconnect
       $input connect $net
       estimate_parasitics -placement
-      set trial [clock_arrival_at $register $corner]
-      if {abs($trial - $mean) < abs($chosen_arrival - $mean)} {
+      set offset [clock_offset $register $corners $means]
+      if {$offset < $chosen_offset} {
         set chosen $net
-        set chosen_arrival $trial
+        set chosen_offset $offset
       }
     }
     $input disconnect
     $input connect $chosen
     estimate_parasitics -placement
-    puts [format "late leaf %s: %.1f ps against a mean of %.1f, fed by %s: %.1f ps" [$leaf getName] \
-      $arrival $mean [$chosen getName] $chosen_arrival]
+    puts [format "late leaf %s: %.1f ps against a mean of %.1f, fed by %s: %.1f ps off the mean at worst" \
+      [$leaf getName] $arrival [lindex $means 0] [$chosen getName] $chosen_offset]
   }
+}
+
+# Largest distance of a register's clock arrival from the mean over the
+# corners.
+proc clock_offset {register corners means} {
+  set offset 0.0
+  foreach corner $corners mean $means {
+    set offset [expr {max($offset, abs([clock_arrival_at $register $corner] - $mean))}]
+  }
+  return $offset
 }

@@ -32,7 +32,7 @@ source flow/scripts/clock_report.tcl
 hang_on_tree $block $macro_pins [lindex $::env(CORNERS) 0]
 if {[info exists ::late_leaves]} {
   lassign $::late_leaves clock limit reach
-  rehang_late_leaves [$block findNet $clock] $clock [lindex $::env(CORNERS) 0] $limit $reach
+  rehang_late_leaves [$block findNet $clock] $clock $::env(CORNERS) $limit $reach
 }
 detailed_placement
 

@@ -27,13 +27,90 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 source flow/scripts/clock_report.tcl
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+
+# Every net is routed again after the repair, and sign-off extracts its own
+# parasitics. The bank read 5 ps worse after rerouting and 12 ps worse again
+# in sign-off, and 26 pins came out up to 4% over the slew limit
+# (runs/bank_route_4), so slew and setup are repaired with margins that
+# cover both.
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 20 -repair_tns 100
 # The platform bars the HB delay cells with every other xp cell. Hold
 # repair takes them, which needs about half the buffers.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# HOLD LEFT BY THE REPAIR
+# repair_timing -hold buffers a driver's net, and gives up where that costs
+# another load its setup. The top's fill_valid registers kept -38.8 ps at FF
+# behind such a net, while the last gate input of the failing path had
+# 319 ps of setup (runs/top_route_4).
+
+# Puts a delay cell in front of the load pin with the most setup slack on
+# each path that still misses hold, where that pin can take the cell's delay.
+# The cell is made in the database, since insert_buffer crashed in its
+# legalisation here; the detailed placement that follows places it.
+proc repair_hold_by_load {cell_name max_paths} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell_name]
+  # The paths are read before any slack is asked for or the netlist is
+  # edited, since either frees them.
+  set paths {}
+  foreach end [find_timing_paths -path_delay min -group_path_count $max_paths -endpoint_path_count 1 -slack_max 0] {
+    set pins {}
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "input"} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    lappend paths [get_full_name [$end pin]] $pins
+  }
+
+  set loads {}
+  foreach {endpoint pins} $paths {
+    set chosen ""
+    set chosen_slack 0
+    foreach pin_name $pins {
+      set slack [get_property [get_pins $pin_name] slack_max]
+      if {$slack > $chosen_slack} {
+        set chosen $pin_name
+        set chosen_slack $slack
+      }
+    }
+    # the cell adds about 110 ps at SS
+    if {$chosen eq "" || $chosen_slack < 150} {
+      puts "hold left at $endpoint: no load pin with setup to spare"
+      continue
+    }
+    lappend loads $endpoint $chosen $chosen_slack
+  }
+
+  set inserted 0
+  foreach {endpoint pin_name chosen_slack} $loads {
+    set load [$block findITerm $pin_name]
+    set net [$load getNet]
+    incr inserted
+    set delay [odb::dbInst_create $block $master hold_load_$inserted]
+    set new_net [odb::dbNet_create $block hold_load_net_$inserted]
+    $load disconnect
+    $load connect $new_net
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $new_net
+    lassign [$load getAvgXY] found x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    puts [format "hold at %s: delay cell before %s, %.1f ps of setup there" $endpoint $pin_name $chosen_slack]
+  }
+  return $inserted
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  if {[repair_hold_by_load HB4xp67_ASAP7_75t_R 50] == 0} {
+    break
+  }
+}
 
 # Only new and resized cells are legalised. Left free, the legaliser moved
 # 26,244 cells by up to 4.4 um in the second pass, which took the wires of
