@@ -57,12 +57,12 @@ Utilization
 The outline was set at RTL freeze from the second pass, in which cells and
 SRAMs grew from 5,094 um2 placed to 5,708 um2 routed (12.1%): at 56% that
 needs a core of 10,193 um2, and with the height fixed by the SRAMs the core
-became 151.038 um (2,797 sites) wide, 10,195.1 um2. The third pass came in under
-it. Cells and SRAMs take 5,401 um2 of the bank's core (52.98%, the layout
-check on ``bank_route_3``), mainly because the scan chains now follow the
-clock tree and hold repair needed 308 buffers instead of 4,277.
+became 151.038 um (2,797 sites) wide, 10,195.1 um2. The later passes came
+in under it. Cells and SRAMs take 5,446 um2 of the bank's core (53.43%, the
+layout check on ``bank_route_4``), mainly because the scan chains now follow
+the clock tree and hold repair needed about 500 buffers instead of 4,277.
 
-The top's own cells (2,864 um2 in ``top_route_3``) take 13.85% of the
+The top's own cells (2,886 um2 in ``top_route_4``) take 13.96% of the
 20,678 um2 that the banks leave.
 
 Pins
@@ -161,7 +161,7 @@ that rule at every crossing. A stack thus has 4 of the 14 columns that
 the strap's width would take, so the straps stand twice as dense as the first
 grid (one of each net every 5.4 um, 1.1 um apart, above M9's 1 um spacing
 for wide metal): at 10.8 um the top dropped 3.24% at the south banks in
-``top_route_3``. The M5 straps run to the die's edge, and the
+``top_route_3``, and at 5.4 um it passes (``top_route_4``). The M5 straps run to the die's edge, and the
 core stands two rows in from the north and south edges, so that the
 outermost rails cross the straps (see Sizes). pdngen
 drops such a stack wherever an M8 strap lies in its way, and the banks'
@@ -175,8 +175,9 @@ The drop budget is 2% of the supply in the top and 1% in the bank, which
 add to the 3% a rail of the requirements. Sign-off feeds the top over its
 M9 straps, which are its supply pins along their whole length, and loads
 each bank instance with its own run's power at its pins (48.4 mW in
-``bank_route_3``: cells at workload activity and six SRAMs). The bank
-drops 0.56%; the top's figure is in ``top_route_3``.
+``bank_route_4``: cells at workload activity and six SRAMs). The bank
+drops 0.62% and the top 1.84% (VDD) and 1.80% (VSS) in ``top_route_4``,
+which add to 2.46% at most against the 3% a rail.
 
 Clocking
 --------

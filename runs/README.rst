@@ -154,7 +154,7 @@ overflow, and area is standard-cell and SRAM area over the core.
      - +10.0
      - 0
      - not routed
-     - 5,446 um2 (53.4%)
+     - 5,444 um2 (53.4%)
    * - `bank_route_4 <bank_route_4.rst>`_
      - ``brc_bank``
      - repair stage, all nets routed again; sign-off
@@ -164,3 +164,21 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 0
      - 0 in the router, routing check and deck
      - 5,446 um2 (53.4%)
+   * - `top_route_4 <top_route_4.rst>`_
+     - ``brc_top``
+     - global route after the tree and repair (flow constraints)
+     - -47.8
+     - -311.7
+     - -38.8
+     - 0
+     - not routed
+     - 44,137 um2 with the banks (72%)
+   * - `top_route_4 <top_route_4.rst>`_
+     - ``brc_top``
+     - repair stage, all nets routed again; sign-off
+     - -47.7
+     - -93.6
+     - -24.3
+     - 0
+     - 0 in the router, routing check and deck
+     - 2,886 um2 of top cells (13.96% outside the banks); 72% with the banks
