@@ -88,7 +88,8 @@ Open:
   fairness-misses` runs both cases, which fail today. Letting the turn win
   over the hold was reviewed and not taken (RF-3a).
 * Release 1.0 is not made: `make signoff` has not run unattended from a
-  clean checkout, and the design is not signed off.
+  clean checkout, and the design is not signed off. `make handoff` and
+  `signoff run --release` were not run on the fourth pass's databases.
 
 ## Tools
 
