@@ -57,16 +57,24 @@ ci: test coverage mutants-top mutants-bank early-bank
 # SIGN-OFF
 # Both levels from the sources to GDS, the whole sign-off of each, and the
 # project's own checks on the final layouts. The top's run reads the bank's
-# from build/signoff/brc_bank. With -k every check runs despite a failure.
+# from build/signoff/brc_bank, whatever its verdict, so it waits for the
+# bank's run to end and not to pass; signoff-bank then gives that verdict.
+# With -k every check runs despite a failure.
 
-.PHONY: signoff signoff-bank signoff-top own-checks
+.PHONY: signoff signoff-bank signoff-top own-checks bank-run
+
+BANK_EXIT := $(BUILD)/signoff/brc_bank.exit
 
 signoff: signoff-bank signoff-top own-checks
 
-signoff-bank: bank-gds bank-views
-	signoff run signoff/brc_bank.toml -j $(JOBS)
+bank-run: bank-gds bank-views
+	mkdir -p $(BUILD)/signoff
+	status=0; signoff run signoff/brc_bank.toml -j $(JOBS) || status=$$?; echo $$status > $(BANK_EXIT)
 
-signoff-top: top-gds signoff-bank
+signoff-bank: bank-run
+	@status=$$(cat $(BANK_EXIT)); echo "brc_bank sign-off exit status $$status"; test "$$status" = 0
+
+signoff-top: top-gds bank-run
 	signoff run signoff/brc_top.toml -j $(JOBS)
 
 own-checks: scan-flush-bank scan-flush-top reset-x-bank reset-x-top layout-bank layout-top flat-timing

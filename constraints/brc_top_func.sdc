@@ -81,6 +81,16 @@ foreach register [all_registers -cells] {
     lappend scan_data_pins {*}[get_pins -of_objects $register -filter "lib_pin_name == SI"]
   }
 }
+# In the top's own timing the banks are hardened blocks, and their scan
+# inputs are the block pins that lead to those SI pins. The same holds
+# there: the bank's chains begin at its scan_in pins (the scan flush check
+# traces them), and its scan enable comes from this level's scan_en, held at
+# 0. Read flat, the banks are hierarchy, and the SI pins above cover them.
+foreach bank [get_cells -quiet u_bank*] {
+  if {![get_property $bank is_hierarchical]} {
+    lappend scan_data_pins {*}[get_pins -quiet -of_objects $bank -filter "direction == input && name =~ scan_in*"]
+  }
+}
 if {[llength $scan_data_pins]} {
   set_false_path -setup -to $scan_data_pins
 }

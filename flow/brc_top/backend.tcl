@@ -21,6 +21,8 @@ set ::off_tree [list \
 # The registers at the south end of the spine, beside the root, were put in
 # sink clusters hung on a branch from the north half, on a long repaired
 # wire, and were clocked 62 ps after the registers' mean. A leaf more than
-# 30 ps late is fed again from the tree net within 150 um that clocks its
-# registers nearest the mean.
-set ::late_leaves {core_clk 30 150}
+# 25 ps late is fed again from the tree net within 150 um that clocks its
+# registers nearest the mean. With 30 ps, 102 port registers ended 47.2 to
+# 50.1 ps after the mean on routed parasitics (runs/top_route_4), since
+# routing moved single leaves up to 20 ps against the mean.
+set ::late_leaves {core_clk 25 150}

@@ -33,7 +33,7 @@ source flow/scripts/clock_report.tcl
 # in sign-off, and 26 pins came out up to 4% over the slew limit
 # (runs/bank_route_4), so slew and setup are repaired with margins that
 # cover both.
-repair_design -slew_margin 10
+repair_unheld repair_design -slew_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 100
 # The platform bars the HB delay cells with every other xp cell. Hold
 # repair takes them, which needs about half the buffers.
@@ -58,8 +58,10 @@ proc repair_hold_by_load {cell_name max_paths} {
   # edited, since either frees them.
   set paths {}
   foreach end [find_timing_paths -path_delay min -group_path_count $max_paths -endpoint_path_count 1 -slack_max 0] {
+    # The first point is the launching register's clock pin or an input
+    # port, and no clock net takes a delay cell.
     set pins {}
-    foreach point [get_property $end points] {
+    foreach point [lrange [get_property $end points] 1 end] {
       set pin [get_property $point pin]
       if {![get_property $pin is_port] && [get_property $pin direction] eq "input"} {
         lappend pins [get_full_name $pin]
@@ -91,6 +93,10 @@ proc repair_hold_by_load {cell_name max_paths} {
   foreach {endpoint pin_name chosen_slack} $loads {
     set load [$block findITerm $pin_name]
     set net [$load getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "hold left at $endpoint: $pin_name is on a clock net"
+      continue
+    }
     incr inserted
     set delay [odb::dbInst_create $block $master hold_load_$inserted]
     set new_net [odb::dbNet_create $block hold_load_net_$inserted]

@@ -15,7 +15,7 @@ global_route -congestion_iterations 30 -verbose \
 
 # REPAIR
 estimate_parasitics -global_routing
-repair_design
+repair_unheld repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

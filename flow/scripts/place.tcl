@@ -26,8 +26,8 @@ source flow/scripts/scan_stitch.tcl
 
 # REPAIR
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
-repair_design
+repair_unheld buffer_ports -inputs -outputs
+repair_unheld repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 
 # LEGALIZATION
