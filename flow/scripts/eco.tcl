@@ -35,11 +35,16 @@ source flow/scripts/clock_report.tcl
 # cover both.
 repair_unheld repair_design -slew_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 100
-# The platform bars the HB delay cells with every other xp cell. Hold
-# repair takes them, which needs about half the buffers.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# Hold repair here takes plain buffers, not the HB delay cells that the
+# earlier stages use. It weighs a cell by the delay that the hold miss
+# needs at FF against the setup slack, but an HB4 cell is about three times
+# slower at SS: in the bank's fifth pass one went in after fetch_ready's
+# selection gate with 45 ps at FF and 131 ps at SS, and turned +95 ps of
+# setup into -36 ps (runs/bank_route_5). The setup margin keeps what the
+# setup repair bought, and a second setup repair, which keeps every buffer,
+# resizes what the hold buffers still cost.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 20
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
 
 # HOLD LEFT BY THE REPAIR
 # repair_timing -hold buffers a driver's net, and gives up where that costs
