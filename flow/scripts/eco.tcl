@@ -36,13 +36,13 @@ source flow/scripts/clock_report.tcl
 repair_unheld repair_design -slew_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 100
 # Hold repair here takes plain buffers, not the HB delay cells that the
-# earlier stages use. It weighs a cell by the delay that the hold miss
-# needs at FF against the setup slack, but an HB4 cell is about three times
-# slower at SS: in the bank's fifth pass one went in after fetch_ready's
-# selection gate with 45 ps at FF and 131 ps at SS, and turned +95 ps of
-# setup into -36 ps (runs/bank_route_5). The setup margin keeps what the
-# setup repair bought, and a second setup repair, which keeps every buffer,
-# resizes what the hold buffers still cost.
+# earlier stages use. In the bank's fifth pass it put an HB4 cell after
+# fetch_ready's selection gate, 45 ps at FF and 131 ps at SS, which left
+# five registers 33 to 36 ps short of setup (runs/bank_route_5); an HB cell
+# is about three times slower at SS than at FF, a plain buffer about twice.
+# The setup margin keeps what the setup repair bought, and a second setup
+# repair, which keeps every buffer, resizes what the hold buffers still
+# cost.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 20
 repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
 
