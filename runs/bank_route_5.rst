@@ -56,8 +56,15 @@ path would have about +95 ps; the five ``slot_owner`` registers now miss by
 
 Fix, in commit 2854780 (not in this pass): the repair stage's hold repair
 takes plain buffers, with a setup margin of 20 ps, and a second setup repair
-follows that keeps every buffer (``-skip_buffer_removal``). It was run on
-this pass's routed bank alone, in its own build folder (``bank_route_5b``).
+follows that keeps every buffer (``-skip_buffer_removal``).
+
+The top of this pass was built on these views up to detailed routing and
+then stopped: its tree stage took 15 minutes (ten late leaves fed again,
+against 21 in 87 minutes before), and global routing read -47.7 ps setup
+(``core_rst_n`` into the banks) and -4.2 ps hold. With the bank failing by
+49 ps, the pass could not sign off, so the sixth pass took over from this
+build folder: it reruns the bank from its repair stage and the top from its
+floorplan.
 
 Sign-off
 --------
