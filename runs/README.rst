@@ -182,3 +182,21 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 0
      - 0 in the router, routing check and deck
      - 2,886 um2 of top cells (13.96% outside the banks); 72% with the banks
+   * - `bank_route_5 <bank_route_5.rst>`_
+     - ``brc_bank``
+     - repair stage with margins, all nets routed again; sign-off
+     - -48.9
+     - -526.3
+     - +9.6
+     - 0
+     - 0 in the router, routing check and deck
+     - 5,390 um2 (53.4%)
+   * - `bank_route_6 <bank_route_6.rst>`_
+     - ``brc_bank``
+     - repair stage, hold repair with plain buffers; sign-off
+     - -12.3
+     - -149.5
+     - +9.5
+     - 0
+     - 0 in the router, routing check and deck
+     - 5,389 um2 (53.4%)

@@ -17,11 +17,11 @@ brc_bank,core_area_um2,10195.1
 brc_bank,die_area_um2,10313.4
 brc_bank,excepted_endpoints,4938
 brc_bank,exceptions,14
-brc_bank,hold_slack_ns,0.009488
+brc_bank,hold_slack_ns,0.009498
 brc_bank,max_delays_ns,0.943
 brc_bank,period_ns,0.943
 brc_bank,power_mw,48.4473
-brc_bank,setup_slack_ns,-0.016082
+brc_bank,setup_slack_ns,-0.012306
 brc_bank,synth_cells,20501
 brc_bank,timed_endpoints,16696
 brc_bank,wire_length_um,198238
@@ -38,7 +38,7 @@ brc_top,bench_sustained_accepts_per_cycle,0.0963
 brc_top,bench_sustained_beats_per_cycle,0.992
 brc_top,bench_sustained_from_ns,3933.6
 brc_top,bench_sustained_to_ns,6765.6
-brc_top,cell_area_um2,2814.90
+brc_top,cell_area_um2,2814.9
 brc_top,core_area_um2,61694.4
 brc_top,die_area_um2,62170.3
 brc_top,excepted_endpoints,3264
@@ -46,7 +46,7 @@ brc_top,exceptions,14
 brc_top,hold_slack_ns,-0.024277
 brc_top,max_delays_ns,0.943
 brc_top,period_ns,0.943
-brc_top,power_mw,201.140
+brc_top,power_mw,201.14
 brc_top,setup_slack_ns,-0.047732
 brc_top,synth_cells,15351
 brc_top,timed_endpoints,13504
