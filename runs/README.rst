@@ -200,3 +200,21 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 0
      - 0 in the router, routing check and deck
      - 5,389 um2 (53.4%)
+   * - `top_route_6 <top_route_6.rst>`_
+     - ``brc_top``
+     - global route after the tree and repair (flow constraints)
+     - -47.9
+     - -175.1
+     - +10.2
+     - 0
+     - not routed
+     - 44,112 um2 with the banks (72%)
+   * - `top_route_6 <top_route_6.rst>`_
+     - ``brc_top``
+     - repair stage, all nets routed again; sign-off
+     - -33.5
+     - -116.0
+     - -0.03
+     - 0
+     - 4 in the router and the routing check; 0 in the deck
+     - 2,788 um2 of top cells; 72% with the banks
