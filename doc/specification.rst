@@ -95,7 +95,9 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode.
 mode. In the functional mode no scan flop captures its SI input, since
 every SE pin is driven from ``scan_en`` through buffers alone (the scan
 flush check traces each one). Setup into SI pins and out of ``scan_out`` is
-therefore timed in the shift mode only, at 200 MHz; hold is timed in both,
+therefore timed in the shift mode only, at 200 MHz; at the top the same
+holds for the banks' ``scan_in`` pins, which lead only to the first SI pin
+of each of the bank's chains. Hold is timed in both modes,
 since the same paths shift at the fast corner. The levels' scan budgets
 need not add up within the functional period.
 
