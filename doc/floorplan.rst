@@ -175,8 +175,8 @@ The drop budget is 2% of the supply in the top and 1% in the bank, which
 add to the 3% a rail of the requirements. Sign-off feeds the top over its
 M9 straps, which are its supply pins along their whole length, and loads
 each bank instance with its own run's power at its pins (48.4 mW in
-``bank_route_4``: cells at workload activity and six SRAMs). The bank
-drops 0.62% and the top 1.84% (VDD) and 1.80% (VSS) in ``top_route_4``,
+``bank_route_6``: cells at workload activity and six SRAMs). The bank
+drops 0.62% and the top 1.84% (VDD) and 1.80% (VSS) in ``top_route_6``,
 which add to 2.46% at most against the 3% a rail.
 
 Clocking

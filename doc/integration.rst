@@ -207,12 +207,11 @@ the scan flops' SI pins and out of ``scan_out`` is timed in the shift mode
 
 The banks are hardened inside the combiner with their own budgets, one set
 for R0 and MY. They are given here for the partition's hand-off, with the
-delay that flat timing of ``top_route_4`` measured outside the bank (worst
+delay that flat timing of ``top_route_6`` measured outside the bank (worst
 of the four banks) and the flat slack through the boundary. The set does not
-hold yet: ``fetch_ready`` and ``mc_req_*`` sum over the period, and
-``fetch_*``, ``mc_req_*`` and ``mc_beat_*`` take more outside than their
-budgets. In that run the banks' registers were clocked 30 to 60 ps after the
-top's, which is part of both.
+hold yet: ``fetch_ready`` and ``fetch_*`` sum over the period at
+``u_bank1``, and ``fetch_*`` takes more outside than its budget. In that run
+the banks' registers were clocked 40 to 60 ps after the top's.
 
 .. list-table:: Bank, functional mode, at SS
    :header-rows: 1
@@ -223,32 +222,32 @@ top's, which is part of both.
      - Flat slack
    * - ``req_*``, ``fill_*`` (in)
      - 377 ps
-     - 255.4, 207.0 ps
-     - 113.2, 184.8 ps
+     - 206.7, 208.8 ps
+     - 195.7, 182.7 ps
    * - ``fetch_ready`` (in)
      - 600 ps
-     - 620.7 ps
-     - -32.5 ps
+     - 601.3 ps
+     - -11.5 ps
    * - ``mc_grant`` (in)
      - 519 ps
-     - 135.1 ps
-     - 377.7 ps
+     - 117.9 ps
+     - 438.3 ps
    * - ``ack_*``, ``ack_hold_*`` (out)
      - 472 ps
-     - 106.2 ps
-     - 412.6 ps
+     - 184.1 ps
+     - 384.2 ps
    * - ``fetch_*`` (out)
      - 610 ps
-     - 685.8 ps
-     - 9.6 ps
+     - 700.5 ps
+     - -6.8 ps
    * - ``mc_req_*`` (out)
      - 745 ps
-     - 761.4 ps
-     - -24.4 ps
+     - 744.4 ps
+     - 3.0 ps
    * - ``mc_beat_*`` (out)
      - 610 ps
-     - 657.7 ps
-     - 59.6 ps
+     - 607.1 ps
+     - 89.1 ps
 
 Power
 -----
@@ -262,7 +261,7 @@ each net every 5.4 um with 1.1 um between the two nets, set off by
 the chip's grid can land anywhere on it. Below them, M8 straps 0.48 um wide
 (VDD at 2.199 um and VSS at 4.899 um above each multiple of 5.4 um) run east
 to west, and sign-off's drop analysis feeds the top over the M9 straps
-(``top_route_4``: VDD 1.84% and VSS 1.80% at the south banks, within
+(``top_route_6``: VDD 1.84% and VSS 1.80% at the south banks, within
 the top's 2% share).
 
 Inside, the top's M9 reaches each bank's ``VDD`` and ``VSS`` pins, M6 straps
@@ -300,13 +299,13 @@ Clocking). The models carry the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin. ``ring_clk`` is asynchronous
 to ``core_clk`` and needs no balancing against it.
 
-In ``top_route_4`` the top's ``core_clk`` registers are clocked at a
-mean of 342.9 ps from the pin at SS (296.3 to 393.0 ps) and 206.9 ps at FF,
-and the banks' registers at means of 375 to 405 ps at SS (flat timing).
-``ring_clk`` reaches the top's registers at about 176 ps at SS and 110 ps
-at FF. 102 of the top's port registers stand more than 47.15 ps from the
-mean, and the chip's tree should take the combiner's timing views, not
-these figures, which are estimates until the design is signed off.
+In ``top_route_6`` the top's ``core_clk`` registers are clocked at a
+mean of 331.5 ps from the pin at SS (298.2 to 371.9 ps) and 197.8 ps at FF,
+and the banks' registers at means of 373 to 393 ps at SS (flat timing).
+``ring_clk`` reaches the top's registers at about 180 ps at SS and 112 ps
+at FF. Every port register of the top lies within 40.4 ps of the mean at
+SS. The chip's tree should take the combiner's timing views, not these
+figures, which are estimates until the design is signed off.
 
 Resets
 ------
