@@ -267,3 +267,16 @@ The fetch register of the bank's fetch queue was also taken off its clock
 gate after the freeze and loaded by enable (Specification, Units), because
 ``fetch_ready`` could not settle the gate's enable ahead of its early
 clock. The function is unchanged, and this change was not reviewed.
+
+A second change to the same register followed the sixth layout pass. Its
+entry, tile and slot had been loaded by the whole of ``select_valid`` (empty
+or handing over, a candidate, a free staging slot), which put two gates and
+a buffer between ``fetch_ready`` and the enable's fan-out of 27 registers;
+the path ended 12.3 ps short of setup in the bank's sign-off (run
+bank_route_6). They are now loaded whenever the register is empty or hands
+its read over. The outputs change only while ``fetch_valid`` is low, where
+the top does not read them: the AXI read port takes a bank's tile and slot
+only from a bank whose ``fetch_valid`` is high, and the queue reads its own
+entry only together with ``fetch_valid``. The top's and the bank's benches
+and the latency bench passed on the changed RTL. The change was not put to
+an independent review.

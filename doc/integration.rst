@@ -67,10 +67,15 @@ of this layout as reference pin, so they belong to this netlist and no
 other.
 
 The models are written from the clocks alone (``core_clk`` at 943 ps,
-``ring_clk`` at 10 ns) without driving cells, loads, derates or case
-analysis, so they also carry the scan and test arcs. The chip applies its
-own. We note three gaps in the generated views:
+``ring_clk`` at 10 ns) without driving cells, loads or derates, and in the
+functional mode: ``test_mode`` is held at 0, so ``test_mode`` has no arcs and
+``core_rst_n`` carries only its functional path to the reset synchronizer's
+register, not the test-mode reset bypass. ``scan_en`` is left free, so the
+scan arcs are in. The chip applies its own drivers, loads and modes, and
+times the test-mode paths across the combiner's edge in its own flat timing.
+The generated views have four gaps:
 
+* ``test_mode`` has no arcs, as above.
 * The models list ``VDD`` and ``VSS`` as plain input pins without arcs.
 * The constant AXI outputs (``axi_araddr[7:0]``, ``axi_arlen``,
   ``axi_arsize``, ``axi_arburst``) have no arcs, as tie cells drive them.

@@ -359,7 +359,13 @@ Bank (``brc_bank``):
   free, and reserves the slot. Its fetch register is loaded by enable and
   not behind a clock gate, because ``fetch_ready`` arrives late in the cycle
   from the AXI arbiter and a gate's enable must settle ahead of the gate's
-  early clock.
+  early clock. The register's entry, tile and slot are loaded in every
+  cycle in which it is empty or hands its read over (``fetch_valid`` low, or
+  ``fetch_ready`` high), whether or not a new read is chosen, so that
+  ``fetch_ready`` passes one gate before the enable's fan-out; only
+  ``fetch_valid`` and the staging slot's reservation wait for the choice.
+  ``fetch_tile`` and ``fetch_slot`` therefore carry no meaning while
+  ``fetch_valid`` is low.
 * ``brc_staging``: two staging SRAMs (low and high halves of a beat, 8 tiles
   of 16 beats), SEC-DED (72,64) encode on fill and decode with correction on
   read, and the 128 x 17 check-bit array (8 check bits for each half and the

@@ -29,6 +29,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/scripts/clock_report.tcl
 
+# A level's own step on the built tree, before the macros are hung on it.
+if {[llength [info procs ::after_tree]]} {
+  ::after_tree $block
+}
 hang_on_tree $block $macro_pins [lindex $::env(CORNERS) 0]
 if {[info exists ::late_leaves]} {
   lassign $::late_leaves clock limit reach

@@ -1,6 +1,25 @@
 source flow/scripts/open.tcl
 read_db $::env(BUILD_DIR)/5_3_eco.odb
 set ::clock_tree_built 1
+
+# THRESHOLD-VOLTAGE SWAPS
+# flow/scripts/vt_eco.tcl chose them on this routing's extracted parasitics.
+# A swap keeps the cell's footprint and pins, so the routing stands.
+set swapped 0
+set swaps [open $::env(BUILD_DIR)/5_4_vt.tcl]
+foreach line [split [read $swaps] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line name master_name
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "final: swap $line names no instance or master"
+  }
+  $inst swapMaster $master
+  incr swapped
+}
+close $swaps
+puts "final: $swapped threshold-voltage swaps applied"
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 

@@ -74,7 +74,10 @@ dict for {index inst} $banks {
 # edge. The router dropped V6 vias from it, whose M6 pads reached into the
 # abstract's M6 blockage (4 shorts that 60 iterations did not clear), and
 # ended an M2 wire short of the M2 spacing. V6 is kept off a strip across
-# that edge, and M2 off a strip along it outside.
+# that edge, and M2 off a strip along it outside. With V6 barred there, the
+# router still took that M7 track for two nets at u_bank0 and dropped V6 vias
+# from it inside the strip, which 64 iterations did not clear (4 markers,
+# runs/top_route_6), so M7 is kept off the same strip.
 set tech [ord::get_db_tech]
 dict for {index inst} $banks {
   set box [$inst getBBox]
@@ -86,6 +89,7 @@ dict for {index inst} $banks {
     set outside [expr {$edge + 72}]
   }
   odb::dbObstruction_create $block [$tech findLayer V6] [expr {$edge - 100}] [$box yMin] [expr {$edge + 100}] [$box yMax]
+  odb::dbObstruction_create $block [$tech findLayer M7] [expr {$edge - 100}] [$box yMin] [expr {$edge + 100}] [$box yMax]
   odb::dbObstruction_create $block [$tech findLayer M2] [expr {min($edge, $outside)}] [$box yMin] \
     [expr {max($edge, $outside)}] [$box yMax]
 }

@@ -142,8 +142,18 @@ module brc_fetch_queue
     end
   end
 
+  // The entry, tile and slot are loaded whenever the fetch register is
+  // empty or handing its read over, whether or not a new read is chosen:
+  // they are read only while fetch_valid is high, and fetch_valid is set
+  // only by select_valid. fetch_ready then passes one gate before the
+  // enable's fan-out. Behind the whole of select_valid (candidates and free
+  // slots), the enable ended 12.3 ps short of setup in the bank's sign-off
+  // (run bank_route_6).
+  logic load_fetch;
+  assign load_fetch = ~fetch_valid | fetch_ready;
+
   always_ff @(posedge clk) begin
-    if (select_valid) begin
+    if (load_fetch) begin
       fetch_entry <= select_entry;
       fetch_tile <= select_tile;
       fetch_slot <= select_slot;
