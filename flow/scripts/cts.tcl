@@ -29,11 +29,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/scripts/clock_report.tcl
 
-# A level's own step on the built tree, before the macros are hung on it.
+hang_on_tree $block $macro_pins [lindex $::env(CORNERS) 0]
+# A level's own step on the built tree, once the macros hang on it.
 if {[llength [info procs ::after_tree]]} {
   ::after_tree $block
 }
-hang_on_tree $block $macro_pins [lindex $::env(CORNERS) 0]
 if {[info exists ::late_leaves]} {
   lassign $::late_leaves clock limit reach
   rehang_late_leaves [$block findNet $clock] $clock $::env(CORNERS) $limit $reach

@@ -115,14 +115,24 @@ for {set round 0} {$round < 4} {incr round} {
   if {![llength $paths]} {
     break
   }
-  set chosen {}
+  # The paths' pins are read before any slack is asked for, since asking
+  # frees the paths.
+  set ends {}
   foreach path $paths {
-    set end [get_full_name [$path pin]]
-    set best ""
-    set best_slack $setup_reserve
+    set pins {}
     foreach point [lrange [get_property $path points] 1 end] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      lappend pins [get_full_name $pin]
+    }
+    lappend ends [get_full_name [$path pin]] $pins
+  }
+  set chosen {}
+  foreach {end pins} $ends {
+    set best ""
+    set best_slack $setup_reserve
+    foreach pin_name $pins {
+      set pin [get_pins $pin_name]
       set net [get_nets -quiet -of_objects $pin]
       if {![llength $net]} continue
       set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
@@ -140,9 +150,12 @@ for {set round 0} {$round < 4} {incr round} {
     lappend chosen $end $best $best_slack
   }
   set changed 0
+  set slowed {}
   foreach {end cell slack} $chosen {
     set inst [sta::sta_to_db_inst $cell]
     set name [$inst getName]
+    if {[dict exists $slowed $name]} continue
+    dict set slowed $name 1
     regexp {_(R|L|SL)$} [[$inst getMaster] getName] -> flavor
     if {![info exists flavor] || $flavor eq "R"} {
       puts "vt eco: hold at $end: $name is RVT already"
