@@ -76,9 +76,9 @@ section Runs), model runs by their name in the Protocol model.
        apart, the staging table in one cycle, so staging read to first beat
        came out at 5 in one table and 6 in the other.
      - minor
-     - One convention for every table: an input is captured at the end of
-       its cycle, a register drives in the next. Accept 6, staging read to
-       first beat 6, credit to bank issue 3.
+     - One convention for every table, in which an input is captured at the
+       end of its cycle and a register drives in the next. Accept 6, staging
+       read to first beat 6, credit to bank issue 3.
      - ``test=workload`` (``accept_cycles``, ``credit_to_beat_cycles``),
        latency testbench
    * - DR-7
@@ -135,9 +135,9 @@ section Runs), model runs by their name in the Protocol model.
        next tile can reach it sooner than the row empties each slot, a beat
        that it has not taken is overwritten.
      - serious
-     - The credit rule (Interface, section Credits): first beat no earlier
-       than 9 cycles after the credit pulse, and beat ``k`` of the current
-       tile taken by cycle ``c + 8 + k``.
+     - The credit rule (Interface, section Credits). The first beat comes no
+       earlier than 9 cycles after the credit pulse, and beat ``k`` of the
+       current tile is taken by cycle ``c + 8 + k``.
      - ``test=credits`` (first beat against the pulse, no beat into a full
        buffer), model run ``brc_messages``
    * - R2-3
@@ -146,10 +146,10 @@ section Runs), model runs by their name in the Protocol model.
        through its M6 supply pins, so without these loads the top's share
        of the drop is understated about eightfold.
      - serious
-     - Sign-off's drop analysis at the top gives each bank instance its
-       own run's power, read from the bank's sign-off: its script's power
-       list names ``u_bank0`` to ``u_bank3`` at 48.5 mW each in
-       ``top_route_2`` (cells at workload activity and six SRAMs).
+     - The sign-off drop analysis at the top gives each bank instance the
+       power read from the bank's sign-off run. In ``top_route_2`` the
+       power list in its script names ``u_bank0`` to ``u_bank3`` at 48.5 mW
+       each (cells at workload activity and six SRAMs).
      - sign-off IR drop at the top, with the bank loads
    * - Cells
      - The locked ``cells`` is twice each level's estimate (52,000 for a
@@ -187,17 +187,17 @@ every run.
      - The hold becomes active in the bank at the decision on a request
        presented at t=303. Row 5 presents a tile that would merge at t=306.
        Before the change the crossbar saw the hold at t=307 and retried
-       row 5; with the register it sees it at t=308, and row 5 wins and is
+       row 5. With the register it sees it at t=308, and row 5 wins and is
        accepted. Release behaves alike. The Specification still said that
        the crossbar sees a change of the hold one cycle after the decision.
      - medium
      - Specification (Decisions, Bank partition ports) and Interface
-       (Fairness) now give the lag: a change of the hold reaches requests
+       (Fairness) now give the lag. A change of the hold reaches requests
        presented 4 or more cycles after the request whose decision made it.
        No RTL fix, since the lag costs a new holder at most one
        presentation for each change of the hold.
-     - reference model and protocol model with the lag (Protocol model);
-       no directed bench case yet
+     - reference model and protocol model with the lag (Protocol model).
+       No directed bench case yet
    * - RF-2
      - Window 16. Row 3 presents tile 0x100 in every cycle in which row 5
        does not. Rows 4, 5 and 6 present in the same cycles, so the turn
@@ -228,7 +228,7 @@ every run.
      - Open. Letting the turn win over the hold in the crossbar was tried
        and reviewed as below (RF-3a), and was not taken.
      - ``make fairness-misses``, run ``test=starve_holder``, which fails
-       today; the bench sees only the ports, so it checks that row 5 is
+       today. The bench sees only the ports, so it checks that row 5 is
        accepted within the bound
    * - RF-3a
      - Review of the tried fix, turn over hold over pointer. Window 16,
@@ -241,7 +241,7 @@ every run.
        t=439 instead of t=96 (reference model).
      - medium
      - Not taken. A fix must also let the holder's allocating request win
-       within a stated number of its own presentations, and the Interface
+       within a stated number of its presentations, and the Interface
        and the reference model's bound must say how many. The
        ``starve_holder`` run passed with the tried fix, but its bound of
        974 cycles is not reached by this case, so the bench cannot show it.
@@ -271,12 +271,12 @@ clock. The function is unchanged, and this change was not reviewed.
 A second change to the same register followed the sixth layout pass. Its
 entry, tile and slot had been loaded by the whole of ``select_valid`` (empty
 or handing over, a candidate, a free staging slot), which put two gates and
-a buffer between ``fetch_ready`` and the enable's fan-out of 27 registers;
-the path ended 12.3 ps short of setup in the bank's sign-off (run
+a buffer between ``fetch_ready`` and the enable's fan-out of 27 registers.
+The path ended 12.3 ps short of setup in the bank's sign-off (run
 bank_route_6). They are now loaded whenever the register is empty or hands
 its read over. The outputs change only while ``fetch_valid`` is low, where
-the top does not read them: the AXI read port takes a bank's tile and slot
-only from a bank whose ``fetch_valid`` is high, and the queue reads its own
-entry only together with ``fetch_valid``. The top's and the bank's benches
-and the latency bench passed on the changed RTL. The change was not put to
-an independent review.
+the top does not read them. The AXI read port takes a bank's tile and slot
+only from a bank whose ``fetch_valid`` is high, and the queue reads the
+register's entry only together with ``fetch_valid``. The top's and the
+bank's benches and the latency bench passed on the changed RTL. The change
+was not put to an independent review.

@@ -212,10 +212,12 @@ the clock's mean arrival at the registers:
        BUFx4 keep it at about half
    * - bank insertion
      - whatever the tree gives, handed to the top
-     - the top clocks each bank's pins ahead of its own registers by the
-       bank's mean insertion at SS from the bank's final views, less 20 ps
+     - the top feeds each bank's pins as early as its tree allows, and then
+       delays its own register tree at the root until its estimated mean
+       lies 22 ps after the banks' estimated mean (each bank's pin arrival
+       plus its mean insertion at SS from its final views)
    * - SRAM clock pins
-     - 40 ps ahead of the bank's mean, where the tree allows it
+     - 60 ps ahead of the bank's mean, where the tree allows it
      - eases the hold of the SRAM's inputs and the setup of its reads
 
 The tree builder would put macros on a tree of their own, clocked well
@@ -229,6 +231,16 @@ the trunk and moves every register. At the top the feed is usually the
 delay chain at the root, 100 to 150 um from a bank's pins, so the buffer is
 the largest tree buffer and stands beside the feed's driver, where it takes
 the long wire on its own output.
+
+The 22 ps are the difference of two offsets read in ``top_route_6``: the
+top's own registers came out 35.1 ps earlier on the final layout than the
+tree stage estimated them (366.6 to 331.5 ps at SS), and the banks'
+registers 12.6 ps earlier (394.7 to 382.1 ps, the latter in flat timing).
+Fed from the clock port's own net, the banks could go no earlier, and
+their registers were clocked 40 to 60 ps after the top's. That cost the
+paths from the banks into the top, and the AXI inputs as flat timing
+times them, from the mean of all registers. The top's tree is therefore
+made later, not the banks' earlier.
 
 The flow no longer moves registers in the tree to hold port registers near
 the mean. The second pass did, and hung up to 86 registers on one BUFx4.

@@ -1,11 +1,13 @@
 Interface
 =========
 
-This is what the combiner shows at its ports and in its ring registers. A
-testbench written from this page alone must be able to judge every cycle of
-every port. Where two requests can meet on one tile, set, way, fetch slot,
-staging slot, credit or the response tree, the outcome is given below, or the
-page says that the order is free.
+The combiner takes tile requests from 16 PE rows, issues one AXI4 read per
+tile and multicasts the returned tile to the rows that asked for it. Its
+behaviour at the ports and in the ring registers is given here fully enough
+for a testbench written from this page alone to judge each port in each
+cycle. Where two requests can meet on one tile, set, way, fetch slot,
+staging slot, credit or the response tree, the outcome is given below, or
+the order is stated to be free.
 
 Conventions
 -----------
@@ -16,7 +18,7 @@ Conventions
 * An input presented in cycle 0 is captured at the end of cycle 0. A
   register loaded at the end of cycle ``n`` drives its output in cycle
   ``n+1``.
-* Leaf ports are packed vectors indexed by row: row ``r`` owns bit ``r`` of
+* Leaf ports are packed vectors indexed by row. Row ``r`` owns bit ``r`` of
   a one-bit port and bits ``[w*r+w-1 : w*r]`` of a ``w``-bit port.
 * A tile is 256 bytes, named by its tile number ``tile[31:0]``, which is
   address bits 39:8. The bank of a tile is ``tile[1:0]``, its set is
@@ -66,7 +68,7 @@ Ports
    * - ``leaf_credit``
      - in
      - 16
-     - one-cycle pulse: the row's tile buffer is free again
+     - one-cycle pulse when the row's tile buffer is free again
    * - ``leaf_rsp_valid``
      - out
      - 16
@@ -102,7 +104,7 @@ Ports
    * - ``axi_arlen``, ``axi_arsize``, ``axi_arburst``
      - out
      - 8, 3, 2
-     - constant 15, 4 and INCR (1): one 16-beat burst of 16-byte beats
+     - constant 15, 4 and INCR (1), for one 16-beat burst of 16-byte beats
    * - ``axi_rvalid``, ``axi_rready``
      - in, out
      - 1, 1
@@ -142,7 +144,7 @@ Ports
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
-     - scan shift enable and test mode; 0 in functional operation
+     - scan shift enable and test mode, 0 in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
      - 25, 25
@@ -153,10 +155,10 @@ Requests
 
 A row presents a request by raising ``leaf_req_valid`` for one cycle with
 ``leaf_req_tile`` and ``leaf_req_slice``. It may present a request in every
-cycle. Every request presented outside reset is answered exactly 6 cycles
+cycle. Each request presented outside reset is answered exactly 6 cycles
 later by ``leaf_ack_valid`` on the same row, with ``leaf_ack_retry`` at 0
-for accept and 1 for retry. ``leaf_ack_valid`` is never high in a cycle that
-does not answer a request, so answers keep request order and carry no tag.
+for accept and 1 for retry. ``leaf_ack_valid`` is low in any cycle that does
+not answer a request. Answers therefore keep request order and carry no tag.
 
 An accepted request is answered by exactly one delivery of its tile to its
 row (see Responses). A retried request has no effect. A row must present a
@@ -202,7 +204,7 @@ request, whatever the bank then answers. All other rows that named that bank
 in that cycle are retried (cause crossbar).
 
 The pointer alone can pass over a row that presents in other cycles than the
-rows that win, so the crossbar also keeps a turn for each bank:
+rows that win. To avoid this, the crossbar also keeps a turn for each bank:
 
 * A row that loses its bank waits there until it wins it.
 * When no row has the turn, the next waiting row after the row that last
@@ -212,8 +214,8 @@ rows that win, so the crossbar also keeps a turn for each bank:
 * The row that holds the bank's fairness hold, as the crossbar sees it (see
   Fairness), wins over the turn, and the row with the turn wins over the
   pointer.
-* A row starts to wait in the cycle after the one in which it lost, so a
-  turn never passes to a row that lost in the same cycle.
+* A row starts to wait in the cycle after the one in which it lost. A turn
+  therefore does not pass to a row that lost in the same cycle.
 * A core reset clears the turns and the waiting rows, and sets each bank's
   pointer and its last turn to row 0.
 
@@ -237,17 +239,17 @@ Requests that meet
        decided long before. If the earlier allocated, the later merges,
        and the reverse
    * - Same row, same tile, consecutive cycles
-     - the first is decided normally; the later one is retried (waiting) if
+     - the first is decided normally. The later one is retried (waiting) if
        the first was accepted
    * - Same set, different tiles, consecutive cycles
      - the later request sees the earlier one's allocation of a way
    * - Request and the issue of the tile's read
-     - free: a request presented close to the cycle in which the tile's read
+     - Free. A request presented close to the cycle in which the tile's read
        appears on AR may merge (and be delivered with that tile) or be
        retried (issued). A request presented 6 or more cycles after
        ``axi_arvalid`` first rose for the tile is retried (issued)
    * - Request and the end of the tile's multicast
-     - free: a request presented close to the tile's last beat may be
+     - Free. A request presented close to the tile's last beat may be
        retried (issued) or allocate a new entry and a new read
    * - Last free fetch slot or way, two rows in consecutive cycles
      - the earlier request takes it; the later is retried
@@ -297,8 +299,8 @@ arbitrated with the hold as it was before:
 A waiting row gets the hold after at most 15 other holds. While it
 holds it, no other allocation takes the bank's next free fetch slot or a way
 of its set. It wins its bank at its first presentation from cycle ``p + 4``
-on, where ``p`` is the cycle of the request whose decision gave it the hold,
-so it is accepted once a fetch slot and a way of its set are free.
+on, where ``p`` is the cycle of the request whose decision gave it the hold.
+It is therefore accepted once a fetch slot and a way of its set are free.
 
 The bound holds for a row that is refused an allocation. It does not hold in
 two cases, which are known faults of this design (Design review, RF-2 and
@@ -326,7 +328,7 @@ it stays due however the window changes later. Each bank issues its due entries
 oldest first (by allocation), each as one AXI read once one of its 8 staging
 slots is free. With no other read waiting and ``axi_arready`` high, the read
 of a tile appears on AR between ``W + 4`` and ``W + 8`` cycles after the
-request that allocated it was presented; the design's figure is ``W + 6``.
+request that allocated it was presented. The design's figure is ``W + 6``.
 
 ``axi_arvalid`` stays high with its address and ID unchanged until
 ``axi_arready`` is seen high. The four banks share AR round-robin. ``axi_arid``
@@ -336,7 +338,7 @@ used twice while its read is outstanding.
 The R channel may interleave beats of different reads. The beats of one read
 come in address order, the 16th with ``axi_rlast``. An ID is outstanding
 from its AR handshake to the beat with ``axi_rlast``. ``axi_rready`` is 1 in
-every cycle outside reset, because every outstanding read already owns its
+every cycle outside reset, because each outstanding read already holds its
 staging slot. A beat whose ``axi_rid`` names no outstanding read is dropped.
 
 Responses
@@ -350,10 +352,10 @@ in the mask holds its credit, and takes those credits.
 
 The granted tile arrives at each row in its mask as 16 beats in consecutive
 cycles, beat 0 first, with ``leaf_rsp_valid`` high in each and
-``leaf_rsp_last`` high in the 16th. ``leaf_rsp_data`` carries the row's own
-slice of the beat, ``leaf_rsp_tile`` the full tile number. Rows outside the
-mask see ``leaf_rsp_valid`` low. There is no ready signal: a row must take
-each beat in its cycle.
+``leaf_rsp_last`` high in the 16th. ``leaf_rsp_data`` carries the row's
+slice of the beat, and ``leaf_rsp_tile`` the full tile number. Rows outside
+the mask see ``leaf_rsp_valid`` low. There is no ready signal, and a row must
+take each beat in its cycle.
 
 The tree streams one tile at a time. The root makes the next grant while the
 current tile streams, so a second granted tile follows the first with no
@@ -480,27 +482,28 @@ the end of that cycle.
    * - minimum length of ``ring_rst_n``, both clocks running
      - 4 ``ring_clk`` cycles
      - 4 ``ring_clk`` cycles
-   * - ``core_rst_n`` falls: ``leaf_ack_valid``, ``leaf_rsp_valid``,
+   * - after ``core_rst_n`` falls, ``leaf_ack_valid``, ``leaf_rsp_valid``,
        ``axi_arvalid`` and ``axi_rready`` are 0 until new traffic
      - from cycle 4
      - from cycle 3
-   * - ``core_rst_n`` falls: requests presented from cycle 0 on, and
+   * - after ``core_rst_n`` falls, requests presented from cycle 0 on, and
        requests still unanswered in cycle 0, may go unanswered
      - cycle 0
      - cycle 0
-   * - ``core_rst_n`` rises: first cycle in which a presented request is
-       answered normally
+   * - after ``core_rst_n`` rises, the first cycle in which a presented
+       request is answered normally
      - cycle 3
      - cycle 2
-   * - ``core_rst_n`` rises: ``axi_rready`` is 1
+   * - after ``core_rst_n`` rises, ``axi_rready`` is 1
      - from cycle 4
      - from cycle 3
-   * - ``ring_rst_n`` rises: first ring operation that takes effect
+   * - after ``ring_rst_n`` rises, the first ring operation that takes
+       effect
      - ``ring_clk`` cycle 4
      - ``ring_clk`` cycle 3
 
-Each synchronizer takes two or three edges in silicon, and exactly two in a
-simulation that drives the resets just after a clock edge, which gives the
+Each synchronizer takes two or three edges in silicon, and two in a
+simulation that drives the resets just after a clock edge. This gives the
 two columns. A request presented in the cycles before the first one that is
 answered normally gets no answer at all.
 
@@ -514,8 +517,9 @@ Ring registers
 The ring is one shift register of 136 cells through the top and the four
 banks, clocked by ``ring_clk``. Its cells shift, capture and update like the
 cells of a boundary-scan register (JTAG Boundary-Scan Interface, section 2.2,
-Boundary-scan principle): each cell has a shift stage and, for a setting, an
-update stage that drives the logic, so a setting changes only on update.
+Boundary-scan principle). Each cell has a shift stage and, for a setting, an
+update stage that drives the logic. A setting therefore changes only on
+update.
 
 In each ``ring_clk`` cycle:
 
@@ -619,16 +623,18 @@ Test ports
 ``scan_en`` and ``test_mode`` are 0 in functional operation. Every clock
 gate is open while ``scan_en`` is high.
 
-In test mode (``test_mode`` 1) every reset reaches its registers straight
+In test mode (``test_mode`` 1) each reset reaches its registers straight
 from a pin, past the synchronizers and the banks' reset registers, so the
 tester controls it in each cycle. Each clock domain then takes the reset pin
-of its own clock: ``core_rst_n`` resets every ``core_clk`` register, the
-core copies of the ring settings, their handshake and the ring counters
-included, and ``ring_rst_n`` resets the ring cells. With ``scan_en`` at 0 the design then
-works as in functional operation, except that a reset acts at the first
-edge at which its pin is low: when ``core_rst_n`` falls in cycle 0, the
-outputs of the reset table are 0 from cycle 1, and a request presented in
-the cycle in which it rises is answered normally. Each scan chain has its own ``scan_in`` and ``scan_out`` bit and runs
+of its clock. ``core_rst_n`` resets every ``core_clk`` register, the core
+copies of the ring settings, their handshake and the ring counters
+included, and ``ring_rst_n`` resets the ring cells. With ``scan_en`` at 0
+the design then works as in functional operation, except that a reset acts
+at the first edge at which its pin is low. When ``core_rst_n`` falls in
+cycle 0, the outputs of the reset table are 0 from cycle 1, and a request
+presented in the cycle in which it rises is answered normally.
+
+Each scan chain has one bit of ``scan_in`` and one of ``scan_out``, and runs
 inside one clock domain and one level:
 
 .. list-table::
@@ -651,8 +657,8 @@ inside one clock domain and one level:
      - top
      - ``ring_clk``
 
-Scan flops are ASAP7's ``SDFH`` cells, which have only an inverted output,
-so a chain may invert data. In the RTL the scan outputs are 0.
+Scan flops are the ASAP7 ``SDFH`` cells, which have only an inverted
+output. A chain may therefore invert data. In the RTL the scan outputs are 0.
 
 SRAM model
 ----------

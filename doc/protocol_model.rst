@@ -1,8 +1,8 @@
 Protocol model
 ==============
 
-We check the request protocol with two small Murphi models, verified by
-rumur (v2025.02.02):
+We model-check the request protocol with rumur (v2025.02.02) on two small
+Murphi models:
 
 * ``model/murphi/brc_messages.m`` follows every message from request to the
   returned credit, between the rows, one bank, the AXI fabric and the root
@@ -11,8 +11,8 @@ rumur (v2025.02.02):
 * ``model/murphi/brc_lookup.m`` is the lookup pipeline of one bank, cycle by
   cycle, with the tag SRAM, the fetch table, the two forwarding stages, the
   retry causes in the order of the Interface, the fetch queue, the end of
-  the multicast, the crossbar's turn, the fairness hold and the crossbar's
-  own register of the hold.
+  the multicast, the crossbar's turn, the fairness hold and the register
+  that the crossbar puts on the hold.
 
 ``make model`` (``model/Makefile.model``) generates each verifier, compiles
 it with ``cc -O2 -mcx16`` and runs it. It runs outside CI. A run fails on a
@@ -149,7 +149,7 @@ Tables and rules in the model:
 * Back end: the fetch queue issues the oldest due entry once the staging
   slot is free. Fill, mask read (staged), multicast and end then each take
   at least one cycle, at times the model chooses.
-* Crossbar turn as in the Interface (section Arbitration): rows that lost
+* Crossbar turn as in the Interface (section Arbitration). Rows that lost
   wait, the turn goes to the next waiting row one cycle after it lost, and
   passes on when its row wins.
 * Fairness hold as in the Interface (section Fairness): waiting rows, the
@@ -269,7 +269,7 @@ Left out
 
 * Several banks: the tree's arbitration between banks and the AR arbiter.
 * More than 3 rows. The bound on the wait grows with the rows, and the
-  model gives it only for its own sizes.
+  model gives it only for the sizes that it checks.
 * In the fairness runs, a row with several requests outstanding is
   followed only against a free row 0 of two, and rows that give up a
   retried request are not followed at all.
@@ -325,7 +325,7 @@ Results
 Times are wall clock with two threads on a shared machine
 (``MODEL_RUMUR_FLAGS="--threads 2 --set-capacity 268435456"``), 10 minutes
 for all five. The three-row run is the closest to the limit. The bounds of
-the fairness runs are tight: the runs fail with bounds of 4, 7 and 5.
+the fairness runs are tight, and the runs fail with bounds of 4, 7 and 5.
 
 Two runs with the window chosen freely between 6 and 7 at each allocation
 were made once by hand, outside ``make model``:
@@ -378,7 +378,8 @@ Each model fails on a broken rule. These variants are not kept:
 Cases for the testbench
 -----------------------
 
-The counterexamples, in request cycles at the leaf. Each is a test case.
+The counterexamples are given below in request cycles at the leaf. Each is
+a test case.
 
 Forwarding two cycles apart (the broken lookup):
 
@@ -471,7 +472,7 @@ What the models had to assume, and which the Specification should state:
 * The crossbar registers the bank's hold output again, so it sees a change
   of the hold in the second cycle after the decision that made it. For that
   cycle it can still favour the row that held it. Requests already past the
-  crossbar are decided by the bank's own hold. The fairness runs pass with
+  crossbar are decided by the hold in the bank. The fairness runs pass with
   the same bounds as with the hold seen one cycle earlier.
 * The multicast reads the mask at least two cycles after the read was
   issued, so that the last merge's mask write has landed. The AXI latency
@@ -486,7 +487,7 @@ What the models had to assume, and which the Specification should state:
   which changes the order of turns but not the bound.
 * The fairness bound of the Interface holds in the model for rows that
   present every retried request again, with a window of 6 (and of 6 or 7
-  in the run by hand), and for a row with several requests of its own as
+  in the run by hand), and for a row with several requests outstanding as
   long as it does not share the waiting row's tile. With a window of 4 or
   5 the case above stands. The window register now stores any value below
   6 as 6, so such a window can no longer be set.

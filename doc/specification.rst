@@ -10,7 +10,7 @@ combiners, so area and the fixed latencies matter more than peak features.
 
 The design is ASAP7 at 943 ps (1.06 GHz) at the SS corner, 0.63 V and
 100 C. What is seen at the ports and in the ring registers is given in
-the Interface document; this page is the plan behind it.
+the Interface, and this page is the plan behind it.
 
 Levels
 ------
@@ -25,7 +25,7 @@ Levels
    * - ``brc_top``
      - 1
      - 14,000
-     - none of its own
+     - none
    * - ``brc_bank`` (hardened partition)
      - ``u_bank0`` to ``u_bank3``
      - 26,000 each
@@ -95,10 +95,10 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps in every mode.
 mode. In the functional mode no scan flop captures its SI input, since
 every SE pin is driven from ``scan_en`` through buffers alone (the scan
 flush check traces each one). Setup into SI pins and out of ``scan_out`` is
-therefore timed in the shift mode only, at 200 MHz; at the top the same
+therefore timed in the shift mode only, at 200 MHz. At the top the same
 holds for the banks' ``scan_in`` pins, which lead only to the first SI pin
-of each of the bank's chains. Hold is timed in both modes,
-since the same paths shift at the fast corner. The levels' scan budgets
+of each of the bank's chains. Hold is timed in both modes, since the same
+paths shift at the fast corner. The levels' scan budgets
 need not add up within the functional period.
 
 * ``brc_reset_sync`` in the top synchronizes ``core_rst_n`` into
@@ -108,7 +108,7 @@ need not add up within the functional period.
   resets once more. Every flop has a synchronous reset or none, because
   ASAP7 has no scan flop with an asynchronous reset.
 * The core copy of the ring settings and the core half of the settings
-  handshake are reset by the ring reset in ``core_clk`` and never by the
+  handshake are reset by the ring reset in ``core_clk`` and not by the
   core reset.
 * A clock gate (``brc_clock_gate``) is open whenever the reset of its
   registers is asserted, and whenever ``scan_en`` is high.
@@ -133,14 +133,14 @@ its address. The tables are for the farthest bank with no contention.
      - north strip and spine to the crossbar, arbitration, crossbar output
        register
    * - 2
-     - bank pins; the tag SRAMs capture the set index; the set index is
-       compared with every fetch-table entry; the bank registers the request
+     - bank pins, set index captured by the tag SRAMs and compared with
+       every fetch-table entry, request registered in the bank
    * - 3
      - tag read, two-way compare, fetch-table liveness check, forwarding,
-       decision; fetch table updated; decision register
+       decision, fetch-table update, decision register
    * - 4
-     - tag and mask SRAM writes captured; ``ack_`` leaves the bank; return
-       station at the spine's north end
+     - tag and mask SRAM writes captured, ``ack_`` leaves the bank, return
+       station at the north end of the spine
    * - 5
      - leaf station output register
    * - 6
@@ -215,8 +215,8 @@ Bank partition ports
 --------------------
 
 All bank ports are on ``core_clk`` except the ring ports. Every output is
-driven by a register. Tile numbers inside the bank are ``tile[31:2]``; the
-top adds the bank bits.
+driven by a register. Tile numbers inside the bank are ``tile[31:2]``, and
+the top adds the bank bits.
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +241,8 @@ top adds the bank bits.
    * - ``ring_core_rst_n``
      - in
      - 1
-     - ring reset synchronized into ``core_clk``: settings copy, settings
-       handshake and counters
+     - ring reset synchronized into ``core_clk``, for the settings copy,
+       settings handshake and counters
    * - ``test_mode``
      - in
      - 1
@@ -321,7 +321,7 @@ is not on the request and answer path, so the fixed latencies are unchanged.
 
 ``fetch_valid`` is high in the cycle after the entry is chosen, and stays
 with its tile and slot until ``fetch_ready``. ``fill_slot`` is the low three
-bits of the beat's ``axi_rid``; the top raises ``fill_valid`` only at the
+bits of the beat's ``axi_rid``. The top raises ``fill_valid`` only at the
 bank that the high two bits name.
 
 Units
@@ -362,7 +362,7 @@ Bank (``brc_bank``):
   early clock. The register's entry, tile and slot are loaded in every
   cycle in which it is empty or hands its read over (``fetch_valid`` low, or
   ``fetch_ready`` high), whether or not a new read is chosen, so that
-  ``fetch_ready`` passes one gate before the enable's fan-out; only
+  ``fetch_ready`` passes one gate before the enable's fan-out. Only
   ``fetch_valid`` and the staging slot's reservation wait for the choice.
   ``fetch_tile`` and ``fetch_slot`` therefore carry no meaning while
   ``fetch_valid`` is low.
@@ -406,9 +406,10 @@ Memories
      - multicast, 16 beats per tile
      - fill, 16 beats per tile
 
-No SRAM port serves two agents, so a bank never holds a request off for a
-background operation. A tag word is live only while its fetch-table entry is
-valid and points back to the same set and way, so it needs no valid bit, so a finished entry needs no SRAM
-write and a reset needs no sweep. The window stamp that the plan first put
-into the tag word is kept instead as each entry's down-counter in
-``brc_window_timer``, which is free of counter wrap.
+No SRAM port serves two agents, so a bank does not hold a request off for
+a background operation. A tag word is live only while its fetch-table entry
+is valid and points back to the same set and way. It therefore needs no
+valid bit, a finished entry needs no SRAM write, and a reset needs no sweep.
+The window stamp that the plan first put into the tag word is kept instead
+as each entry's down-counter in ``brc_window_timer``, which is free of
+counter wrap.

@@ -2,9 +2,9 @@ Verification
 ============
 
 The combiner is verified at its ports. The sign-off testbench ``brc_top_tb`` is
-written from the Interface document alone and never looks inside the design.
-Every run applies its own traffic, and a monitor judges every port in every
-cycle against the Interface. A second testbench, ``brc_latency_tb``, observes
+written from the Interface alone and does not look inside the design. Each
+run applies its traffic, and a monitor judges each port in each cycle
+against the Interface. A second testbench, ``brc_latency_tb``, observes
 the farthest bank's staging read to measure the two latencies that lie inside
 the bank. A Python reference model (``model/brc_model.py``) works the same
 rules at transaction level and gives the figures and bounds that the
@@ -16,9 +16,9 @@ Testbench
 The testbench stands the design once as ``dut`` and surrounds it with models
 of the things that the combiner talks to:
 
-* 16 row models. Each row presents its own requests, presents every retried
+* 16 row models. Each row presents its requests, presents each retried
   request again, unchanged, until it is accepted, and keeps a 16-beat buffer
-  with one credit. A row returns its credit in one of three ways: at once once
+  with one credit. A row returns its credit in one of three ways: as soon as
   a tile has started (eager), only when its buffer is empty (stalling, drained
   at a random rate), or when the run releases it (held).
 * A fabric model (``brc_tb_axi_slave``) that answers AR with 16 beats whose
@@ -59,7 +59,7 @@ Checks in every run
    * - deliveries
      - Every accepted request gets exactly one delivery of its tile: 16 beats
        in consecutive cycles, beat 0 first, ``leaf_rsp_last`` on the 16th,
-       the row's own slice, the full tile number on every beat, and data equal
+       the row's slice, the full tile number on every beat, and data equal
        to what the fabric returned.
    * - error flag
      - ``leaf_rsp_error`` is set exactly on beats that the fabric returned
@@ -86,8 +86,8 @@ Checks in every run
        Every read on AR belongs to such an allocation, and rises no earlier
        than ``W + 4`` cycles after it, for every window ``W`` that can be in
        force at the allocation (a ring update is taken within 8 core cycles
-       and 3 ring cycles, a ring reset within its own length). A bank never
-       reads a tile while an entry that it allocated earlier, and that was due
+       and 3 ring cycles, a ring reset within its length). A bank does not
+       read a tile while an entry that it allocated earlier, and that was due
        no later, still waits for its read. Reads are judged 8 cycles after
        they rise, once the answers to their requests are known.
    * - tree
@@ -120,17 +120,17 @@ Crossbar
 
 In the crossbar parts of the retry run, in its per-bank cases and in the
 three-row phase of the fairness run, the testbench follows the arbiter of
-every bank from the answers. It keeps every state that the Interface allows
+each bank from the answers. It keeps all states that the Interface allows
 (pointer, turn, the row that last had it, the waiting rows) and drops those
 that do not give the row that the bank accepted. The state after a reset is
 open, so the pointer and the row that last had the turn start with all 16
-values. Two points of the turn rules can be read two ways, and both readings
-are kept, but one of them must then hold throughout: whether "one cycle
-later" counts from the loss or from the first cycle of waiting, and whether
-a turn passes to a row that lost in the same cycle. A row that the bank has
-retried since its last acceptance, or accepted in the last 6 cycles, may win
-out of turn, because it can hold the fairness hold. The check fails when no
-state is left.
+values. Two points of the turn rules can be read two ways. They are whether
+"one cycle later" counts from the loss or from the first cycle of waiting,
+and whether a turn passes to a row that lost in the same cycle. Both
+readings are kept, but one of them must then hold throughout. A row that the
+bank has retried since its last acceptance, or accepted in the last 6
+cycles, may win out of turn, because it can hold the fairness hold. The
+check fails when no state is left.
 
 Runs
 ~~~~
@@ -160,27 +160,34 @@ prints the AXI events.
    * - ``+test=retry``
      - Crossbar cases: the turn against the pointer, and a turn that lapses
        at row 13 and is then taken by row 15, where the pointer gives row 9
-       and a search from row 0 would give row 1; 20 rounds of random rows in
-       all banks. Each retry cause on purpose: a row asking twice, requests
+       and a search from row 0 would give row 1, and 20 rounds of random rows
+       in all banks. Each retry cause on purpose: a row asking twice, requests
        around the issue of a read, three tiles of one set, ``FETCH_SLOTS`` + 1
-       tiles of one bank, and the hold: bank 0 full and stalled on held
-       credits, row 1 refused three times, a slot freed for row 2, row 1
-       refused a fourth time, a slot freed while row 3 asks for a new tile and
-       row 4 for a tile still waiting, row 1 accepted, then a slot freed while
-       row 5 asks for a new tile. Then at every bank: one tile in three
-       consecutive cycles; both ways of a set live (way 1 with an odd tag),
-       merges one and two cycles after the allocation and from the tag SRAM,
-       and a third tile of the set; a row retried six times as issued,
-       then an allocation; the bank full of row 0's tiles, row 13 refused
-       three times, a slot freed for row 6, row 13 holding the bank from its
-       fourth refusal, rows 2 and 10 held, a merge by row 14, and three freed
-       slots.
+       tiles of one bank, and the hold. The hold case has bank 0 full and
+       stalled on held credits, row 1 refused three times, a slot freed for
+       row 2, row 1 refused a fourth time, a slot freed while row 3 asks for a
+       new tile and row 4 for a tile still waiting, row 1 accepted, then a
+       slot freed while row 5 asks for a new tile. Then at every bank:
+
+       * one tile in three consecutive cycles
+       * both ways of a set live (way 1 with an odd tag), merges one and two
+         cycles after the allocation and from the tag SRAM, and a third tile
+         of the set
+       * a row retried six times as issued, then an allocation
+       * the bank full of row 0's tiles, row 13 refused three times, a slot
+         freed for row 6, row 13 holding the bank from its fourth refusal,
+         rows 2 and 10 held, a merge by row 14, and three freed slots
      - Requests (all six causes), Arbitration (the turn), Requests that meet
        (same tile and same set in consecutive cycles, last way and last
-       slot), Fairness (active at exactly the fourth refusal, counting the
-       one that records the row; issued retries record nothing; a freed slot
-       goes to the holding row; merges go on; the hold passes, active, to the
-       next waiting row, from row 13 to row 2 across row 0).
+       slot), and Fairness:
+
+       * active at exactly the fourth refusal, counting the one that records
+         the row
+       * issued retries record nothing
+       * a freed slot goes to the holding row
+       * merges go on
+       * the hold passes, active, to the next waiting row, from row 13 to
+         row 2 across row 0
    * - ``+test=fairness``
      - The review case: bank 0's fetch slots full, then all 16 rows ask bank 0
        for eight new tiles each, one at a time, presenting every 7 cycles in
@@ -198,9 +205,9 @@ prints the AXI events.
        a wait longer than a window stamp's range (design review: expiry), the
        review case of stalling and eager leaves.
    * - ``+test=window``
-     - Windows 16, 0, 5, 40 and 255 with one request at a time; a change in
-       mid-traffic; long windows (60, 200) changed to short ones (5, 10) while
-       entries wait, with bank 1's staging held full; a window lengthened
+     - Windows 16, 0, 5, 40 and 255 with one request at a time, a change in
+       mid-traffic, long windows (60, 200) changed to short ones (5, 10) while
+       entries wait with bank 1's staging held full, and a window lengthened
        after an allocation.
      - Reads (read between ``W + 4`` and ``W + 8`` cycles after the request,
        the window in force at allocation, oldest due entry first), Ring
@@ -211,7 +218,7 @@ prints the AXI events.
        on top. Then a sweep in three parts of 62 updates, each after a 16-cell
        shift, which hands every bank a single-bit error at every data bit of
        the high half and then of the low half, with a double error in every
-       fourth update, while tiles of every bank fill across the updates; the
+       fourth update, while tiles of every bank fill across the updates. The
        counters are read after each part. Then injection off. Every tile of
        the first batches is asked for by four rows, one per slice.
      - Errors (correction at every bit of both halves), the ``corrected``,
@@ -223,8 +230,8 @@ prints the AXI events.
        read.
      - Reads (AXI form, interleaving, dropped beats), Errors.
    * - ``+test=core_reset``
-     - Three core resets (4, 5 and 9 cycles) in mid-traffic, with random
-       requests and credit pulses while the reset is low; a quiet reset;
+     - Three core resets (4, 5 and 9 cycles) in mid-traffic with random
+       requests and credit pulses while the reset is low, a quiet reset, and
        a reset that cuts tiles off, then the same tiles again.
      - Resets (simulation column). The first request after each reset, in
        cycle 2, is accepted and read after the programmed window of 50
@@ -245,7 +252,7 @@ prints the AXI events.
        mid-traffic with a ring write whose first shift is in the ring cycle
        of the rise.
      - Resets alone and together at their minimum length from a random start
-       state; the first request after each core reset. Test ports (outputs
+       state, and the first request after each core reset. Test ports (outputs
        quiet from cycle 1, a request in the cycle of the rise answered and
        read after the default window, the core settings and counters cleared
        by the core reset alone, the first ring operation taking effect).
@@ -254,8 +261,8 @@ prints the AXI events.
        update (each update moves every bank's window to its neighbour by a
        32-cell shift, so bank 3 alternates between 3 and 14), then a ring
        reset in each ring cycle from 0 to 5 after an update.
-     - Settings in the core: after a core reset the transfer completes and
-       the window is the programmed one; after a ring reset it is 16.
+     - Settings in the core. After a core reset the transfer completes and
+       the window is the programmed one, and after a ring reset it is 16.
    * - ``+test=random``
      - 6000 cycles of random traffic with tiles that share a set, mixed rows
        and a random fabric.
@@ -278,12 +285,12 @@ Figures
      - workload
      - 4.0
      - accepted burst requests over the cycles from the first to the last
-       accepted one; every burst request must be accepted at once
+       accepted one. Every burst request must be accepted at once
    * - ``beats_per_cycle``
      - workload
      - 1.0
      - beats of the burst tiles over the cycles from their first to their last
-       beat (64 tiles); any idle cycle fails the run
+       beat (64 tiles). Any idle cycle fails the run
    * - ``accept_cycles``
      - all
      - at most 8
@@ -308,8 +315,8 @@ Figures
    * - ``fairness_wait_cycles``
      - fairness
      -
-     - worst first presentation to acceptance, rows in step; each request is
-       held to its own bound (974 cycles with a free every 16 cycles)
+     - worst first presentation to acceptance, rows in step. Each request is
+       held to its bound (974 cycles with a free every 16 cycles)
    * - ``fairness_spread_wait_cycles``
      - fairness
      -
@@ -384,7 +391,7 @@ through these steps:
   and our row waits. A turn ends at its row's next presentation, a round
   later, unless the row with an active hold presents in the same cycle. That
   row must be one that already waited at the bank when the turn began and
-  presents at the same phase: any other row at that phase loses to the row
+  presents at the same phase. Any other row at that phase loses to the row
   with the turn, and so cannot be refused and wait. Each such row stops a
   given turn once, for one hold, which ends within a round after the next
   free. With ``m`` rows at a phase, the turns of all rows therefore meet at
@@ -562,20 +569,21 @@ among rows 10, 7 and 9, and a row retried as issued while the bank is full,
 which must not wait. The eight left change nothing that we found at the
 ports:
 
-* Top, the response register gate of row 11 held open: only
+* Top, the response register gate of row 11 held open. Only
   ``leaf_rsp_data`` and ``leaf_rsp_tile`` in cycles without
   ``leaf_rsp_valid`` change, and the Interface does not specify them.
 * Top, three terms of the window counters' gate enables (the reset term of
-  two entries and the due term of a third): the counter is loaded at every
+  two entries and the due term of a third). The counter is loaded at every
   allocation and matters only while its entry is not due.
-* Top, the reset term of a fetch-table entry's gate: an entry's tile and
+* Top, the reset term of a fetch-table entry's gate. An entry's tile and
   way are loaded at allocation and read only while it is live.
-* Top, the reset gate of a check-bit row in bank 2: every row is written by
-  a fill before a multicast reads it, so its value after reset never leaves
-  the bank.
-* Bank, write-mask bit 0 of the way-1 tag SRAM held on: a merge rewrites
-  that tag bit with its own value, since the tags are equal on a hit.
-* Bank, the check-bit error test of the high half's decoder: injection flips
+* Top, the reset gate of a check-bit row in bank 2. Each row is written by
+  a fill before a multicast reads it, so its value after reset does not
+  leave the bank.
+* Bank, write-mask bit 0 of the way-1 tag SRAM held on. A merge rewrites
+  that tag bit with the value it already holds, since the tags are equal on
+  a hit.
+* Bank, the check-bit error test of the high half's decoder. Injection flips
   data bits after the check bits are computed, so a syndrome with a single
   bit set cannot be made at the ports.
 
@@ -601,12 +609,13 @@ stay out of ``make test`` and CI until the design is fixed:
      - RF-2: row 5 is retried as issued while rows 4 to 6 share the turn
        and row 3 allocates the tile again as each multicast ends (fabric
        latency 23 cycles, rows joining 12 cycles into a 21-cycle round)
-     - fails: row 5 retried 142 times in 988 cycles, never accepted,
-       against the bench's fairness bound of 974 cycles
+     - fails, with row 5 retried 142 times in 988 cycles and never
+       accepted, against the bench's fairness bound of 974 cycles
    * - ``test=starve_holder``
      - RF-3: rows 1 and 2 pass the hold between them and present every
-       cycle; row 5 asks for a tile in a free set of the same bank
-     - fails: row 5 retried 142 times in 988 cycles, never accepted
+       cycle, and row 5 asks for a tile in a free set of the same bank
+     - fails, with row 5 retried 142 times in 988 cycles and never
+       accepted
 
 The first case starves only at that latency and phase. With the bench's
 default latency of 8 cycles row 5 was accepted within 28 to 91 cycles, so a
@@ -639,7 +648,7 @@ project's own, for what it does not trace or does not gate, and run in
    * - ``reset-x-bank``, ``reset-x-top``
      - Icarus simulation of the final netlist with every flop and SRAM
        word unknown, both resets held for the minimum of the Interface's
-       reset table, inputs idle; no handshake, answer or error output may
+       reset table, inputs idle. No handshake, answer or error output may
        be X or Z in the 256 cycles after.
      - a reset synchronizer's input tied high, a clock gate held closed
    * - ``layout-bank``, ``layout-top``
@@ -655,12 +664,12 @@ project's own, for what it does not trace or does not gate, and run in
        each group of bank pins.
      - a SPEF with nets removed, a netlist with a cell that has no Liberty
 
-The four-state simulation covers DR-4 only in part: with the gate of the
-fetch slot held closed through reset, which is DR-4's own case, it still
-passes, because that slot's unknown state reaches no control output while
-the inputs are idle. DR-4 rests on the ``core_reset`` run of the testbench.
-Coverage is measured by sign-off's own check (``make coverage``), which
-needs no script of ours.
+The four-state simulation covers DR-4 only in part. With the gate of the
+fetch slot held closed through reset, which is the case of DR-4, it still
+passes, because the unknown state of that slot reaches no control output
+while the inputs are idle. DR-4 rests on the ``core_reset`` run of the
+testbench. Coverage is measured by the coverage check of sign-off
+(``make coverage``), which needs no script of ours.
 
 Open items
 ----------
@@ -675,4 +684,4 @@ Open items
   ``leaf_rsp_valid`` are not specified, so they are not checked.
 * The random-phase bound is loose (see Fairness bound), and it holds for
   the fairness run's traffic, in which every tile has its own set.
-* Scan is not exercised here. The scan flush has its own simulation.
+* Scan is not exercised here. The scan flush has a separate simulation.
