@@ -18,45 +18,59 @@ source $::env(BANK_VIEWS)/brc_bank_latency_WC.tcl
 # built and came out at 331.5 ps on the final layout (35.1 ps earlier), while
 # the banks' registers, estimated at 394.7 ps (pin arrival plus the bank's
 # own 234.4 ps), came out at 382.1 ps in flat timing (12.6 ps earlier). The
-# banks, fed from the clock port's net, could go no earlier, and their
-# registers were clocked 40 to 60 ps after the top's, which cost the paths
-# from the banks into the top, and the AXI inputs timed in flat timing from
-# the mean of all registers. So the banks are fed as early as the tree
-# allows, and the top's register tree is then delayed at its root until its
-# estimated mean lies this far (ps) after the banks' estimated mean.
+# north banks, fed from the clock port's net, could go no earlier, and the
+# banks' registers were clocked 40 to 60 ps after the top's. That cost the
+# paths from the banks into the top, and the AXI inputs as flat timing times
+# them, from the mean of all registers. The banks are therefore aimed 20 ps
+# short of their insertion, which puts the north banks on the port's net and
+# the south banks level with them, and the top's registers are then delayed
+# until their estimated mean lies this far (ps) after the banks'.
 set ::bank_tree_lead 22.0
 set ::off_tree [list \
-  [list brc_bank core_clk core_clk [expr {$::bank_latency(core_clk) + $::bank_tree_lead}] *] \
+  [list brc_bank core_clk core_clk [expr {$::bank_latency(core_clk) - 20}] *] \
   [list brc_bank ring_clk ring_clk [expr {$::bank_latency(ring_clk) - 20}] *]]
 
-# Delay buffers go on the net that the tree builder names core_clk_regs,
-# below every bank feed, one at a time, until the top's mean reaches the
-# banks' mean plus the lead, less half a buffer.
+# Delay buffers go on the clock port's net, ahead of everything on it but
+# the banks' feed buffers, one at a time, until the top's mean reaches the
+# banks' mean plus the lead, less half a buffer. The banks' arrivals move
+# with them: a bank fed from below the port's net is delayed too, and one
+# fed from the port's net comes about 50 ps earlier once the tree's root is
+# off that net. Each bank's feed is then chosen again, from the port's net,
+# the delay buffers' nets and the nets above its old feed, as the one that
+# clocks its pins nearest to where they were.
+# TOP_TREE_DELAY=0 in the environment leaves the top's tree as built, with
+# the banks aimed as above, for a run that compares the two.
+if {![info exists ::env(TOP_TREE_DELAY)] || $::env(TOP_TREE_DELAY) ne "0"} {
 proc ::after_tree {block} {
   set corner [lindex $::env(CORNERS) 0]
-  set arrivals {}
+  set port_net [[$block findBTerm core_clk] getNet]
+  set pins {}
+  set total 0.0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "brc_bank"} continue
-    lappend arrivals [clock_arrival_at [$inst findITerm core_clk] $corner]
+    set pin [$inst findITerm core_clk]
+    set arrival [clock_arrival_at $pin $corner]
+    lappend pins $pin $arrival
+    set total [expr {$total + $arrival}]
   }
-  if {[llength $arrivals] != 4} {
-    error "after_tree: [llength $arrivals] bank clock pins found, not 4"
+  if {[llength $pins] != 8} {
+    error "after_tree: [expr {[llength $pins] / 2}] bank clock pins found, not 4"
   }
-  set banks [expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + $::bank_latency(core_clk)}]
+  set banks [expr {$total / 4.0 + $::bank_latency(core_clk)}]
   set goal [expr {$banks + $::bank_tree_lead}]
-  set root [$block findNet core_clk_regs]
-  if {$root eq "NULL"} {
-    error "after_tree: no net core_clk_regs below the clock port"
-  }
   set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
   set mean [mean_clock_arrival core_clk $corner]
   puts [format "after_tree: banks' registers %.1f ps, top's registers %.1f ps, goal %.1f ps" $banks $mean $goal]
+
+  # DELAY
+  set root $port_net
+  set chain [list $port_net]
   set step 0.0
   for {set count 0} {$count < 6} {incr count} {
     if {$mean >= $goal - $step / 2} break
     set loads {}
     foreach iterm [$root getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+      if {[[$iterm getMTerm] getIoType] ne "OUTPUT" && ![string match clkbuf_macro_* [[$iterm getInst] getName]]} {
         lappend loads $iterm
       }
     }
@@ -79,12 +93,78 @@ proc ::after_tree {block} {
     $buffer setLocation {*}[net_source_xy $root]
     $buffer setPlacementStatus PLACED
     set root $net
+    lappend chain $net
     estimate_parasitics -placement
     set before $mean
     set mean [mean_clock_arrival core_clk $corner]
     set step [expr {$mean - $before}]
-    puts [format "after_tree: delay buffer %d, top's registers %.1f ps (+%.1f)" [expr {$count + 1}] $mean $step]
+    puts [format "after_tree: delay buffer %d, %d loads, top's registers %.1f ps (+%.1f)" \
+      [expr {$count + 1}] [llength $loads] $mean $step]
   }
+
+  # BANK FEEDS AGAIN
+  foreach {pin before} $pins {
+    set feed_buffer [[net_driver [$pin getNet]] getInst]
+    set feed_input ""
+    foreach iterm [$feed_buffer getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+        set feed_input $iterm
+      }
+    }
+    set candidates $chain
+    set net [$feed_input getNet]
+    while {1} {
+      if {[$net getName] eq [$port_net getName]} break
+      if {[lsearch -exact [lmap candidate $candidates {$candidate getName}] [$net getName]] < 0} {
+        lappend candidates $net
+      }
+      set driver [net_driver $net]
+      if {$driver eq ""} break
+      set next ""
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+        }
+      }
+      if {$next eq ""} break
+      set net $next
+    }
+    # A feed's arrival is read where its net is driven, and the feed buffer
+    # with its long wire to the bank adds what it adds today.
+    set offset [expr {[clock_arrival_at $pin $corner] - [net_source_arrival [$feed_input getNet] $corner]}]
+    set chosen ""
+    foreach candidate $candidates {
+      set arrival [expr {[net_source_arrival $candidate $corner] + $offset}]
+      if {$chosen eq "" || abs($arrival - $before) < abs($chosen_arrival - $before)} {
+        set chosen $candidate
+        set chosen_arrival $arrival
+      }
+    }
+    $feed_input disconnect
+    $feed_input connect $chosen
+    $feed_buffer setLocation {*}[net_source_xy $chosen]
+    puts [format "after_tree: %s fed by %s, about %.1f ps at the pin (was %.1f)" \
+      [[$pin getInst] getName] [$chosen getName] $chosen_arrival $before]
+  }
+  estimate_parasitics -placement
+  foreach {pin before} $pins {
+    puts [format "after_tree: %s at %.1f ps" [[$pin getInst] getName] [clock_arrival_at $pin $corner]]
+  }
+  puts [format "after_tree: top's registers %.1f ps" [mean_clock_arrival core_clk $corner]]
+}
+}
+
+# The clock's arrival at a net's driver, or, on the port's net, at its first
+# load.
+proc ::net_source_arrival {net corner} {
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    return [clock_arrival_at $driver $corner]
+  }
+  foreach iterm [$net getITerms] {
+    return [clock_arrival_at $iterm $corner]
+  }
+  error "net_source_arrival: [$net getName] has no pin"
 }
 
 # The registers at the south end of the spine, beside the root, were put in
