@@ -218,7 +218,9 @@ the clock's mean arrival at the registers:
        plus its mean insertion at SS from its final views)
    * - SRAM clock pins
      - 60 ps ahead of the bank's mean, where the tree allows it
-     - eases the hold of the SRAM's inputs and the setup of its reads
+     - eases the hold of the SRAM's inputs and the setup of its reads. In
+       ``bank_route_7`` no tree net reached them earlier than 13 to 30 ps
+       after the mean.
 
 The tree builder would put macros on a tree of their own, clocked well
 ahead of the registers. Their clock pins are therefore taken off before the

@@ -400,8 +400,9 @@ and no layout. These figures rest on it and are estimates:
   typical SRAM figures at every corner. No other arc of either level's
   models passes through an SRAM.
 * The SRAM clock pins' place on the bank's tree (Floorplan, section
-  Clocking), chosen at WC: in ``bank_route_3`` they are clocked 5 to 25 ps
-  after the registers' mean, not the 40 ps ahead that was the target.
+  Clocking), chosen at WC. In ``bank_route_7`` the tree stage clocks them
+  13 to 30 ps after the registers' mean, not the 60 ps ahead that was the
+  target, because no net of the tree's own reaches them earlier.
 * Static IR drop and power, which take 1.0 mW for each SRAM at 1.06 GHz.
 
 The SRAM cells in both streams are empty, so the chip's DRC and LVS see
