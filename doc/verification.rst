@@ -637,14 +637,18 @@ project's own, for what it does not trace or does not gate, and run in
    * - ``scan-flush-bank``, ``scan-flush-top``
      - Traces every chain from ``scan_in`` to ``scan_out`` through the
        final netlist (the top's with the bank's netlist under its four
-       instances), checks that no chain mixes clocks or ends on a
-       synchronizer's first stage, and shifts a pseudo-random stream
+       instances), checks that every scan flop is on a chain with its SE
+       pin driven from ``scan_en`` through buffers alone (the proof behind
+       the functional mode's false path into SI), that no chain mixes
+       clocks or ends on a synchronizer's first stage, and shifts a
+       pseudo-random stream
        through each chain in Verilator with cell models built from the
        Liberty. Every bit must come back after exactly the chain's length,
        with its polarity.
      - a swapped SI, a flop taken out of a chain, a flop moved to the other
        clock, a chain ending on a first stage, a clock gate's test enable
-       tied low
+       tied low, one SE pin of the bank's final netlist moved to its flop's
+       D net (``scan enable comes from core_rst_n, not scan_en``)
    * - ``reset-x-bank``, ``reset-x-top``
      - Icarus simulation of the final netlist with every flop and SRAM
        word unknown, both resets held for the minimum of the Interface's

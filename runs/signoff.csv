@@ -12,19 +12,19 @@ brc_bank,bench_sustained_accepts_per_cycle,0.0963
 brc_bank,bench_sustained_beats_per_cycle,0.992
 brc_bank,bench_sustained_from_ns,3933.6
 brc_bank,bench_sustained_to_ns,6765.6
-brc_bank,cell_area_um2,3702.93
+brc_bank,cell_area_um2,3685.81
 brc_bank,core_area_um2,10195.1
 brc_bank,die_area_um2,10313.4
 brc_bank,excepted_endpoints,4938
 brc_bank,exceptions,14
-brc_bank,hold_slack_ns,0.009498
+brc_bank,hold_slack_ns,0.009337
 brc_bank,max_delays_ns,0.943
 brc_bank,period_ns,0.943
-brc_bank,power_mw,48.4473
-brc_bank,setup_slack_ns,-0.012306
-brc_bank,synth_cells,20501
+brc_bank,power_mw,48.3283
+brc_bank,setup_slack_ns,0.006464
+brc_bank,synth_cells,20466
 brc_bank,timed_endpoints,16696
-brc_bank,wire_length_um,198238
+brc_bank,wire_length_um,197154
 brc_top,bench_accept_cycles,6
 brc_top,bench_accepts_per_cycle,4
 brc_top,bench_beats_per_cycle,1
