@@ -58,11 +58,11 @@ The outline was set at RTL freeze from the second pass, in which cells and
 SRAMs grew from 5,094 um2 placed to 5,708 um2 routed (12.1%): at 56% that
 needs a core of 10,193 um2, and with the height fixed by the SRAMs the core
 became 151.038 um (2,797 sites) wide, 10,195.1 um2. The later passes came
-in under it. Cells and SRAMs take 5,446 um2 of the bank's core (53.43%, the
-layout check on ``bank_route_4``), mainly because the scan chains now follow
-the clock tree and hold repair needed about 500 buffers instead of 4,277.
+in under it. Cells and SRAMs take 5,429 um2 of the bank's core (53.26%, the
+layout check on ``bank_route_7``), mainly because the scan chains now follow
+the clock tree and hold repair needed about 900 buffers instead of 4,277.
 
-The top's own cells (2,886 um2 in ``top_route_4``) take 13.96% of the
+The top's own cells (2,870 um2 in ``top_route_7``) take 13.88% of the
 20,678 um2 that the banks leave.
 
 Pins
@@ -174,10 +174,10 @@ at 4.899 um above each multiple of 5.4 um. No supply runs on M7.
 The drop budget is 2% of the supply in the top and 1% in the bank, which
 add to the 3% a rail of the requirements. Sign-off feeds the top over its
 M9 straps, which are its supply pins along their whole length, and loads
-each bank instance with its own run's power at its pins (48.4 mW in
-``bank_route_6``: cells at workload activity and six SRAMs). The bank
-drops 0.62% and the top 1.84% (VDD) and 1.80% (VSS) in ``top_route_6``,
-which add to 2.46% at most against the 3% a rail.
+each bank instance with its own run's power at its pins (48.3 mW in
+``bank_route_7``: cells at workload activity and six SRAMs). The bank
+drops 0.64% and the top 1.84% (VDD) and 1.80% (VSS) in ``top_route_7``,
+which add to 2.48% at most against the 3% a rail.
 
 Clocking
 --------

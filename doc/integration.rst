@@ -212,11 +212,12 @@ the scan flops' SI pins and out of ``scan_out`` is timed in the shift mode
 
 The banks are hardened inside the combiner with their own budgets, one set
 for R0 and MY. They are given here for the partition's hand-off, with the
-delay that flat timing of ``top_route_6`` measured outside the bank (worst
-of the four banks) and the flat slack through the boundary. The set does not
-hold yet: ``fetch_ready`` and ``fetch_*`` sum over the period at
-``u_bank1``, and ``fetch_*`` takes more outside than its budget. In that run
-the banks' registers were clocked 40 to 60 ps after the top's.
+delay that flat timing of ``top_route_7`` measured outside the bank (worst
+of the four banks) and the flat slack through the boundary. The set holds
+at every group but ``mc_req_*``, which misses by 0.4 ps at ``u_bank0``.
+``fetch_*`` takes 56 ps more outside than its budget and still keeps
+34 ps, because the bank's side of it is shorter than its budget. In that run the banks'
+registers were clocked 17 to 32 ps after the top's.
 
 .. list-table:: Bank, functional mode, at SS
    :header-rows: 1
@@ -227,32 +228,32 @@ the banks' registers were clocked 40 to 60 ps after the top's.
      - Flat slack
    * - ``req_*``, ``fill_*`` (in)
      - 377 ps
-     - 206.7, 208.8 ps
-     - 195.7, 182.7 ps
+     - 188.5, 235.2 ps
+     - 272.4, 146.8 ps
    * - ``fetch_ready`` (in)
      - 600 ps
-     - 601.3 ps
-     - -11.5 ps
+     - 596.3 ps
+     - 22.1 ps
    * - ``mc_grant`` (in)
      - 519 ps
-     - 117.9 ps
-     - 438.3 ps
+     - 154.1 ps
+     - 481.4 ps
    * - ``ack_*``, ``ack_hold_*`` (out)
      - 472 ps
-     - 184.1 ps
-     - 384.2 ps
+     - 137.9 ps
+     - 403.9 ps
    * - ``fetch_*`` (out)
      - 610 ps
-     - 700.5 ps
-     - -6.8 ps
+     - 665.8 ps
+     - 34.2 ps
    * - ``mc_req_*`` (out)
      - 745 ps
-     - 744.4 ps
-     - 3.0 ps
+     - 740.2 ps
+     - -0.4 ps
    * - ``mc_beat_*`` (out)
      - 610 ps
-     - 607.1 ps
-     - 89.1 ps
+     - 554.2 ps
+     - 144.6 ps
 
 Power
 -----
@@ -266,7 +267,7 @@ each net every 5.4 um with 1.1 um between the two nets, set off by
 the chip's grid can land anywhere on it. Below them, M8 straps 0.48 um wide
 (VDD at 2.199 um and VSS at 4.899 um above each multiple of 5.4 um) run east
 to west, and sign-off's drop analysis feeds the top over the M9 straps
-(``top_route_6``: VDD 1.84% and VSS 1.80% at the south banks, within
+(``top_route_7``: VDD 1.84% and VSS 1.80% at the south banks, within
 the top's 2% share).
 
 Inside, the top's M9 reaches each bank's ``VDD`` and ``VSS`` pins, M6 straps
@@ -304,11 +305,11 @@ Clocking). The models carry the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin. ``ring_clk`` is asynchronous
 to ``core_clk`` and needs no balancing against it.
 
-In ``top_route_6`` the top's ``core_clk`` registers are clocked at a
-mean of 331.5 ps from the pin at SS (298.2 to 371.9 ps) and 197.8 ps at FF,
-and the banks' registers at means of 373 to 393 ps at SS (flat timing).
-``ring_clk`` reaches the top's registers at about 180 ps at SS and 112 ps
-at FF. Every port register of the top lies within 40.4 ps of the mean at
+In ``top_route_7`` the top's ``core_clk`` registers are clocked at a
+mean of 393.3 ps from the pin at SS (350.6 to 436.2 ps) and 242.0 ps at FF,
+and the banks' registers at means of 410 to 425 ps at SS (flat timing).
+``ring_clk`` reaches the top's registers at about 182 ps at SS and 115 ps
+at FF. Every port register of the top lies within 42.9 ps of the mean at
 SS. The chip's tree should take the combiner's timing views, not these
 figures, which are estimates until the design is signed off.
 
@@ -411,7 +412,9 @@ each SRAM as a black box.
 Open items
 ----------
 
-Until both levels pass sign-off, every miss stands in ``signoff/pending``
-with its figure and cause, and integration should read it with these notes.
-The two placeholder lines above are filled from the final run, and Pin order
-is generated again from its databases.
+The combiner is not signed off. Flat timing misses at SS by 6.2 ps on an
+AXI input into the AXI port's data clock gate and by 0.4 ps on
+``mc_req_*`` at ``u_bank0`` (``top_route_7``). Both stand in
+``signoff/pending`` with their causes, and integration should read that
+file with these notes. The pin order is generated from the databases of
+``top_route_7`` and ``bank_route_7``.
