@@ -587,6 +587,10 @@ ports:
   data bits after the check bits are computed, so a syndrome with a single
   bit set cannot be made at the ports.
 
+The sign-off runs of the seventh pass (``bank_route_7``, ``top_route_7``),
+after the fetch register's enable changed, drew the same counts and left
+the same eight survivors.
+
 The slot-aimed cases take the lowest free fetch slot as the one allocated,
 which the RTL does and the Interface leaves free. If that choice changed,
 they would still check what the Interface specifies, but would no longer

@@ -63,6 +63,9 @@ removed (commit e3e910f), the second run::
 
     SIGNOFF PASS brc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+``signoff run --release`` on the same build gave the same line, and a run
+with ``--record`` wrote the figures to ``runs/signoff.csv``.
+
 .. list-table::
    :header-rows: 1
 

@@ -64,8 +64,10 @@ Sign-off
 
 The first run said ``SIGNOFF FAIL brc_top: 29 passed; failed: record``, the
 only miss being the recorded setup slack (-33.5 ps recorded, +14.7 ps now).
-The figures were recorded by a run with ``--record``, and a second run
-then gave the verdict below.
+The figures were recorded by a run with ``--record``, and the next run, and
+the ``--release`` run beside it, said::
+
+    SIGNOFF PASS brc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -129,5 +131,6 @@ Across the banks' boundary, ``fetch_ready`` now keeps +22.1 ps (was
 -11.5 ps) and ``fetch_*`` +34.2 ps (was -6.8 ps). The whole table is in the
 integration notes, section Outline and pins.
 
-Not run: ``signoff run --release`` at the top is recorded in the README, with
-its commit.
+``make handoff`` built and read back every view from this pass's
+databases, and ``make pin-order`` regenerated the pin order. The
+``--release`` verdicts of both levels are in the README's release section.
