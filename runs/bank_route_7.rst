@@ -49,10 +49,10 @@ The repair stage met its 20 ps margin for the first time::
     [INFO RSZ-0032] Inserted 13 hold buffers.
 
 The worst paths left are the tag reads into the fetch table's entry clock
-gates, and ``fetch_tile`` at +6.5 ps. An entry gate's clock arrives about
-140 ps ahead of the registers' mean, because the tree below each gate has
-two levels of BUFx12 for its 33 registers, and the gate's enable has 60 ps
-of setup.
+gates, and ``fetch_tile`` at +6.5 ps. On the sixth pass's final layout an
+entry gate's clock arrived about 140 ps ahead of the registers' mean: the
+tree below each gate has two levels of BUFx12 for its 33 registers, and the
+gate's enable has 60 ps of setup. This pass's gates were not read.
 
 Sign-off
 --------

@@ -92,9 +92,9 @@ Open:
   SS. Sign-off does not judge a macro's pins; flat timing times them.
 * The SRAMs' clock pins come 13 to 30 ps after the bank's register mean,
   not the 60 ps ahead that the flow asks for (no tree net reaches them
-  earlier), and the fetch table's entry clock gates are clocked about
-  140 ps ahead of the mean, so the tag reads into their enables are the
-  bank's tightest paths.
+  earlier), and the fetch table's entry clock gates were clocked about
+  140 ps ahead of the mean on the sixth pass's final layout, so the tag
+  reads into their enables are among the bank's tightest paths.
 * Fairness (Design review RF-2 and RF-3): a row retried as issued while it
   also loses the crossbar, and a holder that presents every cycle, can
   keep a row from its bank; the Interface says so, and `make
