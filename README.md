@@ -137,8 +137,8 @@ It runs the reference model's tests, the latency testbench, `signoff run
 --only lock,design,bench`, coverage and the mutants at both levels, the bank
 flow through global placement with its floorplan and scan check, and
 `signoff run --early` on the placed bank and on the top's synthesized
-netlist. It took 11 to 13 minutes on 15 cores in a clean clone, beside
-the flow.
+netlist. It took 10 to 13 minutes on 15 cores in clean clones (579 s on
+commit c60e5ae).
 
 `make signoff` builds both levels from the sources to GDS, runs the whole
 `signoff run` at each (the bank's first, which the top's levels check
