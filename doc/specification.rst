@@ -322,7 +322,12 @@ is not on the request and answer path, so the fixed latencies are unchanged.
 ``fetch_valid`` is high in the cycle after the entry is chosen, and stays
 with its tile and slot until ``fetch_ready``. ``fill_slot`` is the low three
 bits of the beat's ``axi_rid``. The top raises ``fill_valid`` only at the
-bank that the high two bits name.
+bank that the high two bits name, and only for a beat whose ID is
+outstanding. ``fill_slot``, ``fill_data`` and ``fill_error`` load on every
+R handshake, a dropped beat's too, and carry meaning only in a cycle with
+``fill_valid`` set. With the ID lookup in front of the data register's clock
+gate, flat timing ended 6.2 ps short at SS on ``axi_rid[0]`` (run
+top_route_7).
 
 Units
 -----

@@ -45,6 +45,7 @@ module brc_axi_read_port
   logic [1:0]                address_bank;
   logic [BANK_TILE_BITS-1:0] address_tile;
   logic                      address_clk;
+  logic                      beat_handshake;
   logic                      beat_taken;
   logic [BANKS*STAGING_SLOTS-1:0] outstanding;
   logic                      data_clk;
@@ -127,13 +128,17 @@ module brc_axi_read_port
   // OUTSTANDING READS
   // An ID is outstanding from its AR handshake to its last beat. A beat with
   // any other ID names no read and is dropped before it reaches a bank.
-  assign beat_taken = axi_rvalid & axi_rready & outstanding[axi_rid];
+  // Only fill_valid looks the ID up. Clearing a bit that is already clear
+  // changes nothing, so the clear and the data register's clock gate take
+  // the handshake alone, and axi_rid reaches them through no lookup.
+  assign beat_handshake = axi_rvalid & axi_rready;
+  assign beat_taken = beat_handshake & outstanding[axi_rid];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
     end else begin
-      if (beat_taken && axi_rlast) begin
+      if (beat_handshake && axi_rlast) begin
         outstanding[axi_rid] <= 1'b0;
       end
       if (axi_arvalid && axi_arready) begin
@@ -152,9 +157,11 @@ module brc_axi_read_port
     end
   end
 
+  // The fill bus's slot, data and error load on every beat, dropped ones
+  // too. A bank reads them only in a cycle with its fill_valid bit set.
   brc_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (beat_taken),
+    .enable      (beat_handshake),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
