@@ -280,3 +280,17 @@ only from a bank whose ``fetch_valid`` is high, and the queue reads the
 register's entry only together with ``fetch_valid``. The top's and the
 bank's benches and the latency bench passed on the changed RTL. The change
 was not put to an independent review.
+
+A third change of this kind followed the seventh layout pass, in the top's
+AXI read port. Its R data register (``fill_slot``, ``fill_data``,
+``fill_error``) was loaded only on a beat whose ID was outstanding, and the
+outstanding bit was cleared on such a beat's ``axi_rlast``. Both looked the
+ID up among the 32 outstanding bits, and the path from ``axi_rid`` through
+that lookup into the register's clock gate ended 6.2 ps short of setup in
+flat timing (run top_route_7). The register now loads on every R handshake
+and the bit is cleared on every last beat. Clearing a bit that is already
+clear changes nothing, and a dropped beat's slot, data and error reach no
+bank, since ``fill_valid`` still takes the lookup and a bank reads the bus
+only with its ``fill_valid`` bit set (Specification, Bank partition ports). The top's
+bench, whose reads include dropped beats, and the latency bench passed on
+the changed RTL. The change was not put to an independent review.

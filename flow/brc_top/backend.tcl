@@ -59,6 +59,48 @@ proc ::after_tree {block} {
   set banks [expr {$total / 4.0 + $::bank_latency(core_clk)}]
   set goal [expr {$banks + $::bank_tree_lead}]
   set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+
+  # PIN BUFFERS
+  # The bank's timing views are written for a sharp edge at its clock pins
+  # and have no index for the pins' slew. Fed straight from the long wire,
+  # the north banks' core_clk pins saw 205 to 231 ps of slew at SS and the
+  # south banks' 71 ps, and the banks' registers came up to about 30 ps later
+  # than the views said (flat timing of top_route_7). Each clock pin of each
+  # bank therefore gets a buffer beside it: the buffer's Liberty times the
+  # slow edge at the end of the long wire, and the pin sees a sharp one. The
+  # arrivals read above, without these buffers, stay the banks' targets, and
+  # the feeds are chosen again below.
+  set pin_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "brc_bank"} continue
+    foreach clock {core_clk ring_clk} {
+      set pin [$inst findITerm $clock]
+      set feed_net [$pin getNet]
+      set name [$inst getName]_$clock
+      set buffer [odb::dbInst_create $block $pin_master "clkbuf_macro_pin_$name"]
+      set pin_net [odb::dbNet_create $block "clknet_macro_pin_$name"]
+      $pin_net setSigType CLOCK
+      $pin disconnect
+      $pin connect $pin_net
+      foreach iterm [$buffer getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+          $iterm connect $feed_net
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+          $iterm connect $pin_net
+        }
+      }
+      lassign [iterm_xy $pin] px py
+      $buffer setLocation {*}[outside_edge [$inst getBBox] $px $py]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  estimate_parasitics -placement
+  foreach {pin before} $pins {
+    puts [format "after_tree: %s pin buffer, %.1f ps at the pin (was %.1f)" \
+      [[$pin getInst] getName] [clock_arrival_at $pin $corner] $before]
+  }
   set mean [mean_clock_arrival core_clk $corner]
   puts [format "after_tree: banks' registers %.1f ps, top's registers %.1f ps, goal %.1f ps" $banks $mean $goal]
 
@@ -105,6 +147,15 @@ proc ::after_tree {block} {
   # BANK FEEDS AGAIN
   foreach {pin before} $pins {
     set feed_buffer [[net_driver [$pin getNet]] getInst]
+    # Beside the pins stands the pin buffer, and its input net leads back to
+    # the feed buffer.
+    if {[string match clkbuf_macro_pin_* [$feed_buffer getName]]} {
+      foreach iterm [$feed_buffer getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+          set feed_buffer [[net_driver [$iterm getNet]] getInst]
+        }
+      }
+    }
     set feed_input ""
     foreach iterm [$feed_buffer getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
