@@ -158,12 +158,12 @@ both by vias stacked through M7 and M8, 364 per supply on each bank. Each
 stack takes four columns of cuts, which keeps its M7 pad 0.63 um wide,
 under M7's maximum width of 0.64 um; across the whole 1.6 um strap it broke
 that rule at every crossing. A stack thus has 4 of the 14 columns that
-the strap's width would take, so the straps stand twice as dense as the first
-grid (one of each net every 5.4 um, 1.1 um apart, above M9's 1 um spacing
-for wide metal): at 10.8 um the top dropped 3.24% at the south banks in
-``top_route_3``, and at 5.4 um it passes (``top_route_4``). The M5 straps run to the die's edge, and the
-core stands two rows in from the north and south edges, so that the
-outermost rails cross the straps (see Sizes). pdngen
+the strap's width would take, and the straps stand one of each net every
+5.4 um, 1.1 um apart (above M9's 1 um spacing for wide metal). At a 10.8 um
+pitch the top dropped 3.24% at the south banks (run top_route_3). The M5
+straps run to the die's edge, and the core stands two rows in from the
+north and south edges, so that the outermost rails cross the straps (see
+Sizes). pdngen
 drops such a stack wherever an M8 strap lies in its way, and the banks'
 M6 pins repeat every 5.4 um in two phases, 2.448 um apart, because the
 north banks stand 78.048 um up. The M8 straps are therefore narrow enough
@@ -244,10 +244,9 @@ paths from the banks into the top, and the AXI inputs as flat timing
 times them, from the mean of all registers. The top's tree is therefore
 made later, not the banks' earlier.
 
-The flow no longer moves registers in the tree to hold port registers near
-the mean. The second pass did, and hung up to 86 registers on one BUFx4.
-On the bank's placement of this pass the stock tree keeps every register
-within 47 ps of the mean at both corners; the routed figures are in the run
+The flow moves no register in the tree to hold port registers near the
+mean. On the bank's placement the stock tree keeps every register within
+47 ps of the mean at both corners, and the routed figures are in the run
 records.
 
 Scan
@@ -269,16 +268,6 @@ Neighbours on one leaf share their clock edge, so only the hops between
 leaves need hold delay. In the bank this took the hops between leaves from
 about 900 to about 200 a chain, and the hold buffers placed after the tree
 from 2,877 to 276.
-
-Outline for the next pass
--------------------------
-
-The layouts of this pass stand at the first outline. The routed bank holds
-5,708 um2 of cells and SRAMs, 56.6% of its core, against 5,094 um2 placed:
-the tree, hold repair and routing added 12.1%. At 56% that area needs a
-core of 10,193 um2, so the bank grows to 2,797 sites (151.038 um) of core,
-151.578 x 68.040 um of die, and the top to 353.160 x 176.040 um. The
-spine, the channels and the strip keep their widths.
 
 Not analysed
 ------------
