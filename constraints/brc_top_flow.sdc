@@ -9,3 +9,12 @@ unset_case_analysis [get_ports scan_en]
 # functional period, which the bank scan enable trees (about 800 ps from
 # their pins) leave no room for.
 set_false_path -setup -from [get_ports scan_en]
+
+# BANK OUTPUT MARGIN
+# The bank's timing views time its outputs about 10 ps early against flat
+# timing: the output buffers drive the top's long wires, which the views'
+# single load index does not model (on mc_req_valid of u_bank2 in the eighth
+# pass, 9.7 ps, 2.6 of them inside the bank). The flow adds 3% to the bank
+# arcs, about 12 ps on a clock-to-output arc of 417 ps. Sign-off's own
+# constraints carry no such margin.
+set_timing_derate -late -cell_delay 1.03 [get_cells -quiet u_bank*]
