@@ -1,5 +1,3 @@
-# Hollyford-BRC build and test entry points.
-
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := test
@@ -55,11 +53,10 @@ ci: test coverage mutants-top mutants-bank early-bank
 	$(MAKE) early-top BANK_STAGE=3_place
 
 # SIGN-OFF
-# Both levels from the sources to GDS, the whole sign-off of each, and the
-# project's own checks on the final layouts. The top's run reads the bank's
-# from build/signoff/brc_bank, whatever its verdict, so it waits for the
-# bank's run to end and not to pass; signoff-bank then gives that verdict.
-# With -k every check runs despite a failure.
+# The top's run reads the bank's from build/signoff/brc_bank whatever its
+# verdict, so it waits for the bank's run to end, not to pass, and
+# signoff-bank then gives that verdict. With -k all checks run despite a
+# failure.
 
 .PHONY: signoff signoff-bank signoff-top own-checks bank-run
 

@@ -21,7 +21,7 @@ FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,WC BC,flat-timing-$(
 
 .PHONY: flat-timing $(FLAT_SESSIONS)
 
-# Every session runs even when one fails, and a session without its closing
+# All sessions run even when one fails, and a session without its closing
 # PASS line counts as failed.
 flat-timing:
 	@mkdir -p $(FLAT_OUT)

@@ -1,7 +1,4 @@
 # LAYOUT CHECKS
-# Utilization, channels, threshold flavours, clock insertion and skew at the
-# port registers, and clock slew, on a level's database in the flow's
-# environment.
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow

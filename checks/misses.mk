@@ -1,6 +1,6 @@
 # FAIRNESS MISSES
-# Design review RF-2 and RF-3 as directed runs of the top testbench. Both fail on
-# the current RTL, so the target stays out of test and ci.
+# RF-2 and RF-3 of the design review as directed tests of the top testbench.
+# Both fail on the current RTL, so the target is kept out of test and ci.
 
 BUILD ?= build
 JOBS ?= 4

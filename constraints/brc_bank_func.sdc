@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM has a typical view only, so its own delays carry 10% each way.
+# The SRAM has a typical view only, so its delays carry 10% each way.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
@@ -26,12 +26,11 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # PORT BUDGETS
-# Each figure is the delay outside the bank. Those of the fetch and
-# multicast ports follow flat timing of the second pass: the worst of the
-# four banks, in R0 and MY, plus about 30 ps. ack_hold_* now ends on a
-# register at the crossbar, as the other answer ports do. fetch_ready takes
-# 600 ps: at 650 the fetch queue's load of fetch_tile missed by 35 ps in the
-# third pass, and at 600 it was met from the clock tree on.
+# Each figure is the delay outside the bank. The fetch and multicast budgets
+# follow flat timing of the second pass, the worst of the four banks in R0
+# and MY plus about 30 ps. ack_hold_* ends on a register at the crossbar,
+# like the other answer ports. fetch_ready takes 600 ps, because at 650 ps
+# the fetch queue's load of fetch_tile missed by 35 ps in the third pass.
 
 # REQUEST AND ANSWER
 set_input_delay {*}$core -max 377 [get_ports {req_valid req_row* req_tile* req_slice*}]
@@ -72,11 +71,11 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring -max 5000 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 
-# Scan data is not captured in this mode. scan_en is held at 0, and every
+# Setup into SI and out of the scan ports is timed in the shift mode only,
+# because scan data is not captured here. scan_en is held at 0, and each
 # scan flop's SE pin is driven from scan_en through buffers alone (the scan
-# flush check traces each one on the final netlist), so each flop takes D.
-# Setup into SI and out of the scan ports is timed in the shift mode only.
-# Hold stays, since the same paths shift at the fast corner.
+# flush check traces them on the final netlist), so the flops take D. Hold
+# stays, since the same paths shift at the fast corner.
 set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
   -filter "lib_pin_name == SI"]
 if {[llength $scan_data_pins]} {

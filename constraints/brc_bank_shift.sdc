@@ -8,12 +8,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM has a typical view only, so its own delays carry 10% each way.
+# The SRAM has a typical view only, so its delays carry 10% each way.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # MODE
-# Scan shift: every chain shifts and the tester drives the resets directly.
+# Scan shift: all chains shift and the tester drives the resets directly.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -6,8 +6,8 @@ unset_case_analysis [get_ports scan_en]
 
 # Scan enable settles over several shift cycles, and its setup is judged in
 # the shift mode at 5 ns. The flow spends no repair on its setup at the
-# functional period, which the banks' own scan enable trees (about 800 ps
-# from their pins) leave no room for.
+# functional period, which the bank scan enable trees (about 800 ps from
+# their pins) leave no room for.
 set_false_path -setup -from [get_ports scan_en]
 
 # BANK OUTPUT MARGIN

@@ -69,11 +69,11 @@ set_input_delay {*}$ring -min 0 [get_ports $ring_scan_in]
 set_output_delay {*}$ring -max 5000 [get_ports $ring_scan_out]
 set_output_delay {*}$ring -min 0 [get_ports $ring_scan_out]
 
-# Scan data is not captured in this mode. scan_en is held at 0, and every
+# Setup into SI and out of the scan ports is timed in the shift mode only,
+# because scan data is not captured here. scan_en is held at 0, and each
 # scan flop's SE pin is driven from scan_en through buffers alone (the scan
-# flush check traces each one on the final netlist), so each flop takes D.
-# Setup into SI and out of the scan ports is timed in the shift mode only.
-# Hold stays, since the same paths shift at the fast corner.
+# flush check traces them on the final netlist), so the flops take D. Hold
+# stays, since the same paths shift at the fast corner.
 # The synthesized netlist has no scan flops yet.
 set scan_data_pins {}
 foreach register [all_registers -cells] {
@@ -81,11 +81,11 @@ foreach register [all_registers -cells] {
     lappend scan_data_pins {*}[get_pins -of_objects $register -filter "lib_pin_name == SI"]
   }
 }
-# In the top's own timing the banks are hardened blocks, and their scan
-# inputs are the block pins that lead to those SI pins. The same holds
-# there: the bank's chains begin at its scan_in pins (the scan flush check
-# traces them), and its scan enable comes from this level's scan_en, held at
-# 0. Read flat, the banks are hierarchy, and the SI pins above cover them.
+# In the top's timing the banks are hard blocks, so their scan_in pins stand
+# for the SI pins behind them. The bank chains begin at those pins (the scan
+# flush check traces them), and their scan enable is this level's scan_en,
+# held at 0. Read flat, the banks are hierarchy and the SI pins above cover
+# them.
 foreach bank [get_cells -quiet u_bank*] {
   if {![get_property $bank is_hierarchical]} {
     lappend scan_data_pins {*}[get_pins -quiet -of_objects $bank -filter "direction == input && name =~ scan_in*"]

@@ -9,7 +9,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # MODE
-# Scan shift: every chain shifts and the tester drives the resets directly.
+# Scan shift: all chains shift and the tester drives the resets directly.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -64,7 +64,7 @@ if {[llength $banks] != 4} {
 
 # PARASITICS
 # One SPEF a level serves both corners, since ASAP7 has one set of rules.
-# Each bank copy takes the bank's SPEF under its own instance name.
+# Each bank copy takes the bank's SPEF under its instance name.
 set missing {}
 if {[file exists $::env(FLAT_TOP_SPEF)]} {
   read_spef $::env(FLAT_TOP_SPEF)
@@ -161,7 +161,7 @@ sta::redirect_file_end
 # BANK PORT GROUPS
 # The port delay is the part of the worst path that lies outside the bank,
 # counted as the bank's constraints count their budgets, from the mean clock
-# arrival at the bank's own registers. For an input it is the arrival at the
+# arrival at the bank's registers. For an input it is the arrival at the
 # first cell inside the bank. For an output it is the delay from the last
 # cell inside the bank to the capturing register, plus that register's setup
 # time and the lead of its clock on the bank's mean.
@@ -266,8 +266,8 @@ foreach {pattern direction} $groups {
   }
 }
 
-# One set of budgets serves both orientations, so each group is summed up
-# over all four copies: the least slack and the largest port delay.
+# One set of budgets serves both orientations, so each group is summarized
+# over all four copies as the least slack and the largest port delay.
 puts [format "%-12s %10s %10s %10s" "worst of 4" setup hold "port delay"]
 dict for {pattern rows} $summary {
   set setup [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 0 }]]

@@ -92,7 +92,7 @@ part utilization {
       [expr {100.0 * ($cell_area + $macro_area) / $die_area}] [expr {$die_area / $square}]]
   }
 
-  # The top's own cells are held to the limit in the core that its banks
+  # The top's cells are held to the limit in the core area that its banks
   # leave, since the banks fill their outlines by construction.
   if {$level eq "brc_top"} {
     set free_area [expr {$core_area - $macro_area}]
@@ -267,7 +267,7 @@ if {$::env(LAYOUT_SPEF) ne "" && [file exists $::env(LAYOUT_SPEF)]} {
 
 # CONSTRAINTS
 # The functional mode is loaded for the clock reports. A clock-path
-# transition limit is looked up in every mode's SDC, and is checked in this
+# transition limit is looked up in each mode's SDC, and is checked in this
 # session because the clock network has no mux that a mode could switch.
 set ::clock_tree_built 1
 if {[catch {read_sdc [lindex $::env(LAYOUT_SDC) 0]} message]} {
@@ -379,8 +379,8 @@ if {$tree_built} {
 }
 
 # CLOCK SLEW
-# With a clock-path limit in an SDC, every pin of the clock network is held
-# to it at every corner in that mode. Without one, the worst slew at the
+# With a clock-path limit in an SDC, all pins of the clock network are held
+# to it at all corners in that mode. Without one, the worst slew at the
 # typical corner is reported.
 proc slew_at {pin scene} {
   set vertex [lindex [$pin vertices] end]

@@ -1,45 +1,42 @@
-# Settings of the top's stages from the clock tree on.
-
 # CLOCK TREE
 set ::env(CTS_BUFFERS) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# Each bank's clock pins are hung on the top's register tree after it is
-# built, ahead of the top's registers by the bank's own mean insertion at the
-# slow corner, so that the bank's registers are clocked with the top's.
-# Each bank's clock pins lie 50 to 150 um from the root, so their buffer
-# stands at the feed's driver: the long wire hung on the root itself slowed
-# the whole tree by about 25 ps.
+# The bank clock pins are hung on the top's register tree after it is
+# built, ahead of the top's registers by the bank's mean insertion at the
+# slow corner, so that the bank registers are clocked with the top's. The
+# pins are 50 to 150 um from the root, so their buffer is placed at the
+# feed's driver. Hung on the root itself, the long wire slowed the whole
+# tree by about 25 ps.
 set ::hang_launch 1
 source $::env(BANK_VIEWS)/brc_bank_latency_WC.tcl
 
-# The tree stage's estimate and the routed layout disagree by different
-# amounts on the top's own tree and on the banks' feeds. In top_route_6 the
-# top's registers were estimated at a mean of 366.6 ps after the tree was
-# built and came out at 331.5 ps on the final layout (35.1 ps earlier), while
-# the banks' registers, estimated at 394.7 ps (pin arrival plus the bank's
-# own 234.4 ps), came out at 382.1 ps in flat timing (12.6 ps earlier). The
-# north banks, fed from the clock port's net, could go no earlier, and the
-# banks' registers were clocked 40 to 60 ps after the top's. That cost the
-# paths from the banks into the top, and the AXI inputs as flat timing times
-# them, from the mean of all registers. The banks are therefore aimed 20 ps
-# short of their insertion, which puts the north banks on the port's net and
-# the south banks level with them, and the top's registers are then delayed
-# until their estimated mean lies this far (ps) after the banks'.
+# The banks are aimed 20 ps short of their insertion, which puts the north
+# banks on the clock port's net and the south banks level with them. The
+# top's registers are then delayed until their estimated mean lies
+# bank_tree_lead (ps) after the banks'. The tree stage's estimate runs later
+# than the routed layout, more so on the top's tree than on the bank feeds.
+# In top_route_6 the top's registers went from an estimated mean of
+# 366.6 ps to 331.5 ps on the final layout, and the bank registers from
+# 394.7 ps (pin arrival plus the bank's 234.4 ps) to 382.1 ps in flat
+# timing. The north banks, fed from the port's net, could go no earlier, so
+# the bank registers were clocked 40 to 60 ps after the top's. That cost the
+# paths from the banks into the top, and the AXI inputs, which flat timing
+# counts from the mean of all registers.
 set ::bank_tree_lead 22.0
 set ::off_tree [list \
   [list brc_bank core_clk core_clk [expr {$::bank_latency(core_clk) - 20}] *] \
   [list brc_bank ring_clk ring_clk [expr {$::bank_latency(ring_clk) - 20}] *]]
 
-# Delay buffers go on the clock port's net, ahead of everything on it but
-# the banks' feed buffers, one at a time, until the top's mean reaches the
-# banks' mean plus the lead, less half a buffer. The banks' arrivals move
-# with them: a bank fed from below the port's net is delayed too, and one
-# fed from the port's net comes about 50 ps earlier once the tree's root is
-# off that net. Each bank's feed is then chosen again, from the port's net,
-# the delay buffers' nets and the nets above its old feed, as the one that
+# Delay buffers go on the clock port's net one at a time, ahead of all its
+# loads except the bank feed buffers, until the top's mean reaches the
+# banks' mean plus the lead, less half a buffer. The bank arrivals move as
+# well. A bank fed from below the port's net is delayed too, and one fed
+# from the port's net arrives about 50 ps earlier once the tree root is off
+# that net. Each bank's feed is then chosen again, from the port's net, the
+# delay buffers' nets and the nets above its old feed, as the one that
 # clocks its pins nearest to where they were.
-# TOP_TREE_DELAY=0 in the environment leaves the top's tree as built, with
-# the banks aimed as above, for a run that compares the two.
+# TOP_TREE_DELAY=0 leaves the top's tree as built, with the banks aimed as
+# above, for a comparison run.
 if {![info exists ::env(TOP_TREE_DELAY)] || $::env(TOP_TREE_DELAY) ne "0"} {
 proc ::after_tree {block} {
   set corner [lindex $::env(CORNERS) 0]
@@ -61,15 +58,14 @@ proc ::after_tree {block} {
   set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
 
   # PIN BUFFERS
-  # The bank's timing views are written for a sharp edge at its clock pins
-  # and have no index for the pins' slew. Fed straight from the long wire,
-  # the north banks' core_clk pins saw 205 to 231 ps of slew at SS and the
-  # south banks' 71 ps, and the banks' registers came up to about 30 ps later
-  # than the views said (flat timing of top_route_7). Each clock pin of each
-  # bank therefore gets a buffer beside it: the buffer's Liberty times the
-  # slow edge at the end of the long wire, and the pin sees a sharp one. The
-  # arrivals read above, without these buffers, stay the banks' targets, and
-  # the feeds are chosen again below.
+  # Each bank clock pin gets a buffer beside it, because the bank's timing
+  # views assume a sharp edge at its clock pins and have no index for their
+  # slew. Fed straight from the long wire, the north banks' core_clk pins saw
+  # 205 to 231 ps of slew at SS and the south banks' 71 ps, and the bank
+  # registers came up to about 30 ps later than the views said (flat timing
+  # of top_route_7). The buffer's Liberty times the slow edge at the end of
+  # the wire, and the pin sees a sharp one. The arrivals read above, before
+  # these buffers, stay the banks' targets when the feeds are chosen again.
   set pin_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "brc_bank"} continue
@@ -147,8 +143,8 @@ proc ::after_tree {block} {
   # BANK FEEDS AGAIN
   foreach {pin before} $pins {
     set feed_buffer [[net_driver [$pin getNet]] getInst]
-    # Beside the pins stands the pin buffer, and its input net leads back to
-    # the feed buffer.
+    # The pin's driver is its pin buffer, whose input net leads back to the
+    # feed buffer.
     if {[string match clkbuf_macro_pin_* [$feed_buffer getName]]} {
       foreach iterm [$feed_buffer getITerms] {
         if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
@@ -180,8 +176,8 @@ proc ::after_tree {block} {
       if {$next eq ""} break
       set net $next
     }
-    # A feed's arrival is read where its net is driven, and the feed buffer
-    # with its long wire to the bank adds what it adds today.
+    # A candidate's arrival is read where its net is driven, plus the present
+    # delay of the feed buffer and its long wire to the bank.
     set offset [expr {[clock_arrival_at $pin $corner] - [net_source_arrival [$feed_input getNet] $corner]}]
     set chosen ""
     foreach candidate $candidates {
@@ -218,11 +214,11 @@ proc ::net_source_arrival {net corner} {
   error "net_source_arrival: [$net getName] has no pin"
 }
 
-# The registers at the south end of the spine, beside the root, were put in
-# sink clusters hung on a branch from the north half, on a long repaired
-# wire, and were clocked 62 ps after the registers' mean. A leaf more than
-# 25 ps late is fed again from the tree net within 150 um that clocks its
-# registers nearest the mean. With 30 ps, 102 port registers ended 47.2 to
-# 50.1 ps after the mean on routed parasitics (runs/top_route_4), since
-# routing moved single leaves up to 20 ps against the mean.
+# A leaf more than 25 ps late is fed again from the tree net within 150 um
+# that clocks its registers nearest the mean. The registers at the south end
+# of the spine, beside the root, were put in sink clusters on a branch from
+# the north half over a long repaired wire, and were clocked 62 ps after the
+# mean. With a 30 ps limit, 102 port registers ended 47.2 to 50.1 ps after
+# the mean on routed parasitics (runs/top_route_4), because routing moved
+# single leaves by up to 20 ps.
 set ::late_leaves {core_clk 25 150}

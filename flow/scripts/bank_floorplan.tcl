@@ -10,8 +10,8 @@ read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
 
 # OUTLINE
-# The core stands one row in from the die, so that the outer rails and
-# their vias lie inside it.
+# The core is one row in from the die, so that the outer rails and their
+# vias lie inside it.
 set width $::env(DIE_WIDTH)
 set height $::env(DIE_HEIGHT)
 set margin $::env(CORE_MARGIN)
@@ -30,11 +30,12 @@ repair_tie_fanout [get_lib_pins */$tie_high/[lindex $::env(TIEHI_CELL_AND_PORT) 
 source flow/scripts/scan_swap.tcl
 
 # SRAMS
-# Each SRAM is named by what feeds it: the staging pair is written from
-# fill_data, the tag pair is read at the address from req_tile, and the mask
-# pair is the rest. Columns stand against the west edge, mask outermost and
-# staging next to the logic, because the staging pair carries the two 128-bit
-# paths to the pins. MY turns every SRAM's pins east towards the logic.
+# An SRAM pair is told apart by what feeds it. The staging pair is written
+# from fill_data, the tag pair is read at an address from req_tile, and the
+# mask pair is the rest. The columns are placed against the west edge, mask
+# outermost and staging next to the logic, because the staging pair carries
+# the two 128-bit paths to the pins. MY turns the SRAM pins east towards the
+# logic.
 proc fed_from {inst pin_pattern port_pattern} {
   set frontier {}
   foreach iterm [$inst getITerms] {
@@ -114,11 +115,12 @@ foreach role {mask tag staging} {
 }
 
 # PINS
-# Every pin is on the east edge, which faces the spine in R0 and becomes the
+# All pins are on the east edge, which faces the spine in R0 and becomes the
 # west edge in MY. Requests, answers and multicast take the north half, the
-# read request and fill the south half, clocks, resets, ring and scan the
-# middle, so one order serves the north and the south bank. Each group runs
-# from south to north, so the request pins end nearest the crossbar.
+# read request and fill the south half, and clocks, resets, ring and scan
+# the middle, so one order serves both the north and the south bank. Each
+# group runs from south to north, so the request pins end nearest the
+# crossbar.
 proc place_edge_pins {ports from to} {
   set layer $::env(PIN_LAYER)
   set pitch [expr {[[[ord::get_db_tech] findLayer $layer] getPitch] / 1000.0}]

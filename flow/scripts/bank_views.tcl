@@ -1,7 +1,7 @@
 source $::env(PLATFORM_TCL)
 
-# Each corner is written in a session of its own. With several corners
-# loaded, every view gets the slow corner's clock-to-output.
+# One corner a session. With several corners loaded, write_timing_model
+# gives all views the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
 define_corners $corner
 foreach lib $::env(${corner}_LIB_FILES) {
@@ -17,9 +17,9 @@ if {[file exists $::env(BUILD_DIR)/$::env(VIEW_STAGE).spef]} {
 }
 
 # CLOCK ARRIVAL
-# With the tree built, the views carry its insertion delay, and the top
-# reads the registers' mean arrival to place the bank's clock pins on its
-# own tree.
+# Once the tree is built the views carry its insertion delay, and the top
+# reads the mean register arrival written here to hang the bank's clock
+# pins on its tree.
 set built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 if {$built} {
   set_propagated_clock [all_clocks]

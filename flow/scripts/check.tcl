@@ -26,9 +26,9 @@ set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 # CONSTRAINTS
-# Every mode's file is read on its own, the flow's last, so that the timing
-# checks below see the flow's. Every object that a constraint names must
-# exist, and check_setup must be clean in every mode.
+# Each mode's SDC is read alone, the flow's last so that the timing checks
+# below use it. A constraint that names no object fails, and check_setup
+# must be clean in each mode.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $command unchecked_$command
   proc $command {args} [string map [list COMMAND $command] {
@@ -48,8 +48,9 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   }]
 }
 # In shift mode OpenSTA passes no clock edge through an ICG whose SE is held
-# at 1, so the registers behind the gates show as unconstrained there. That
-# mode is held to every other check, and sign-off times it in full.
+# at 1, so the registers behind the gates show as unconstrained. Shift mode
+# therefore skips the unconstrained-endpoint check, and sign-off times it in
+# full.
 foreach sdc [concat $::env(MODE_SDC) $::env(FLOW_SDC)] {
   sta::clear_sta
   read_sdc $sdc
@@ -114,9 +115,9 @@ foreach net {VDD VSS} {
 }
 
 # SCAN CHAINS
-# A chain runs from its scan_in bit over SI and QN to its scan_out bit, also
-# through the buffers that repair put on the way. The next element is
-# returned as {flop INST}, {port BTERM} or nothing.
+# A chain runs from its scan_in bit over SI and QN to its scan_out bit,
+# including any buffers that repair added. The next element is returned as
+# {flop INST}, {port BTERM} or nothing.
 proc chain_load {net} {
   set frontier [list $net]
   while {[llength $frontier]} {

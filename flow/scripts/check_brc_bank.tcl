@@ -2,8 +2,7 @@ if {$utilization > 56.0} {
   fail [format "bank utilization %.1f%% is over 56%%" $utilization]
 }
 
-# SRAMs: MY against the west edge, each with its escape channel free of
-# other SRAMs, and no standard cell inside a keep-out.
+# SRAMS
 set halo_x [expr {int($::env(MACRO_ROWS_HALO_X) * $micron)}]
 set halo_y [expr {int($::env(MACRO_ROWS_HALO_Y) * $micron)}]
 set channel [expr {int($::env(SRAM_CHANNEL) * $micron)}]
@@ -36,8 +35,7 @@ foreach macro $macros {
   }
 }
 
-# PINS: all on the east edge, requests, answers and multicast in the north
-# half, read request and fill in the south half, on the pin layer.
+# PINS
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -63,7 +61,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# LAYERS: signals up to M6, supply pins and straps up to M6.
+# LAYERS
 if {$::env(MAX_ROUTING_LAYER) ne "M6"} {
   fail "signals are routed up to $::env(MAX_ROUTING_LAYER), the bank allows M6"
 }

@@ -75,9 +75,10 @@ foreach inst [$block getInsts] {
 }
 
 # PINS
-# Leaf pins on the north edge, row r in the r-th sixteenth from the west.
-# AXI, clock and reset on the south edge within the spine. Ring and test
-# ports on the west edge within the channel between u_bank0 and u_bank2.
+# Leaf pins of row r lie in the r-th sixteenth of the north edge from the
+# west. AXI, clock and reset pins are on the south edge within the spine,
+# and ring and test ports on the west edge within the channel between
+# u_bank0 and u_bank2.
 set row_span [expr {double([$die dx]) / 16}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -120,10 +121,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # UNITS
-# Each leaf station stands in the north strip under its own row's pins,
-# within half a span either side, since the rows at the spine share their
-# space with the crossbar and the root. The crossbar and the root stand at
-# the north end of the spine, the AXI port at its south end.
+# Each leaf station is placed in the north strip under its row's pins, with
+# half a span of slack either side, because the rows at the spine share
+# their space with the crossbar and the root. The crossbar and the root are
+# placed at the north end of the spine, the AXI port at its south end.
 proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
@@ -179,9 +180,9 @@ foreach {clock bits} {core_clk {20 21 22 23} ring_clk {24}} {
 }
 
 # LAYERS
-# Signals up to M7. No supply on M7, so that it stays free for signals above
-# the banks. M8 and M9 straps across the whole core, and stacked vias from
-# M9 down to both supply pins of every bank.
+# Signals are routed up to M7, and M7 carries no supply so that it stays
+# free for signals above the banks. The M8 and M9 straps cross the core,
+# with stacked vias from M9 down to both supply pins of each bank.
 if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
   fail "signals are routed up to $::env(MAX_ROUTING_LAYER), the top allows M7"
 }

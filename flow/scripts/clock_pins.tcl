@@ -1,9 +1,6 @@
-# Clock pins that the tree builder would put on a tree of their own: taken
-# off before the tree is built and hung on the register tree after it.
-
-# Disconnects the pins named in the spec, a list of {master pin clock lead
-# feeds}, and returns {iterm net clock lead feeds} for each. feeds is a
-# pattern for the names of the nets that may feed the pins.
+# spec lists {master pin clock lead feeds}, where feeds is a pattern for the
+# nets that may feed the pins. Matching pins are disconnected and returned
+# as {iterm net clock lead feeds}.
 proc take_off_tree {block spec} {
   set taken {}
   foreach inst [$block getInsts] {
@@ -33,9 +30,8 @@ proc iterm_xy {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Nets below the root net that a chain of tree buffers reaches without a
-# clock gate, and that clock at least one register: the leaves of the
-# ungated register tree.
+# Leaf nets of the ungated register tree, reached from the root through
+# buffers alone and clocking at least one register.
 proc ungated_leaves {root} {
   set leaves {}
   set front [list $root]
@@ -124,11 +120,11 @@ proc outside_edge {box x y} {
   return [list $x [expr {[$box yMax] + $step / 2}]]
 }
 
-# Hangs the taken pins of each instance and clock on a buffer of their own
-# beside them. The buffer has the master of the ungated leaf buffer nearest
-# to the pins, and is fed from the net above that leaf buffer, or from one
-# further up the tree, whichever clocks the pins nearest to the target at the
-# corner: the lead (ps) ahead of the clock's mean arrival at the registers.
+# The taken pins of each instance and clock get a new buffer beside them,
+# of the same master as the nearest ungated leaf buffer. It is fed from the
+# net above that leaf buffer or from one further up the tree, whichever
+# brings the pins closest to the target at the corner, which is the clock's
+# mean register arrival less the lead (ps).
 proc hang_on_tree {block taken corner} {
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
   set groups [dict create]
@@ -206,8 +202,8 @@ proc hang_on_tree {block taken corner} {
     set chosen ""
     if {$launched} {
       # The buffer is tried beside each feed's driver, and the feed is chosen
-      # by the arrival at the block's own pin, after the long wire. Read at
-      # the buffer's output, the north banks were clocked about 60 ps late.
+      # by the arrival at the block pin, after the long wire. Read at the
+      # buffer's output, the north banks were clocked about 60 ps late.
       set block_pin [lindex $pairs 0 0]
       foreach feed $feeds {
         $buffer setLocation {*}[net_source_xy $feed]
@@ -275,11 +271,10 @@ proc ungated_buffered_nets {root} {
   return $nets
 }
 
-# Feeds each ungated leaf buffer whose registers are clocked more than limit
-# ps after the registers' mean at the first corner again, from the tree net
-# within reach um of it that clocks them nearest the mean at the worse of
-# the corners. A sink cluster far from its branch can hang on a long
-# repaired wire.
+# A sink cluster far from its branch can hang on a long repaired wire. Each
+# ungated leaf buffer whose registers arrive more than limit ps after the
+# mean at the first corner is fed again from the tree net within reach um
+# that brings them closest to the mean at the worse corner.
 proc rehang_late_leaves {root clock corners limit reach} {
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
   set means {}
@@ -311,9 +306,9 @@ proc rehang_late_leaves {root clock corners limit reach} {
     set chosen $feed
     set chosen_offset [clock_offset $register $corners $means]
 
-    # Each trial estimates the whole design's parasitics again. With every
-    # net within reach tried, a late leaf took about 3 minutes at the top
-    # (runs/top_route_4), so only the 12 nearest nets are tried.
+    # Only the 12 nearest nets are tried. Each trial estimates the whole
+    # design's parasitics again, and trying all nets within reach took about
+    # 3 minutes a late leaf at the top (runs/top_route_4).
     lassign [iterm_xy $driver] lx ly
     set near {}
     foreach net $tree {

@@ -1,5 +1,3 @@
-# Clock arrival at the registers, per clock and corner: least, mean and
-# most, in ps, from the arrival measure of the sign-off constraints.
 source /opt/signoff/sdc.tcl
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   set times {}

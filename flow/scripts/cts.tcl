@@ -30,7 +30,7 @@ estimate_parasitics -placement
 source flow/scripts/clock_report.tcl
 
 hang_on_tree $block $macro_pins [lindex $::env(CORNERS) 0]
-# A level's own step on the built tree, once the macros hang on it.
+# Level step on the built tree, after the macros hang on it
 if {[llength [info procs ::after_tree]]} {
   ::after_tree $block
 }
@@ -47,8 +47,8 @@ estimate_parasitics -placement
 # REPAIR
 report_clock_skew -digits 1
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-# The platform bars the HB delay cells with every other xp cell. Hold
-# repair takes them, which needs about half the buffers.
+# The platform bars the HB delay cells with the other xp cells. They are
+# allowed for hold repair, which then needs about half as many buffers.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

@@ -28,21 +28,19 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 source flow/scripts/clock_report.tcl
 
-# Every net is routed again after the repair, and sign-off extracts its own
-# parasitics. The bank read 5 ps worse after rerouting and 12 ps worse again
-# in sign-off, and 26 pins came out up to 4% over the slew limit
-# (runs/bank_route_4), so slew and setup are repaired with margins that
-# cover both.
+# Slew and setup are repaired with margins, because the nets are routed
+# again after the repair and sign-off extracts its own parasitics. In
+# runs/bank_route_4 the bank lost 5 ps to rerouting and 12 ps more in
+# sign-off, and 26 pins ended up to 4% over the slew limit.
 repair_unheld repair_design -slew_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 100
-# Hold repair here takes plain buffers, not the HB delay cells that the
-# earlier stages use. In the bank's fifth pass it put an HB4 cell after
-# fetch_ready's selection gate, 45 ps at FF and 131 ps at SS, which left
-# five registers 33 to 36 ps short of setup (runs/bank_route_5); an HB cell
-# is about three times slower at SS than at FF, a plain buffer about twice.
-# The setup margin keeps what the setup repair bought, and a second setup
-# repair, which keeps every buffer, resizes what the hold buffers still
-# cost.
+# Hold repair here uses plain buffers, not the HB delay cells of the earlier
+# stages. An HB cell is about three times slower at SS than at FF, a plain
+# buffer about twice. In runs/bank_route_5 an HB4 after fetch_ready's
+# selection gate (45 ps at FF, 131 ps at SS) left five registers 33 to 36 ps
+# short of setup. The setup margin keeps what the setup repair bought, and a
+# second setup repair without buffer removal resizes what the hold buffers
+# still cost.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 20
 repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
 
@@ -52,10 +50,10 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
 # behind such a net, while the last gate input of the failing path had
 # 319 ps of setup (runs/top_route_4).
 
-# Puts a delay cell in front of the load pin with the most setup slack on
-# each path that still misses hold, where that pin can take the cell's delay.
-# The cell is made in the database, since insert_buffer crashed in its
-# legalisation here; the detailed placement that follows places it.
+# On each path that still misses hold, a delay cell goes in front of the
+# load pin with the most setup slack, if that pin can take the delay. The
+# cell is created in the database because insert_buffer crashed in its
+# legalization here, and the detailed placement that follows places it.
 proc repair_hold_by_load {cell_name max_paths} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell_name]
@@ -86,7 +84,7 @@ proc repair_hold_by_load {cell_name max_paths} {
         set chosen_slack $slack
       }
     }
-    # the cell adds about 110 ps at SS
+    # The delay cell adds about 110 ps at SS
     if {$chosen eq "" || $chosen_slack < 150} {
       puts "hold left at $endpoint: no load pin with setup to spare"
       continue
@@ -123,8 +121,8 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-# Only new and resized cells are legalised. Left free, the legaliser moved
-# 26,244 cells by up to 4.4 um in the second pass, which took the wires of
+# Only new and resized cells are legalized. Left free in the second pass,
+# the legalizer moved 26,244 cells by up to 4.4 um and took the wires of
 # 2,279 nets.
 set locked {}
 foreach inst [$block getInsts] {
@@ -141,10 +139,10 @@ foreach inst $locked {
 }
 
 # ROUTING
-# The router, run on a routed database read back from disk, reroutes every
-# net in its first pass and stopped there with DRT-1231 on a scan pin, also
-# with no change at all. Every signal net therefore loses its wires, keeps
-# its guide, and is routed again as in the routing stage.
+# On a routed database read back from disk, the router reroutes all nets in
+# its first pass, and it stopped there with DRT-1231 on a scan pin even with
+# no change made. The signal nets therefore lose their wires, keep their
+# guides, and are routed again as in the routing stage.
 set rerouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -21,8 +21,8 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-# The platform bars the HB delay cells with every other xp cell. Hold
-# repair takes them, which needs about half the buffers.
+# The platform bars the HB delay cells with the other xp cells. They are
+# allowed for hold repair, which then needs about half as many buffers.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

@@ -24,9 +24,9 @@ proc fail {message} {
 }
 
 # PORTS
-# The abstract, each corner's model and the level's own netlist must carry
-# the same signal pins in the same directions. The models list the supplies
-# as plain input pins without arcs, which are left out here.
+# The abstract, each corner's model and the level's netlist must carry the
+# same signal pins in the same directions. The models list the supplies as
+# plain input pins without arcs, which are left out here.
 set master [[ord::get_db] findMaster $cell]
 set lef_pins {}
 set supplies {}
@@ -105,9 +105,9 @@ dict for {name pins} $views {
 }
 
 # NETLIST
-# The bank's views are linked under the top's own netlist. The combiner's
-# views are instantiated as often as the chip carries them, in a netlist
-# written here with each port of each copy brought out to a port of its own.
+# The bank's views are linked under the top's netlist. The combiner's views
+# are instantiated as many times as the chip holds them, in a netlist
+# written here that brings each port of each copy out to a separate port.
 if {[info exists ::env(HANDOFF_NETLIST)]} {
   set netlist $::env(HANDOFF_NETLIST)
   set top $::env(HANDOFF_LINK)

@@ -3,7 +3,7 @@ import sys
 
 import pya
 
-# Run as klayout -b -r with -rd gds, lef, cell, child, copies and merged.
+# gds, lef, cell, child, copies and merged are set by klayout -rd.
 failures = []
 
 layout = pya.Layout()
@@ -17,7 +17,7 @@ else:
     top = layout.top_cells()[0]
 
 # OUTLINE
-# The stream must cover exactly the abstract's outline.
+# The stream must match the abstract's outline.
 with open(lef) as text:
     size = re.search(rf"MACRO {cell}\b.*?SIZE ([\d.]+) BY ([\d.]+) ;", text.read(), re.S)
 if top is None:
@@ -32,8 +32,8 @@ else:
         failures.append(f"{cell} spans {box}, the abstract {outline[0]} x {outline[1]} um")
 
 # INSTANCES
-# The combiner's stream carries the bank's own layout under each instance.
-# The SRAM cells are empty, since the kit has no layout for them.
+# The combiner's stream carries the bank's layout under each instance. The
+# SRAM cells are empty, since the kit has no layout for them.
 if top is not None:
     placed = 0
     for instance in top.each_inst():

@@ -20,7 +20,7 @@ foreach corner $corners {
 read_verilog $folder/$design.v
 link_design $design
 
-# The final netlist leaves out taps and fill, so every leaf instance must
+# The final netlist leaves out taps and fill, so each leaf instance must
 # find its model.
 set unknown {}
 foreach inst [get_cells -hierarchical *] {

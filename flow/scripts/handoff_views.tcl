@@ -1,7 +1,8 @@
 source $::env(PLATFORM_TCL)
 
-# One corner a session, as for the bank's flow views: with several corners
-# loaded, every view gets the slow corner's clock-to-output.
+# One corner a session, as for the bank's flow views. With several corners
+# loaded, write_timing_model gives all views the slow corner's
+# clock-to-output.
 set design $::env(DESIGN_NAME)
 set folder $::env(HANDOFF_DIR)
 set corner $::env(VIEW_CORNER)

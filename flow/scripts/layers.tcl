@@ -1,4 +1,3 @@
-# Routing layers, shared by every stage from placement on.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
 # With M7 as the highest layer of its range, global routing counts M7 over

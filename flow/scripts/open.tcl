@@ -7,11 +7,11 @@ foreach corner $::env(CORNERS) {
   }
 }
 
-# test_mode is held at 0 by case analysis in the functional constraints.
-# buffer_ports skips an input so held, and the top's test_mode then reached
-# its loads across the floorplan from the west edge unbuffered, with 502 ps
-# of slew at SS (runs/top_route_4). The electrical repairs are run with the
-# hold lifted: they time no path, so the mode's paths do not matter there.
+# The electrical repairs run with test_mode's case analysis lifted.
+# buffer_ports skips an input held by case analysis, and the top's test_mode
+# then reached its loads across the floorplan from the west edge unbuffered,
+# with 502 ps of slew at SS (runs/top_route_4). These repairs time no path,
+# so the functional mode does not matter to them.
 proc repair_unheld {args} {
   set held [get_ports -quiet test_mode]
   if {[llength $held]} {

@@ -51,9 +51,9 @@ report_design_area
 
 # CONGESTION BY REGION
 # Global routing leaves its usage and capacity per gcell in the database.
-# At the top, the spine, the north strip and the two channels are summed
-# from the banks' outlines, because the spine is where congestion is
-# expected.
+# At the top they are summed over the spine, the north strip and the two
+# channels, bounded by the bank outlines, since congestion is expected in
+# the spine.
 set block [ord::get_db_block]
 set banks {}
 foreach inst [$block getInsts] {

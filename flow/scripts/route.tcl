@@ -8,8 +8,8 @@ set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 
 # DETAILED ROUTE
-# The router is held to the level's own layers. Given the global router's
-# range, which takes the ceiling layer in at the top, it put 22 nets on M8.
+# The router is held to the level's layers. Given the global router's
+# range, which takes in the ceiling layer at the top, it put 22 nets on M8.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \

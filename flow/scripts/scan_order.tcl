@@ -1,13 +1,3 @@
-# Scan chains ordered along the built clock tree.
-#
-# The chains are stitched by location before the tree exists, so neighbours
-# in a chain often hang on different leaves, and a hop from an early to a
-# late leaf needs hold buffers (3,229 of the bank's 4,277 in the second
-# pass). Each chain keeps its flops, its ports and its order along the
-# floorplan, but the flops of one leaf net now follow each other, in the
-# order in which the leaf first appears in the chain. Only the hops between
-# leaves are then exposed to skew.
-
 proc is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
@@ -95,6 +85,14 @@ proc remove_idle_buffers {block names} {
   return $removed
 }
 
+# ORDER BY CLOCK LEAF
+# The chains are stitched by location before the tree exists, so neighbours
+# in a chain often hang on different leaves, and a hop from an early to a
+# late leaf needs hold buffers (3,229 of the bank's 4,277 in the second
+# pass). Each chain keeps its flops, its ports and its order along the
+# floorplan, except that the flops of one leaf net follow each other, in the
+# order in which the leaf first appears in the chain. Only the hops between
+# leaves are then exposed to skew.
 set block [ord::get_db_block]
 set reordered 0
 set idle_nets {}
@@ -115,8 +113,8 @@ foreach scan_in [$block getBTerms] {
   }
   set ordered [concat {*}[dict values $groups]]
 
-  # Restitch: the first flop takes the net that fed the old first flop, and
-  # the last flop drives the old way out to scan_out.
+  # The first flop in the new order takes the net that fed the old first
+  # flop, and the last one drives the old exit to scan_out.
   set entry [[[lindex $flops 0] findITerm SI] getNet]
   foreach flop $flops {
     lappend idle_nets [[[$flop findITerm SI] getNet] getName]

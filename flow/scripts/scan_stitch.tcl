@@ -1,9 +1,9 @@
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# The level's own scan ports are the scan_in bits that drive nothing yet.
-# The last of them takes the ring_clk chain and the others share the
-# core_clk flops, so no chain crosses a clock domain.
+# The level's scan ports are the scan_in bits that drive nothing yet. The
+# last of them takes the ring_clk chain and the others share the core_clk
+# flops, so no chain crosses a clock domain.
 set free_inputs {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} {

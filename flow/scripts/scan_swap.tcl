@@ -2,11 +2,11 @@ set block [ord::get_db_block]
 set swapped 0
 set kept 0
 
-# Every flop becomes the scan flop of the same drive and threshold, except
-# the first stage of each synchronizer, which stays a plain flop so that no
-# chain can end on it or hang a second load on it. SE and SI are connected
-# when the chains are stitched after global placement, so that the
-# unbuffered scan enable does not steer timing-driven placement.
+# Each flop becomes the scan flop of the same drive and threshold, except
+# the synchronizer first stages, which stay plain so that no chain can end
+# on one or hang a second load on it. SE and SI are connected when the
+# chains are stitched after global placement, so that the unbuffered scan
+# enable does not steer timing-driven placement.
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} $master_name -> drive library]} {

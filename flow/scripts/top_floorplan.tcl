@@ -38,14 +38,12 @@ repair_tie_fanout [get_lib_pins */$tie_high/[lindex $::env(TIEHI_CELL_AND_PORT) 
 source flow/scripts/scan_swap.tcl
 
 # BANKS
-# Bank b serves tile[1:0] == b. Banks 0 and 1 are the north pair, 0 and 2
-# the west pair. The west pair is R0 and the east pair MY, so every bank's
-# pins face the spine. The banks stand against the west, east and south
-# edges, with the channel between the north and the south bank of a side.
-# They are placed in the database directly, because place_macro keeps a
-# macro inside the core, which stands one row in from the die. Every
-# location is a multiple of the M4 pitch, so the bank pins are on the top's
-# tracks in both orientations.
+# Bank b serves tile[1:0] == b. Banks 0 and 1 are the north pair and 0 and
+# 2 the west pair. The west pair is R0 and the east pair MY, so all bank
+# pins face the spine. The banks are placed in the database directly,
+# because place_macro keeps a macro inside the core, which is one row in
+# from the die. Each location is a multiple of the M4 pitch, so the bank
+# pins are on the top's tracks in both orientations.
 set block [ord::get_db_block]
 set banks {}
 foreach inst [$block getInsts] {
@@ -70,14 +68,14 @@ dict for {index inst} $banks {
 }
 
 # BANK EDGES
-# Every bank pin is on the spine edge, and an M7 track lies 10 nm from that
-# edge. The router dropped V6 vias from it, whose M6 pads reached into the
-# abstract's M6 blockage (4 shorts that 60 iterations did not clear), and
-# ended an M2 wire short of the M2 spacing. V6 is kept off a strip across
-# that edge, and M2 off a strip along it outside. With V6 barred there, the
-# router still took that M7 track for two nets at u_bank0 and dropped V6 vias
-# from it inside the strip, which 64 iterations did not clear (4 markers,
-# runs/top_route_6), so M7 is kept off the same strip.
+# V6 and M7 are kept off a strip across each bank's spine edge, and M2 off a
+# strip along it outside. All bank pins are on that edge, and an M7 track
+# lies 10 nm from it. The router dropped V6 vias from that track whose M6
+# pads reached into the abstract's M6 blockage (4 shorts that 60 iterations
+# did not clear), and it ended an M2 wire short of the M2 spacing. With only
+# V6 barred, it still took the track for two nets at u_bank0 and dropped V6
+# vias inside the strip, leaving 4 markers after 64 iterations
+# (runs/top_route_6).
 set tech [ord::get_db_tech]
 dict for {index inst} $banks {
   set box [$inst getBBox]
@@ -96,7 +94,7 @@ dict for {index inst} $banks {
 
 # PINS
 # Pins of one group are spread evenly over their span of the edge, in the
-# order given, on the layer's own tracks.
+# order given, on the layer's tracks.
 proc place_span {ports edge layer from to} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set pitch [expr {[$tech_layer getPitch] / 1000.0}]

@@ -7,17 +7,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # THRESHOLD-VOLTAGE ECO ON THE FINAL ROUTING
-# The repair stage routes every net again after its repair, and that routing
-# moved single nets past the slew limit that the repair had met on the old
-# routing: a 103 um net from an AO21x1 in the bank, from 256 to 341 ps
-# (runs/bank_route_6), and the top's fill_data broadcast to 360 ps
-# (runs/top_route_6). A change of threshold voltage keeps a cell's footprint
-# and pins, so it needs no placement or routing. This stage reads the
-# routing's own extracted parasitics, swaps the driver of each net over the
-# slew limit to its SLVT twin, and slows a cell with setup to spare on each
-# path that still misses hold. It writes the swaps as a script that the
-# final stage applies before it writes the database; this session's
-# database is not written, as extraction drops the router's patches.
+# The repair stage reroutes all nets after its repair, and that moved single
+# nets past the slew limit that the repair had met. A 103 um net from an
+# AO21x1 in the bank went from 256 to 341 ps (runs/bank_route_6), and the
+# top's fill_data broadcast reached 360 ps (runs/top_route_6). A change of
+# threshold voltage keeps a cell's footprint and pins, so it needs no
+# placement or routing. The swaps are written as a script that the final
+# stage applies before it writes the database. This session's database is
+# not written, because extraction drops the router's patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD_DIR)/5_4_vt.spef
@@ -27,12 +24,11 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Liberty's slew limit less this share is taken as the limit here, since
-# sign-off extracts its own parasitics.
+# Share taken off Liberty's slew limit, as sign-off extracts its own parasitics
 set slew_margin 0.05
-# Hold is repaired to this slack (ps) at every corner.
+# Hold target slack (ps) at each corner
 set hold_target 3.0
-# A cell is slowed for hold only where its output has this much setup (ps).
+# Setup (ps) that a cell's output needs before it is slowed for hold
 set setup_reserve 60.0
 
 set swaps {}
@@ -69,8 +65,8 @@ proc tight_slew_pins {} {
 }
 
 # SLEW
-# The limit is lowered in this session by the margin. Liberty's 320 ps at SS
-# is the limit that binds; the SDC sets none.
+# Liberty's 320 ps at SS is the binding limit, since the SDC sets none. It
+# is lowered here by the margin.
 set limit_ps [expr {320.0 * (1.0 - $slew_margin)}]
 set_max_transition $limit_ps [current_design]
 for {set round 0} {$round < 3} {incr round} {
@@ -183,7 +179,7 @@ foreach corner $::env(CORNERS) {
 }
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
-# THE SWAPS, for the final stage
+# SWAPS FOR THE FINAL STAGE
 set out [open $::env(BUILD_DIR)/5_4_vt.tcl w]
 puts $out "# Written by flow/scripts/vt_eco.tcl: threshold-voltage swaps on the final routing."
 dict for {name master} $swaps {
