@@ -103,8 +103,11 @@ proc repair_hold_by_load {cell_name max_paths} {
       continue
     }
     incr inserted
-    set delay [odb::dbInst_create $block $master hold_load_$inserted]
-    set new_net [odb::dbNet_create $block hold_load_net_$inserted]
+    # Names run on across rounds. A name taken in an earlier round made
+    # dbNet_create return no net (ODB-0440 in the eighth pass).
+    incr ::hold_load_count
+    set delay [odb::dbInst_create $block $master hold_load_$::hold_load_count]
+    set new_net [odb::dbNet_create $block hold_load_net_$::hold_load_count]
     $load disconnect
     $load connect $new_net
     [$delay findITerm A] connect $net
@@ -117,6 +120,7 @@ proc repair_hold_by_load {cell_name max_paths} {
   return $inserted
 }
 
+set ::hold_load_count 0
 for {set round 0} {$round < 4} {incr round} {
   if {[repair_hold_by_load HB4xp67_ASAP7_75t_R 50] == 0} {
     break
