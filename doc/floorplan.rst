@@ -232,7 +232,11 @@ it, since a buffer hung on the root or on the delay chain ahead of it loads
 the trunk and moves every register. At the top the feed is usually the
 delay chain at the root, 100 to 150 um from a bank's pins, so the buffer is
 the largest tree buffer and stands beside the feed's driver, where it takes
-the long wire on its own output.
+the long wire on its own output. The wire ends on a BUFx8 beside each bank
+clock pin. The bank's timing views assume a sharp edge at the pin, and fed
+straight from the wire the north banks' pins saw 205 to 231 ps of slew at
+SS, which made their registers about 30 ps later than the views said
+(``top_route_7``). The pin buffer's own Liberty times the slow edge.
 
 The 22 ps are the difference of two offsets read in ``top_route_6``: the
 top's own registers came out 35.1 ps earlier on the final layout than the

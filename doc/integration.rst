@@ -417,4 +417,9 @@ AXI input into the AXI port's data clock gate and by 0.4 ps on
 ``mc_req_*`` at ``u_bank0`` (``top_route_7``). Both stand in
 ``signoff/pending`` with their causes, and integration should read that
 file with these notes. The pin order is generated from the databases of
-``top_route_7`` and ``bank_route_7``.
+``top_route_7`` and ``bank_route_7``. The eighth pass (``top_route_8``)
+changed the AXI read port and added a buffer beside each bank clock pin,
+which the top's views of a later release will carry. Its flat timing
+misses by 6.1 ps on ``mc_req_*`` and by 15.9 ps of hold on the leaf inputs
+at FF, and its sign-off misses clock slew at one register, so these notes
+keep the figures of release 1.1.

@@ -218,3 +218,48 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 0
      - 4 in the router and the routing check; 0 in the deck
      - 2,788 um2 of top cells; 72% with the banks
+   * - `bank_route_7 <bank_route_7.rst>`_
+     - ``brc_bank``
+     - sources to GDS by make; sign-off
+     - +6.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 5,429 um2 (53.26%)
+   * - `top_route_7 <top_route_7.rst>`_
+     - ``brc_top``
+     - floorplan to GDS; sign-off
+     - +14.7
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 2,799 um2 of top cells
+   * - `bank_route_8 <bank_route_8.rst>`_
+     - ``brc_bank``
+     - sources to GDS by make signoff from an empty folder; sign-off
+     - +6.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - as bank_route_7
+   * - `top_route_8a <top_route_8a.rst>`_
+     - ``brc_top``
+     - floorplan to GDS; flat timing, no sign-off
+     - +2.0 (flow)
+     - 0
+     - +1.7 (flow)
+     - 0
+     - not run
+     - not read
+   * - `top_route_8 <top_route_8.rst>`_
+     - ``brc_top``
+     - floorplan to GDS; sign-off fails clock slew; flat timing
+     - +3.8
+     - 0
+     - +3.5
+     - 0
+     - routing check passed
+     - not read

@@ -17,19 +17,32 @@ plan, the protocol model and the design review.
 
 ## Status
 
-Both levels pass their sign-off: `SIGNOFF PASS brc_bank` and `SIGNOFF PASS
-brc_top`, each also with `--release`. The design is still not signed off
-as a whole, because flat timing, one of the project's own checks, misses by
-6.2 ps at SS (see Open, and `signoff/pending`). The figures below come from
-the seventh pass, built in clean clones with no hand step in the flow: the
-bank by `make -k signoff-bank` at commit d1e9578 in an empty build folder
+Both levels pass their sign-off on the seventh pass's layouts, which are
+release 1.1: `SIGNOFF PASS brc_bank` and `SIGNOFF PASS brc_top`, each also
+with `--release`. The design is still not signed off as a whole, because
+flat timing, one of the project's own checks, misses at SS (see Open, and
+`signoff/pending`). The table's figures come from the seventh pass: the bank
+by `make -k signoff-bank` at commit d1e9578 in an empty build folder
 (`runs/bank_route_7`), the top by `make top-gds` on those views with the
-flow of commit 2061f98, whose design and flow files differ from d1e9578
-only in the top's tree step (`runs/top_route_7`), then each level's `signoff run` and `make
-own-checks`. Between the bank's two sign-off runs only `signoff/pending`
-changed (commit e3e910f). The top's first run failed only its record check
-on the setup slack that had moved from -33.5 to +14.7 ps, and the record
-was renewed (`--record`) before the run that passed.
+flow of commit 2061f98 (`runs/top_route_7`), then each level's `signoff
+run` and `make own-checks`.
+
+The eighth pass did not improve on it:
+
+* `make -k -j2 signoff` from an empty build folder at commit 9066474 rebuilt
+  the bank with no hand step, byte for byte the netlist and views of
+  `bank_route_7`, and said `SIGNOFF PASS brc_bank` (`runs/bank_route_8`),
+  also with `--release`. Its top was stopped during detailed routing to
+  free the machine for the run below, so this make did not finish.
+* The AXI read port now loads its R data register on the handshake alone,
+  which removed the AXI input path from flat timing's misses, and each bank
+  clock pin gets a buffer beside it (`runs/top_route_8a`). With a 3% margin
+  on the banks' arcs in the top's flow (`runs/top_route_8`, commit bb908cd
+  with the repair-stage fix 5277c97), the top's sign-off failed clock slew
+  at one register (88.7 ps at TT against 60), and flat timing failed 3 of 4
+  sessions: `mc_req_*` setup -6.1 ps, and hold -15.9 ps on the leaf inputs
+  at FF. That top was rerun from its repair stage by hand, with the bank's
+  stages held (`make -o`), after the repair stage stopped on a naming bug.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -80,13 +93,35 @@ Closed in the seventh pass, each shown by a sign-off run:
   after four delay buffers at the clock port, so the banks' registers are
   17 to 32 ps after the top's (were 40 to 60 ps).
 
+Shown in the eighth pass:
+
+* `make signoff` rebuilds the bank from an empty build folder with no hand
+  step, to the same netlist and views and `SIGNOFF PASS brc_bank`
+  (`runs/bank_route_8`).
+* The AXI input path into the AXI port's data clock gate is gone from flat
+  timing's misses (RTL change; Design review, Changes after RTL freeze).
+
 Open:
 
-* Flat timing, func SS: `axi_rid[0]` into the AXI port's data clock gate
-  misses by 6.2 ps. Flat timing counts the AXI budget from the mean of all
-  registers (421 ps), the top's sign-off from the top's own (393 ps), and
-  the gate's clock arrives about 100 ps ahead of the top's mean.
-  `mc_req_*` from `u_bank0` into the response root misses by 0.4 ps.
+* Flat timing, func SS, release 1.1: `axi_rid[0]` into the AXI port's data
+  clock gate misses by 6.2 ps, and `mc_req_*` from `u_bank0` into the
+  response root by 0.4 ps. Flat timing counts every port budget from the
+  mean of all registers, the top's sign-off from the top's own. On the
+  eighth pass's layout (HEAD's design) the AXI miss is gone, but
+  `mc_req_*` misses by 6.1 ps and the leaf inputs' hold by 15.9 ps at FF,
+  because the top's registers ended later than the banks' instead of
+  earlier. The routed top and banks land up to 20 ps apart either way from
+  the tree stage's estimate, so the means must be measured on the routed
+  layout and the top's tree moved once more. The banks' views time their
+  outputs about 10 ps early against flat timing (`runs/top_route_8a`), and
+  the flow's 3% margin for it was not in force at the end of the flow
+  (`runs/top_route_8`).
+* The top of `runs/top_route_8` fails sign-off's clock slew at
+  `u_axi_read_port.outstanding[31]` (88.7 ps at TT, limit 60). Release 1.1
+  does not have this miss.
+* One `make signoff` from a clean checkout has not run to its end: the
+  eighth pass's make was stopped in the top's routing, and its top was then
+  built with the bank's stages held.
 * The banks' input pins see slow edges from the top that no view limits:
   up to 496.5 ps at `u_bank1/scan_in[1]` and 376.4 ps on `fill_data`, at
   SS. Sign-off does not judge a macro's pins; flat timing times them.
@@ -104,8 +139,9 @@ Open:
 ## Release
 
 Release 1.1 is made from the seventh pass's databases, with the RTL and
-flow of commit 2061f98 (later commits change only `signoff/pending`,
-documents and run records). Its views come from `make handoff` on those
+flow of commit 2061f98. Later commits change the AXI read port's RTL and
+the top's flow (the eighth pass), so a build of the current commit gives
+the layouts of `runs/top_route_8`, not those of the release. Its views come from `make handoff` on those
 databases, which passed every read-back check (timing views of each mode,
 abstracts, streams, and the top's eight-combiner array), and
 `doc/pin_order.rst` from `make pin-order`. `signoff run --release` at each
@@ -137,8 +173,8 @@ It runs the reference model's tests, the latency testbench, `signoff run
 --only lock,design,bench`, coverage and the mutants at both levels, the bank
 flow through global placement with its floorplan and scan check, and
 `signoff run --early` on the placed bank and on the top's synthesized
-netlist. It took 10 to 13 minutes on 15 cores in clean clones (579 s on
-commit c60e5ae).
+netlist. It took 10 to 13 minutes on 15 cores in clean clones (677 s on
+commit d0c27f3).
 
 `make signoff` builds both levels from the sources to GDS, runs the whole
 `signoff run` at each (the bank's first, which the top's levels check
@@ -148,7 +184,9 @@ bank's verdict. In the seventh pass the bank took 2 hours 9 minutes from
 its sources to its views on 10 threads, on a machine shared with other
 runs (87 minutes on 14 threads in `runs/bank_route_5`), and the top 70
 minutes from its floorplan to GDS on 11 threads (`runs/top_route_7`),
-most of it in the two detailed routings of each level. The bank's sign-off
+most of it in the two detailed routings of each level. In the eighth
+pass the bank took 2 hours from an empty folder on 10 threads
+(`runs/bank_route_8`). The bank's sign-off
 takes about 16 minutes and the top's about 21 on 4 to 8 jobs.
 `make handoff` then builds the
 hand-off views, and `make pin-order` writes `doc/pin_order.rst`. `make
