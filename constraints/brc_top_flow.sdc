@@ -9,12 +9,3 @@ unset_case_analysis [get_ports scan_en]
 # functional period, which the bank scan enable trees (about 800 ps from
 # their pins) leave no room for.
 set_false_path -setup -from [get_ports scan_en]
-
-# BANK OUTPUT MARGIN
-# The flow adds 3% to the bank arcs, about 12 ps on a clock-to-output arc of
-# 417 ps, because the bank's timing views time its outputs about 10 ps early
-# against flat timing. The output buffers drive the top's long wires, which
-# the views' single load index does not model. On mc_req_valid of u_bank2 in
-# top_route_8a the gap was 9.7 ps, 2.6 ps of it inside the bank. Sign-off's
-# constraints carry no such margin.
-set_timing_derate -late -cell_delay 1.03 [get_cells -quiet u_bank*]

@@ -28,7 +28,8 @@ Changes
 -------
 
 * The top's flow constraints add 3% to the banks' late arcs (about 12 ps on
-  a 417 ps clock-to-output arc). In ``top_route_8a`` the views timed
+  a 417 ps clock-to-output arc), which turned out to have no effect (see
+  Sign-off). In ``top_route_8a`` the views timed
   ``u_bank2/mc_req_valid`` into the response root 9.7 ps early against flat
   timing, and flat timing missed by 7.7 ps there. Sign-off's constraints
   are unchanged.
@@ -77,9 +78,17 @@ Every other check that had reported when this record was written passed
 simulation). The register's clock net was not read. Sign-off's timing gives
 setup +3.8 ps at SS, on ``u_bank2/mc_req_valid`` into
 ``u_response_root.credit[1]``, and hold +3.5 ps at FF on
-``leaf_req_tile[2]``. The flow's final stage, with its 3% margin on the
-banks' arcs, reported +8.8 ps, so on this path the margin was not in force
-at the end of the flow. Why was not found in this pass.
+``leaf_req_tile[2]``. The margin did nothing. OpenSTA applies no
+``set_timing_derate -cell_delay`` to the arcs of the bank's timing model,
+whether the derate names the instances or the library cell. A probe on
+this layout read the same arc with and without it::
+
+     408.8  586.2 ^ u_bank2/mc_req_valid (brc_bank)
+     408.8  586.2 ^ u_bank2/mc_req_valid (brc_bank)
+
+The derate is taken out of the flow's constraints again, which leaves the
+flow as it ran here. The flow's own timing of this path reads +11.7 ps,
+7.9 ps more than sign-off's, which was not looked into.
 
 Flat timing
 -----------

@@ -83,6 +83,8 @@ The same path timed on the top's views gives +2.0 ps, so the views are
 pin on the view, 562.2 ps at the output buffer in flat timing) and 7.0 ps
 on the wire from the bank's BUFx3 output buffer to the first gate (72.0 ps
 on the view, 79.0 ps flat). The output buffer drives 21 fF of top wire,
-which the view's single load index does not model. The next run takes a
+which the view's single load index does not model. The next run took a
 3% late derate on the banks' arcs into the top's flow constraints (about
-12 ps on this arc), so that the flow repairs these paths with that margin.
+12 ps on this arc), so that the flow would repair these paths with that
+margin. OpenSTA applied none of it to the timing model's arcs
+(``top_route_8``).

@@ -37,8 +37,8 @@ The eighth pass did not improve on it:
 * The AXI read port now loads its R data register on the handshake alone,
   which removed the AXI input path from flat timing's misses, and each bank
   clock pin gets a buffer beside it (`runs/top_route_8a`). With a 3% margin
-  on the banks' arcs in the top's flow (`runs/top_route_8`, commit bb908cd
-  with the repair-stage fix 5277c97), the top's sign-off failed clock slew
+  on the banks' arcs in the top's flow, which turned out to have no effect
+  (`runs/top_route_8`, commit bb908cd with the repair-stage fix 5277c97), the top's sign-off failed clock slew
   at one register (88.7 ps at TT against 60), and flat timing failed 3 of 4
   sessions: `mc_req_*` setup -6.1 ps, and hold -15.9 ps on the leaf inputs
   at FF. That top was rerun from its repair stage by hand, with the bank's
@@ -113,9 +113,10 @@ Open:
   earlier. The routed top and banks land up to 20 ps apart either way from
   the tree stage's estimate, so the means must be measured on the routed
   layout and the top's tree moved once more. The banks' views time their
-  outputs about 10 ps early against flat timing (`runs/top_route_8a`), and
-  the flow's 3% margin for it was not in force at the end of the flow
-  (`runs/top_route_8`).
+  outputs about 10 ps early against flat timing (`runs/top_route_8a`). A
+  3% derate on the banks' arcs in the top's flow had no effect, since
+  OpenSTA does not derate a timing model's arcs (`runs/top_route_8`), and
+  was taken out again.
 * The top of `runs/top_route_8` fails sign-off's clock slew at
   `u_axi_read_port.outstanding[31]` (88.7 ps at TT, limit 60). Release 1.1
   does not have this miss.
