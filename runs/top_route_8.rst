@@ -68,14 +68,14 @@ Sign-off
 --------
 
 ``signoff run --record`` (the first sign-off on this layout, whose figures
-differ from the record) failed ``clocks``. The figures were not copied into
-the project's record, which keeps those of ``top_route_7``::
+differ from the record) failed ``clocks`` alone. The figures were not
+copied into the project's record, which keeps those of ``top_route_7``::
 
     fail slew/func/TT: 88.745 ps (at most 60), u_axi_read_port.outstanding[31]$_SDFF_PN0_/CLK; 1 of 3214 pins over
+    SIGNOFF FAIL brc_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
-Every other check that had reported when this record was written passed
-(timing at every corner, IR, routing, LVS, power, coverage, gate-level
-simulation). The register's clock net was not read. Sign-off's timing gives
+Every other check passed (timing at every corner, IR, routing, DRC, LVS,
+power, coverage, mutants, gate-level simulation). The register's clock net was not read. Sign-off's timing gives
 setup +3.8 ps at SS, on ``u_bank2/mc_req_valid`` into
 ``u_response_root.credit[1]``, and hold +3.5 ps at FF on
 ``leaf_req_tile[2]``. The margin did nothing. OpenSTA applies no
