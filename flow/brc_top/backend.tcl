@@ -41,6 +41,7 @@ if {![info exists ::env(TOP_TREE_DELAY)] || $::env(TOP_TREE_DELAY) ne "0"} {
 proc ::after_tree {block} {
   set corner [lindex $::env(CORNERS) 0]
   set port_net [[$block findBTerm core_clk] getNet]
+  rehang_trunk_registers $port_net
   set pins {}
   set total 0.0
   foreach inst [$block getInsts] {
@@ -199,6 +200,67 @@ proc ::after_tree {block} {
   }
   puts [format "after_tree: top's registers %.1f ps" [mean_clock_arrival core_clk $corner]]
 }
+}
+
+# REGISTERS ON TRUNK NETS
+# The tree builder can leave a register on a net that also drives the
+# tree's buffers. In top_route_8 u_axi_read_port.outstanding[31] hung at the
+# far end of a level-3 net (clknet_3_1_0_core_clk_regs), about 70 um from
+# the net's driver, and saw 88.7 ps of clock slew at TT against sign-off's
+# 60 ps. Each such register is moved to the leaf net, one that clocks
+# registers only, whose driver is nearest to it.
+proc ::rehang_trunk_registers {root} {
+  set leaves {}
+  set trunks {}
+  foreach net [ungated_leaves $root] {
+    # The tree builder's dummy loads (clkload*) are buffers whose output
+    # drives nothing, and do not count.
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      foreach out [[$iterm getInst] getITerms] {
+        if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+          incr buffers
+        }
+      }
+    }
+    if {$buffers} {
+      lappend trunks $net
+    } else {
+      lappend leaves $net
+    }
+  }
+  foreach net $trunks {
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match *DFF* $master] || [string match SDF* $master]} {
+        lappend registers $iterm
+      }
+    }
+    foreach iterm $registers {
+      lassign [iterm_xy $iterm] x y
+      set chosen ""
+      foreach leaf $leaves {
+        lassign [net_source_xy $leaf] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$chosen eq "" || $distance < $chosen_distance} {
+          set chosen $leaf
+          set chosen_distance $distance
+        }
+      }
+      if {$chosen eq ""} {
+        error "rehang_trunk_registers: no leaf net for [[$iterm getInst] getName]"
+      }
+      $iterm disconnect
+      $iterm connect $chosen
+      puts [format "trunk register %s: moved from %s to %s, %.1f um from its driver" \
+        [[$iterm getInst] getName] [$net getName] [$chosen getName] \
+        [expr {double($chosen_distance) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+    }
+  }
 }
 
 # The clock's arrival at a net's driver, or, on the port's net, at its first
