@@ -18,9 +18,14 @@ set_false_path -setup -from [get_ports scan_en]
 # On the eighth pass's layout (runs/top_route_8) the top's mean lay 18.9 ps
 # after the mean of all registers at SS and 20.7 ps at FF, and hold from the
 # leaf inputs failed flat timing by 15.9 ps at FF, from the AXI inputs by
-# 10.3 ps. The flow repairs their hold as if they changed 25 ps earlier.
+# 10.3 ps. In top_route_9a, with that margin on the leaf and AXI inputs,
+# the scan input of a top chain failed the same way (scan_in[21], -18.2 ps
+# at FF). The flow repairs the hold of every core_clk data input as if it
+# changed 25 ps earlier.
 set_input_delay {*}$core -min -25 $leaf_inputs
 set_input_delay {*}$core -min -25 $axi_inputs
+set_input_delay {*}$core -min -25 [get_ports $core_scan_in]
+set_input_delay {*}$core -min -25 [get_ports core_rst_n]
 
 # A path out of a bank is timed through the bank's timing view here and in
 # the top's sign-off, and through the bank's own cells and wires in flat

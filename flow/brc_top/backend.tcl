@@ -199,7 +199,92 @@ proc ::after_tree {block} {
     puts [format "after_tree: %s at %.1f ps" [[$pin getInst] getName] [clock_arrival_at $pin $corner]]
   }
   puts [format "after_tree: top's registers %.1f ps" [mean_clock_arrival core_clk $corner]]
+
+  # The late leaves are fed again here, ahead of the skew below, which would
+  # otherwise be taken for a late leaf and undone.
+  lassign $::late_leaves clock limit reach
+  rehang_late_leaves [$block findNet $clock] $clock $::env(CORNERS) $limit $reach
+  unset ::late_leaves
+  skew_registers $block $::skewed_registers $corner
 }
+}
+
+# USEFUL SKEW AT THE RESPONSE ROOT
+# The multicast arbiter decides from the banks' mc_req_valid and mc_req_mask
+# in the cycle they arrive, through about 17 gates into the response root's
+# credit, spacing and pointer registers. Those paths start at a bank
+# register, about 140 ps of the bank's own cells before its pin, and are the
+# top's longest across the boundary. In top_route_8, credit[1] was clocked
+# about 28 ps before the top's mean at SS; in top_route_9a, spacing[3]
+# missed by 1.0 ps in the top's own timing and by 11.1 ps in flat timing,
+# after the repair had tried for 20 ps more (the flow's constraints). The
+# paths that these registers launch had 65 ps or more to spare there, the
+# tightest among themselves. Each tree net that clocks them gets a BUFx4
+# that takes those registers alone and clocks them about 20 ps later: the
+# paths from the banks and the leaf credits gain that much, the paths among
+# the registers lose nothing, and the paths out of them lose it from their
+# 65 ps or more.
+set ::skewed_registers {u_response_root.credit* u_response_root.spacing* u_response_root.pointer*}
+
+proc ::skew_registers {block patterns corner} {
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      error "skew_registers: [$inst getName] has no clock net"
+    }
+    dict lappend groups [[$clock_pin getNet] getName] $clock_pin
+  }
+  if {![dict size $groups]} {
+    error "skew_registers: no register matches $patterns"
+  }
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+  set count 0
+  set before {}
+  dict for {net_name pins} $groups {
+    set net [$block findNet $net_name]
+    foreach pin $pins {
+      lappend before $pin [clock_arrival_at $pin $corner]
+    }
+    set buffer [odb::dbInst_create $block $master "clkbuf_skew_$count"]
+    set skew_net [odb::dbNet_create $block "clknet_skew_$count"]
+    $skew_net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $skew_net
+      lassign [iterm_xy $pin] px py
+      incr x $px
+      incr y $py
+    }
+    foreach iterm [$buffer getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[$mterm getIoType] eq "INPUT"} {
+        $iterm connect $net
+      } elseif {[$mterm getIoType] eq "OUTPUT"} {
+        $iterm connect $skew_net
+      }
+    }
+    $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  estimate_parasitics -placement
+  set shift 0.0
+  foreach {pin arrival} $before {
+    set shift [expr {$shift + [clock_arrival_at $pin $corner] - $arrival}]
+  }
+  puts [format "after_tree: %d registers on %d skew buffers, %.1f ps later on average, top's registers %.1f ps" \
+    [expr {[llength $before] / 2}] $count [expr {$shift / ([llength $before] / 2)}] [mean_clock_arrival core_clk $corner]]
 }
 
 # REGISTERS ON TRUNK NETS
@@ -282,5 +367,7 @@ proc ::net_source_arrival {net corner} {
 # the north half over a long repaired wire, and were clocked 62 ps after the
 # mean. With a 30 ps limit, 102 port registers ended 47.2 to 50.1 ps after
 # the mean on routed parasitics (runs/top_route_4), because routing moved
-# single leaves by up to 20 ps.
+# single leaves by up to 20 ps. The tree stage does this after ::after_tree,
+# which does it itself, ahead of the skew at the response root, and then
+# unsets the setting.
 set ::late_leaves {core_clk 25 150}
