@@ -62,7 +62,7 @@ in under it. Cells and SRAMs take 5,429 um2 of the bank's core (53.26%, the
 layout check on ``bank_route_7``), mainly because the scan chains now follow
 the clock tree and hold repair needed about 900 buffers instead of 4,277.
 
-The top's own cells (2,870 um2 in ``top_route_7``) take 13.88% of the
+The top's own cells (2,941 um2 with taps in ``top_route_9b``) take 14.22% of the
 20,678 um2 that the banks leave.
 
 Pins
@@ -176,7 +176,7 @@ add to the 3% a rail of the requirements. Sign-off feeds the top over its
 M9 straps, which are its supply pins along their whole length, and loads
 each bank instance with its own run's power at its pins (48.3 mW in
 ``bank_route_7``: cells at workload activity and six SRAMs). The bank
-drops 0.64% and the top 1.84% (VDD) and 1.80% (VSS) in ``top_route_7``,
+drops 0.64% and the top 1.84% (VDD) and 1.80% (VSS) in ``top_route_9b``,
 which add to 2.48% at most against the 3% a rail.
 
 Clocking
@@ -247,6 +247,37 @@ their registers were clocked 40 to 60 ps after the top's. That cost the
 paths from the banks into the top, and the AXI inputs as flat timing
 times them, from the mean of all registers. The top's tree is therefore
 made later, not the banks' earlier.
+
+The tree builder can leave a register on a net that also drives tree
+buffers. In ``top_route_8`` one register of the AXI read port hung at the
+far end of such a net and saw 88.7 ps of clock slew at TT, over the 60 ps
+limit. After the tree is built, each such register is moved to the leaf net
+whose driver is nearest to it. The tree builder's dummy loads are buffers
+that drive nothing, and a net that has only those is a leaf.
+
+The 22 ps lead puts the top's registers after the mean of all registers,
+which flat timing counts the top's port budgets from: 18.9 ps at SS and
+20.7 ps at FF in ``top_route_8``. The top's flow constraints therefore
+repair the hold of the leaf and AXI inputs as if they changed 25 ps
+earlier than the budget says. The paths out of the banks are timed through
+the bank's timing view at the top, and about 10 ps slower through the
+bank's own cells and the top's wire in flat timing, so the registers that
+they reach get 20 ps more setup uncertainty in the top's flow. Sign-off's
+constraints keep the budgets and uncertainties of the specification. In
+``top_route_9b`` the top's mean lay 14.0 ps (SS) and 15.5 ps (FF) after the
+mean of all registers, and the leaf inputs kept 37.8 ps and 10.8 ps of
+hold in flat timing.
+
+The one deliberate skew is at the response root. The multicast arbiter
+decides in the cycle that a bank's ``mc_req_valid`` and mask arrive,
+through about 17 gates into the root's credit, spacing and pointer
+registers, and those paths start at a bank register about 140 ps before
+the bank's pin. Each tree net that clocks these 22 registers gets a BUFx4
+that takes them alone, which clocks them 28 ps later on the tree stage's
+estimate. The paths among them lose nothing, and the paths that they
+launch had 65 ps or more to spare; the paths from the banks went from
+-11.1 ps (``top_route_9a``) to +39.5 ps in flat timing at SS
+(``top_route_9b``).
 
 The flow moves no register in the tree to hold port registers near the
 mean. On the bank's placement the stock tree keeps every register within

@@ -212,12 +212,14 @@ the scan flops' SI pins and out of ``scan_out`` is timed in the shift mode
 
 The banks are hardened inside the combiner with their own budgets, one set
 for R0 and MY. They are given here for the partition's hand-off, with the
-delay that flat timing of ``top_route_7`` measured outside the bank (worst
-of the four banks) and the flat slack through the boundary. The set holds
-at every group but ``mc_req_*``, which misses by 0.4 ps at ``u_bank0``.
-``fetch_*`` takes 56 ps more outside than its budget and still keeps
-34 ps, because the bank's side of it is shorter than its budget. In that run the banks'
-registers were clocked 17 to 32 ps after the top's.
+delay that flat timing of ``top_route_9b`` measured outside the bank (worst
+of the four banks) and the flat slack through the boundary. The set holds at
+every group. ``fetch_*`` takes up to 0.5 ps more outside than its budget and
+still keeps 92.5 ps, because the bank's side of it is shorter than its
+budget; ``mc_req_*`` keeps 39.5 ps with the response root's registers
+clocked later on purpose (Floorplan, section Clocking). In that run the
+banks' registers were clocked at means of 385 to 411 ps at SS, and the
+top's at 412 ps.
 
 .. list-table:: Bank, functional mode, at SS
    :header-rows: 1
@@ -228,32 +230,32 @@ registers were clocked 17 to 32 ps after the top's.
      - Flat slack
    * - ``req_*``, ``fill_*`` (in)
      - 377 ps
-     - 188.5, 235.2 ps
-     - 272.4, 146.8 ps
+     - 283.6, 269.3 ps
+     - 190.0, 115.3 ps
    * - ``fetch_ready`` (in)
      - 600 ps
-     - 596.3 ps
-     - 22.1 ps
+     - 598.9 ps
+     - 25.7 ps
    * - ``mc_grant`` (in)
      - 519 ps
-     - 154.1 ps
-     - 481.4 ps
+     - 174.0 ps
+     - 463.0 ps
    * - ``ack_*``, ``ack_hold_*`` (out)
      - 472 ps
-     - 137.9 ps
-     - 403.9 ps
+     - 113.5 ps
+     - 417.7 ps
    * - ``fetch_*`` (out)
      - 610 ps
-     - 665.8 ps
-     - 34.2 ps
+     - 610.5 ps
+     - 92.5 ps
    * - ``mc_req_*`` (out)
      - 745 ps
-     - 740.2 ps
-     - -0.4 ps
+     - 699.6 ps
+     - 39.5 ps
    * - ``mc_beat_*`` (out)
      - 610 ps
-     - 554.2 ps
-     - 144.6 ps
+     - 575.3 ps
+     - 139.0 ps
 
 Power
 -----
@@ -267,7 +269,7 @@ each net every 5.4 um with 1.1 um between the two nets, set off by
 the chip's grid can land anywhere on it. Below them, M8 straps 0.48 um wide
 (VDD at 2.199 um and VSS at 4.899 um above each multiple of 5.4 um) run east
 to west, and sign-off's drop analysis feeds the top over the M9 straps
-(``top_route_7``: VDD 1.84% and VSS 1.80% at the south banks, within
+(``top_route_9b``: VDD 1.84% and VSS 1.80% at the south banks, within
 the top's 2% share).
 
 Inside, the top's M9 reaches each bank's ``VDD`` and ``VSS`` pins, M6 straps
@@ -305,13 +307,12 @@ Clocking). The models carry the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin. ``ring_clk`` is asynchronous
 to ``core_clk`` and needs no balancing against it.
 
-In ``top_route_7`` the top's ``core_clk`` registers are clocked at a
-mean of 393.3 ps from the pin at SS (350.6 to 436.2 ps) and 242.0 ps at FF,
-and the banks' registers at means of 410 to 425 ps at SS (flat timing).
-``ring_clk`` reaches the top's registers at about 182 ps at SS and 115 ps
-at FF. Every port register of the top lies within 42.9 ps of the mean at
-SS. The chip's tree should take the combiner's timing views, not these
-figures, which are estimates until the design is signed off.
+In ``top_route_9b`` the top's ``core_clk`` registers are clocked at a
+mean of 412.3 ps from the pin at SS (375.6 to 447.9 ps) and 257.2 ps at FF,
+and the banks' registers at means of 385 to 411 ps at SS and 229 to 253 ps
+at FF (flat timing). ``ring_clk`` reaches the top's registers at about
+181 ps at SS and 113 ps at FF. The chip's tree should take the combiner's
+timing views, which carry these insertions, rather than the figures here.
 
 Resets
 ------
@@ -412,14 +413,10 @@ each SRAM as a black box.
 Open items
 ----------
 
-The combiner is not signed off. Flat timing misses at SS by 6.2 ps on an
-AXI input into the AXI port's data clock gate and by 0.4 ps on
-``mc_req_*`` at ``u_bank0`` (``top_route_7``). Both stand in
-``signoff/pending`` with their causes, and integration should read that
-file with these notes. The pin order is generated from the databases of
-``top_route_7`` and ``bank_route_7``. The eighth pass (``top_route_8``)
-changed the AXI read port and added a buffer beside each bank clock pin,
-which the top's views of a later release will carry. Its flat timing
-misses by 6.1 ps on ``mc_req_*`` and by 15.9 ps of hold on the leaf inputs
-at FF, and its sign-off misses clock slew at one register, so these notes
-keep the figures of release 1.1.
+The combiner is signed off on the layouts of release 1.2 (``bank_route_7``
+and ``top_route_9b``): both levels pass their sign-off and flat timing
+passes in every mode and corner. ``signoff/pending`` keeps one row: the
+released top was built with the bank's flow stages held, not by one make
+from an empty folder, and integration should read that file with these
+notes. The pin order is generated from the databases of ``top_route_9b``
+and ``bank_route_7``.

@@ -592,6 +592,8 @@ after the fetch register's enable changed, drew the same counts and left
 the same eight survivors. After the AXI read port's change of the eighth
 pass, ``make mutants-top`` drew 28 of 30 and 16 of 20 again, with the same
 six survivors at the top (numbers 6, 11, 91, 100, 105 and 108 of its draw).
+The top's sign-off of the ninth pass (``top_route_9b``), whose RTL is that
+of the eighth, drew 28 of 30 and 16 of 20 with the same six survivors.
 
 The slot-aimed cases take the lowest free fetch slot as the one allocated,
 which the RTL does and the Interface leaves free. If that choice changed,

@@ -263,3 +263,39 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 0
      - routing check passed
      - not read
+   * - `bank_route_9 <bank_route_9.rst>`_
+     - ``brc_bank``
+     - sources to GDS by make signoff from an empty folder; sign-off
+     - +6.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - as bank_route_7
+   * - `top_route_9a <top_route_9a.rst>`_
+     - ``brc_top``
+     - floorplan to GDS on held bank stages; partial sign-off; flat timing
+     - -3.9
+     - -4.9
+     - +1.5 (in top_route_9, the same layout)
+     - 0
+     - not run
+     - not read
+   * - `top_route_9 <top_route_9.rst>`_
+     - ``brc_top``
+     - make signoff from an empty folder; sign-off fails slack; flat timing
+     - -3.9
+     - -4.9
+     - +1.5
+     - 0
+     - drc check passed
+     - 2,870 um2 of top cells
+   * - `top_route_9b <top_route_9b.rst>`_
+     - ``brc_top``
+     - floorplan to GDS on held bank stages; sign-off passes; flat timing passes
+     - +9.1
+     - 0
+     - +9.7
+     - 0
+     - drc check passed
+     - 2,870 um2 of top cells

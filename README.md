@@ -8,7 +8,7 @@ asked for it. The design is ASAP7 at 943 ps (1.06 GHz) at the SS corner, in
 two levels: `brc_top` and four hardened `brc_bank` partitions around a
 spine, with 24 `fakeregfile_128x64` SRAMs.
 
-![Routed top with the four banks](runs/top_route_7.png)
+![Routed top with the four banks](runs/top_route_9b.png)
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 interface seen at the ports and ring registers (`interface.rst`), the
@@ -17,115 +17,97 @@ plan, the protocol model and the design review.
 
 ## Status
 
-Both levels pass their sign-off on the seventh pass's layouts, which are
-release 1.1: `SIGNOFF PASS brc_bank` and `SIGNOFF PASS brc_top`, each also
-with `--release`. The design is still not signed off as a whole, because
-flat timing, one of the project's own checks, misses at SS (see Open, and
-`signoff/pending`). The table's figures come from the seventh pass: the bank
-by `make -k signoff-bank` at commit d1e9578 in an empty build folder
-(`runs/bank_route_7`), the top by `make top-gds` on those views with the
-flow of commit 2061f98 (`runs/top_route_7`), then each level's `signoff
-run` and `make own-checks`.
+The design is signed off on the ninth pass's layouts, which are release
+1.2: `SIGNOFF PASS brc_bank` and `SIGNOFF PASS brc_top`, each also with
+`--release`, flat timing passes in all four sessions (functional and shift
+mode, SS and FF), and the own checks pass (scan flush, reset X and the
+layout check at both levels). The bank is that of `runs/bank_route_7`,
+rebuilt byte for byte from an empty folder in `runs/bank_route_8` and
+`runs/bank_route_9`; the top is `runs/top_route_9b`, built with the flow
+of commit 19e09d6.
 
-The eighth pass did not improve on it:
+One thing that the closure asks for is not yet shown: a single `make
+signoff` from a clean checkout and an empty build folder at that commit.
+`runs/top_route_9b` was built by `make top-gds` on a copy of an earlier
+build folder, with the bank's ten stage stamps held (`make -o`), which is a
+hand step. The same make, unattended from an empty folder, ran to its end
+at commit ed41a1b, one flow change earlier (`runs/bank_route_9`,
+`runs/top_route_9`, 3 hours 58 minutes on 10 threads): the bank passed,
+the top missed setup by 3.9 ps and flat timing failed. Commit 19e09d6
+changes only the top's flow constraints and tree script, and a make at
+that commit would rebuild the same bank (it did three times), but that has
+not been run.
 
-* `make -k -j2 signoff` from an empty build folder at commit 9066474 rebuilt
-  the bank with no hand step, byte for byte the netlist and views of
-  `bank_route_7`, and said `SIGNOFF PASS brc_bank` (`runs/bank_route_8`),
-  also with `--release`. Its top was stopped during detailed routing to
-  free the machine for the run below, so this make did not finish.
-* The AXI read port now loads its R data register on the handshake alone,
-  which removed the AXI input path from flat timing's misses, and each bank
-  clock pin gets a buffer beside it (`runs/top_route_8a`). With a 3% margin
-  on the banks' arcs in the top's flow, which turned out to have no effect
-  (`runs/top_route_8`, commit bb908cd with the repair-stage fix 5277c97), the top's sign-off failed clock slew
-  at one register (88.7 ps at TT against 60), and flat timing failed 3 of 4
-  sessions: `mc_req_*` setup -6.1 ps, and hold -15.9 ps on the leaf inputs
-  at FF. That top was rerun from its repair stage by hand, with the bank's
-  stages held (`make -o`), after the repair stage stopped on a naming bug.
+The ninth pass closed flat timing at the top's flow, with sign-off's
+constraints unchanged:
+
+* The tree leaves no register on a net that drives tree buffers. In
+  `runs/top_route_8` one such register failed sign-off's clock slew
+  (88.7 ps at TT against 60).
+* The flow repairs the hold of every core_clk data input with 25 ps of
+  margin, since flat timing counts the top's budgets from the mean of all
+  registers, which lies 14 to 21 ps before the top's own.
+* The registers that the banks' outputs reach get 20 ps more setup
+  uncertainty in the flow, since the banks' views time those paths about
+  10 ps faster than flat timing does.
+* The response root's credit, spacing and pointer registers are clocked
+  about 20 ps later on purpose (useful skew): the multicast arbiter's paths
+  from the banks' `mc_req_*` went from -11.1 ps (`runs/top_route_9a`) to
+  +39.5 ps in flat timing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS, bank | 943 ps | setup +6.5 ps, hold +9.3 ps at FF | `runs/bank_route_7` |
-| core clock at SS, top | 943 ps | setup +14.7 ps, hold +6.4 ps at FF | `runs/top_route_7` |
-| flat timing, both levels | 943 ps, hold at FF | func SS setup -6.2 ps (AXI input into the AXI port's data clock gate) and -0.4 ps (`mc_req_*` at `u_bank0`); func FF hold +1.0 ps; shift passes at SS and FF | `runs/top_route_7` |
+| core clock at SS, top | 943 ps | setup +9.1 ps, hold +9.7 ps at FF | `runs/top_route_9b` |
+| flat timing, both levels | 943 ps, hold at FF | func SS setup +6.5 ps (inside the bank), func FF hold +8.7 ps; shift SS and FF pass (hold +31.0, +10.3 ps) | `runs/top_route_9b` |
 | request to accept or retry | at most 8 cycles | 6 (accept), 6 (retry) at `u_bank3` | latency testbench, `make latency`; top testbench, `test=workload` |
 | staging read to first beat | at most 7 cycles | 6 | latency testbench |
 | leaf credit to bank issue | at most 5 cycles | 3 | latency testbench |
 | peak accepts per cycle | at least 4.0 | 4.0 | top testbench, `test=workload` |
 | beats per cycle | at least 1.0 | 1.0 (0.992 sustained) | top testbench, `test=workload` |
 | bank cells | about 26,000 | 20,466 at synthesis (`FETCH_SLOTS` 24, the largest accepted) | bank sign-off, `runs/bank_route_7` |
-| top cells | about 14,000 | 15,351 at synthesis | `runs/top_route_7` |
+| top cells | about 14,000 | 15,478 at synthesis | `runs/top_route_9b` |
 | utilization in partitions | 56% | 53.26% of the bank's core | `runs/bank_route_7` |
 | bank outline | 10,313.4 um2 | 151.578 x 68.040 um, met | `runs/bank_route_7` |
-| top outline | 62,170.3 um2 | 353.160 x 176.040 um, met | `runs/top_route_7` |
-| channel between partitions | at most 12 um | 10.008 um | `runs/top_route_7` |
-| SLVT share | at most 32% | 7.0% of bank cells, 11.0% of top cells | `runs/bank_route_7`, `runs/top_route_7` |
-| static IR drop | 3% a rail (bank 1%, top 2%) | bank 0.64%, top VDD 1.84%, VSS 1.80% | `runs/bank_route_7`, `runs/top_route_7` |
+| top outline | 62,170.3 um2 | 353.160 x 176.040 um, met | `runs/top_route_9b` |
+| channel between partitions | at most 12 um | 10.008 um | `runs/top_route_9b` |
+| SLVT share | at most 32% | 7.0% of bank cells, 9.5% of top cells | `runs/bank_route_7`, `runs/top_route_9b` |
+| static IR drop | 3% a rail (bank 1%, top 2%) | bank 0.64%, top VDD 1.84%, VSS 1.80% | `runs/bank_route_7`, `runs/top_route_9b` |
 | coverage, lines and branches | at least 90% | 100% at both levels | bank and top sign-off |
 | mutants caught | 85% of 30, 70% of 20 | top 28/30 and 16/20, bank 29/30 and 19/20 | bank and top sign-off |
 
 The sustained workload's power is 48.3 mW a bank (cells at workload
 activity plus its six SRAMs), from the bank's sign-off power check on its
-final netlist (`runs/bank_route_7`), and 200.7 mW for the whole
-combiner with its four banks (`runs/top_route_7`).
+final netlist (`runs/bank_route_7`), and 200.8 mW for the whole
+combiner with its four banks (`runs/top_route_9b`).
 
 ## Closed and open
 
-Closed in the seventh pass, each shown by a sign-off run:
+Closed in the ninth pass, shown by `runs/top_route_9b` and the bank's
+sign-off:
 
-* Bank setup: +6.5 ps (was -12.3 ps). The fetch register's entry, tile
-  and slot now load whenever it is empty or hands its read over, so
-  `fetch_ready` passes one gate before the enable's fan-out
-  (Specification, section Units; Design review, last paragraph).
-* Top setup into the banks' `core_rst_n`: the views are written with
-  `test_mode` at 0, and the pin's setup arc fell from 476.6 ps to -0.1 ps.
-* Slew after the repair stage's routing, at both levels: a
-  threshold-voltage stage on the final routing swaps slow drivers to SLVT
-  (116 at the top, none needed in the bank).
-* Top routing: no marker (was four at `u_bank0`'s edge), with M7 kept off
-  the strip across each bank's spine edge.
-* Top hold: +6.4 ps at FF (was -0.03 ps at SS).
-* `SIGNOFF PASS brc_bank` and `SIGNOFF PASS brc_top`, each also with
-  `--release`.
-* Flat timing across the boundary: `fetch_ready` +22.1 ps (was -11.5 ps),
-  `fetch_*` +34.2 ps (was -6.8 ps). The top's register tree now starts
-  after four delay buffers at the clock port, so the banks' registers are
-  17 to 32 ps after the top's (were 40 to 60 ps).
+* Flat timing in every session (release 1.1 missed by 6.2 ps at SS).
+* Top clock slew at every register within 60 ps at TT.
+* `SIGNOFF PASS` at both levels on the same layouts that pass flat timing.
 
-Shown in the eighth pass:
-
-* `make signoff` rebuilds the bank from an empty build folder with no hand
-  step, to the same netlist and views and `SIGNOFF PASS brc_bank`
-  (`runs/bank_route_8`).
-* The AXI input path into the AXI port's data clock gate is gone from flat
-  timing's misses (RTL change; Design review, Changes after RTL freeze).
+Closed in earlier passes: bank setup (+6.5 ps, was -12.3 ps), top setup
+into the banks' `core_rst_n`, slew after the repair stage's routing at both
+levels, top routing markers, top hold, and flat timing across the
+`fetch_*` and `fetch_ready` boundary (`runs/bank_route_7`,
+`runs/top_route_7`); the bank's rebuild from an empty folder with no hand
+step (`runs/bank_route_8`, `runs/bank_route_9`); the AXI input path into
+the AXI port's data clock gate (RTL change; Design review, Changes after
+RTL freeze).
 
 Open:
 
-* Flat timing, func SS, release 1.1: `axi_rid[0]` into the AXI port's data
-  clock gate misses by 6.2 ps, and `mc_req_*` from `u_bank0` into the
-  response root by 0.4 ps. Flat timing counts every port budget from the
-  mean of all registers, the top's sign-off from the top's own. On the
-  eighth pass's layout (HEAD's design) the AXI miss is gone, but
-  `mc_req_*` misses by 6.1 ps and the leaf inputs' hold by 15.9 ps at FF,
-  because the top's registers ended later than the banks' instead of
-  earlier. The routed top and banks land up to 20 ps apart either way from
-  the tree stage's estimate, so the means must be measured on the routed
-  layout and the top's tree moved once more. The banks' views time their
-  outputs about 10 ps early against flat timing (`runs/top_route_8a`). A
-  3% derate on the banks' arcs in the top's flow had no effect, since
-  OpenSTA does not derate a timing model's arcs (`runs/top_route_8`), and
-  was taken out again.
-* The top of `runs/top_route_8` fails sign-off's clock slew at
-  `u_axi_read_port.outstanding[31]` (88.7 ps at TT, limit 60). Release 1.1
-  does not have this miss.
-* One `make signoff` from a clean checkout has not run to its end: the
-  eighth pass's make was stopped in the top's routing, and its top was then
-  built with the bank's stages held.
-* The banks' input pins see slow edges from the top that no view limits:
-  up to 496.5 ps at `u_bank1/scan_in[1]` and 376.4 ps on `fill_data`, at
-  SS. Sign-off does not judge a macro's pins; flat timing times them.
+* One `make signoff` from a clean checkout and an empty build folder at the
+  release's commit (see Status). It takes about four hours on 10 threads.
+* The banks' input pins see slow edges from the top that no view limits
+  (in the eighth pass up to about 500 ps at `u_bank1/scan_in[1]` and
+  376.4 ps on `fill_data`, at SS; not measured on `runs/top_route_9b`).
+  Sign-off does not judge a macro's pins; flat timing times them, and
+  passes.
 * The SRAMs' clock pins come 13 to 30 ps after the bank's register mean,
   not the 60 ps ahead that the flow asks for (no tree net reaches them
   earlier), and the fetch table's entry clock gates were clocked about
@@ -139,22 +121,26 @@ Open:
 
 ## Release
 
-Release 1.1 is made from the seventh pass's databases, with the RTL and
-flow of commit 2061f98. Later commits change the AXI read port's RTL and
-the top's flow (the eighth pass), so a build of the current commit gives
-the layouts of `runs/top_route_8`, not those of the release. Its views come from `make handoff` on those
-databases, which passed every read-back check (timing views of each mode,
+Release 1.2 is made from the ninth pass's databases: the bank of
+`runs/bank_route_7` (rebuilt identically in `runs/bank_route_9`) and the
+top of `runs/top_route_9b`, with the RTL and flow of commit 19e09d6. Its
+views come from `make handoff` on those databases, which passed every read-back check (timing views of each mode,
 abstracts, streams, and the top's eight-combiner array), and
 `doc/pin_order.rst` from `make pin-order`. `signoff run --release` at each
-level, from the pass's clean clone, says:
+level, from that build's clean clone, says:
 
     SIGNOFF PASS brc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS brc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The release is not signed off as a whole: flat timing misses by 6.2 ps at
-SS, and `signoff/pending` keeps that row. Release 1.0 was made from the
-sixth pass (commit f18caae), with both levels failing `--release`.
+The top's `--release` run read the bank's `--release` run of the same
+build for its levels check. The release is signed off as a whole: flat
+timing and the own checks pass on the same databases. `signoff/pending`
+keeps one row, for the unattended make that has not run at commit
+19e09d6.
 
+Release 1.1 was made from the seventh pass (commit 2061f98), whose flat
+timing missed by 6.2 ps, and release 1.0 from the sixth pass (commit
+f18caae), with both levels failing `--release`.
 
 ## Tools
 
@@ -174,8 +160,8 @@ It runs the reference model's tests, the latency testbench, `signoff run
 --only lock,design,bench`, coverage and the mutants at both levels, the bank
 flow through global placement with its floorplan and scan check, and
 `signoff run --early` on the placed bank and on the top's synthesized
-netlist. It took 10 to 13 minutes on 15 cores in clean clones (677 s on
-commit d0c27f3).
+netlist. It took 10 to 13 minutes on 15 cores in clean clones (599 s on
+commit 19e09d6).
 
 `make signoff` builds both levels from the sources to GDS, runs the whole
 `signoff run` at each (the bank's first, which the top's levels check
@@ -187,7 +173,9 @@ runs (87 minutes on 14 threads in `runs/bank_route_5`), and the top 70
 minutes from its floorplan to GDS on 11 threads (`runs/top_route_7`),
 most of it in the two detailed routings of each level. In the eighth
 pass the bank took 2 hours from an empty folder on 10 threads
-(`runs/bank_route_8`). The bank's sign-off
+(`runs/bank_route_8`). In the ninth pass the whole `make -k -j2 signoff`
+ran from an empty folder to its end in 3 hours 58 minutes on 10 threads
+(`runs/top_route_9`). The bank's sign-off
 takes about 16 minutes and the top's about 21 on 4 to 8 jobs.
 `make handoff` then builds the
 hand-off views, and `make pin-order` writes `doc/pin_order.rst`. `make
