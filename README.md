@@ -34,9 +34,9 @@ hand step. The same make, unattended from an empty folder, ran to its end
 at commit ed41a1b, one flow change earlier (`runs/bank_route_9`,
 `runs/top_route_9`, 3 hours 58 minutes on 10 threads): the bank passed,
 the top missed setup by 3.9 ps and flat timing failed. Commit 19e09d6
-changes only the top's flow constraints and tree script, and a make at
-that commit would rebuild the same bank (it did three times), but that has
-not been run.
+changes only the top's flow constraints and tree script, so the bank's
+inputs there are those of `runs/bank_route_9`, but the make itself has not
+been run at that commit.
 
 The ninth pass closed flat timing at the top's flow, with sign-off's
 constraints unchanged:
@@ -51,7 +51,8 @@ constraints unchanged:
   uncertainty in the flow, since the banks' views time those paths about
   10 ps faster than flat timing does.
 * The response root's credit, spacing and pointer registers are clocked
-  about 20 ps later on purpose (useful skew): the multicast arbiter's paths
+  later on purpose, 28 ps on the tree stage's estimate (useful skew): the
+  multicast arbiter's paths
   from the banks' `mc_req_*` went from -11.1 ps (`runs/top_route_9a`) to
   +39.5 ps in flat timing.
 
@@ -104,7 +105,7 @@ Open:
 * One `make signoff` from a clean checkout and an empty build folder at the
   release's commit (see Status). It takes about four hours on 10 threads.
 * The banks' input pins see slow edges from the top that no view limits
-  (in the eighth pass up to about 500 ps at `u_bank1/scan_in[1]` and
+  (on an earlier pass's layout up to 496.5 ps at `u_bank1/scan_in[1]` and
   376.4 ps on `fill_data`, at SS; not measured on `runs/top_route_9b`).
   Sign-off does not judge a macro's pins; flat timing times them, and
   passes.
@@ -176,7 +177,8 @@ pass the bank took 2 hours from an empty folder on 10 threads
 (`runs/bank_route_8`). In the ninth pass the whole `make -k -j2 signoff`
 ran from an empty folder to its end in 3 hours 58 minutes on 10 threads
 (`runs/top_route_9`). The bank's sign-off
-takes about 16 minutes and the top's about 21 on 4 to 8 jobs.
+takes about 16 minutes on 4 jobs, and the top's 38 minutes on 4 jobs and
+17 on 14 (`runs/top_route_9b`), most of it in the drc and mutant checks.
 `make handoff` then builds the
 hand-off views, and `make pin-order` writes `doc/pin_order.rst`. `make
 model` runs the Murphi models (about 10 minutes). Each flow stage has a
