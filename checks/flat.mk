@@ -48,3 +48,20 @@ $(FLAT_SESSIONS): flat-timing-%:
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_DEV=$(FLAT_DEV) \
 	FLAT_THREADS=$(FLAT_THREADS) FLAT_REPORT=$(FLAT_OUT)/$*.rpt \
 	sta -no_init -no_splash -exit checks/flat/flat.tcl > $(FLAT_OUT)/$*.log 2>&1
+
+# BOUNDARY SLEW
+# A report, not a check: the slew at the banks' input pins in the assembled
+# design, at SS and FF in the functional mode (checks/flat/boundary_slew.tcl).
+.PHONY: boundary-slew boundary-slew-WC boundary-slew-BC
+boundary-slew: boundary-slew-WC boundary-slew-BC
+
+boundary-slew-WC boundary-slew-BC: boundary-slew-%:
+	@mkdir -p $(FLAT_OUT)
+	@libraries="$$(MAKEFLAGS= make --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/brc_bank/config.mk \
+	  print-$*_LIB_FILES | sed 's/^[A-Z_]*: //')"; \
+	FLAT_CORNER=$* FLAT_LIBS="$$libraries" FLAT_SDC=$(FLAT_CONSTRAINTS)/brc_top_func.sdc \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
+	FLAT_REPORT=$(FLAT_OUT)/boundary_slew_$*.rpt \
+	sta -no_init -no_splash -exit checks/flat/boundary_slew.tcl > $(FLAT_OUT)/boundary_slew_$*.log 2>&1; \
+	status=$$?; grep '^boundary slew' $(FLAT_OUT)/boundary_slew_$*.log; exit $$status
