@@ -19,6 +19,15 @@ set_load 2 [get_ports {leaf_ack_* leaf_rsp_*}]
 set_load 8 [get_ports {axi_arvalid axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst* axi_rready}]
 set_load 4 [get_ports {ring_so scan_out*}]
 
+# SLEW AT THE BANKS' PINS
+# The banks' timing views give their input pins no slew limit, so the
+# top's repairs and checks judged those pins against none: on the release
+# 1.2 layout sixteen bank inputs saw up to 475 ps at SS (make
+# boundary-slew), over the 320 ps max_transition of the bank cells behind
+# them. The design's limit is the library's own, and binds where a pin has
+# none.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]

@@ -17,6 +17,15 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# SLEW AT THE BANKS' PINS
+# The banks' timing views give their input pins no slew limit, so the
+# top's repairs and checks judged those pins against none: on the release
+# 1.2 layout sixteen bank inputs saw up to 475 ps at SS (make
+# boundary-slew), over the 320 ps max_transition of the bank cells behind
+# them. The design's limit is the library's own, and binds where a pin has
+# none.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]

@@ -224,7 +224,19 @@ proc ::after_tree {block} {
 # paths from the banks and the leaf credits gain that much, the paths among
 # the registers lose nothing, and the paths out of them lose it from their
 # 65 ps or more.
-set ::skewed_registers {u_response_root.credit* u_response_root.spacing* u_response_root.pointer*}
+#
+# The request crossbar's turn_row and output_tile registers take the same
+# skew. Their paths from the leaf stations' request registers through the
+# crossbar's arbitration are the top's longest: in top_route_10 they missed
+# by 8.0 ps in sign-off and in flat timing, where top_route_9b, placed
+# otherwise from the same floorplan, had met them by 9.1 ps. The paths that
+# these registers launch to other registers had 57.8 ps or more at SS there,
+# those into the banks' req_* pins 189 ps or more in flat timing, and hold
+# into them 50.2 ps at FF. A skew buffer takes at most
+# skew_buffer_load registers.
+set ::skewed_registers {u_response_root.credit* u_response_root.spacing* u_response_root.pointer*
+  u_request_crossbar.gen_bank*.turn_row* u_request_crossbar.gen_bank*.output_tile*}
+set ::skew_buffer_load 12
 
 proc ::skew_registers {block patterns corner} {
   set groups [dict create]
@@ -242,13 +254,25 @@ proc ::skew_registers {block patterns corner} {
     }
     dict lappend groups [[$clock_pin getNet] getName] $clock_pin
   }
+  # A net with more registers than one buffer takes is split by position
+  # into groups of nearly equal size.
+  set chunks {}
+  dict for {net_name pins} $groups {
+    set parts [expr {([llength $pins] + $::skew_buffer_load - 1) / $::skew_buffer_load}]
+    set pins [lsort -command {apply {{a b} {
+      expr {[lindex [iterm_xy $a] 0] - [lindex [iterm_xy $b] 0]}}}} $pins]
+    set size [expr {([llength $pins] + $parts - 1) / $parts}]
+    for {set first 0} {$first < [llength $pins]} {incr first $size} {
+      lappend chunks $net_name [lrange $pins $first [expr {$first + $size - 1}]]
+    }
+  }
   if {![dict size $groups]} {
     error "skew_registers: no register matches $patterns"
   }
   set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
   set count 0
   set before {}
-  dict for {net_name pins} $groups {
+  foreach {net_name pins} $chunks {
     set net [$block findNet $net_name]
     foreach pin $pins {
       lappend before $pin [clock_arrival_at $pin $corner]

@@ -51,6 +51,9 @@ export PDN_TCL = flow/scripts/top_pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+# The top skips the placement's mirroring step, which does not repeat from
+# run to run (flow/scripts/place.tcl).
+export PLACE_MIRRORING = 0
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 

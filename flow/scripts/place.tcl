@@ -32,7 +32,14 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 
 # LEGALIZATION
 detailed_placement
-optimize_mirroring
+# optimize_mirroring in the installed OpenROAD does not give the same
+# result from one run to the next: three placements of the top from one
+# floorplan database mirrored 6,828, 6,829 and 6,830 cells, and the layouts
+# that followed closed setup at +9.1, -8.0 and +0.3 ps (runs/top_route_10).
+# A level whose PLACE_MIRRORING is 0 skips it.
+if {![info exists ::env(PLACE_MIRRORING)] || $::env(PLACE_MIRRORING)} {
+  optimize_mirroring
+}
 check_placement -verbose
 global_connect
 
