@@ -299,3 +299,21 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 0
      - drc check passed
      - 2,870 um2 of top cells
+   * - `bank_route_10 <bank_route_10.rst>`_
+     - ``brc_bank``
+     - sources to GDS by make signoff from an empty folder at 859cd66; sign-off
+     - +6.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - as bank_route_7
+   * - `top_route_10 <top_route_10.rst>`_
+     - ``brc_top``
+     - make signoff from an empty folder at 859cd66; sign-off fails slack and routing; flat timing
+     - -8.0
+     - -34.6
+     - +10.1
+     - 0
+     - one short (routing check)
+     - 2,870 um2 of top cells

@@ -22,21 +22,38 @@ The design is signed off on the ninth pass's layouts, which are release
 `--release`, flat timing passes in all four sessions (functional and shift
 mode, SS and FF), and the own checks pass (scan flush, reset X and the
 layout check at both levels). The bank is that of `runs/bank_route_7`,
-rebuilt byte for byte from an empty folder in `runs/bank_route_8` and
-`runs/bank_route_9`; the top is `runs/top_route_9b`, built with the flow
+rebuilt byte for byte from an empty folder in `runs/bank_route_8`,
+`runs/bank_route_9` and `runs/bank_route_10`; the top is `runs/top_route_9b`, built with the flow
 of commit 19e09d6.
 
-One thing that the closure asks for is not yet shown: a single `make
-signoff` from a clean checkout and an empty build folder at that commit.
-`runs/top_route_9b` was built by `make top-gds` on a copy of an earlier
-build folder, with the bank's ten stage stamps held (`make -o`), which is a
-hand step. The same make, unattended from an empty folder, ran to its end
-at commit ed41a1b, one flow change earlier (`runs/bank_route_9`,
-`runs/top_route_9`, 3 hours 58 minutes on 10 threads): the bank passed,
-the top missed setup by 3.9 ps and flat timing failed. Commit 19e09d6
-changes only the top's flow constraints and tree script, so the bank's
-inputs there are those of `runs/bank_route_9`, but the make itself has not
-been run at that commit.
+Release 1.2 cannot be rebuilt by `make` from its commit. One `make
+signoff` from a clean checkout of commit 859cd66 (release 1.2's RTL,
+constraints and flow) and an empty build folder ran unattended to its end
+in 3 hours 55 minutes on 10 threads (`runs/bank_route_10`,
+`runs/top_route_10`). The bank came out identical to release 1.2's and
+passed. The top came out as another layout and failed: setup -8.0 ps at
+SS in the request crossbar, one routing short at a bank's pin edge, and
+flat timing at SS. Its floorplan database equals release 1.2's byte for
+byte; the placement's mirroring step does not repeat from run to run (three
+placements of one floorplan database mirrored 6,828, 6,829 and 6,830
+cells), and the top's setup lies within about 10 ps of zero, so each
+placement gives another result. `runs/top_route_9b` was built by `make
+top-gds` on a copy of an earlier build folder with the bank's stage stamps
+held (`make -o`), a hand step, and is one of the layouts that the flow can
+give.
+
+Commit 3588599 changes the top's flow and constraints, and is not yet
+signed off:
+
+* The top skips the mirroring step. Placed without it from one floorplan
+  database, on 4 and on 10 threads, the top's placement databases were
+  identical (`runs/top_route_10`).
+* The top's mode constraints give the design the library's 320 ps
+  max_transition, which binds at the banks' input pins (see Open).
+* The request crossbar's `turn_row` and `output_tile` registers are clocked
+  later on purpose, as the response root's are (useful skew).
+
+No layout of this commit has been routed and judged yet.
 
 The ninth pass closed flat timing at the top's flow, with sign-off's
 constraints unchanged:
@@ -102,13 +119,27 @@ RTL freeze).
 
 Open:
 
-* One `make signoff` from a clean checkout and an empty build folder at the
-  release's commit (see Status). It takes about four hours on 10 threads.
-* The banks' input pins see slow edges from the top that no view limits
-  (on an earlier pass's layout up to 496.5 ps at `u_bank1/scan_in[1]` and
-  376.4 ps on `fill_data`, at SS; not measured on `runs/top_route_9b`).
-  Sign-off does not judge a macro's pins; flat timing times them, and
-  passes.
+* One `make signoff` from a clean checkout and an empty build folder that
+  gives `SIGNOFF PASS` at both levels and passes flat timing and the own
+  checks. At release 1.2's commit the make gives another top, which
+  fails (see Status); at commit 3588599 it has not run. It takes about
+  four hours on 10 threads.
+* Slew at the banks' input pins in release 1.2: the banks' views give those
+  pins no limit, so neither the top's repairs nor its sign-off judged them.
+  `make boundary-slew` (a report, not a check) reads the assembled design
+  as flat timing does: on release 1.2's databases (`runs/top_route_9b`) 16
+  pins of cells inside the banks see more than the library's 320 ps
+  max_transition at SS, the worst 475.3 ps behind `u_bank1/scan_in[1]`
+  (driven from a buffer at the west edge, 200 um away), and 3 at FF;
+  609 of the 752 bank inputs see more than 150 ps at SS, where the bank's
+  own constraints drive its inputs from a BUFx4 with no wire. Flat timing
+  times these edges and passes, with the cells' tables read beyond their
+  last index (320 ps). A trial build of the top with the 320 ps limit in
+  its constraints left none over it (worst 254.8 ps); the limit is in
+  commit 3588599.
+* The flow's repair stage does not stop on violations that its detailed
+  routing leaves: in `runs/top_route_10` it ended with one short, which
+  sign-off's routing check then failed.
 * The SRAMs' clock pins come 13 to 30 ps after the bank's register mean,
   not the 60 ps ahead that the flow asks for (no tree net reaches them
   earlier), and the fetch table's entry clock gates were clocked about
@@ -135,9 +166,9 @@ level, from that build's clean clone, says:
 
 The top's `--release` run read the bank's `--release` run of the same
 build for its levels check. The release is signed off as a whole: flat
-timing and the own checks pass on the same databases. `signoff/pending`
-keeps one row, for the unattended make that has not run at commit
-19e09d6.
+timing and the own checks pass on the same databases. The make at the
+release's commit gives another top, which fails (see Status), and
+`signoff/pending` keeps one row for that.
 
 Release 1.1 was made from the seventh pass (commit 2061f98), whose flat
 timing missed by 6.2 ps, and release 1.0 from the sixth pass (commit
@@ -176,7 +207,8 @@ most of it in the two detailed routings of each level. In the eighth
 pass the bank took 2 hours from an empty folder on 10 threads
 (`runs/bank_route_8`). In the ninth pass the whole `make -k -j2 signoff`
 ran from an empty folder to its end in 3 hours 58 minutes on 10 threads
-(`runs/top_route_9`). The bank's sign-off
+(`runs/top_route_9`), and in the tenth in 3 hours 55 minutes
+(`runs/top_route_10`). The bank's sign-off
 takes about 16 minutes on 4 jobs, and the top's 38 minutes on 4 jobs and
 17 on 14 (`runs/top_route_9b`), most of it in the drc and mutant checks.
 `make handoff` then builds the
