@@ -317,3 +317,12 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 0
      - one short (routing check)
      - 2,870 um2 of top cells
+   * - `top_route_10b <top_route_10b.rst>`_
+     - ``brc_top``
+     - floorplan to GDS at 3588599 on held bank stages; sign-off passes; flat timing passes
+     - +6.9
+     - 0
+     - +9.0
+     - 0
+     - drc check passed
+     - 2,900 um2 of top cells

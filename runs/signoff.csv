@@ -38,16 +38,16 @@ brc_top,bench_sustained_accepts_per_cycle,0.0963
 brc_top,bench_sustained_beats_per_cycle,0.992
 brc_top,bench_sustained_from_ns,3933.6
 brc_top,bench_sustained_to_ns,6765.6
-brc_top,cell_area_um2,2869.83
+brc_top,cell_area_um2,2900.28
 brc_top,core_area_um2,61694.4
 brc_top,die_area_um2,62170.3
 brc_top,excepted_endpoints,3284
 brc_top,exceptions,14
-brc_top,hold_slack_ns,0.009712
+brc_top,hold_slack_ns,0.009031
 brc_top,max_delays_ns,0.943
 brc_top,period_ns,0.943
-brc_top,power_mw,200.763
-brc_top,setup_slack_ns,0.009132
+brc_top,power_mw,200.806
+brc_top,setup_slack_ns,0.006939
 brc_top,synth_cells,15478
 brc_top,timed_endpoints,13484
-brc_top,wire_length_um,344517
+brc_top,wire_length_um,344215

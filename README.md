@@ -42,8 +42,7 @@ top-gds` on a copy of an earlier build folder with the bank's stage stamps
 held (`make -o`), a hand step, and is one of the layouts that the flow can
 give.
 
-Commit 3588599 changes the top's flow and constraints, and is not yet
-signed off:
+Commit 3588599 changes the top's flow and constraints:
 
 * The top skips the mirroring step. Placed without it from one floorplan
   database, on 4 and on 10 threads, the top's placement databases were
@@ -53,7 +52,14 @@ signed off:
 * The request crossbar's `turn_row` and `output_tile` registers are clocked
   later on purpose, as the response root's are (useful skew).
 
-No layout of this commit has been routed and judged yet.
+Its top, built by `make top-gds` on a copy of `runs/bank_route_10`'s build
+folder with the bank's stages held (the same hand step as release 1.2's),
+is `runs/top_route_10b`: `SIGNOFF PASS brc_top` (setup +6.9 ps at SS, hold
++9.0 ps at FF, clock slew 28.2 ps, port skew 40.4 ps), flat timing passes
+in all four sessions, the top's own checks pass, and no pin inside the
+banks is over the library's slew limit. Its figures are the project's
+record (`runs/signoff.csv`). It is not a release: `--release`, the hand-off
+views and an unattended make at that commit have not run.
 
 The ninth pass closed flat timing at the top's flow, with sign-off's
 constraints unchanged:
@@ -101,6 +107,10 @@ combiner with its four banks (`runs/top_route_9b`).
 
 ## Closed and open
 
+Closed in the tenth pass, shown by `runs/top_route_10b` at commit 3588599
+(not a release): no cell inside the banks sees a slew over the library's
+limit, and the top's placement repeats across runs and thread counts.
+
 Closed in the ninth pass, shown by `runs/top_route_9b` and the bank's
 sign-off:
 
@@ -134,9 +144,9 @@ Open:
   609 of the 752 bank inputs see more than 150 ps at SS, where the bank's
   own constraints drive its inputs from a BUFx4 with no wire. Flat timing
   times these edges and passes, with the cells' tables read beyond their
-  last index (320 ps). A trial build of the top with the 320 ps limit in
-  its constraints left none over it (worst 254.8 ps); the limit is in
-  commit 3588599.
+  last index (320 ps). Commit 3588599 sets the 320 ps limit in the top's
+  constraints, and `runs/top_route_10b` has no pin over it (worst
+  244.2 ps at SS).
 * The flow's repair stage does not stop on violations that its detailed
   routing leaves: in `runs/top_route_10` it ended with one short, which
   sign-off's routing check then failed.
