@@ -593,7 +593,9 @@ the same eight survivors. After the AXI read port's change of the eighth
 pass, ``make mutants-top`` drew 28 of 30 and 16 of 20 again, with the same
 six survivors at the top (numbers 6, 11, 91, 100, 105 and 108 of its draw).
 The top's sign-off of the ninth pass (``top_route_9b``), whose RTL is that
-of the eighth, drew 28 of 30 and 16 of 20 with the same six survivors.
+of the eighth, drew 28 of 30 and 16 of 20 with the same six survivors. So
+did the top's sign-offs of the tenth pass (``top_route_10`` and
+``top_route_10b``), on the same RTL.
 
 The slot-aimed cases take the lowest free fetch slot as the one allocated,
 which the RTL does and the Interface leaves free. If that choice changed,
