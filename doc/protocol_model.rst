@@ -327,6 +327,14 @@ Times are wall clock with two threads on a shared machine
 for all five. The three-row run is the closest to the limit. The bounds of
 the fairness runs are tight, and the runs fail with bounds of 4, 7 and 5.
 
+``make model`` was run again at commit f0addf2, with the models as in the
+table, rumur v2025.02.02 and two threads, beside a ten-thread flow run on
+the same machine. All five runs gave the states and results of the table,
+in 117, 159, 34, 114 and 271 s (12 minutes for all five, compiles
+included). The three-row run then came within 29 s of the five-minute
+limit, so on a busier machine it can fail by time-out alone; a time-out
+counts as a failure.
+
 Two runs with the window chosen freely between 6 and 7 at each allocation
 were made once by hand, outside ``make model``:
 
