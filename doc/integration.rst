@@ -413,10 +413,19 @@ each SRAM as a black box.
 Open items
 ----------
 
-The combiner is signed off on the layouts of release 1.2 (``bank_route_7``
-and ``top_route_9b``): both levels pass their sign-off and flat timing
-passes in every mode and corner. ``signoff/pending`` keeps one row: the
-released top was built with the bank's flow stages held, not by one make
-from an empty folder, and integration should read that file with these
-notes. The pin order is generated from the databases of ``top_route_9b``
-and ``bank_route_7``.
+The combiner is signed off on the layouts of release 1.3, which one
+``make signoff`` from an empty build folder built with no hand step
+(``bank_route_11``, whose layout is that of ``bank_route_7``, and
+``top_route_11``, whose layout is that of ``top_route_10b``): both levels
+pass their sign-off, also with ``--release``, and flat timing passes in
+every mode and corner. ``signoff/pending`` has no row. The pin order is
+generated from the databases of ``top_route_11`` and ``bank_route_11``;
+no pin moved from release 1.2.
+
+The figures above that name ``top_route_9b`` are release 1.2's top, whose
+pins, floorplan and grid release 1.3 keeps. Release 1.3's top differs in
+its placement, its slew buffers at the banks' inputs and its skew at the
+crossbar (``top_route_10b``): setup +6.9 ps at SS, hold +9.0 ps
+at FF, port registers within 40.4 ps of the mean, static IR drop
+1.84% (VDD) and 1.80% (VSS), and in flat timing func SS setup +6.5 ps (inside the bank) and
+func FF hold +9.0 ps.

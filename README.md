@@ -8,7 +8,7 @@ asked for it. The design is ASAP7 at 943 ps (1.06 GHz) at the SS corner, in
 two levels: `brc_top` and four hardened `brc_bank` partitions around a
 spine, with 24 `fakeregfile_128x64` SRAMs.
 
-![Routed top with the four banks](runs/top_route_9b.png)
+![Routed top with the four banks, release 1.3](runs/top_route_10b.png)
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 interface seen at the ports and ring registers (`interface.rst`), the
@@ -17,49 +17,39 @@ plan, the protocol model and the design review.
 
 ## Status
 
-The design is signed off on the ninth pass's layouts, which are release
-1.2: `SIGNOFF PASS brc_bank` and `SIGNOFF PASS brc_top`, each also with
-`--release`, flat timing passes in all four sessions (functional and shift
-mode, SS and FF), and the own checks pass (scan flush, reset X and the
-layout check at both levels). The bank is that of `runs/bank_route_7`,
-rebuilt byte for byte from an empty folder in `runs/bank_route_8`,
-`runs/bank_route_9` and `runs/bank_route_10`; the top is `runs/top_route_9b`, built with the flow
-of commit 19e09d6.
+The design is signed off, and `make signoff` rebuilds it. One `make -k
+-j2 signoff NUM_CORES=10` from a clean checkout of commit f0addf2 and an
+empty build folder, with no hand step, ran to its end in 4 hours 25 minutes
+(`runs/bank_route_11`, `runs/top_route_11`): `SIGNOFF PASS brc_bank` and
+`SIGNOFF PASS brc_top`, flat timing passes in all four sessions
+(functional and shift mode, SS and FF), and the own checks pass (scan
+flush, reset X and the layout check at both levels). The flow, constraints
+and RTL of that commit are those of commit 3588599; the commits after it
+change documents and run records only.
 
-Release 1.2 cannot be rebuilt by `make` from its commit. One `make
-signoff` from a clean checkout of commit 859cd66 (release 1.2's RTL,
-constraints and flow) and an empty build folder ran unattended to its end
-in 3 hours 55 minutes on 10 threads (`runs/bank_route_10`,
-`runs/top_route_10`). The bank came out identical to release 1.2's and
-passed. The top came out as another layout and failed: setup -8.0 ps at
-SS in the request crossbar, one routing short at a bank's pin edge, and
-flat timing at SS. Its floorplan database equals release 1.2's byte for
-byte; the placement's mirroring step does not repeat from run to run (three
-placements of one floorplan database mirrored 6,828, 6,829 and 6,830
-cells), and the top's setup lies within about 10 ps of zero, so each
-placement gives another result. `runs/top_route_9b` was built by `make
-top-gds` on a copy of an earlier build folder with the bank's stage stamps
-held (`make -o`), a hand step, and is one of the layouts that the flow can
-give.
+The bank came out byte for byte as in release 1.2 (`runs/bank_route_7`,
+rebuilt identically in `runs/bank_route_8` to `runs/bank_route_11`), and
+the top as `runs/top_route_10b`, which the tenth pass had built by hand:
+every stage's database, from synthesis to the final one, is identical. The
+make's databases are release 1.3 (see Release).
 
-Commit 3588599 changes the top's flow and constraints:
+Release 1.2's top (`runs/top_route_9b`) could not be rebuilt by `make` from
+its commit: at commit 859cd66 the make gave another top, which failed
+setup by 8.0 ps, routing on one short, and flat timing at SS
+(`runs/top_route_10`). The placement's mirroring step did not repeat from
+run to run (three placements of one floorplan database mirrored 6,828,
+6,829 and 6,830 cells), and the top's setup lies within about 10 ps of
+zero, so each placement gave another result. Commit 3588599 changed the
+top's flow and constraints:
 
 * The top skips the mirroring step. Placed without it from one floorplan
   database, on 4 and on 10 threads, the top's placement databases were
-  identical (`runs/top_route_10`).
+  identical (`runs/top_route_10`), and the whole top repeated in
+  `runs/top_route_11`.
 * The top's mode constraints give the design the library's 320 ps
-  max_transition, which binds at the banks' input pins (see Open).
+  max_transition, which binds at the banks' input pins (see Closed).
 * The request crossbar's `turn_row` and `output_tile` registers are clocked
   later on purpose, as the response root's are (useful skew).
-
-Its top, built by `make top-gds` on a copy of `runs/bank_route_10`'s build
-folder with the bank's stages held (the same hand step as release 1.2's),
-is `runs/top_route_10b`: `SIGNOFF PASS brc_top` (setup +6.9 ps at SS, hold
-+9.0 ps at FF, clock slew 28.2 ps, port skew 40.4 ps), flat timing passes
-in all four sessions, the top's own checks pass, and no pin inside the
-banks is over the library's slew limit. Its figures are the project's
-record (`runs/signoff.csv`). It is not a release: `--release`, the hand-off
-views and an unattended make at that commit have not run.
 
 The ninth pass closed flat timing at the top's flow, with sign-off's
 constraints unchanged:
@@ -81,35 +71,50 @@ constraints unchanged:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, bank | 943 ps | setup +6.5 ps, hold +9.3 ps at FF | `runs/bank_route_7` |
-| core clock at SS, top | 943 ps | setup +9.1 ps, hold +9.7 ps at FF | `runs/top_route_9b` |
-| flat timing, both levels | 943 ps, hold at FF | func SS setup +6.5 ps (inside the bank), func FF hold +8.7 ps; shift SS and FF pass (hold +31.0, +10.3 ps) | `runs/top_route_9b` |
+| core clock at SS, bank | 943 ps | setup +6.5 ps, hold +9.3 ps at FF | `runs/bank_route_11` (as `runs/bank_route_7`) |
+| core clock at SS, top | 943 ps | setup +6.9 ps, hold +9.0 ps at FF | `runs/top_route_11` (as `runs/top_route_10b`) |
+| flat timing, both levels | 943 ps, hold at FF | func SS setup +6.5 ps (inside the bank), func FF hold +9.0 ps; shift SS and FF pass (hold +31.0, +10.3 ps) | `runs/top_route_11` |
 | request to accept or retry | at most 8 cycles | 6 (accept), 6 (retry) at `u_bank3` | latency testbench, `make latency`; top testbench, `test=workload` |
 | staging read to first beat | at most 7 cycles | 6 | latency testbench |
 | leaf credit to bank issue | at most 5 cycles | 3 | latency testbench |
 | peak accepts per cycle | at least 4.0 | 4.0 | top testbench, `test=workload` |
 | beats per cycle | at least 1.0 | 1.0 (0.992 sustained) | top testbench, `test=workload` |
 | bank cells | about 26,000 | 20,466 at synthesis (`FETCH_SLOTS` 24, the largest accepted) | bank sign-off, `runs/bank_route_7` |
-| top cells | about 14,000 | 15,478 at synthesis | `runs/top_route_9b` |
+| top cells | about 14,000 | 15,478 at synthesis | `runs/top_route_11` |
 | utilization in partitions | 56% | 53.26% of the bank's core | `runs/bank_route_7` |
 | bank outline | 10,313.4 um2 | 151.578 x 68.040 um, met | `runs/bank_route_7` |
-| top outline | 62,170.3 um2 | 353.160 x 176.040 um, met | `runs/top_route_9b` |
-| channel between partitions | at most 12 um | 10.008 um | `runs/top_route_9b` |
-| SLVT share | at most 32% | 7.0% of bank cells, 9.5% of top cells | `runs/bank_route_7`, `runs/top_route_9b` |
-| static IR drop | 3% a rail (bank 1%, top 2%) | bank 0.64%, top VDD 1.84%, VSS 1.80% | `runs/bank_route_7`, `runs/top_route_9b` |
+| top outline | 62,170.3 um2 | 353.160 x 176.040 um, met | `runs/top_route_11` |
+| channel between partitions | at most 12 um | 10.008 um | `runs/top_route_11` |
+| SLVT share | at most 32% | 7.0% of bank cells, 8.5% of top cells | `runs/bank_route_11`, `runs/top_route_11` |
+| static IR drop | 3% a rail (bank 1%, top 2%) | bank 0.64%, top VDD 1.84%, VSS 1.80% | `runs/bank_route_11`, `runs/top_route_11` |
 | coverage, lines and branches | at least 90% | 100% at both levels | bank and top sign-off |
 | mutants caught | 85% of 30, 70% of 20 | top 28/30 and 16/20, bank 29/30 and 19/20 | bank and top sign-off |
 
 The sustained workload's power is 48.3 mW a bank (cells at workload
 activity plus its six SRAMs), from the bank's sign-off power check on its
-final netlist (`runs/bank_route_7`), and 200.8 mW for the whole
-combiner with its four banks (`runs/top_route_9b`).
+final netlist (`runs/bank_route_11`, as `runs/bank_route_7`), and 200.8 mW for the whole
+combiner with its four banks (`runs/top_route_11`).
 
 ## Closed and open
 
+Closed in the eleventh pass, shown by `runs/bank_route_11` and
+`runs/top_route_11` at commit f0addf2: one `make signoff` from a clean
+checkout and an empty build folder, with no hand step, gives `SIGNOFF PASS`
+at both levels, passes flat timing in every session and passes the own
+checks. `signoff/pending` has no row left.
+
 Closed in the tenth pass, shown by `runs/top_route_10b` at commit 3588599
-(not a release): no cell inside the banks sees a slew over the library's
-limit, and the top's placement repeats across runs and thread counts.
+and again by `runs/top_route_11`: no cell inside the banks sees a slew over
+the library's limit, and the top's placement repeats across runs and
+thread counts. The banks' views give their input pins no limit, so neither
+level's sign-off judges those pins; `make boundary-slew` (a report, not a
+check) reads the assembled design as flat timing does. On release 1.2's
+databases (`runs/top_route_9b`) 16 pins of cells inside the banks saw more
+than the library's 320 ps max_transition at SS, the worst 475.3 ps behind
+`u_bank1/scan_in[1]`, and 3 at FF, and flat timing timed those edges with
+the cells' tables read beyond their last index. Commit 3588599 sets the
+320 ps limit in the top's constraints; release 1.3 has no pin over it
+(worst 244.2 ps at SS).
 
 Closed in the ninth pass, shown by `runs/top_route_9b` and the bank's
 sign-off:
@@ -129,24 +134,6 @@ RTL freeze).
 
 Open:
 
-* One `make signoff` from a clean checkout and an empty build folder that
-  gives `SIGNOFF PASS` at both levels and passes flat timing and the own
-  checks. At release 1.2's commit the make gives another top, which
-  fails (see Status); at commit 3588599 it has not run. It takes about
-  four hours on 10 threads.
-* Slew at the banks' input pins in release 1.2: the banks' views give those
-  pins no limit, so neither the top's repairs nor its sign-off judged them.
-  `make boundary-slew` (a report, not a check) reads the assembled design
-  as flat timing does: on release 1.2's databases (`runs/top_route_9b`) 16
-  pins of cells inside the banks see more than the library's 320 ps
-  max_transition at SS, the worst 475.3 ps behind `u_bank1/scan_in[1]`
-  (driven from a buffer at the west edge, 200 um away), and 3 at FF;
-  609 of the 752 bank inputs see more than 150 ps at SS, where the bank's
-  own constraints drive its inputs from a BUFx4 with no wire. Flat timing
-  times these edges and passes, with the cells' tables read beyond their
-  last index (320 ps). Commit 3588599 sets the 320 ps limit in the top's
-  constraints, and `runs/top_route_10b` has no pin over it (worst
-  244.2 ps at SS).
 * The flow's repair stage does not stop on violations that its detailed
   routing leaves: in `runs/top_route_10` it ended with one short, which
   sign-off's routing check then failed.
@@ -155,6 +142,20 @@ Open:
   earlier), and the fetch table's entry clock gates were clocked about
   140 ps ahead of the mean on the sixth pass's final layout, so the tag
   reads into their enables are among the bank's tightest paths.
+* The top's setup margin is small: +6.9 ps at SS in sign-off, and the
+  flow's worst path (`axi_rid[4]` into `u_axi_read_port.outstanding[11]`,
+  -0.5 ps with the flow's margins) runs through hold buffers that the 25 ps
+  input hold margin added, into a register clocked 42 ps before the top's
+  mean. A change anywhere ahead of the top's placement can move the verdict.
+* The bank's placement still runs the mirroring step that did not repeat
+  at the top. The bank's placement has come out identical in all five of
+  its builds, but nothing guarantees that.
+* The threshold-voltage stage left one slew of 318.1 ps at SS at
+  `place3298/A` in the top, over the flow's 304 ps and under the library's
+  320 ps; sign-off's electrical check passes.
+* The protocol model's three-row run took 271 s of its 300 s limit beside
+  a flow run (Protocol model, Results); on a busier machine it can fail by
+  time-out alone.
 * Fairness (Design review RF-2 and RF-3): a row retried as issued while it
   also loses the crossbar, and a holder that presents every cycle, can
   keep a row from its bank; the Interface says so, and `make
@@ -163,26 +164,28 @@ Open:
 
 ## Release
 
-Release 1.2 is made from the ninth pass's databases: the bank of
-`runs/bank_route_7` (rebuilt identically in `runs/bank_route_9`) and the
-top of `runs/top_route_9b`, with the RTL and flow of commit 19e09d6. Its
-views come from `make handoff` on those databases, which passed every read-back check (timing views of each mode,
+Release 1.3 is made from the databases of the unattended make at commit
+f0addf2 (`runs/bank_route_11`, `runs/top_route_11`): the bank of
+`runs/bank_route_7` and the top of `runs/top_route_10b`, each rebuilt from
+the sources with no hand step. Its views come from `make handoff` on that
+build, which passed every read-back check (timing views of each mode,
 abstracts, streams, and the top's eight-combiner array), and
-`doc/pin_order.rst` from `make pin-order`. `signoff run --release` at each
-level, from that build's clean clone, says:
+`doc/pin_order.rst` from `make pin-order` (no pin moved from release 1.2).
+`signoff run --release` at each level, in that build's clean clone, says:
 
     SIGNOFF PASS brc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS brc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's `--release` run read the bank's `--release` run of the same
-build for its levels check. The release is signed off as a whole: flat
-timing and the own checks pass on the same databases. The make at the
-release's commit gives another top, which fails (see Status), and
-`signoff/pending` keeps one row for that.
+The top's `--release` run read the make's bank sign-off, which judged the
+same bank stream, for its levels check. The release is signed off as a
+whole: flat timing and the own checks pass on the same databases, in the
+same make.
 
-Release 1.1 was made from the seventh pass (commit 2061f98), whose flat
-timing missed by 6.2 ps, and release 1.0 from the sixth pass (commit
-f18caae), with both levels failing `--release`.
+Release 1.2 was made from the ninth pass (commit 19e09d6, bank of
+`runs/bank_route_7`, top of `runs/top_route_9b`); its top could not be
+rebuilt by `make` (see Status). Release 1.1 was made from the seventh pass
+(commit 2061f98), whose flat timing missed by 6.2 ps, and release 1.0 from
+the sixth pass (commit f18caae), with both levels failing `--release`.
 
 ## Tools
 
@@ -217,12 +220,14 @@ most of it in the two detailed routings of each level. In the eighth
 pass the bank took 2 hours from an empty folder on 10 threads
 (`runs/bank_route_8`). In the ninth pass the whole `make -k -j2 signoff`
 ran from an empty folder to its end in 3 hours 58 minutes on 10 threads
-(`runs/top_route_9`), and in the tenth in 3 hours 55 minutes
-(`runs/top_route_10`). The bank's sign-off
+(`runs/top_route_9`), in the tenth in 3 hours 55 minutes
+(`runs/top_route_10`), and in the eleventh in 4 hours 25 minutes
+(`runs/top_route_11`), beside the sign-offs with `--release`. The bank's sign-off
 takes about 16 minutes on 4 jobs, and the top's 38 minutes on 4 jobs and
 17 on 14 (`runs/top_route_9b`), most of it in the drc and mutant checks.
 `make handoff` then builds the
 hand-off views, and `make pin-order` writes `doc/pin_order.rst`. `make
-model` runs the Murphi models (about 10 minutes). Each flow stage has a
+model` runs the Murphi models (12 minutes with two threads beside a flow
+run, Protocol model, Results). Each flow stage has a
 target (`make bank-cts`, `make top-route` and so on) and is rerun when the
 content of its inputs changes.
