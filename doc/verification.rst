@@ -595,7 +595,10 @@ six survivors at the top (numbers 6, 11, 91, 100, 105 and 108 of its draw).
 The top's sign-off of the ninth pass (``top_route_9b``), whose RTL is that
 of the eighth, drew 28 of 30 and 16 of 20 with the same six survivors. So
 did the top's sign-offs of the tenth pass (``top_route_10`` and
-``top_route_10b``), on the same RTL.
+``top_route_10b``), on the same RTL. In the eleventh pass's make
+(``bank_route_11``, ``top_route_11``), on the same RTL, the top drew the
+same counts and six survivors, and the bank 29 of 30 and 19 of 20 with the
+two bank survivors listed above (numbers 12 and 91 of its draw).
 
 The slot-aimed cases take the lowest free fetch slot as the one allocated,
 which the RTL does and the Interface leaves free. If that choice changed,
