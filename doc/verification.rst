@@ -689,7 +689,8 @@ sign-off configurations (``signoff/brc_top_eco.toml``,
    * - ``test=hold_rules``
      - RF-1's lag for an activation and for a passing, the three outcomes
        of a passed hold, the kept set and slot (``reserve_case``), RV-1's
-       case (``issued_hold_case``) and a core reset in mid-hold
+       case (``issued_hold_case``), a core reset in mid-hold, and every row
+       but row 0 as the holder of every bank (``holder_sweep_case``)
      - fails (20 errors)
 
 The fairness bounds come from ``tests/cases/bench_limits_eco.hex``, which
@@ -752,9 +753,20 @@ through all 24 while the hold is active, with an allocation of another set
 accepted at two free slots and one held at the last), ``reserve_case`` on
 every bank, and ``hold_tile_case`` (another row allocates while the hold is
 active, and the holder's tile still wins over the pointer). The draw on the
-current sources leaves only release 1.3's survivors: bank 29 of 30 and 19
-of 20 (numbers 12 and 92), top 28 of 30 and 18 of 20 (numbers 6, 11, 92
+patch's first revision left only release 1.3's survivors: bank 29 of 30 and
+19 of 20 (numbers 12 and 92), top 28 of 30 and 18 of 20 (numbers 6, 11, 92
 and 101).
+
+The patch's second revision (Specification, section Fairness ECO: the hold
+tile's enable from registers, and the crossbar's ``hold_present``) passes
+the same 12 runs with the same figures. Its first draw in the top left one
+new survivor, number 5: bit 13 of ``request & hold_onehot`` inverted in bank
+2's ``hold_hit``, which matters only while row 13 holds bank 2, and no case
+had a holder other than rows 9 and 11. ``holder_sweep_case`` in
+``test=hold_rules`` now makes every row but row 0 the holder of every bank
+in turn, against the next row, which the pointer alone would favour, and
+catches it. The draw on the current sources again leaves only release 1.3's
+survivors: bank numbers 12 and 92, top numbers 6, 11, 92 and 101.
 
 Checks on the layout
 --------------------

@@ -128,13 +128,19 @@ diff -ruN a/rtl/bank/brc_lookup.sv b/rtl/bank/brc_lookup.sv
        end else if (refused_full && (!hold_recorded || (is_hold_row && !hold_active))) begin
          hold_recorded <= 1'b1;
          hold_active <= refusals_next == REFUSAL_BITS'(HOLD_REFUSALS);
-@@ -432,6 +473,13 @@
+@@ -432,6 +473,19 @@
      end
    end
  
-+  // The tile needs no reset, since it is read only while the hold is active.
++  // The tile is read only while the hold is active, so it needs no reset.
++  // It takes the tile of every decision that could activate the hold: any
++  // row's with no hold recorded, and the holding row's while the hold is
++  // recorded but not active. The hold becomes active only at such a
++  // decision, so that decision's tile is the tile of the refusal that
++  // activated it, and no decision loads the tile while the hold is active.
++  // The load enable depends on registers alone and not on the decision.
 +  always_ff @(posedge clk) begin
-+    if (request_valid && !hold_passes && refused_full && (!hold_recorded || (is_hold_row && !hold_active))) begin
++    if (request_valid && !hold_active && (!hold_recorded || is_hold_row)) begin
 +      hold_tile <= request_tile;
 +    end
 +  end
@@ -161,7 +167,16 @@ diff -ruN a/rtl/common/brc_eco_point.sv b/rtl/common/brc_eco_point.sv
 diff -ruN a/rtl/top/brc_request_crossbar.sv b/rtl/top/brc_request_crossbar.sv
 --- a/rtl/top/brc_request_crossbar.sv
 +++ b/rtl/top/brc_request_crossbar.sv
-@@ -61,6 +61,35 @@
+@@ -10,6 +10,8 @@
+   input  logic [ROWS-1:0]                       row_valid,
+   input  logic [ROWS-1:0][TILE_BITS-1:0]        row_tile,
+   input  logic [ROWS-1:0][SLICE_BITS-1:0]       row_slice,
++  input  logic [ROWS-1:0]                       row_valid_next,   // what row_valid and row_tile take at the next edge
++  input  logic [ROWS-1:0][TILE_BITS-1:0]        row_tile_next,
+   output logic [ROWS-1:0]                       row_ack_valid,
+   output logic [ROWS-1:0]                       row_ack_retry,
+ 
+@@ -61,6 +63,62 @@
      hold_row <= ack_hold_row;
    end
  
@@ -194,14 +209,40 @@ diff -ruN a/rtl/top/brc_request_crossbar.sv b/rtl/top/brc_request_crossbar.sv
 +    end
 +  end
 +
++  // HOLDER PRESENTING THE HOLD'S TILE
++  // hold_present[b] says that the row holding bank b presents the hold's tile
++  // to bank b in this cycle. It is registered from the values that the rows'
++  // requests, the hold's row and the hold's tile take at this cycle's edge,
++  // so that the arbiter reads a register and not a compare of 30 bits behind
++  // a 16-way select. Each row's next tile is compared with each bank's next
++  // hold tile, beside the row's request, and only the 16 results per bank
++  // are selected by the hold's row. It needs no reset, since it is read only
++  // with hold_valid.
++  logic [BANKS-1:0] hold_present;
++
++  for (genvar b = 0; b < BANKS; b++) begin : gen_hold_present
++    logic [BANK_TILE_BITS-1:0] hold_tile_next;
++    logic [ROWS-1:0]           presents_next;     // row presents the next hold tile to bank b
++
++    assign hold_tile_next = (ack_hold_valid[b] & ~hold_valid[b]) ? decided_tile[b] : hold_tile[b];
++
++    for (genvar r = 0; r < ROWS; r++) begin : gen_row_match
++      assign presents_next[r] = row_valid_next[r] & (row_tile_next[r][1:0] == 2'(b)) &
++                                (row_tile_next[r][TILE_BITS-1:2] == hold_tile_next);
++    end
++
++    always_ff @(posedge clk) begin
++      hold_present[b] <= presents_next[ack_hold_row[b]];
++    end
++  end
++
    // BANK BITS
    for (genvar r = 0; r < ROWS; r++) begin : gen_row
      assign row_bank[r] = row_tile[r][1:0];
-@@ -76,6 +105,11 @@
+@@ -76,6 +134,10 @@
      logic [ROWS-1:0]           round_robin;
      logic [ROWS-1:0]           hold_onehot;
      logic                      hold_hit;
-+    logic                      hold_tile_match;
 +    logic                      hold_contest;
 +    logic                      hold_yield;
 +    logic                      hold_rule;
@@ -209,7 +250,7 @@ diff -ruN a/rtl/top/brc_request_crossbar.sv b/rtl/top/brc_request_crossbar.sv
      logic [ROWS-1:0]           lost;
      logic                      turn_valid;
      logic [ROW_BITS-1:0]       turn_row;
-@@ -103,11 +137,35 @@
+@@ -103,11 +165,36 @@
      assign upper_request = request & from_pointer;
      assign round_robin = (upper_request != '0) ? first_one(upper_request) : first_one(request);
  
@@ -221,14 +262,15 @@ diff -ruN a/rtl/top/brc_request_crossbar.sv b/rtl/top/brc_request_crossbar.sv
 +    // The arbiter below is that of the frozen design with hold_in_force in
 +    // place of hold_valid. hold_in_force passes an ECO point, so the change
 +    // to the routed design moves the arbiter's loads of hold_valid onto it.
++    // The arbiter reads hold_in_force only together with the holder's
++    // request, so hold_in_force leaves out the rows' inequality: where the
++    // turn is the holder's own row, the turn's winner is the holder too.
      assign hold_onehot = ROWS'(1) << hold_row[b];
 -    assign hold_hit = hold_valid[b] & ((request & hold_onehot) != '0);
-+    assign hold_tile_match = row_bank_tile[hold_row[b]] == hold_tile[b];
      assign turn_onehot = ROWS'(1) << turn_row;
      assign turn_hit = turn_valid & ((request & turn_onehot) != '0);
-+    assign hold_contest = hold_valid[b] & hold_tile_match & ((request & hold_onehot) != '0) & turn_hit &
-+                          (turn_row != hold_row[b]);
-+    assign hold_rule = hold_valid[b] & hold_tile_match & ~(hold_contest & hold_yield);
++    assign hold_contest = hold_valid[b] & hold_present[b] & turn_hit & (turn_row != hold_row[b]);
++    assign hold_rule = hold_valid[b] & hold_present[b] & ~(hold_yield & turn_hit);
 +
 +    brc_eco_point u_hold_point (
 +      .in  (hold_rule),
@@ -247,3 +289,33 @@ diff -ruN a/rtl/top/brc_request_crossbar.sv b/rtl/top/brc_request_crossbar.sv
  
      always_comb begin
        if (hold_hit) begin
+diff -ruN a/rtl/top/brc_top.sv b/rtl/top/brc_top.sv
+--- a/rtl/top/brc_top.sv
++++ b/rtl/top/brc_top.sv
+@@ -90,6 +90,17 @@
+   logic [GROUPS-1:0][TILE_BITS-1:0]  branch_tile;
+   logic [GROUPS-1:0][4*SLICE_BITS-1:0] branch_slices;
+ 
++  // NEXT REQUESTS
++  // What each leaf station's request register takes at the coming edge, for
++  // the crossbar, which registers its hold's match one cycle ahead.
++  logic [ROWS-1:0]                   row_valid_next;
++  logic [ROWS-1:0][TILE_BITS-1:0]    row_tile_next;
++
++  for (genvar r = 0; r < ROWS; r++) begin : gen_next
++    assign row_valid_next[r] = core_reset_n & leaf_req_valid[r];
++    assign row_tile_next[r] = leaf_req_valid[r] ? leaf_req_tile[TILE_BITS*r +: TILE_BITS] : row_tile[r];
++  end
++
+   for (genvar r = 0; r < ROWS; r++) begin : gen_leaf
+     brc_leaf_station u_leaf_station (
+       .clk            (core_clk),
+@@ -179,6 +190,8 @@
+     .row_valid      (row_valid),
+     .row_tile       (row_tile),
+     .row_slice      (row_slice),
++    .row_valid_next (row_valid_next),
++    .row_tile_next  (row_tile_next),
+     .row_ack_valid  (row_ack_valid),
+     .row_ack_retry  (row_ack_retry),
+     .req_valid      (req_valid),
