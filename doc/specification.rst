@@ -433,9 +433,14 @@ In the bank, ``brc_lookup`` changes as follows:
 
 * A retry for cause issued (the row is not already waiting on the entry)
   counts as a refusal, for the waiting rows and for the hold's count.
-* A register ``hold_tile`` takes the tile of each refusal that the hold
-  counts, so it holds the tile of the activating refusal while the hold is
-  active. It has no reset, since it is read only with the hold active.
+* A register ``hold_tile`` takes the tile of every decision that could
+  activate the hold (any row's while no hold is recorded, the holding
+  row's while the hold is recorded and not active), so it holds the tile
+  of the activating refusal while the hold is active. Its load enable
+  depends on registers alone. It has no reset, since it is read only with
+  the hold active. (The patch's first revision loaded it on the counted
+  refusals only; that enable came at the end of the decision and drove 61
+  loads, and missed setup by 947.8 ps in runs/bank_eco_3.)
 * ``held`` asks for the set of the hold's tile or fewer than two free
   fetch slots (``spare_slot``), and lets the holder's request for the
   hold's tile through. The set compare works on the request register and
@@ -451,13 +456,26 @@ In the top, ``brc_request_crossbar`` changes as follows:
   ``decided_tile``), which puts it beside the bank's answer to that
   request. When ``ack_hold_valid`` rises, the delayed tile is loaded into
   ``hold_tile`` through a clock gate of its own.
+* A register per bank, ``hold_present``, says that the holding row
+  presents the hold's tile to that bank. It is loaded from the values that
+  the rows' request registers, ``hold_row`` and ``hold_tile`` take at the
+  same edge: ``brc_top`` gives the crossbar each leaf station's next
+  request (``row_valid_next``, ``row_tile_next``), and the hold's row is
+  selected by ``ack_hold_row``. The arbiter thereby reads a register, not a
+  30-bit compare behind a 16-way select by ``hold_row`` (the patch's first
+  revision, whose select bit drove 492 loads and missed setup by 4 ns at
+  placement in the top's ECO trial).
 * ``hold_in_force`` replaces ``hold_valid`` in the arbiter. It is the hold,
   with the holder presenting the hold's tile, unless the holder won the
-  last meeting with a presenting row that has the turn. One register per
-  bank (``hold_yield``) toggles at every such meeting.
-* The arbiter behind ``hold_in_force`` is the frozen one. The net carries
-  a keep attribute, so that the ECO can re-drive the arbiter's loads of
-  ``hold_valid`` from it instead of replacing the arbiter.
+  last meeting with a presenting row that has the turn and that row
+  presents now. One register per bank (``hold_yield``) toggles at every
+  such meeting. The arbiter reads ``hold_in_force`` only with the holder's
+  request, and where the turn is the holder's own row the turn's winner is
+  the holder, so the rows' inequality is left out of ``hold_in_force``.
+* The arbiter behind ``hold_in_force`` is the frozen one. The net passes
+  an ECO point (``brc_eco_point``, below), so that the ECO can re-drive the
+  arbiter's loads of ``hold_valid`` from it instead of replacing the
+  arbiter.
 
 The fixed latencies do not change, since neither change adds a stage to
 the request or answer path.
@@ -476,13 +494,24 @@ stage of make:
   the synthesis, and only then are the edits written as a Tcl script of
   netlist commands that find every object by name. The script is committed
   beside the points, and make regenerates it and stops if it differs.
+  New registers take the synthesis's names, so that sign-off pairs them
+  with the synthesis's and the RTL's registers.
 * ``flow/scripts/eco_route.tcl`` reads the frozen routed database, applies
-  the edits, places each new cell at the mean of the cells that it connects
-  to, legalizes with every frozen cell locked, hangs each new register on
-  the nearest leaf of the register tree, and routes incrementally: the
-  global router reroutes only the nets whose pins changed, and the detailed
-  router routes the nets without wires and then repairs violations. It
-  stops with an error when any violation is left. Timing repair follows on
-  the ECO's own cells and nets, and the base flow's threshold-voltage,
-  final and stream steps finish the level in ``build/eco``.
+  the edits, places each new cell where the squared length of its nets is
+  least (the weighted mean of the pins that it shares nets with, new
+  cells' included, round after round), legalizes with every frozen cell
+  locked, and hangs each new register on the nearest leaf of the register
+  tree. The touched nets lose their wires, a full global route gives the
+  guides, and the detailed router routes the nets without wires and then
+  repairs violations. It stops with an error when any violation is left,
+  and writes the routed database.
+* ``flow/scripts/eco_extract.tcl`` extracts that routing, and
+  ``flow/scripts/eco_repair.tcl`` repairs slew, capacitance, setup and hold
+  on the extracted parasitics (nets that the repair changes are estimated
+  from placement), with no setup margin, so that only missing paths are
+  changed. The cells that it adds or resizes are legalized with every
+  other cell locked, their nets and the nets whose pins changed lose their
+  wires, and the level is routed again under the same rule. The base
+  flow's threshold-voltage, final and stream steps finish the level in
+  ``build/eco``.
 

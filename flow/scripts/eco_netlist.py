@@ -1339,6 +1339,7 @@ class Eco:
         self.patched = patched
         self.sweep = sweep
         self.prefix = prefix
+        self.register_names = {}
         self.library = library
         self.inverter = inverter
         outputs = library[inverter].functions
@@ -1399,6 +1400,7 @@ class Eco:
                     connections[pin] = output
                     self.new_net[self.patched.root(net)] = output
             self.registers.append((new_name, cell_type, connections))
+            self.register_names[new_name] = name
             for pin, net in pins.items():
                 if base_pin(pin) in cell.clocks or (cell.scan and pin in SCAN_PINS):
                     self.clock_pins.append((new_name, pin, self.patched.root(net)))
@@ -1650,6 +1652,26 @@ def write_tcl(path, eco, removed_cells, removed_nets, command):
         lines.append("# LOGIC LEFT WITHOUT LOADS")
         lines += [f"eco_remove_cell {tcl_word(name)}" for name, _ in removed_cells]
         lines += [f"eco_remove_net {tcl_word(net)}" for net in removed_nets]
+        lines.append("")
+    if eco.registers:
+        # The new registers are made under plain names, which the edits use,
+        # and take the patched synthesis's names last, so that sign-off pairs
+        # each with its register in the synthesis and in the RTL. The database
+        # keeps a bus index's brackets escaped, as it does for a name read
+        # from Verilog.
+        lines += [
+            "# REGISTER NAMES",
+            "proc eco_rename {name new} {",
+            "  set inst [[ord::get_db_block] findInst $name]",
+            "  if {$inst eq \"NULL\" || [[ord::get_db_block] findInst $new] ne \"NULL\" || ![$inst rename $new]} {",
+            "    error \"cannot rename $name to $new\"",
+            "  }",
+            "}",
+            "",
+        ]
+        for name, _, _ in eco.registers:
+            stored = re.sub(r"([\[\]])", r"\\\1", eco.register_names[name])
+            lines.append(f"eco_rename {tcl_word(name)} {{{stored}}}")
         lines.append("")
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
