@@ -59,11 +59,16 @@ ci: test coverage mutants-top mutants-bank early-bank eco-ci
 # signoff-bank then gives that verdict. With -k all checks run despite a
 # failure.
 
-.PHONY: signoff signoff-bank signoff-top own-checks bank-run
+.PHONY: signoff signoff-1.3 signoff-bank signoff-top own-checks bank-run
 
 BANK_EXIT := $(BUILD)/signoff/brc_bank.exit
 
-signoff: signoff-bank signoff-top own-checks
+# make signoff builds release 1.3, applies the fairness ECO to both levels
+# (eco/Makefile.eco) and signs off both releases; signoff-1.3 is release
+# 1.3's part alone.
+signoff: signoff-1.3 signoff-eco
+
+signoff-1.3: signoff-bank signoff-top own-checks
 
 bank-run: bank-gds bank-views
 	mkdir -p $(BUILD)/signoff

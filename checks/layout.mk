@@ -9,6 +9,8 @@ LAYOUT_TOP_SPEF ?= $(BUILD)/brc_top/6_final.spef
 LAYOUT_BANK_SDC ?= constraints/brc_bank_func.sdc constraints/brc_bank_shift.sdc
 LAYOUT_TOP_SDC ?= constraints/brc_top_func.sdc constraints/brc_top_shift.sdc
 LAYOUT_OUT ?= $(BUILD)/checks_layout
+# Views of the bank under the top
+LAYOUT_TOP_VIEWS ?= $(FLOW_BUILD)/brc_bank
 LAYOUT_THREADS ?= 2
 
 # Set LAYOUT_DEV=1 for a database from before routing, with its SPEF
@@ -32,4 +34,4 @@ layout-bank:
 	$(call layout_check,brc_bank,$(LAYOUT_BANK_ODB),$(LAYOUT_BANK_SPEF),$(LAYOUT_BANK_SDC))
 
 layout-top:
-	$(call layout_check,brc_top,$(LAYOUT_TOP_ODB),$(LAYOUT_TOP_SPEF),$(LAYOUT_TOP_SDC),TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(BANK_VIEWS)/brc_bank_TC.lib')
+	$(call layout_check,brc_top,$(LAYOUT_TOP_ODB),$(LAYOUT_TOP_SPEF),$(LAYOUT_TOP_SDC),BANK_VIEWS=$(LAYOUT_TOP_VIEWS) TC_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(BANK_VIEWS)/brc_bank_TC.lib')

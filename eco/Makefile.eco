@@ -119,16 +119,23 @@ $(ECO_BANK)/eco_netlist.tcl: $(ECO_BANK)/netlist.stamp | $(BANK)/6_final.odb $(E
 	$(call eco_netlist,brc_bank,$(BANK))
 
 $(ECO_BANK)/route.stamp: $(ECO_BANK)/netlist.stamp FORCE
-	@$(call stamp,$@,$< flow/brc_bank/backend.tcl flow/scripts/eco_route.tcl flow/scripts/clock_pins.tcl flow/scripts/layers.tcl)
+	@$(call stamp,$@,$< flow/brc_bank/backend.tcl flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl flow/scripts/clock_pins.tcl flow/scripts/layers.tcl)
 
-$(ECO_BANK)/vt.stamp: $(ECO_BANK)/route.stamp FORCE
+$(ECO_BANK)/repair.stamp: $(ECO_BANK)/route.stamp FORCE
+	@$(call stamp,$@,$< flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl)
+
+$(ECO_BANK)/vt.stamp: $(ECO_BANK)/repair.stamp FORCE
 	@$(call stamp,$@,$< flow/scripts/vt_eco.tcl)
 
 $(ECO_BANK)/final.stamp: $(ECO_BANK)/vt.stamp FORCE
 	@$(call stamp,$@,$< flow/scripts/final.tcl)
 
-$(ECO_BANK)/5_3_eco.odb: $(ECO_BANK)/route.stamp | $(ECO_BANK)/eco_netlist.tcl
-	$(call eco_stage,brc_bank,ECO_START=$(BANK)/6_final.odb ECO_NETLIST=$(ECO_BANK)/eco_netlist.tcl,eco_route.tcl,5_3_eco)
+$(ECO_BANK)/5_3_eco_routed.odb: $(ECO_BANK)/route.stamp | $(ECO_BANK)/eco_netlist.tcl
+	$(call eco_stage,brc_bank,ECO_START=$(BANK)/6_final.odb ECO_NETLIST=$(ECO_BANK)/eco_netlist.tcl,eco_route.tcl,5_3_eco_route)
+
+$(ECO_BANK)/5_3_eco.odb: $(ECO_BANK)/repair.stamp | $(ECO_BANK)/5_3_eco_routed.odb
+	$(call eco_stage,brc_bank,,eco_extract.tcl,5_3_eco_extract)
+	$(call eco_stage,brc_bank,,eco_repair.tcl,5_3_eco_repair)
 
 $(ECO_BANK)/5_4_vt.tcl: $(ECO_BANK)/vt.stamp | $(ECO_BANK)/5_3_eco.odb
 	$(call eco_stage,brc_bank,,vt_eco.tcl,5_4_vt)
@@ -155,16 +162,23 @@ $(ECO_TOP)/eco_netlist.tcl: $(ECO_TOP)/netlist.stamp | $(TOP)/6_final.odb $(ECO_
 	$(call eco_netlist,brc_top,$(TOP),$(BANK)/brc_bank_WC.lib)
 
 $(ECO_TOP)/route.stamp: $(ECO_TOP)/netlist.stamp $(ECO_BANK_VIEWS) FORCE
-	@$(call stamp,$@,$< $(ECO_BANK_VIEWS) flow/brc_top/backend.tcl flow/scripts/eco_route.tcl flow/scripts/clock_pins.tcl flow/scripts/layers.tcl)
+	@$(call stamp,$@,$< $(ECO_BANK_VIEWS) flow/brc_top/backend.tcl flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl flow/scripts/clock_pins.tcl flow/scripts/layers.tcl)
 
-$(ECO_TOP)/vt.stamp: $(ECO_TOP)/route.stamp FORCE
+$(ECO_TOP)/repair.stamp: $(ECO_TOP)/route.stamp FORCE
+	@$(call stamp,$@,$< flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl)
+
+$(ECO_TOP)/vt.stamp: $(ECO_TOP)/repair.stamp FORCE
 	@$(call stamp,$@,$< flow/scripts/vt_eco.tcl)
 
 $(ECO_TOP)/final.stamp: $(ECO_TOP)/vt.stamp FORCE
 	@$(call stamp,$@,$< flow/scripts/final.tcl)
 
-$(ECO_TOP)/5_3_eco.odb: $(ECO_TOP)/route.stamp | $(ECO_TOP)/eco_netlist.tcl
-	$(call eco_top_stage,ECO_START=$(TOP)/6_final.odb ECO_NETLIST=$(ECO_TOP)/eco_netlist.tcl,eco_route.tcl,5_3_eco)
+$(ECO_TOP)/5_3_eco_routed.odb: $(ECO_TOP)/route.stamp | $(ECO_TOP)/eco_netlist.tcl
+	$(call eco_top_stage,ECO_START=$(TOP)/6_final.odb ECO_NETLIST=$(ECO_TOP)/eco_netlist.tcl,eco_route.tcl,5_3_eco_route)
+
+$(ECO_TOP)/5_3_eco.odb: $(ECO_TOP)/repair.stamp | $(ECO_TOP)/5_3_eco_routed.odb
+	$(call eco_top_stage,,eco_extract.tcl,5_3_eco_extract)
+	$(call eco_top_stage,,eco_repair.tcl,5_3_eco_repair)
 
 $(ECO_TOP)/5_4_vt.tcl: $(ECO_TOP)/vt.stamp | $(ECO_TOP)/5_3_eco.odb
 	$(call eco_top_stage,,vt_eco.tcl,5_4_vt)
@@ -178,3 +192,39 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_BANK)/6_final.gds
 # The final stage writes the netlist beside the database.
 $(BANK)/6_final.v: $(BANK)/6_final.odb ;
 $(TOP)/6_final.v: $(TOP)/6_final.odb ;
+
+# SIGN-OFF OF RELEASE 1.4
+# As for release 1.3: the top's run reads the bank's whatever its verdict,
+# so it waits for the bank's run to end, and signoff-bank-eco then gives that
+# verdict. The own checks read the ECO'd layouts in a make of their own, with
+# their outputs under checks_eco.
+.PHONY: signoff-eco signoff-bank-eco signoff-top-eco eco-bank-run eco-own-checks
+
+ECO_BANK_EXIT := $(BUILD)/signoff/brc_bank_eco.exit
+ECO_CHECKS := $(BUILD)/checks_eco
+
+signoff-eco: signoff-bank-eco signoff-top-eco eco-own-checks
+
+eco-bank-run: eco-bank eco-bank-views | eco-sources
+	mkdir -p $(BUILD)/signoff
+	status=0; signoff run signoff/brc_bank_eco.toml -j $(JOBS) || status=$$?; echo $$status > $(ECO_BANK_EXIT)
+
+signoff-bank-eco: eco-bank-run
+	@status=$$(cat $(ECO_BANK_EXIT)); echo "brc_bank_eco sign-off exit status $$status"; test "$$status" = 0
+
+signoff-top-eco: eco-top eco-bank-run | eco-sources
+	signoff run signoff/brc_top_eco.toml -j $(JOBS)
+
+eco-own-checks: | eco-bank eco-top
+	$(MAKE) --no-print-directory -k scan-flush-bank scan-flush-top reset-x-bank reset-x-top layout-bank layout-top flat-timing \
+	  BANK_NETLIST=$(ECO_BANK)/6_final.v TOP_NETLIST=$(ECO_TOP)/6_final.v \
+	  SCAN_OUT=$(ECO_CHECKS)/scan RESET_OUT=$(ECO_CHECKS)/reset \
+	  LAYOUT_BANK_ODB=$(ECO_BANK)/6_final.odb LAYOUT_BANK_SPEF=$(ECO_BANK)/6_final.spef \
+	  LAYOUT_TOP_ODB=$(ECO_TOP)/6_final.odb LAYOUT_TOP_SPEF=$(ECO_TOP)/6_final.spef \
+	  LAYOUT_TOP_VIEWS=$(ECO_BANK) LAYOUT_OUT=$(ECO_CHECKS)/layout \
+	  FLAT_TOP_NETLIST=$(ECO_TOP)/6_final.v FLAT_BANK_NETLIST=$(ECO_BANK)/6_final.v \
+	  FLAT_TOP_SPEF=$(ECO_TOP)/6_final.spef FLAT_BANK_SPEF=$(ECO_BANK)/6_final.spef FLAT_OUT=$(ECO_CHECKS)/flat
+
+# The final stage writes the netlist and the parasitics beside the database.
+$(ECO_BANK)/6_final.v $(ECO_BANK)/6_final.spef: $(ECO_BANK)/6_final.odb ;
+$(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef: $(ECO_TOP)/6_final.odb ;

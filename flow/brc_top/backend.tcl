@@ -395,3 +395,9 @@ proc ::net_source_arrival {net corner} {
 # which does it itself, ahead of the skew at the response root, and then
 # unsets the setting.
 set ::late_leaves {core_clk 25 150}
+
+# FAIRNESS ECO
+# The ECO's new cells are spread to this density by the global placer
+# (flow/scripts/eco_route.tcl), since at their nets' least length they
+# crowd the crossbar.
+set ::eco_spread_density 0.70
