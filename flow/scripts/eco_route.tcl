@@ -319,9 +319,11 @@ write_db $::env(BUILD_DIR)/5_3_eco_routed.odb
 # Timing repair follows in its own stage (flow/scripts/eco_repair.tcl), on
 # this routing's extracted parasitics, and writes the ECO's figures; these
 # are the routing's alone. A failure here must not fail the stage, since
-# make would then delete the routed database (runs/bank_eco_5 lost 42
-# minutes of routing so, to an error whose source was not found), so it is
-# printed with its trace instead.
+# make would then delete the routed database, so it is printed with its
+# trace instead. (OpenROAD reads a script as it runs it: runs/bank_eco_5
+# and bank_eco_6 lost their routed databases when this file was edited
+# while they ran, and the rest of the new file was read at the old
+# offset.)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 if {[catch {eco_figures $block $frozen $frozen_wires $moved $::env(REPORTS_DIR)/5_3_eco_route_rerouted.rpt} message]} {
