@@ -401,3 +401,7 @@ set ::late_leaves {core_clk 25 150}
 # (flow/scripts/eco_route.tcl), since at their nets' least length they
 # crowd the crossbar.
 set ::eco_spread_density 0.70
+# Its global route of the touched nets ends after 10 congestion iterations,
+# with what overflow is left, for the detailed router: with the default
+# iterations it had not ended after 20 minutes (runs/top_eco_trial_5).
+set ::eco_grt_args {-congestion_iterations 10 -allow_congestion}

@@ -297,7 +297,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco route: [clear_wires $block [dict keys $touched]] nets lose their wires"
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+# The global router leaves nets with wires out and does not count their
+# wires against capacity (runs/top_eco_trial_5), so its overflow counts the
+# touched nets alone. A level's backend may set eco_grt_args to bound its
+# congestion iterations and pass what is left to the detailed router.
+set grt_args {}
+if {[info exists ::eco_grt_args]} {
+  set grt_args $::eco_grt_args
+}
+global_route -verbose {*}$grt_args -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
 # ECO_STOP=grt ends a trial here, with the global route written for its
 # picture and congestion map.
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "grt"} {
