@@ -35,9 +35,20 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # GRT-0703 (no routing segment at a pin). The changed nets are found below
 # instead, lose their wires, and a full global route gives the guides.
 set before_repair [placement_state $block]
+# Each net's pins, as instance and pin names, so that a net whose pins the
+# repair changed is found even where no cell on it changed or moved: the
+# setup repair swaps the pins of like inputs, which left wires ending on
+# the other pin and stopped the second routing with DRT-0206 (runs/bank_eco_7).
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
 set pins_before [dict create]
 foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
+  dict set pins_before [$net getName] [net_pins $net]
 }
 repair_unheld repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -80,11 +91,12 @@ if {![llength $changed]} {
       }
     }
   }
-  # A net that a removed buffer joined to another keeps its cells where
-  # they were, so nets are also taken by their count of pins.
+  # A net that a removed buffer joined to another, or whose pins were
+  # swapped, keeps its cells where they were, so nets are also taken by
+  # their pins.
   foreach net [$block getNets] {
     set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
       lappend again $name
     }
   }
