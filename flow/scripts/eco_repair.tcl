@@ -17,9 +17,10 @@ source $::env(BUILD_DIR)/5_3_eco_frozen.tcl
 # The repair reads the parasitics that flow/scripts/eco_extract.tcl wrote
 # from this routing, so that it sees the ECO's real wires and the frozen
 # layout as sign-off does. Nets that the repair makes or changes are
-# estimated from placement. Only paths that miss are repaired (no setup
-# margin), so the frozen layout's paths, which met timing in release 1.3,
-# are changed only where the ECO's cells reach them.
+# estimated from placement. Setup is repaired to a margin of 10 ps: with
+# none, the bank's repair ended at +0.3 ps on its estimates and the final
+# routing read -3.3 ps (runs/bank_eco_7). The margin reaches frozen paths
+# within 10 ps of missing as well (release 1.3 met setup by 6.5 ps).
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(BUILD_DIR)/5_3_eco_routed.spef
 }
@@ -51,9 +52,9 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 repair_unheld repair_design -slew_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 puts "eco repair: after the repair, on estimates for the changed nets"
 report_worst_slack -max -digits 1
 report_tns -digits 1
