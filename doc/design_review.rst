@@ -391,3 +391,12 @@ request and one cycle later a tile that it already waits on, is a case of
 the same run, and RF-1's lag now has directed cases in ``test=hold_rules``.
 The ECO'd layouts are not built yet, so release 1.3, with RF-2 and RF-3
 open, is the signed-off release (README).
+
+The patch's second revision (Specification, section Fairness ECO) changes
+how two signals are built, not the rules: the bank's ``hold_tile`` loads on
+every decision that could activate the hold, and the crossbar's
+``hold_present`` registers one cycle ahead whether the holder presents the
+hold's tile. Both give the same outcome for every request, which the ECO's
+bench checks in all 12 runs against its predictor of the Interface's
+rules, with ``holder_sweep_case`` added. The revision was not put to a
+further reading.

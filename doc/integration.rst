@@ -426,7 +426,13 @@ review, which ``signoff/pending`` lists. Release 1.4, a functional ECO on
 release 1.3's databases, fixes them (Interface, section Fairness, which
 also states what release 1.3 does). It changes no port, pin, pin shape,
 pin order or outline at either level, so the bank's abstract and the top's
-pins stay as they are. Its layouts are not signed off yet (README).
+pins stay as they are. Its layouts are not signed off yet (README). On
+the ECO'd bank of ``bank_eco_7``, sign-off's frozen check finds the ports,
+pin shapes, pin order and outline of release 1.3, and its power at the
+workload is 48.4 mW (48.3 mW in release 1.3). What an integrator will see
+change is the bank's and the top's timing views, which the ECO's stages
+write again, and the register count (30 hold-tile registers in each bank,
+368 in the top's crossbar, none of them on a scan chain).
 
 The figures above that name ``top_route_9b`` are release 1.2's top, whose
 pins, floorplan and grid release 1.3 keeps. Release 1.3's top differs in

@@ -380,3 +380,93 @@ overflow, and area is standard-cell and SRAM area over the core.
      - not read
      - 0
      - 54% (design area 5,469 um2, final stage)
+   * - `bank_eco_4 <bank_eco_4.rst>`_
+     - ``brc_bank``
+     - fairness ECO, second revision (586 cells added, 217 removed); stopped in routing to rename the new registers
+     - not read
+     - not read
+     - not read
+     - not read
+     - 3,868 after the first pass
+     - not measured
+   * - `bank_eco_5 <bank_eco_5.rst>`_
+     - ``brc_bank``
+     - second revision with renamed registers; routed with no violation in 42 min, then lost: the script was edited while it ran, and make deleted the routed database
+     - -56.8 (routing stage, no parasitics; not traced)
+     - not read
+     - -33.5 (same)
+     - not read
+     - 0
+     - not measured
+   * - `bank_eco_6 <bank_eco_6.rst>`_
+     - ``brc_bank``
+     - as bank_eco_5, routed with no violation in 42 min; lost again to an edit of the running script
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not measured
+   * - `bank_eco_7 <bank_eco_7.rst>`_
+     - ``brc_bank``
+     - second revision: routed, repaired on extracted parasitics, routed again and streamed; SIGNOFF FAIL on setup (-3.3 ps) and one undecided equiv register; frozen check and goals pass
+     - -3.3
+     - -3.5
+     - +9.6
+     - not read
+     - 0 (drc check passed)
+     - 54% (design area 5,479 um2)
+   * - `bank_eco_8 <bank_eco_8.rst>`_
+     - ``brc_bank``
+     - bank_eco_7's routing, repaired to a 10 ps setup margin, routed again and streamed; slack passes, SIGNOFF FAIL on equiv alone (1,268 undecided registers of the unchanged staging buffer)
+     - +4.2
+     - 0
+     - +9.3
+     - not read
+     - 0 (drc check passed)
+     - 54% (design area 5,482 um2)
+   * - `top_eco_trial_2 <top_eco_trial_2.rst>`_
+     - ``brc_top``
+     - first revision, least-length placement; the global router stopped with GRT-0228; the hold-tile select drives 492 loads
+     - -4,065.7 (placement estimates)
+     - -1,014,771.8
+     - -257.3
+     - not reached
+     - not routed
+     - 73% design utilization
+   * - `top_eco_trial_3 <top_eco_trial_3.rst>`_
+     - ``brc_top``
+     - draft of the second revision, select of the rows' next tiles; placed only, global route stopped after 20 min
+     - -4,260.2 (placement estimates)
+     - not read
+     - not read
+     - not reached
+     - not routed
+     - not measured
+   * - `top_eco_trial_4 <top_eco_trial_4.rst>`_
+     - ``brc_top``
+     - second revision, per-row compares (4,506 cells added); placed only, at the least length
+     - -819.4 (placement estimates)
+     - -70,310.6
+     - -222.9
+     - not reached
+     - not routed
+     - 73% design utilization
+   * - `top_eco_trial_5 <top_eco_trial_5.rst>`_
+     - ``brc_top``
+     - second revision spread to 0.70 by the global placer; the new nets alone route globally with 93,126 um and an overflow of 59 after 10 iterations
+     - -724.5 (placement estimates)
+     - -79,646.2
+     - -202.7
+     - 59 (new nets only)
+     - not routed
+     - 73% design utilization
+   * - `top_eco_trial_6 <top_eco_trial_6.rst>`_
+     - ``brc_top``
+     - second revision, spread, routed with the frozen wires; stopped in the router's second pass
+     - not timed
+     - not timed
+     - not timed
+     - 199 (touched nets only, 10 iterations)
+     - 27,152 after the first pass, 25,227 at half of the second
+     - not measured

@@ -36,20 +36,52 @@ Release 1.4 is under way as a functional ECO on release 1.3's databases
 RF-2 and RF-3 (Interface, section Fairness). Its RTL and testbench patches
 are in `eco/fairness`, and its sign-off configurations
 (`signoff/brc_bank_eco.toml`, `signoff/brc_top_eco.toml`) pass lock, design,
-bench and mutants on the patched sources in CI. The netlist edits are
-generated and proved at both levels (bank 487 cells added and 156 removed,
-top 3,850 added and 4 removed), and `make eco-bank` runs the bank's
-place-and-route stage on release 1.3's routed bank. Its second run routed
-the bank's edits with no violation in 59 minutes, and its timing repair
-then stopped the stage (`runs/bank_eco_2`; the first run, on larger edits,
-is `runs/bank_eco_1`). The third, without the repair, reached GDS with
-ports, pins, pin order and outline unchanged (sign-off's frozen check
-passes) and fails setup by 947.8 ps at the new hold-tile registers, whose
-enable is unbuffered (`runs/bank_eco_3`). The top's edits congest the crossbar's routing
-(`runs/top_eco_trial_1`), and `make eco-top` stops at its netlist step,
-since no top edits are committed yet. `make signoff` does not yet run the
-ECO. Release 1.3, with RF-2 and RF-3 open, stays the signed-off release,
-and `signoff/pending` lists the two misses.
+bench and mutants on the patched sources in CI. `make signoff` now runs
+release 1.3's part (`make signoff-1.3`, unchanged) and the ECO's
+(`make signoff-eco`: both levels' ECO stages, `signoff run` on the ECO
+configurations, the bank's first, and the own checks on the ECO'd layouts
+under `build/checks_eco`); it has not been run whole at these commits.
+
+* The patch's first revision reached GDS in the bank without timing repair
+  and failed setup by 947.8 ps at the hold-tile registers' 61-load enable
+  (`runs/bank_eco_3`); in the top its hold-tile select missed by 4 ns at
+  placement (`runs/top_eco_trial_2`). The second revision takes the bank's
+  enable and the crossbar's hold match from registers, with the same rules
+  and bench figures: bank edits of 586 cells added and 217 removed, top
+  edits of 4,506 added and 4 removed.
+* The ECO stage now places new cells at their nets' least length, spreads
+  the top's, routes only the touched nets, and repairs timing on the
+  routing's extracted parasitics in a stage of its own before routing the
+  changes again (`flow/scripts/eco_repair.tcl`; on the first revision's
+  routing the repair took the estimate from -989.7 to -9.7 ps).
+* The bank's second revision routed with no violation in 42 minutes twice
+  (`runs/bank_eco_5`, `runs/bank_eco_6`), and both databases were lost,
+  since the stage's script was edited while the runs read it.
+  From a worktree that no edit touches, `runs/bank_eco_7` routed, repaired
+  on the extracted parasitics (-594.1 ps before, +0.3 ps after on its
+  estimates), routed the repair with no violation and streamed the bank.
+  `signoff run signoff/brc_bank_eco.toml` passes 27 checks, the frozen
+  check (ports, pins, pin order, outline) and the ECO's targets among them
+  (645 cells added, 222 removed, 20 resized, 4 moved, 3,621 nets
+  rerouted), and fails two: setup by 3.3 ps at SS, on a path from a tag
+  SRAM through the new `allocate` into a fetch-table clock gate, and equiv,
+  with one register of the staging buffer, which the ECO does not change,
+  undecided at the solver's conflict limit. The rtl check against the
+  patched RTL passes. `runs/bank_eco_8` repaired the same routing to a
+  10 ps setup margin (commit 47425df): setup +4.2 ps, hold +9.3 ps, and
+  28 checks pass, slack among them; equiv fails alone, now with 1,268
+  registers of the staging buffer undecided, whose cells the margin's
+  repair resized. Its figures are the bank's rows of `runs/signoff.csv`,
+  and its files are the build's `build/eco/brc_bank`.
+* The top's edits congest the crossbar: the global router, which does not
+  count the frozen wires, routes the new nets with an overflow of 59 to 199
+  (`runs/top_eco_trial_5`), and the detailed router, which meets the
+  frozen wires, had 27,152 violations after its first pass and 25,227 at
+  half of its second when it was stopped (`runs/top_eco_trial_6`). `make
+  eco-top` would build on the ECO'd bank's views; no top ECO layout exists.
+
+Release 1.3, with RF-2 and RF-3 open, stays the signed-off release, and
+`signoff/pending` lists the two misses.
 
 The bank came out byte for byte as in release 1.2 (`runs/bank_route_7`,
 rebuilt identically in `runs/bank_route_8` to `runs/bank_route_11`), and
@@ -120,6 +152,29 @@ final netlist (`runs/bank_route_11`, as `runs/bank_route_7`), and 200.8 mW for t
 combiner with its four banks (`runs/top_route_11`).
 
 ## Closed and open
+
+Closed in the thirteenth pass (commits 7db5183 to 47425df): the ECO'd
+bank's timing (the register-only enable and the repair stage take it from
+-947.8 ps to +4.2 ps of setup and +9.3 ps of hold, `runs/bank_eco_8`), the
+electrical, slack, rtl and goals checks on the ECO'd bank, and the top's
+hold-tile select (registered one cycle ahead). Open for release 1.4, in this order:
+
+* the bank's equiv check: on `runs/bank_eco_8`, which meets setup, 1,268
+  registers of the staging buffer's error correction, which the ECO does
+  not change, are undecided (1 on `runs/bank_eco_7`): the patched
+  synthesis maps that logic otherwise than release 1.3's netlist, the
+  repair resized it further, and `patience` does not raise the solver's
+  conflict limit;
+* the top's routing: the new nets meet the frozen wires at the crossbar
+  (`runs/top_eco_trial_6`); their 93 to 158 mm of global-route wire must
+  shrink, or the crossbar's region be rerouted whole;
+* the new registers are plain flops on no scan chain (30 in the bank, 368
+  in the top), so the own scan flush check fails on the ECO'd bank
+  (`runs/bank_eco_7`; reset X and the layout check pass): the ECO stage
+  must swap them to scan flops and stitch them into the chains;
+* `make signoff` with the ECO has not been run whole, nor `make handoff`
+  or `make pin-order` on ECO'd databases; `signoff/pending` still lists
+  the two fairness misses.
 
 Closed in the twelfth pass, on the fairness ECO's patched sources only
 (commits 3977cc8 to 339d7ea): RF-2 and RF-3 (the ECO's bench passes
