@@ -26,7 +26,8 @@ empty build folder, with no hand step, ran to its end in 4 hours 25 minutes
 flush, reset X and the layout check at both levels). The flow, constraints
 and RTL of that commit are those of commit 3588599. The commits after it
 add the fairness ECO's files and leave the RTL, testbench, constraints and
-the base flow's stages as they are: `make eco-bank` on the eleventh pass's
+the base flow's stages as they are (the own checks' makefiles now take
+their output folders as variables, with the same defaults): `make eco-bank` on the eleventh pass's
 build found every content stamp of release 1.3's stages unchanged and
 rebuilt none of them. A full rebuild from an empty folder was not run at
 these commits.
@@ -71,8 +72,7 @@ under `build/checks_eco`); it has not been run whole at these commits.
   10 ps setup margin (commit 47425df): setup +4.2 ps, hold +9.3 ps, and
   28 checks pass, slack among them; equiv fails alone, now with 1,268
   registers of the staging buffer undecided, whose cells the margin's
-  repair resized. Its figures are the bank's rows of `runs/signoff.csv`,
-  and its files are the build's `build/eco/brc_bank`.
+  repair resized. Its figures are the bank's rows of `runs/signoff.csv`.
 * The top's edits congest the crossbar: the global router, which does not
   count the frozen wires, routes the new nets with an overflow of 59 to 199
   (`runs/top_eco_trial_5`), and the detailed router, which meets the
