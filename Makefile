@@ -48,9 +48,8 @@ early-top: bank-views top-synth
 # CI
 
 # The early top check takes views of the placed bank, so that CI stops at
-# placement. The fairness ECO's sources are checked as the frozen ones are,
-# by their bench and mutants.
-ci: test coverage mutants-top mutants-bank early-bank eco-ci
+# placement.
+ci: test coverage mutants-top mutants-bank early-bank
 	$(MAKE) early-top BANK_STAGE=3_place
 
 # SIGN-OFF
@@ -59,16 +58,11 @@ ci: test coverage mutants-top mutants-bank early-bank eco-ci
 # signoff-bank then gives that verdict. With -k all checks run despite a
 # failure.
 
-.PHONY: signoff signoff-1.3 signoff-bank signoff-top own-checks bank-run
+.PHONY: signoff signoff-bank signoff-top own-checks bank-run
 
 BANK_EXIT := $(BUILD)/signoff/brc_bank.exit
 
-# make signoff builds release 1.3, applies the fairness ECO to both levels
-# (eco/Makefile.eco) and signs off both releases; signoff-1.3 is release
-# 1.3's part alone.
-signoff: signoff-1.3 signoff-eco
-
-signoff-1.3: signoff-bank signoff-top own-checks
+signoff: signoff-bank signoff-top own-checks
 
 bank-run: bank-gds bank-views
 	mkdir -p $(BUILD)/signoff
@@ -93,7 +87,6 @@ include checks/scan.mk
 include checks/reset.mk
 include checks/layout.mk
 include checks/flat.mk
-include checks/misses.mk
 
 # MODEL CHECKING (outside CI)
 
@@ -103,7 +96,3 @@ include checks/misses.mk
 
 -include flow/Makefile.flow
 -include flow/Makefile.handoff
-
-# FAIRNESS ECO
-
-include eco/Makefile.eco

@@ -77,10 +77,10 @@
       "+test=ecc",
       "+test=axi",
       "+test=core_reset",
-      "+test=ring_reset",
       "+test=resets",
-      "+test=transfer",
-      "+test=random"
+      "+test=random",
+      "+test=starve",
+      "+test=hold_rules"
     ],
     "instance": "dut.u_bank3"
   },

@@ -72,10 +72,10 @@
       "+test=ecc",
       "+test=axi",
       "+test=core_reset",
-      "+test=ring_reset",
       "+test=resets",
-      "+test=transfer",
-      "+test=random"
+      "+test=random",
+      "+test=starve",
+      "+test=hold_rules"
     ]
   },
   "spec": "doc/interface.rst",

@@ -26,12 +26,13 @@ module brc_top_tb;
   localparam int ROUND = 7;              // a retried request is presented again at the earliest
   localparam int ROTATION = ROWS * ROUND;
   localparam int HOLD_REFUSALS = 4;      // refusals that make a recorded hold active
+  localparam int DECIDE = 3;             // presentation to the bank's decision
 
   localparam int MOST_ERRORS = 20;
 
   // LIMITS FROM THE REFERENCE MODEL
   int limits [0:7];
-  int fairness_record_cycles;     // from the free that ends a hold to the next hold's activation
+  int hold_record_cycles;         // from a free to the next activation after a pass, rows in step
   int sustained_slack_accepts;    // accepts that full tables can hold at a window start
   int fairness_bound_cycles;      // the fairness bound with a slot freed every 16 cycles
 
@@ -245,11 +246,36 @@ module brc_top_tb;
   } rise_t;
 
   typedef struct {
+    logic [31:0] tile;
+    int          presented;
+    int          first_beat;
+  } live_entry_t;
+
+  typedef struct {
     int          first;          // cycles in which the core may take the new window
     int          last;
     logic [7:0]  old_window;
     logic [7:0]  new_window;
   } window_change_t;
+
+  typedef struct packed {
+    logic [3:0]  row;
+    logic [2:0]  count;          // 0 none, 1 to 3 recorded, 4 active
+    logic [31:0] tile;           // the hold's tile, while active
+  } hold_t;
+
+  typedef struct packed {
+    logic [15:0]     waiting;    // rows waiting for the turn
+    logic [3:0]      pointer;
+    logic            turn_valid;
+    logic [3:0]      turn;
+    logic [3:0]      last;       // row that last had the turn
+    logic [2:0]      reading;    // reading of the turn rules (see crossbar_next)
+    logic            yield;      // the next contest goes to the row with the turn
+    logic [15:0]     refused;    // rows waiting at the bank
+    hold_t           hold;       // after the bank's latest decision
+    hold_t [3:0]     history;    // after the four decisions before it, oldest last
+  } crossbar_state_t;
 
   // RUN STATE
   string test_name = "workload";
@@ -261,7 +287,7 @@ module brc_top_tb;
   bit    trace = 1'b0;
   bit    started = 1'b0;
   bit    finished = 1'b0;
-  int    fairness_per_row = 8;
+  int    fairness_per_row = 16;
   int    rst_history [64];
   int    reset_lag = 2;           // cycles from the reset pin to the logic: 2, or 0 in test mode
   bit    core_rst_rising = 1'b0;  // the core reset pin rises in the next cycle
@@ -330,13 +356,13 @@ module brc_top_tb;
 
   // ENTRIES AND THEIR READS
   allocation_t    allocations [BANKS][$];   // entries whose read has not been seen yet
+  live_entry_t    live_entries [BANKS][$];  // certain allocations until their multicast starts
   int             allocated_at [logic [31:0]];
   rise_t          rises [$];                // reads on AR, judged once their requests are answered
   window_change_t window_changes [BANKS][$];
 
   // ARBITRATION
-  longint crossbar_states [BANKS][$];
-  int     crossbar_accepted_at [BANKS][ROWS];
+  crossbar_state_t crossbar_states [BANKS][$];
   int     crossbar_overflows = 0;
   bit     crossbar_enable = 1'b0;     // follow the crossbar of every bank in this phase
   int     row_count = ROWS;       // loop bounds that Verilator does not unroll
@@ -459,17 +485,23 @@ module brc_top_tb;
     return NONE;
   endfunction
 
-  // Latest presentation that accepts a request first presented in cycle first, with
-  // every row presenting in step (see Fairness bound in the verification notes), or
-  // NONE while the frees that the bound needs have not been seen.
-  function automatic int fairness_latest(input int bank, input int first);
-    int released;
-    int last;
-    released = free_seen_after(bank, first + ROTATION, ROWS - 1);
-    if (released == NONE) return NONE;
-    last = free_seen_after(bank, released + fairness_record_cycles, ROWS);
-    if (last == NONE) return NONE;
-    return last + ROUND;
+  // Latest presentation that accepts a request first presented in cycle first, or NONE
+  // while the frees that the bound needs have not been seen. A row reaches its bank
+  // within two turns of every row and waits for at most 16 holds. Each of them takes
+  // the first free seen after it settled, and the next settles one record time after
+  // that free, because a passed hold is active only at its row's next refusal.
+  function automatic int recorded_latest(input int first, input int rows, input bit in_step);
+    int turns;
+    int settled;
+    int free;
+    turns = in_step ? rows * ROUND : ROUND + 2 + rows * ROUND;
+    settled = first + 2 + 2 * rows * ROUND + (HOLD_REFUSALS - 1) * turns;
+    for (int index = 0; index < rows; index++) begin
+      free = free_seen_after(0, settled + DECIDE, 1);
+      if (free == NONE) return NONE;
+      settled = free + hold_record_cycles - ROTATION + turns;
+    end
+    return settled - turns;
   endfunction
 
   function automatic void take_answer(input int row, input presented_t item, input bit retry);
@@ -491,6 +523,7 @@ module brc_top_tb;
 
     log_outcome(row, item, ACCEPT);
     accepts_total = accepts_total + 1;
+    if (allocation_only(tile, item.cycle)) live_entries[bank_of(tile)].push_back('{tile: tile, presented: item.cycle, first_beat: NONE});
     note_acceptance(tile, item.cycle);
     if (row_waits_on(row, tile, item.cycle)) begin
       fail($sformatf("row %0d accepted for tile %h in cycle %0d while it already waits on that tile", row, tile, item.cycle));
@@ -526,13 +559,19 @@ module brc_top_tb;
     end
   endfunction
 
-  // The crossbar of each bank is followed as a set of possible states, because the
-  // Interface leaves the pointer and the last turn after reset open, and two of its
-  // turn rules can be read two ways (see crossbar_next). Each state is packed as:
-  //   [15:0] rows waiting at the bank, [31:16] rows retried by the bank since their
-  //   last acceptance (candidates for the fairness hold), [35:32] pointer,
-  //   [36] turn valid, [40:37] turn row, [44:41] row that last had the turn,
-  //   [47:45] reading of the turn rules (see crossbar_next).
+  // The crossbar and the fairness hold of each bank are followed as a set of possible
+  // states. The pointer, the last turn and the yield bit are unknown when the bench
+  // starts to follow a bank in mid-run, two of the turn rules can be read two ways
+  // (see crossbar_next), and the port does not tell a retry for cause waiting from a
+  // refusal near the end of a multicast. A bank must only be taken up in mid-run
+  // after a drain, because the hold and the rows waiting at the bank are then empty.
+  localparam int HOLD_ACTIVE = 4;
+  localparam int PASSED_COUNT = 3;
+
+  localparam int WAIT_NO = 0;
+  localparam int WAIT_YES = 1;
+  localparam int WAIT_MAYBE = 2;
+
   function automatic int next_after(input int row, input logic [15:0] rows);
     for (int step = 1; step <= row_count; step++) begin
       if (rows[(row + step) % ROWS]) return (row + step) % ROWS;
@@ -540,120 +579,153 @@ module brc_top_tb;
     return -1;
   endfunction
 
-  function automatic longint crossbar_pack(input logic [15:0] waiting, input logic [15:0] refused, input int pointer,
-                                           input bit turn_valid, input int turn, input int last, input int reading);
-    longint state;
-    state = 0;
-    state[15:0] = waiting;
-    state[31:16] = refused;
-    state[35:32] = 4'(pointer);
-    state[36] = turn_valid;
-    state[40:37] = 4'(turn);
-    state[44:41] = 4'(last);
-    state[47:45] = 3'(reading);
-    return state;
-  endfunction
-
-  function automatic void crossbar_restart(input int bank);
+  function automatic void crossbar_restart(input int bank, input bit from_reset);
+    crossbar_state_t state;
     crossbar_states[bank].delete();
-    for (int index = 0; index < 8 * row_count * row_count; index++) begin
-      crossbar_states[bank].push_back(crossbar_pack('0, '0, index % ROWS, 1'b0, 0, (index / ROWS) % ROWS, index / (ROWS * ROWS)));
+    state = '0;
+    for (int index = 0; index < 16 * row_count * row_count; index++) begin
+      if (from_reset && index % (ROWS * ROWS) != 0) continue;
+      if (from_reset && index >= 8 * ROWS * ROWS) continue;
+      state.pointer = 4'(index % ROWS);
+      state.last = 4'((index / ROWS) % ROWS);
+      state.reading = 3'((index / (ROWS * ROWS)) % 8);
+      state.yield = index >= 8 * ROWS * ROWS;
+      crossbar_states[bank].push_back(state);
     end
-    for (int row = 0; row < row_count; row++) crossbar_accepted_at[bank][row] = NONE;
   endfunction
 
   // Reading bit 0: a row with no turn takes it from the rows waiting after this
   // cycle's arbitration (1) or from those waiting during it (0). Bit 2, with bit 0
   // at 0: this cycle's winner is left out. Bit 1: the turn passes from its winner to
   // the rows waiting after this cycle's arbitration (0) or before it (1).
-  function automatic longint crossbar_next(input longint state, input logic [15:0] asked, input int winner, input bit retried);
-    logic [15:0] waiting;
-    logic [15:0] refused;
+  function automatic void crossbar_next(inout crossbar_state_t state, input logic [15:0] asked, input int winner);
     logic [15:0] after;
     logic [15:0] source;
-    int pointer;
-    bit turn_valid;
-    int turn;
-    int last;
-    int reading;
     int next;
 
-    waiting = state[15:0];
-    refused = state[31:16];
-    pointer = int'(state[35:32]);
-    turn_valid = state[36];
-    turn = int'(state[40:37]);
-    last = int'(state[44:41]);
-    reading = int'(state[47:45]);
-
-    after = waiting;
+    after = state.waiting;
     if (asked != 0) begin
-      after = (waiting | asked) & ~(16'd1 << winner);
-      pointer = (winner + 1) % ROWS;
-      if (retried) refused[winner] = 1'b1;
-      else refused[winner] = 1'b0;
+      after = (state.waiting | asked) & ~(16'd1 << winner);
+      state.pointer = 4'((winner + 1) % ROWS);
     end
 
-    if (turn_valid && asked != 0 && winner == turn) begin
-      source = reading[1] ? (waiting & ~(16'd1 << turn)) : after;
-      next = next_after(turn, source);
+    if (state.turn_valid && asked != 0 && winner == int'(state.turn)) begin
+      source = state.reading[1] ? (state.waiting & ~(16'd1 << state.turn)) : after;
+      next = next_after(int'(state.turn), source);
       if (next >= 0) begin
-        turn = next;
-        last = next;
+        state.turn = 4'(next);
+        state.last = 4'(next);
       end else begin
-        turn_valid = 1'b0;
-        last = turn;
+        state.turn_valid = 1'b0;
+        state.last = state.turn;
       end
-    end else if (!turn_valid) begin
-      if (reading[0]) source = after;
-      else if (reading[2] && asked != 0) source = waiting & ~(16'd1 << winner);
-      else source = waiting;
-      next = next_after(last, source);
+    end else if (!state.turn_valid) begin
+      if (state.reading[0]) source = after;
+      else if (state.reading[2] && asked != 0) source = state.waiting & ~(16'd1 << winner);
+      else source = state.waiting;
+      next = next_after(int'(state.last), source);
       if (next >= 0) begin
-        turn_valid = 1'b1;
-        turn = next;
-        last = next;
+        state.turn_valid = 1'b1;
+        state.turn = 4'(next);
+        state.last = 4'(next);
       end
     end
-    return crossbar_pack(after, refused, pointer, turn_valid, turn, last, reading);
+    state.waiting = after;
+  endfunction
+
+  // The hold passes to the next row after its own that waits at the bank, recorded
+  // with a count of 3, or is released.
+  function automatic void pass_hold(inout crossbar_state_t state);
+    int next;
+    next = next_after(int'(state.hold.row), state.refused & ~(16'd1 << state.hold.row));
+    state.hold = '0;
+    if (next >= 0) begin
+      state.hold.row = 4'(next);
+      state.hold.count = 3'(PASSED_COUNT);
+    end
+  endfunction
+
+  // A refusal for cause issued, held, set full or slots full. Held never reaches the
+  // count, because it is only given while the hold is active.
+  function automatic void refuse(inout crossbar_state_t state, input int row, input logic [31:0] tile);
+    state.refused[row] = 1'b1;
+    if (state.hold.count == 0) begin
+      state.hold.row = 4'(row);
+      state.hold.count = 3'd1;
+    end else if (int'(state.hold.row) == row && state.hold.count < HOLD_ACTIVE) begin
+      state.hold.count = state.hold.count + 3'd1;
+      if (state.hold.count == HOLD_ACTIVE) state.hold.tile = tile;
+    end
   endfunction
 
   // One presentation cycle of one bank: asked holds the rows that named the bank,
-  // accepted the row that the bank accepted (or -1). The row with the fairness hold
-  // wins over the turn and the pointer, so a row that the bank has retried, or
-  // accepted in the last 6 cycles, may also win.
-  function automatic void crossbar_cycle(input int bank, input int presented, input logic [15:0] asked, input int accepted);
-    longint next_states [$];
-    bit     seen [longint];
-    longint state;
-    logic [15:0] refused;
-    int     predicted;
-    int     pointer;
-    bit     hold_candidate;
+  // accepted the row that the bank accepted (or -1). For each row, tiles gives its
+  // tile, waits whether it already waits on that tile's live entry, and allocates
+  // whether an acceptance of it can only be an allocation. Live is the number of
+  // fetch slots that are surely taken when the bank decides.
+  function automatic void crossbar_cycle(input int bank, input int presented, input logic [15:0] asked, input int accepted,
+                                         input logic [31:0] tiles [ROWS], input int waits [ROWS], input bit allocates [ROWS],
+                                         input int live);
+    crossbar_state_t next_states [$];
+    crossbar_state_t state;
+    crossbar_state_t refusal;
+    bit     seen [crossbar_state_t];
+    hold_t  view;
+    hold_t  prior;
+    int     winner;
     string  predictions;
 
-    if (crossbar_states[bank].size() == 0) crossbar_restart(bank);
+    if (crossbar_states[bank].size() == 0) crossbar_restart(bank, 1'b0);
     predictions = "";
     foreach (crossbar_states[bank][index]) begin
       state = crossbar_states[bank][index];
+
+      // arbitration with the hold of four decisions ago, whose tile the crossbar
+      // matches from the cycle after it saw the hold become active
+      view = state.history[2];
+      prior = state.history[3];
+      state.history = {state.history[2:0], state.hold};
+      winner = -1;
+      if (asked != 0) begin
+        if (view.count == HOLD_ACTIVE && prior.count == HOLD_ACTIVE && asked[view.row] && tiles[view.row] == view.tile) begin
+          winner = int'(view.row);
+          if (state.turn_valid && asked[state.turn] && state.turn != view.row) begin
+            if (state.yield) winner = int'(state.turn);
+            state.yield = !state.yield;
+          end
+        end else if (state.turn_valid && asked[state.turn]) begin
+          winner = int'(state.turn);
+        end else begin
+          for (int step = 0; step < row_count && winner < 0; step++) begin
+            if (asked[(int'(state.pointer) + step) % ROWS]) winner = (int'(state.pointer) + step) % ROWS;
+          end
+        end
+        if (predictions.len() < 40) predictions = {predictions, $sformatf(" %0d", winner)};
+        if (accepted >= 0 && winner != accepted) continue;
+      end
+      crossbar_next(state, asked, winner);
       if (asked == 0) begin
-        next_states.push_back(crossbar_next(state, asked, -1, 1'b0));
+        next_states.push_back(state);
         continue;
       end
-      refused = state[31:16];
-      pointer = int'(state[35:32]);
-      predicted = -1;
-      if (state[36] && asked[state[40:37]]) predicted = int'(state[40:37]);
-      for (int step = 0; step < row_count && predicted < 0; step++) begin
-        if (asked[(pointer + step) % ROWS]) predicted = (pointer + step) % ROWS;
+
+      // the bank's decision on the winner
+      if (accepted >= 0) begin
+        if (state.hold.count == HOLD_ACTIVE && allocates[winner] &&
+            !(int'(state.hold.row) == winner && tiles[winner] == state.hold.tile) &&
+            (set_of(tiles[winner]) == set_of(state.hold.tile) || live >= SLOTS - 1)) continue;
+        state.refused[winner] = 1'b0;
+        if (state.hold.count != 0 && int'(state.hold.row) == winner &&
+            (state.hold.count != HOLD_ACTIVE || tiles[winner] == state.hold.tile)) pass_hold(state);
+        next_states.push_back(state);
+        continue;
       end
-      if (predictions.len() < 40) predictions = {predictions, $sformatf(" %0d", predicted)};
-      for (int row = 0; row < row_count; row++) begin
-        if (!asked[row]) continue;
-        if (accepted >= 0 && row != accepted) continue;
-        hold_candidate = refused[row] || (crossbar_accepted_at[bank][row] != NONE && crossbar_accepted_at[bank][row] >= presented - 6);
-        if (row == predicted || hold_candidate) next_states.push_back(crossbar_next(state, asked, row, accepted < 0));
+      if (waits[winner] != WAIT_YES) begin
+        refusal = state;
+        refuse(refusal, winner, tiles[winner]);
+        next_states.push_back(refusal);
       end
+      if (waits[winner] != WAIT_NO) next_states.push_back(state);
     end
 
     if (trace && asked != 0) $display("TRACE crossbar presented %0d bank %0d asked %h accepted %0d states %0d predicted%s",
@@ -665,40 +737,77 @@ module brc_top_tb;
         crossbar_states[bank].push_back(next_states[index]);
       end
     end
-    if (accepted >= 0) crossbar_accepted_at[bank][accepted] = presented;
 
     if (crossbar_states[bank].size() == 0) begin
-      fail($sformatf("bank %0d took row %0d of rows %h presented in cycle %0d; the pointer and the turn give row%s",
-                     bank, accepted, asked, presented, predictions));
-      crossbar_restart(bank);
-    end else if (crossbar_states[bank].size() > 4096) begin
+      fail($sformatf("bank %0d answered rows %h presented in cycle %0d (row %0d accepted) against every possible state of its crossbar and hold, which give row%s",
+                     bank, asked, presented, accepted, predictions));
+      crossbar_restart(bank, 1'b0);
+    end else if (crossbar_states[bank].size() > 8192) begin
       crossbar_overflows = crossbar_overflows + 1;
-      crossbar_restart(bank);
+      crossbar_restart(bank, 1'b0);
     end
   endfunction
 
-  function automatic void check_arbitration(input int presented, input logic [15:0] asked [BANKS], input logic [15:0] taken [BANKS]);
+  // The hold of one bank as every state that is still possible gives it, for traces
+  // and directed checks: -1 if the states disagree.
+  function automatic int hold_row_of(input int bank, output int count);
+    int row;
+    row = -2;
+    count = -1;
+    foreach (crossbar_states[bank][index]) begin
+      if (row == -2) begin
+        row = crossbar_states[bank][index].hold.count == 0 ? -1 : int'(crossbar_states[bank][index].hold.row);
+        count = int'(crossbar_states[bank][index].hold.count);
+      end else if (count != int'(crossbar_states[bank][index].hold.count) ||
+                   (count != 0 && row != int'(crossbar_states[bank][index].hold.row))) begin
+        count = -1;
+        return -1;
+      end
+    end
+    return row;
+  endfunction
+
+  // Entries that the bench knows to be allocations, by requests presented before the
+  // given cycle, whose multicast had not started by then. A slot is freed no earlier
+  // than 8 cycles after the first beat reaches the rows, so these are all live when
+  // the bank decides on the request of that cycle.
+  function automatic int surely_live(input int bank, input int presented);
+    int count;
+    count = 0;
+    foreach (live_entries[bank][index]) begin
+      if (live_entries[bank][index].presented < presented &&
+          (live_entries[bank][index].first_beat == NONE || live_entries[bank][index].first_beat >= presented)) count = count + 1;
+    end
+    return count;
+  endfunction
+
+  // A bank that is not followed is still stepped while nobody asks it, so that the
+  // state known after a reset survives until the bench takes the bank up.
+  function automatic void check_arbitration(input int presented, input logic [15:0] asked [BANKS], input logic [15:0] taken [BANKS],
+                                            input logic [31:0] tiles [ROWS], input int waits [ROWS], input bit allocates [ROWS]);
     int winner;
     for (int bank = 0; bank < bank_count; bank++) begin
+      while (live_entries[bank].size() > 0 && live_entries[bank][0].first_beat != NONE &&
+             live_entries[bank][0].first_beat < presented - 2 * ROTATION) void'(live_entries[bank].pop_front());
       if ($countones(taken[bank]) > 1) begin
         fail($sformatf("bank %0d accepted rows %h from one cycle", bank, taken[bank]));
       end
-      if (!crossbar_enable) begin
+      if (excused(presented)) begin
+        crossbar_restart(bank, 1'b1);
+        continue;
+      end
+      if (!crossbar_enable && asked[bank] != 0) begin
         crossbar_states[bank].delete();
         continue;
       end
-      if (excused(presented)) begin
-        crossbar_restart(bank);
-        continue;
-      end
+      if (!crossbar_enable && crossbar_states[bank].size() == 0) continue;
       winner = -1;
       for (int row = 0; row < row_count; row++) begin
         if (taken[bank][row]) winner = row;
       end
-      crossbar_cycle(bank, presented, asked[bank], winner);
+      crossbar_cycle(bank, presented, asked[bank], winner, tiles, waits, allocates, surely_live(bank, presented));
     end
   endfunction
-
 
   // WINDOWS AND READS
 
@@ -783,12 +892,38 @@ module brc_top_tb;
     end
   endfunction
 
+  // A row waits on a tile from its acceptance until the entry's last beat is read from
+  // staging, about 9 cycles after the first beat reaches the row. Near that end the
+  // bench cannot tell a retry for cause waiting from a refusal.
+  function automatic int wait_class(input int row, input logic [31:0] tile, input int presented);
+    foreach (accepted[row][index]) begin
+      if (accepted[row][index].tile == tile && accepted[row][index].cycle < presented) return WAIT_YES;
+    end
+    foreach (delivered[row][index]) begin
+      if (delivered[row][index].tile == tile && delivered[row][index].cycle < presented) begin
+        if (delivered[row][index].first_beat > presented) return WAIT_YES;
+        if (delivered[row][index].first_beat + 12 >= presented) return WAIT_MAYBE;
+      end
+    end
+    return WAIT_NO;
+  endfunction
+
+  // An acceptance can only be an allocation when no entry of the tile can still take a merge.
+  function automatic bit allocation_only(input logic [31:0] tile, input int presented);
+    if (!allocated_at.exists(tile) || allocated_at[tile] >= presented) return 1'b1;
+    if (!tile_reads.exists(tile) || tile_reads[tile].rise < allocated_at[tile]) return 1'b0;
+    return tile_reads[tile].rise <= presented - 6;
+  endfunction
+
   function automatic void monitor_answers();
     int          n;
     presented_t  item;
     bit          window_open;
     logic [15:0] asked [BANKS];
     logic [15:0] taken [BANKS];
+    logic [31:0] tiles [ROWS];
+    int          waits [ROWS];
+    bit          allocates [ROWS];
     int          bank;
     int          latency;
 
@@ -797,6 +932,11 @@ module brc_top_tb;
     for (int index = 0; index < BANKS; index++) begin
       asked[index] = '0;
       taken[index] = '0;
+    end
+    for (int row = 0; row < ROWS; row++) begin
+      tiles[row] = '0;
+      waits[row] = WAIT_NO;
+      allocates[row] = 1'b0;
     end
 
     for (int row = 0; row < ROWS; row++) begin
@@ -839,6 +979,9 @@ module brc_top_tb;
             if (latency == 6) begin
               asked[bank][row] = 1'b1;
               taken[bank][row] = !leaf_ack_retry[row];
+              tiles[row] = item.request.tile;
+              waits[row] = wait_class(row, item.request.tile, item.cycle);
+              allocates[row] = allocation_only(item.request.tile, item.cycle);
             end
             take_answer(row, item, leaf_ack_retry[row]);
           end
@@ -853,7 +996,7 @@ module brc_top_tb;
         end
       end
     end
-    if (n >= check_from) check_arbitration(n - 6, asked, taken);
+    if (n >= check_from) check_arbitration(n - 6, asked, taken, tiles, waits, allocates);
   endfunction
 
   function automatic void monitor_credits();
@@ -900,6 +1043,12 @@ module brc_top_tb;
         fail($sformatf("bank %0d multicast tile %h ahead of tile %h, which was staged first", stream_bank, tile, stream_fill.tile));
         stream_fill.unknown = '1;
         stream_fill.rresp_error = '0;
+      end
+    end
+    foreach (live_entries[stream_bank][index]) begin
+      if (live_entries[stream_bank][index].tile == tile && live_entries[stream_bank][index].first_beat == NONE) begin
+        live_entries[stream_bank][index].first_beat = cycle;
+        break;
       end
     end
     if (tile_reads.exists(tile)) begin
@@ -1177,7 +1326,10 @@ module brc_top_tb;
     end
     for (int id = 0; id < 32; id++) fills[id].valid = 1'b0;
     tile_reads.delete();
-    for (int bank = 0; bank < BANKS; bank++) allocations[bank].delete();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      allocations[bank].delete();
+      live_entries[bank].delete();
+    end
     allocated_at.delete();
     rises.delete();
     stream_active = 1'b0;
@@ -1818,7 +1970,7 @@ module brc_top_tb;
       driven[row] = new_request('0, 2'd0, GROUP_NONE);
     end
     for (int bank = 0; bank < BANKS; bank++) begin
-      crossbar_restart(bank);
+      crossbar_restart(bank, 1'b1);
       fresh_set[bank] = $urandom_range(127, 0);
     end
     for (int id = 0; id < 32; id++) fills[id] = '{default: 0};
@@ -1977,11 +2129,15 @@ module brc_top_tb;
     logic [31:0] way1;
     logic [31:0] third;
     logic [31:0] primer;
+    logic [31:0] same_set;
     int first;
     int at;
     int set;
     int last;
     int reads;
+    int other_at;
+    int held_at;
+    int rise;
 
     // one tile in three consecutive cycles: one entry and one read
     tile = fresh_tile(bank);
@@ -2035,7 +2191,9 @@ module brc_top_tb;
     if (last == NONE || at <= last) fail($sformatf("bank %0d: tile %h accepted in cycle %0d while both ways of its set were live", bank, third, at));
     drain();
 
-    // a row retried six times because the read of its tile was issued records no hold
+    // a row retried as issued is refused and its fourth retry makes the hold active.
+    // A new tile of another set goes on, one of the hold's set is held, and the row
+    // allocates the tile itself once the entry ends.
     row_credit_mode[5] = CREDIT_HOLD;
     primer = fresh_tile((bank + 1) % BANKS);
     first = present(5, primer);
@@ -2045,9 +2203,21 @@ module brc_top_tb;
     wait_staged(tile);
     first = present(6, tile, 2'd3);
     while (cycle < first + 6 * ROUND) step();
-    at = present(8, fresh_tile(bank));
+    third = fresh_tile(bank);
+    at = present(8, third);
+    step();
+    fresh_tag = fresh_tag + 1;
+    same_set = make_tile(23'(fresh_tag), 7'(set_of(tile)), 2'(bank));
+    held_at = present(9, same_set);
     for (int refusal = 0; refusal < 6; refusal++) expect_outcome(6, first + ROUND * refusal, RETRY, "issued");
-    expect_outcome(8, at, ACCEPT, "allocation after another row was retried (issued) six times");
+    expect_outcome(8, at, ACCEPT, "allocation of another set while a hold from cause issued is active");
+    expect_outcome(9, held_at, RETRY, "held, free way in the set of the hold's tile");
+    row_credit_mode[5] = CREDIT_EAGER;
+    release_credit(5);
+    wait_accepted(6, tile, first, last);
+    other_at = accepted_at(9, same_set, held_at);
+    if (other_at != NONE && other_at < last) fail($sformatf("bank %0d: row 9 allocated in the hold's set in cycle %0d before row 6, which held the bank", bank, other_at));
+    wait_read(tile, last, 100, rise);
     drain();
 
     hold_case(bank, '{13, 2, 10}, 14, 6, 15);
@@ -2060,8 +2230,9 @@ module brc_top_tb;
   // three times, a slot freed then goes to row early, and the fourth refusal makes the
   // hold active. Rows order[1] and order[2] wait, and a merge by row merger goes on.
   // Each freed slot goes to the holding row, and the hold passes to the next waiting
-  // row after it in row order: order[1], then order[2]. Row issued, between order[0]
-  // and order[1], is retried once (issued) while the bank is full and must not wait.
+  // row after it in row order: order[1], then order[2]. Each holder is refused and
+  // active again before the next slot frees. Row issued, between order[0] and order[1],
+  // is refused once (issued) and then accepted for a merge, so it no longer waits.
   task automatic hold_case(input int bank, input int order [3], input int merger, input int early, input int issued);
     logic [31:0] primer;
     logic [31:0] fillers [$];
@@ -2086,18 +2257,20 @@ module brc_top_tb;
       step();
     end
     step(60);
-    issued_at = present(issued, fillers[5], 2'd1);
-    step();
-    row_enable[issued] = 1'b0;
-    step();
     wanted[0] = fresh_tile(bank);
     presented[0] = present(order[0], wanted[0]);
+    step(2);
+    issued_at = present(issued, fillers[5], 2'd1);
+    void'(present(issued, fillers[SLOTS - 1], 2'd1));
+    step(2);
+    row_enable[issued] = 1'b0;
 
     // a slot freed after three refusals goes to any row
     while (cycle < presented[0] + (HOLD_REFUSALS - 2) * ROUND + 1) step();
     row_enable[order[0]] = 1'b0;
     for (int refusal = 0; refusal < HOLD_REFUSALS - 1; refusal++) expect_outcome(order[0], presented[0] + ROUND * refusal, RETRY, "slots full");
     expect_outcome(issued, issued_at, RETRY, "issued while every fetch slot is live");
+    expect_outcome(issued, issued_at + 1, ACCEPT, "merge by a row refused as issued");
     release_credit(0);
     wait_multicast_end(fillers[0], first, last);
     seen = present(early, fresh_tile(bank));
@@ -2143,9 +2316,11 @@ module brc_top_tb;
     logic [31:0] set_tiles [3];
     logic [31:0] fillers [$];
     logic [31:0] primer;
+    logic [31:0] held_tile;
     int presented;
     int first;
     int second;
+    int passed_at;
     int at;
     int rise;
     int last;
@@ -2355,7 +2530,7 @@ module brc_top_tb;
     step();
     row_enable[3] = 1'b0;
     presented = present(4, fillers[SLOTS - 1], 2'd2);
-    expect_outcome(3, second, RETRY, "held");
+    expect_outcome(3, second, RETRY, "held, last free fetch slot");
     expect_outcome(4, presented, ACCEPT, "merge while the hold is active");
     row_enable[1] = 1'b1;
     wait_accepted(1, tile, first, at);
@@ -2363,17 +2538,28 @@ module brc_top_tb;
       fail($sformatf("row 3 took the freed slot in cycle %0d before the holding row 1 (cycle %0d)", accepted_at(3, third, second), at));
     end
 
-    // the hold passes at once, and active, to row 3, which waits
+    // the hold passes to row 3, which waits, recorded with a count of 3, so a slot
+    // freed before row 3 is refused again goes to any row
     release_credit(10);
     wait_multicast_end(fillers[2], first - 200, last);
     other = fresh_tile(0);
     presented = present(5, other);
-    expect_outcome(5, presented, RETRY, "held for the row that the hold passed to");
+    expect_outcome(5, presented, ACCEPT, "allocation while the passed hold is recorded");
+
+    // row 3's next refusal makes the hold active
+    passed_at = row_last_present[3];
     row_enable[3] = 1'b1;
-    wait_accepted(3, third, second, at);
-    if (accepted_at(5, other, presented) != NONE && accepted_at(5, other, presented) < at) begin
-      fail($sformatf("row 5 took the freed slot in cycle %0d before row 3 (cycle %0d), which the hold passed to",
-                     accepted_at(5, other, presented), at));
+    while (row_last_present[3] == passed_at) step();
+    passed_at = row_last_present[3];
+    expect_outcome(3, passed_at, RETRY, "slots full, refusal of the row that the hold passed to");
+    held_tile = fresh_tile(0);
+    second = present(6, held_tile);
+    expect_outcome(6, second, RETRY, "held for the row that the hold passed to");
+    release_credit(11);
+    wait_accepted(3, third, passed_at, at);
+    if (accepted_at(6, held_tile, second) != NONE && accepted_at(6, held_tile, second) < at) begin
+      fail($sformatf("row 6 took the freed slot in cycle %0d before row 3 (cycle %0d), which held the bank",
+                     accepted_at(6, held_tile, second), at));
     end
     fillers.delete();
     drain();
@@ -2421,19 +2607,6 @@ module brc_top_tb;
     end
   endtask
 
-  // Latest presentation that accepts a request first presented in cycle first, with
-  // each row presenting every round at its own phase (see Fairness bound in the
-  // verification notes), or NONE while the frees that it needs have not been seen.
-  function automatic int spread_latest(input int first, input int rows, input int blockers, input int gap);
-    int reach;
-    int active;
-    int last;
-    reach = first + 2 + rows * ROUND + blockers * (gap + 2 * ROUND);
-    active = reach + 3 + (HOLD_REFUSALS - 1) * (ROUND + 2 + rows * ROUND);
-    last = free_seen_after(0, active, rows);
-    return last == NONE ? NONE : last + ROUND;
-  endfunction
-
   // Every slot free of the phase is known once it has drained. A request whose bound
   // needs frees that never came was accepted before them, and so within the bound.
   function automatic void check_fairness_bound(input string what, input int phase [ROWS], input int tiles, input int start);
@@ -2441,38 +2614,23 @@ module brc_top_tb;
     int checked;
     int margin;
     int rows;
-    int blockers;
-    int gap;
-    int previous;
-    int count [ROUND];
     bit in_step;
 
     rows = 0;
     in_step = 1'b1;
-    for (int index = 0; index < ROUND; index++) count[index] = 0;
     for (int row = 0; row < ROWS; row++) begin
       if (phase[row] < 0) continue;
       rows = rows + 1;
-      count[phase[row]] = count[phase[row]] + 1;
       if (phase[row] != 0) in_step = 1'b0;
     end
     if (rows < ROWS) in_step = 1'b0;
-    blockers = 0;
-    for (int index = 0; index < ROUND; index++) blockers = blockers + count[index] * (count[index] - 1);
-    gap = BEATS;
-    previous = NONE;
-    foreach (multicast_ends[0][index]) begin
-      if (multicast_ends[0][index] <= start) continue;
-      if (previous != NONE && multicast_ends[0][index] - previous > gap) gap = multicast_ends[0][index] - previous;
-      previous = multicast_ends[0][index];
-    end
 
     checked = 0;
     margin = NONE;
     foreach (fairness_accepts[index]) begin
       fair_accept_t item;
       item = fairness_accepts[index];
-      latest = in_step ? fairness_latest(0, item.first) : spread_latest(item.first, rows, blockers, gap);
+      latest = recorded_latest(item.first, rows, in_step);
       if (latest == NONE) continue;
       checked = checked + 1;
       if (margin == NONE || latest - item.accepted < margin) margin = latest - item.accepted;
@@ -2523,9 +2681,9 @@ module brc_top_tb;
   // STARVATION CASES (DESIGN REVIEW RF-2 AND RF-3)
   // ==========================================================================
 
-  // These two runs fail on the current RTL, because the fairness bound does not
-  // hold for them (Interface, Fairness). They stay out of the sign-off list and run
-  // under make fairness-misses.
+  // Both cases starve row 5 under the fairness rules of release 1.3, where a retry
+  // for cause issued was no refusal and the holding row won over the turn with every
+  // request. The run starve holds them to the fairness bound of release 1.4.
 
   // The victim is held to the bench's own fairness bound from its first presentation.
   function automatic void judge_victim(input string what, input int row, input logic [31:0] tile, input int first);
@@ -2600,8 +2758,8 @@ module brc_top_tb;
 
   // Rows 1 and 2 present a tile of one full set of bank 0 in every cycle, so the hold
   // passes between them and its holder always presents. Row 5 asks bank 0 for a tile
-  // of another set once a round. If it reached the bank it would be retried (held),
-  // wait there and take the hold within two passes, so acceptance shows arrival.
+  // of another set once a round. The bank has free slots and the tile is outside the
+  // hold's set, so it is accepted as soon as it reaches the bank.
   task automatic run_starve_holder();
     logic [31:0] tile;
     logic [31:0] full_set [2][ROUND + 1];
@@ -2634,6 +2792,562 @@ module brc_top_tb;
     park_retries(1, 5, 0);
     judge_victim("starve_holder", 5, tile, first);
     drain();
+  endtask
+
+  // ==========================================================================
+  // HOLD RULES
+  // ==========================================================================
+
+  // Rows of the hold cases. The row numbers are chosen so that the pointer alone would
+  // give each contested cycle to the other row, and the hold passes from the holder
+  // to the first waiting row.
+  localparam int OWNER = 0;
+  localparam int MERGER = 3;
+  localparam int PROBE = 2;
+  localparam int LATE_PROBE = 5;
+  localparam int HOLDER = 9;
+  localparam int NEXT_HOLDER = 11;
+  localparam int LAST_HOLDER = 14;
+  localparam int MERGE_TILES = 12;
+  localparam int SETUP_ENTRIES = MERGE_TILES + 9;   // both ways, 7 staged tiles and the merge tiles
+
+  logic [31:0] full_ways [2];
+  logic [31:0] full_set_tiles [3];      // holder, next holder, last holder
+  logic [31:0] merge_tiles [MERGE_TILES];
+  logic [31:0] setup_tiles [$];         // the owner's tiles, oldest first
+  int          activation_first;
+  int          hold_bank = 0;           // bank of the cases built on hold_setup
+  int          holder = HOLDER;         // row of the hold in the cases built on hold_setup
+
+  // The hold bank with its staging full of the owner's tiles, which holds its credit. Way 0
+  // of a set is staged first and way 1 waits with the merge tiles, so the set is full
+  // while spare fetch slots stay free, and the merge tiles are never issued.
+  task automatic hold_setup(input int spare = 3);
+    logic [31:0] primer;
+    int first;
+    int last;
+    int set;
+
+    for (int row = 0; row < ROWS; row++) row_retry_delay[row] = 1000000;
+    row_credit_mode[OWNER] = CREDIT_HOLD;
+    primer = fresh_tile((hold_bank + 1) % BANKS);
+    first = present(OWNER, primer);
+    wait_multicast_end(primer, first, last);
+
+    set = (fresh_set[hold_bank] + 64) % 128;
+    fresh_tag = fresh_tag + 8;
+    full_ways[0] = make_tile(23'(fresh_tag), 7'(set), 2'(hold_bank));
+    full_ways[1] = make_tile(23'(fresh_tag + 1), 7'(set), 2'(hold_bank));
+    for (int index = 0; index < 3; index++) full_set_tiles[index] = make_tile(23'(fresh_tag + 2 + index), 7'(set), 2'(hold_bank));
+    setup_tiles.delete();
+    setup_tiles.push_back(full_ways[0]);
+    for (int index = 0; index < 7; index++) setup_tiles.push_back(fresh_tile(hold_bank));
+    setup_tiles.push_back(full_ways[1]);
+    for (int index = 0; index < MERGE_TILES; index++) begin
+      merge_tiles[index] = fresh_tile(hold_bank);
+      setup_tiles.push_back(merge_tiles[index]);
+    end
+    for (int index = 0; index < SLOTS - SETUP_ENTRIES - spare; index++) setup_tiles.push_back(fresh_tile(hold_bank));
+    foreach (setup_tiles[index]) begin
+      void'(present(OWNER, setup_tiles[index]));
+      step();
+    end
+    step(60);
+  endtask
+
+  // The holder is refused for set full four times, two cycles apart. Activated is the
+  // cycle of the request whose refusal makes the hold active.
+  task automatic hold_activate(output int activated);
+    activation_first = cycle + 1;
+    for (int refusal = 0; refusal < HOLD_REFUSALS; refusal++) begin
+      while (cycle + 1 < activation_first + 2 * refusal) step();
+      activated = present(holder, full_set_tiles[0]);
+    end
+  endtask
+
+  task automatic check_activation();
+    for (int refusal = 0; refusal < HOLD_REFUSALS; refusal++) expect_outcome(holder, activation_first + 2 * refusal, RETRY, "set full");
+  endtask
+
+  // Way 0 of the full set and its fetch slot are freed.
+  task automatic free_hold_way();
+    int last;
+    int first;
+    first = cycle;
+    row_release[OWNER] = 1'b1;
+    wait_multicast_end(full_ways[0], first, last);
+  endtask
+
+  // The holder allocates its tile in cycle passed, once way 0 is free.
+  task automatic hold_pass(output int passed);
+    free_hold_way();
+    passed = present(HOLDER, full_set_tiles[0]);
+  endtask
+
+  task automatic present_at(input int row, input logic [31:0] tile, input int at);
+    while (cycle + 1 < at) step();
+    if (cycle + 1 != at) fail($sformatf("request of row %0d placed in cycle %0d, expected %0d", row, cycle + 1, at));
+    void'(present(row, tile));
+  endtask
+
+  // A core reset ends every case, so that the next one starts from known tables.
+  task automatic hold_cleanup();
+    core_reset_pulse(4);
+    step(4);
+    for (int row = 0; row < ROWS; row++) row_retry_delay[row] = 0;
+    row_credit_mode[OWNER] = CREDIT_EAGER;
+  endtask
+
+  // The crossbar sees an activation and a passing four presentation cycles after the
+  // request whose decision made it, and the bank from the next decision on. The
+  // holder's tile wins on a new hold one cycle after the crossbar sees it.
+  task automatic hold_lag_cases();
+    int activated;
+    int passed;
+    int probe_at;
+
+    // activation: held from the next decision, crossbar priority from p + 5. With one
+    // slot free, the probe is held only by the last free slot.
+    for (int offset = 4; offset <= 5; offset++) begin
+      hold_setup(1);
+      hold_activate(activated);
+      probe_at = activated + 1;
+      present_at(PROBE, fresh_tile(hold_bank), probe_at);
+      present_at(HOLDER, full_set_tiles[0], activated + offset);
+      void'(present(MERGER, merge_tiles[0]));
+      check_activation();
+      expect_outcome(PROBE, probe_at, RETRY, "last free slot, allocation decided right after the activation");
+      expect_outcome(MERGER, activated + offset, offset == 4 ? ACCEPT : RETRY,
+                     $sformatf("merge against the holder %0d cycles after the activation", offset));
+      hold_cleanup();
+    end
+
+    // passing: crossbar priority of the old holder up to p + 3
+    for (int offset = 3; offset <= 4; offset++) begin
+      hold_setup();
+      hold_activate(activated);
+      check_activation();
+      probe_at = present(NEXT_HOLDER, full_set_tiles[1]);
+      expect_outcome(NEXT_HOLDER, probe_at, RETRY, "set of the hold's tile");
+      hold_pass(passed);
+      present_at(HOLDER, full_set_tiles[0], passed + offset);
+      void'(present(MERGER, merge_tiles[1]));
+      expect_outcome(HOLDER, passed, ACCEPT, "holder allocates once a way is free");
+      expect_outcome(MERGER, passed + offset, offset == 3 ? RETRY : ACCEPT,
+                     $sformatf("merge against the old holder %0d cycles after the passing", offset));
+      hold_cleanup();
+    end
+  endtask
+
+  // A passed hold is recorded with a count of 3 and resolved at its row's first
+  // request that the bank refuses or accepts. Kind 0: a merge is accepted and passes
+  // it on. Kind 1: a retry as waiting leaves it recorded. Kind 2: a refusal makes it
+  // active. The probes see the hold through the last free slot, which only an active
+  // hold keeps.
+  task automatic hold_resolution_case(input int kind);
+    string what;
+    int activated;
+    int passed;
+    int at;
+    int resolved;
+
+    what = kind == 0 ? "accepted" : kind == 1 ? "waiting" : "refused";
+    hold_setup(3);
+    at = present(NEXT_HOLDER, merge_tiles[2]);
+    expect_outcome(NEXT_HOLDER, at, ACCEPT, "merge");
+    hold_activate(activated);
+    check_activation();
+    at = present(NEXT_HOLDER, full_set_tiles[1]);
+    step();
+    void'(present(LAST_HOLDER, full_set_tiles[2]));
+    expect_outcome(NEXT_HOLDER, at, RETRY, "set of the hold's tile");
+    expect_outcome(LAST_HOLDER, at + 1, RETRY, "set of the hold's tile");
+    hold_pass(passed);
+    expect_outcome(HOLDER, passed, ACCEPT, "holder allocates once a way is free");
+    at = present(PROBE, fresh_tile(hold_bank));
+    expect_outcome(PROBE, at, ACCEPT, "allocation while the passed hold is recorded");
+
+    case (kind)
+      0: resolved = present(NEXT_HOLDER, merge_tiles[3]);
+      1: resolved = present(NEXT_HOLDER, merge_tiles[2]);
+      default: resolved = present(NEXT_HOLDER, full_set_tiles[1]);
+    endcase
+    expect_outcome(NEXT_HOLDER, resolved, kind == 0 ? ACCEPT : RETRY, $sformatf("passed hold resolved, %s", what));
+    if (kind < 2) begin
+      at = present(LAST_HOLDER, full_set_tiles[2]);
+      expect_outcome(LAST_HOLDER, at, RETRY, "set full, refusal of the row after the next holder");
+    end
+    at = present(LATE_PROBE, fresh_tile(hold_bank));
+    expect_outcome(LATE_PROBE, at, ACCEPT, $sformatf("allocation of another set with two slots free, %s", what));
+    at = present(PROBE, fresh_tile(hold_bank));
+    expect_outcome(PROBE, at, kind == 1 ? ACCEPT : RETRY, $sformatf("last free slot after the passed hold was resolved, %s", what));
+  endtask
+
+  // The last case leaves the next holder active and the last holder waiting. After a
+  // core reset the old holder has no crossbar priority, and the bank holds nothing.
+  task automatic hold_reset_case();
+    logic [31:0] tile;
+    int at;
+
+    core_reset_pulse(4);
+    step(4);
+    for (int row = 0; row < ROWS; row++) row_retry_delay[row] = 0;
+    row_credit_mode[OWNER] = CREDIT_EAGER;
+    tile = fresh_tile(hold_bank);
+    at = present(NEXT_HOLDER, full_set_tiles[1]);
+    void'(present(MERGER, tile));
+    expect_outcome(MERGER, at, ACCEPT, "allocation after a core reset in mid-hold");
+    expect_outcome(NEXT_HOLDER, at, RETRY, "old holder after a core reset, pointer at row 0");
+    at = present(LAST_HOLDER, fresh_tile(hold_bank));
+    expect_outcome(LAST_HOLDER, at, ACCEPT, "allocation of a waiting row after a core reset");
+    random_traffic(400, 16, 300);
+    drain();
+  endtask
+
+  // B1: the holder presents its hold tile in every cycle and the merger presents a
+  // new merge tile in every cycle. The merger loses, takes the turn, and then wins
+  // at its first or second contest, so it never has more than five retries in a row.
+  task automatic contest_case();
+    int activated;
+    int first;
+    int run;
+    int longest;
+    int accepts;
+    int result;
+
+    hold_setup();
+    hold_activate(activated);
+    while (cycle + 1 < activated + 5) step();
+    first = cycle + 1;
+    for (int index = 0; index < MERGE_TILES; index++) begin
+      void'(present(HOLDER, full_set_tiles[0]));
+      void'(present(MERGER, merge_tiles[index]));
+      step();
+    end
+    check_activation();
+    while (cycle <= first + MERGE_TILES + 7) step();
+    run = 0;
+    longest = 0;
+    accepts = 0;
+    for (int at = first; at < first + MERGE_TILES; at++) begin
+      result = outcome_of(MERGER, at);
+      if (result == ACCEPT) begin
+        accepts = accepts + 1;
+        run = 0;
+      end else begin
+        run = run + 1;
+        if (run > longest) longest = run;
+      end
+    end
+    if (accepts == 0 || longest > 5) begin
+      fail($sformatf("contest: a row with the turn accepted %0d times in %0d cycles, up to %0d retries in a row, against a holder that presents every cycle",
+                     accepts, MERGE_TILES, longest));
+    end else begin
+      $display("contest: merger accepted %0d times in %0d cycles, at most %0d retries in a row", accepts, MERGE_TILES, longest);
+    end
+    hold_cleanup();
+  endtask
+
+  // B2, the case of RF-3a: the holder presents its hold tile and one cycle later a
+  // tile that it already waits on, while the merger presents a new tile in every
+  // cycle and so keeps taking the turn. Once the way is free, the first or second
+  // presentation of the hold tile is accepted.
+  task automatic turn_holder_case();
+    logic [31:0] tile;
+    int activated;
+    int at;
+    int free_seen;
+    int accepted_cycle;
+    int count;
+    int first;
+
+    hold_setup();
+    at = present(HOLDER, merge_tiles[4]);
+    expect_outcome(HOLDER, at, ACCEPT, "merge");
+    hold_activate(activated);
+    check_activation();
+    tile = fresh_tile(hold_bank);
+    first = cycle;
+    row_release[OWNER] = 1'b1;
+    free_seen = NONE;
+    accepted_cycle = NONE;
+    while (cycle < first + 400 && accepted_cycle == NONE) begin
+      if ((cycle + 1 - first) % 2 == 0) void'(present(HOLDER, full_set_tiles[0]));
+      else void'(present(HOLDER, merge_tiles[4]));
+      void'(present(MERGER, tile));
+      step();
+      accepted_cycle = accepted_at(HOLDER, full_set_tiles[0], first);
+    end
+    wait_multicast_end(full_ways[0], first, free_seen);
+
+    // The way is free once its last beat has been read from staging, at most 7 cycles
+    // before the beat reaches the rows, so a request presented 4 cycles before that
+    // is decided with the way free.
+    if (accepted_cycle == NONE) begin
+      fail("turn against the holder: the hold tile was not accepted");
+    end else begin
+      count = 0;
+      for (int presented = free_seen - 4; presented <= accepted_cycle; presented++) begin
+        if ((presented - first) % 2 == 0) count = count + 1;
+      end
+      if (count > 2) begin
+        fail($sformatf("turn against the holder: hold tile accepted in cycle %0d, at its presentation %0d after the way was free (last beat in cycle %0d)",
+                       accepted_cycle, count, free_seen));
+      end else begin
+        $display("turn against the holder: hold tile accepted in cycle %0d, last beat of the freed way in cycle %0d", accepted_cycle, free_seen);
+      end
+    end
+    hold_cleanup();
+  endtask
+
+  // While the hold is active, allocations of other sets go on as long as two fetch
+  // slots are free, and the last free slot is kept. This applies to the holder's own
+  // tiles other than the hold's tile as well, and accepting one of them leaves the
+  // hold active. Once a way of the hold's set is free, every new tile of that set
+  // but the hold's tile is held until the holder has taken the way.
+  task automatic reserve_case();
+    logic [31:0] own_set_tile;
+    int activated;
+    int at;
+    int passed;
+
+    hold_setup(3);
+    hold_activate(activated);
+    check_activation();
+    at = present(HOLDER, fresh_tile(hold_bank));
+    expect_outcome(HOLDER, at, ACCEPT, $sformatf("bank %0d: holder's own tile of another set, three slots free", hold_bank));
+    at = present(PROBE, fresh_tile(hold_bank));
+    expect_outcome(PROBE, at, ACCEPT, $sformatf("bank %0d: allocation of another set, two slots free", hold_bank));
+    at = present(LAST_HOLDER, fresh_tile(hold_bank));
+    expect_outcome(LAST_HOLDER, at, RETRY, $sformatf("bank %0d: held, last free slot", hold_bank));
+    at = present(HOLDER, fresh_tile(hold_bank));
+    expect_outcome(HOLDER, at, RETRY, $sformatf("bank %0d: holder's own tile of another set held, last free slot", hold_bank));
+
+    free_hold_way();
+    fresh_tag = fresh_tag + 1;
+    own_set_tile = make_tile(23'(fresh_tag), 7'(set_of(full_set_tiles[0])), 2'(hold_bank));
+    at = present(HOLDER, own_set_tile);
+    expect_outcome(HOLDER, at, RETRY, "holder's own other tile held, free way in the hold's set");
+    at = present(NEXT_HOLDER, full_set_tiles[1]);
+    step();
+    passed = present(HOLDER, full_set_tiles[0]);
+    expect_outcome(NEXT_HOLDER, at, RETRY, "held, free way in the set of the hold's tile");
+    expect_outcome(HOLDER, passed, ACCEPT, "holder takes the free way for the hold's tile");
+    hold_cleanup();
+  endtask
+
+  // Design review RV-1. Row 0 is retried as issued on tile 0x10, whose reader holds
+  // its credit, and its fourth retry makes the hold active. Rows 2 to 5 then present
+  // new tiles of other sets and are accepted at once, while a new tile of set 4 is
+  // held until row 0 has allocated 0x10 again.
+  task automatic issued_hold_case();
+    logic [31:0] primer;
+    logic [31:0] same_set;
+    int first;
+    int last;
+    int at;
+    int held_at;
+    int accepted_cycle;
+    int other_at;
+    int late;
+
+    row_credit_mode[1] = CREDIT_HOLD;
+    primer = fresh_tile(1);
+    first = present(1, primer);
+    wait_multicast_end(primer, first, last);
+    at = present(1, 32'h10);
+    expect_outcome(1, at, ACCEPT, "allocation of tile 0x10");
+    wait_staged(32'h10);
+
+    first = present(0, 32'h10);
+    late = first + HOLD_REFUSALS * ROUND;
+    for (int row = 2; row <= 5; row++) present_at(row, 32'h10 + 32'(4 * (row - 1)), late + row - 1);
+    same_set = make_tile(23'd1, 7'd4, 2'd0);
+    held_at = late + 5;
+    present_at(6, same_set, held_at);
+    for (int refusal = 0; refusal < HOLD_REFUSALS; refusal++) expect_outcome(0, first + ROUND * refusal, RETRY, "issued");
+    for (int row = 2; row <= 5; row++) expect_outcome(row, late + row - 1, ACCEPT, "new tile of another set while the hold from cause issued is active");
+    expect_outcome(6, held_at, RETRY, "held, free way in the set of the hold's tile");
+
+    row_credit_mode[1] = CREDIT_EAGER;
+    release_credit(1);
+    wait_accepted(0, 32'h10, first, accepted_cycle);
+    other_at = accepted_at(6, same_set, held_at);
+    if (other_at != NONE && accepted_cycle != NONE && other_at < accepted_cycle) begin
+      fail($sformatf("row 6 allocated in the hold's set in cycle %0d, before row 0 took tile 0x10 again", other_at));
+    end
+    drain();
+  endtask
+
+  // Design review RV-2. The holder merges a tile of another set while its hold is
+  // active. The hold stays with it, so the way freed next in the full set goes to the
+  // hold's tile and not to the waiting row that presents a tile of the same set.
+  task automatic holder_merge_case();
+    int activated;
+    int at;
+    int merged;
+    int passed;
+
+    hold_setup(3);
+    hold_activate(activated);
+    check_activation();
+    at = present(NEXT_HOLDER, full_set_tiles[1]);
+    expect_outcome(NEXT_HOLDER, at, RETRY, "set of the hold's tile");
+    merged = present(HOLDER, merge_tiles[5]);
+    expect_outcome(HOLDER, merged, ACCEPT, "holder merges a tile of another set");
+
+    free_hold_way();
+    at = present(NEXT_HOLDER, full_set_tiles[1]);
+    step();
+    passed = present(HOLDER, full_set_tiles[0]);
+    expect_outcome(NEXT_HOLDER, at, RETRY, "held after the holder's merge, free way in the hold's set");
+    expect_outcome(HOLDER, passed, ACCEPT, "freed way to the hold's tile after the holder's merge");
+    hold_cleanup();
+  endtask
+
+  function automatic logic [31:0] other_set_tile();
+    logic [31:0] tile;
+    tile = fresh_tile(hold_bank);
+    while (set_of(tile) == set_of(full_set_tiles[0])) tile = fresh_tile(hold_bank);
+    return tile;
+  endfunction
+
+  // The owner's entries are freed one at a time, oldest first, while the hold is
+  // active, so the free slots walk through the whole fetch table. From the second
+  // release on, two slots are free and an allocation of another set goes on and
+  // takes one. The last free slot is then kept, wherever it sits.
+  task automatic slot_sweep_case();
+    int activated;
+    int last;
+    int at;
+
+    hold_setup(0);
+    hold_activate(activated);
+    check_activation();
+    for (int slot = 0; slot < SLOTS - 1; slot++) begin
+      row_release[OWNER] = 1'b1;
+      wait_multicast_end(setup_tiles[slot], activated, last);
+      if (slot > 0) begin
+        at = present(PROBE, other_set_tile());
+        expect_outcome(PROBE, at, ACCEPT, $sformatf("bank %0d: allocation of another set, two slots free after %0d releases", hold_bank, slot + 1));
+      end
+      at = present(LATE_PROBE, other_set_tile());
+      expect_outcome(LATE_PROBE, at, RETRY, $sformatf("bank %0d: held, last free slot after %0d releases", hold_bank, slot + 1));
+    end
+    hold_cleanup();
+  endtask
+
+  // A row retried as waiting is not refused, even while its set is full. The next
+  // holder merges into way 1 of the full set and presents that tile again. When the
+  // holder takes its tile, no other row waits, so the hold is released and the next
+  // holder's refusal that follows only records a new one. The last free slot then
+  // goes to the probe.
+  task automatic waiting_row_case();
+    int activated;
+    int at;
+    int passed;
+
+    hold_setup(1);
+    at = present(NEXT_HOLDER, full_ways[1]);
+    expect_outcome(NEXT_HOLDER, at, ACCEPT, "merge into way 1 of the full set");
+    at = present(NEXT_HOLDER, full_ways[1]);
+    expect_outcome(NEXT_HOLDER, at, RETRY, "waiting, set full");
+    hold_activate(activated);
+    check_activation();
+    hold_pass(passed);
+    expect_outcome(HOLDER, passed, ACCEPT, "holder allocates once a way is free");
+
+    at = present(NEXT_HOLDER, full_set_tiles[1]);
+    expect_outcome(NEXT_HOLDER, at, RETRY, "set full, first refusal after the release");
+    at = present(PROBE, fresh_tile(hold_bank));
+    expect_outcome(PROBE, at, ACCEPT, $sformatf("bank %0d: last free slot after a release, a row only retried as waiting", hold_bank));
+    hold_cleanup();
+  endtask
+
+  // The crossbar keeps the hold's tile of the activation while other rows' requests
+  // reach the bank. After the probe's allocation the pointer favours the late probe
+  // over the holder, and the holder's request for the hold's tile still wins.
+  task automatic hold_tile_case();
+    int activated;
+    int at;
+
+    hold_setup(3);
+    hold_activate(activated);
+    check_activation();
+    while (cycle + 1 < activated + 5) step();
+    at = present(PROBE, fresh_tile(hold_bank));
+    expect_outcome(PROBE, at, ACCEPT, "allocation of another set, three slots free");
+    at = present(HOLDER, full_set_tiles[0]);
+    void'(present(LATE_PROBE, merge_tiles[6]));
+    expect_outcome(LATE_PROBE, at, RETRY, $sformatf("bank %0d: crossbar loser to the hold's tile after another allocation", hold_bank));
+    expect_outcome(HOLDER, at, RETRY, "set full");
+    hold_cleanup();
+  endtask
+
+  // Every row but the owner holds every bank in turn. After the activation the
+  // crossbar's pointer stands just after the holder, so the pointer alone would give
+  // the next row the cycle in which both present: the next row's new tile of another
+  // set must lose to the holder's hold tile in the crossbar.
+  task automatic holder_sweep_case();
+    int activated;
+    int at;
+    int loser;
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      hold_bank = bank;
+      for (int row = 1; row < ROWS; row++) begin
+        holder = row;
+        loser = (row + 1) % ROWS == OWNER ? OWNER + 1 : (row + 1) % ROWS;
+        hold_setup(3);
+        hold_activate(activated);
+        check_activation();
+        while (cycle + 1 < activated + 5) step();
+        at = present(holder, full_set_tiles[0]);
+        void'(present(loser, fresh_tile(hold_bank)));
+        expect_outcome(loser, at, RETRY, $sformatf("bank %0d: row %0d loses the crossbar to holder %0d's hold tile", bank, loser, row));
+        expect_outcome(holder, at, RETRY, "set full");
+        hold_cleanup();
+      end
+    end
+    holder = HOLDER;
+    hold_bank = 0;
+  endtask
+
+  task automatic run_hold_rules();
+    set_fabric(1000, 8, 8, 0, 1'b0, 0, 0);
+    crossbar_enable = 1'b1;
+    hold_lag_cases();
+    for (int kind = 0; kind < 3; kind++) begin
+      hold_resolution_case(kind);
+      if (kind < 2) hold_cleanup();
+    end
+    hold_reset_case();
+
+    // reserve and hold tile in every bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      hold_bank = bank;
+      reserve_case();
+      slot_sweep_case();
+      waiting_row_case();
+      hold_tile_case();
+    end
+    hold_bank = 0;
+    holder_sweep_case();
+
+    issued_hold_case();
+    crossbar_enable = 1'b0;
+  endtask
+
+  task automatic run_starve();
+    set_fabric(1000, 8, 8, 0, 1'b0, 0, 0);
+    crossbar_enable = 1'b1;
+    contest_case();
+    turn_holder_case();
+    holder_merge_case();
+    drain();
+    crossbar_enable = 1'b0;
+    run_starve_issued();
+    run_starve_holder();
   endtask
 
   task automatic run_credits();
@@ -3641,7 +4355,9 @@ module brc_top_tb;
   initial begin
     wait (started);
     if (test_name == "resets") begin
+      run_ring_reset();
       run_resets();
+      run_transfer();
       finished = 1'b1;
     end
   end
@@ -3658,6 +4374,22 @@ module brc_top_tb;
     wait (started);
     if (test_name == "random") begin
       run_random();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "starve") begin
+      run_starve();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "hold_rules") begin
+      run_hold_rules();
       finished = 1'b1;
     end
   end
@@ -3681,7 +4413,7 @@ module brc_top_tb;
   initial begin
     wait (started);
     if (!(test_name inside {"workload", "retry", "fairness", "credits", "window", "ecc", "axi", "core_reset", "ring_reset",
-                            "resets", "transfer", "random", "starve_issued", "starve_holder"})) begin
+                            "resets", "transfer", "random", "starve", "hold_rules", "starve_issued", "starve_holder"})) begin
       fail($sformatf("no run named %s", test_name));
       finished = 1'b1;
     end
@@ -3697,12 +4429,12 @@ module brc_top_tb;
     if ($value$plusargs("test=%s", test_name) == 0) test_name = "workload";
     if ($value$plusargs("seed=%d", seed) != 0) void'($urandom(seed));
     trace = $test$plusargs("trace");
-    if ($value$plusargs("per_row=%d", fairness_per_row) == 0) fairness_per_row = 8;
+    if ($value$plusargs("per_row=%d", fairness_per_row) == 0) fairness_per_row = 16;
     $readmemh("tests/cases/bench_limits.hex", limits);
-    fairness_record_cycles = limits[0];
+    hold_record_cycles = limits[0];
     sustained_slack_accepts = limits[1];
     fairness_bound_cycles = limits[2];
-    if (fairness_record_cycles <= 0 || sustained_slack_accepts <= 0 || fairness_bound_cycles <= 0) begin
+    if (hold_record_cycles <= 0 || sustained_slack_accepts <= 0 || fairness_bound_cycles <= 0) begin
       $display("BENCH FAIL limits file tests/cases/bench_limits.hex not read");
       $finish;
     end

@@ -419,9 +419,5 @@ def test_bound_checks_fail_release_1_3_on_random_traffic():
 def test_bench_limits_file_is_current():
     committed = (ROOT / "tests" / "cases" / "bench_limits.hex").read_text()
     assert committed == model.limits_text()
-
-
-def test_release_1_4_limits_file_is_current():
-    committed = (ROOT / "tests" / "cases" / "bench_limits_eco.hex").read_text()
     assert committed == model.limits_text("1.4")
     assert model.fairness_bound_cycles(hold="recorded") == 2762

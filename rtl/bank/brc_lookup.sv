@@ -123,6 +123,7 @@ module brc_lookup
   logic                                hold_active;
   logic [ROW_BITS-1:0]                 hold_row;
   logic [REFUSAL_BITS-1:0]             hold_refusals;
+  logic [BANK_TILE_BITS-1:0]           hold_tile;                // of the last refusal counted
 
   // FLOP-ONLY TERMS OF THE TAG STAGE
   // Everything in this group depends on registers alone, so it settles while
@@ -141,6 +142,9 @@ module brc_lookup
   logic                                slot_available;
   logic [SLOT_BITS-1:0]                free_entry;
   logic                                is_hold_row;
+  logic                                hold_tile_equal;
+  logic                                hold_set_equal;
+  logic                                spare_slot;
   logic                                held;
 
   assign request_tag = request_tile[BANK_TILE_BITS-1:SET_BITS];
@@ -185,8 +189,26 @@ module brc_lookup
   end
 
   assign slot_available = ~&entry_valid;
+
+  always_comb begin
+    logic free_seen;
+    free_seen = 1'b0;
+    spare_slot = 1'b0;
+    for (int e = 0; e < FETCH_SLOTS; e++) begin
+      if (!entry_valid[e]) begin
+        spare_slot = spare_slot | free_seen;
+        free_seen = 1'b1;
+      end
+    end
+  end
+
+  // An active hold keeps a way of its tile's set and the last free fetch
+  // slot for that tile, so every other allocation, the holder's own of other
+  // tiles too, is held only from that set and from the last slot.
   assign is_hold_row = hold_recorded & (request_row == hold_row);
-  assign held = hold_active & (request_row != hold_row);
+  assign hold_tile_equal = request_tile == hold_tile;
+  assign hold_set_equal = request_tile[SET_BITS-1:0] == hold_tile[SET_BITS-1:0];
+  assign held = hold_active & ~(is_hold_row & hold_tile_equal) & (hold_set_equal | ~spare_slot);
 
   // TAG WORDS AFTER FORWARDING
   // A forwarded word was written by one of the two decisions ahead, so its
@@ -240,6 +262,7 @@ module brc_lookup
   logic                                set_full;
   logic                                merge;
   logic                                allocate;
+  logic                                refused_issued;
   logic                                refused_full;
   logic                                refused_allocation;
   logic                                accepted;
@@ -251,8 +274,10 @@ module brc_lookup
   assign set_full = way_live[0] & way_live[1];
   assign merge = hit & ~waiting & ~issued;
   assign allocate = ~hit & ~held & ~set_full & slot_available;
-  assign refused_full = ~hit & ~held & (set_full | ~slot_available);
-  assign refused_allocation = ~hit & (held | set_full | ~slot_available);
+
+  assign refused_issued = issued & ~waiting;
+  assign refused_full = (~hit & ~held & (set_full | ~slot_available)) | refused_issued;
+  assign refused_allocation = (~hit & (held | set_full | ~slot_available)) | refused_issued;
   assign accepted = merge | allocate;
 
   // ALLOCATION
@@ -375,11 +400,15 @@ module brc_lookup
   end
 
   // FAIRNESS HOLD
-  // Every row refused an allocation waits in waiting_rows until it is
-  // accepted. The first such row takes the hold after HOLD_REFUSALS refusals,
-  // counting the one that records it. When the holder is accepted, the hold
-  // passes at once to the next waiting row in row order, so a waiting row
-  // gets the hold within ROWS - 1 other holds.
+  // Every row refused an allocation, or retried because the read of its tile
+  // was issued, waits in waiting_rows until it is accepted. The first such row
+  // takes the hold after HOLD_REFUSALS refusals, counting the one that records
+  // it. When the holder is accepted, for the hold's tile once the hold is
+  // active, the hold passes to the next waiting row in row order, so a
+  // waiting row gets the hold within ROWS - 1 other holds.
+  // A passed hold becomes active only at its new row's next refusal, so that
+  // every activation is the decision on the holder's own request and the
+  // crossbar can take that request's tile as the hold's tile.
   logic [ROWS-1:0]                     waiting_rows;
   logic [ROWS-1:0]                     waiting_after;
   logic                                next_found;
@@ -409,7 +438,10 @@ module brc_lookup
     end
   end
 
+  logic                                hold_passes;
+
   assign refusals_next = hold_recorded ? hold_refusals + 1'b1 : REFUSAL_BITS'(1);
+  assign hold_passes = is_hold_row & accepted & (~hold_active | hold_tile_equal);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -418,17 +450,30 @@ module brc_lookup
       hold_row <= '0;
       hold_refusals <= '0;
     end else if (request_valid) begin
-      if (is_hold_row && accepted) begin
+      if (hold_passes) begin
         hold_recorded <= next_found;
-        hold_active <= next_found;
+        hold_active <= 1'b0;
         hold_row <= next_row;
-        hold_refusals <= '0;
+        hold_refusals <= next_found ? REFUSAL_BITS'(HOLD_REFUSALS - 1) : '0;
       end else if (refused_full && (!hold_recorded || (is_hold_row && !hold_active))) begin
         hold_recorded <= 1'b1;
         hold_active <= refusals_next == REFUSAL_BITS'(HOLD_REFUSALS);
         hold_row <= request_row;
         hold_refusals <= refusals_next;
       end
+    end
+  end
+
+  // The tile is read only while the hold is active, so it needs no reset.
+  // It takes the tile of every decision that could activate the hold: any
+  // row's with no hold recorded, and the holding row's while the hold is
+  // recorded but not active. The hold becomes active only at such a
+  // decision, so that decision's tile is the tile of the refusal that
+  // activated it, and no decision loads the tile while the hold is active.
+  // The load enable depends on registers alone and not on the decision.
+  always_ff @(posedge clk) begin
+    if (request_valid && !hold_active && (!hold_recorded || is_hold_row)) begin
+      hold_tile <= request_tile;
     end
   end
 

@@ -10,6 +10,9 @@ module brc_request_crossbar
   input  logic [ROWS-1:0]                       row_valid,
   input  logic [ROWS-1:0][TILE_BITS-1:0]        row_tile,
   input  logic [ROWS-1:0][SLICE_BITS-1:0]       row_slice,
+  input  logic [ROWS-1:0]                       row_match_next,   // next request is for its bank's hold tile
+  input  logic [ROWS-1:0][1:0]                  row_bank_next,
+  output logic [BANKS-1:0][BANK_TILE_BITS-1:0]  hold_tile,
   output logic [ROWS-1:0]                       row_ack_valid,
   output logic [ROWS-1:0]                       row_ack_retry,
 
@@ -61,6 +64,71 @@ module brc_request_crossbar
     hold_row <= ack_hold_row;
   end
 
+  // HOLD TILE
+  // A bank's hold becomes active only at its decision on a refused request of
+  // the holding row. That decision comes out of the bank two cycles after the
+  // request left the output register, so the tile sent two cycles earlier is
+  // the tile that the holder was refused, and only that tile wins on the hold.
+  logic [BANKS-1:0][BANK_TILE_BITS-1:0] sent_tile;
+  logic [BANKS-1:0][BANK_TILE_BITS-1:0] decided_tile;
+  logic [BANKS-1:0]                     hold_activation;
+
+  always_ff @(posedge clk) begin
+    sent_tile <= req_tile;
+    decided_tile <= sent_tile;
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_hold_tile
+    logic                      hold_tile_clk;
+    logic [BANK_TILE_BITS-1:0] tile;
+
+    assign hold_activation[b] = ack_hold_valid[b] & ~hold_valid[b];
+
+    brc_clock_gate u_hold_tile_gate (
+      .clk         (clk),
+      .enable      (hold_activation[b]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_tile_clk)
+    );
+
+    always_ff @(posedge hold_tile_clk) begin
+      tile <= decided_tile[b];
+    end
+
+    assign hold_tile[b] = tile;
+  end
+
+  // HOLD IN FORCE
+  // The arbiter's hold and pointer are timed from registers, so what the
+  // fairness rules need in a cycle is registered one cycle ahead. Each row
+  // compares its next request with the registered hold tile of its bank
+  // beside its leaf station (brc_top), and only the match and the bank bits
+  // come to the crossbar. The match is not taken in the first cycle of a
+  // new hold, whose tile is loaded at that cycle's edge, so the holder wins
+  // on a new hold one cycle after the crossbar registers it.
+  // hold_force: the holder presents the hold's tile and does not yield.
+  // hold_pointer: it presents the hold's tile and yields, and then takes the
+  // pointer's place, behind a presenting turn row.
+  logic [BANKS-1:0] hold_present_next;
+  logic [BANKS-1:0] hold_yield_next;
+  logic [BANKS-1:0] hold_force;
+  logic [BANKS-1:0] hold_pointer;
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_hold_present
+    assign hold_present_next[b] = ~hold_activation[b] & row_match_next[ack_hold_row[b]] &
+                                  (row_bank_next[ack_hold_row[b]] == 2'(b));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_force[b] <= 1'b0;
+        hold_pointer[b] <= 1'b0;
+      end else begin
+        hold_force[b] <= ack_hold_valid[b] & hold_present_next[b] & ~hold_yield_next[b];
+        hold_pointer[b] <= ack_hold_valid[b] & hold_present_next[b] & hold_yield_next[b];
+      end
+    end
+  end
+
   // BANK BITS
   for (genvar r = 0; r < ROWS; r++) begin : gen_row
     assign row_bank[r] = row_tile[r][1:0];
@@ -76,6 +144,10 @@ module brc_request_crossbar
     logic [ROWS-1:0]           round_robin;
     logic [ROWS-1:0]           hold_onehot;
     logic                      hold_hit;
+    logic                      hold_contest;
+    logic                      hold_yield;
+    logic                      hold_in_force;
+    logic [ROW_BITS-1:0]       pointer_in_force;          // the pointer, or the yielding holder's row
     logic [ROWS-1:0]           lost;
     logic                      turn_valid;
     logic [ROW_BITS-1:0]       turn_row;
@@ -95,7 +167,7 @@ module brc_request_crossbar
     always_comb begin
       for (int r = 0; r < ROWS; r++) begin
         request[r] = row_valid[r] & (row_bank[r] == 2'(b));
-        from_pointer[r] = (r >= int'(pointer));
+        from_pointer[r] = (r >= int'(pointer_in_force));
       end
     end
 
@@ -103,11 +175,28 @@ module brc_request_crossbar
     assign upper_request = request & from_pointer;
     assign round_robin = (upper_request != '0) ? first_one(upper_request) : first_one(request);
 
-    // fairness hold wins over the turn, and the turn over the pointer
+    // HOLD AGAINST TURN
+    // The holder's request for the hold's tile wins over the pointer. Against
+    // another row with the turn the two alternate, so neither keeps the other
+    // from the bank for more than one presentation. While the holder yields,
+    // it takes the pointer's place, so a presenting turn row goes first.
     assign hold_onehot = ROWS'(1) << hold_row[b];
-    assign hold_hit = hold_valid[b] & ((request & hold_onehot) != '0);
     assign turn_onehot = ROWS'(1) << turn_row;
     assign turn_hit = turn_valid & ((request & turn_onehot) != '0);
+    assign hold_contest = (hold_force[b] | hold_pointer[b]) & turn_hit & (turn_row != hold_row[b]);
+    assign hold_yield_next[b] = hold_contest ? ~hold_yield : hold_yield;
+    assign hold_in_force = hold_force[b];
+    assign pointer_in_force = hold_pointer[b] ? hold_row[b] : pointer;
+
+    assign hold_hit = hold_in_force & ((request & hold_onehot) != '0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_yield <= 1'b0;
+      end else begin
+        hold_yield <= hold_yield_next[b];
+      end
+    end
 
     always_comb begin
       if (hold_hit) begin

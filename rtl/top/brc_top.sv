@@ -90,6 +90,24 @@ module brc_top
   logic [GROUPS-1:0][TILE_BITS-1:0]  branch_tile;
   logic [GROUPS-1:0][4*SLICE_BITS-1:0] branch_slices;
 
+  // HOLD MATCH
+  // Each row's next request is compared with the hold tile of the bank that
+  // it names, beside the row's leaf station, for the crossbar, which
+  // registers its hold one cycle ahead. The four hold tiles run along the
+  // north strip, and the match and the bank bits come back.
+  logic [BANKS-1:0][BANK_TILE_BITS-1:0] hold_tile;
+  logic [ROWS-1:0]                      row_match_next;
+  logic [ROWS-1:0][1:0]                 row_bank_next;
+
+  for (genvar r = 0; r < ROWS; r++) begin : gen_next
+    logic [TILE_BITS-1:0] next_tile;
+
+    assign next_tile = leaf_req_tile[TILE_BITS*r +: TILE_BITS];
+    assign row_bank_next[r] = next_tile[1:0];
+    assign row_match_next[r] = core_reset_n & leaf_req_valid[r] &
+                               (next_tile[TILE_BITS-1:2] == hold_tile[next_tile[1:0]]);
+  end
+
   for (genvar r = 0; r < ROWS; r++) begin : gen_leaf
     brc_leaf_station u_leaf_station (
       .clk            (core_clk),
@@ -179,6 +197,9 @@ module brc_top
     .row_valid      (row_valid),
     .row_tile       (row_tile),
     .row_slice      (row_slice),
+    .row_match_next (row_match_next),
+    .row_bank_next  (row_bank_next),
+    .hold_tile      (hold_tile),
     .row_ack_valid  (row_ack_valid),
     .row_ack_retry  (row_ack_retry),
     .req_valid      (req_valid),
