@@ -140,7 +140,10 @@ module brc_bank_ring
   );
 
   // SETTINGS HANDSHAKE, CORE SIDE
-  // Reset only by the ring reset, so a core reset keeps the programmed settings.
+  // Reset only by ring_core_rst_n, so a functional core reset keeps the
+  // programmed settings. The acknowledge follows the request in reset too, so
+  // a reset leaves no transfer to take, whatever the request's phase: the
+  // settings stay at their defaults until the next update's transfer.
   brc_sync u_request_sync (
     .clk (core_clk),
     .in  (request),
@@ -148,11 +151,7 @@ module brc_bank_ring
   );
 
   always_ff @(posedge core_clk) begin
-    if (!ring_core_rst_n) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_synchronized;
-    end
+    acknowledge <= request_synchronized;
   end
 
   brc_clock_gate u_setting_gate (

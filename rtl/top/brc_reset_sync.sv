@@ -36,10 +36,13 @@ module brc_reset_sync (
   );
 
   // TEST MODE BYPASS
-  // In test mode each clock domain takes the reset pin of its own clock, so
-  // the core copies of the ring settings follow core_rst_n.
+  // In test mode each clock domain takes the reset pin of its own clock. The
+  // core copies of the ring settings, their handshake and the ring counters
+  // take core_rst_n, and the ring reset as well, through its synchronizer as
+  // in functional operation, so that either reset returns them to their
+  // defaults whatever updates came before.
   assign core_reset_n = test_mode ? core_rst_n : core_synced;
   assign ring_reset_n = test_mode ? ring_rst_n : ring_synced;
-  assign ring_core_reset_n = test_mode ? core_rst_n : ring_core_synced;
+  assign ring_core_reset_n = test_mode ? core_rst_n & ring_core_synced : ring_core_synced;
 
 endmodule

@@ -38,6 +38,8 @@ module brc_response_root
   logic [ROWS-1:0]         available;
   logic [BANKS-1:0]        covered;
   logic [1:0]              pointer;
+  logic                    waiting;                 // the turn bank waits for credits
+  logic [1:0]              wait_bank;
   logic [SPACING_BITS-1:0] spacing;
   logic                    decide;
   logic [BANKS-1:0]        turn;
@@ -62,18 +64,26 @@ module brc_response_root
 
   // TURN
   // The turn is the first requesting bank from the pointer. A turn that lacks
-  // credits is kept, and other banks may go only with masks disjoint from it.
+  // credits waits and keeps the turn, and other banks may go only with masks
+  // disjoint from it. A bank requests until it is granted, so the waiting
+  // bank is still requesting.
   assign decide = spacing == '0;
 
   always_comb begin
     logic [1:0] bank;
+    bank = pointer;
     turn = '0;
     turn_bank = '0;
-    for (int k = 0; k < BANKS; k++) begin
-      bank = pointer + 2'(k);
-      if (turn == '0 && mc_req_valid[bank]) begin
-        turn[bank] = 1'b1;
-        turn_bank = bank;
+    if (waiting) begin
+      turn[wait_bank] = 1'b1;
+      turn_bank = wait_bank;
+    end else begin
+      for (int k = 0; k < BANKS; k++) begin
+        bank = pointer + 2'(k);
+        if (turn == '0 && mc_req_valid[bank]) begin
+          turn[bank] = 1'b1;
+          turn_bank = bank;
+        end
       end
     end
   end
@@ -96,13 +106,22 @@ module brc_response_root
   assign turn_ready = (turn & covered) != '0;
 
   // GRANT
+  // While the turn waits, the other banks are taken round-robin among
+  // themselves: the search starts at the pointer, which has moved past the
+  // waiting bank and past each bank granted since. With no bank waiting, the
+  // banks from the pointer to the turn do not request, so this is the order
+  // from the bank after the turn.
+  logic [1:0] disjoint_bank;
+
   always_comb begin
     logic [1:0] bank;
     disjoint_grant = '0;
-    for (int k = 1; k < BANKS; k++) begin
-      bank = turn_bank + 2'(k);
-      if (disjoint_grant == '0 && covered[bank] && disjoint[bank]) begin
+    disjoint_bank = '0;
+    for (int k = 0; k < BANKS; k++) begin
+      bank = pointer + 2'(k);
+      if (disjoint_grant == '0 && !turn[bank] && covered[bank] && disjoint[bank]) begin
         disjoint_grant[bank] = 1'b1;
+        disjoint_bank = bank;
       end
     end
   end
@@ -129,14 +148,25 @@ module brc_response_root
   end
 
   // POINTER AND SPACING
+  // The pointer moves past the turn when it is granted or starts to wait, and
+  // past each bank granted while it waits. The waiting bank's own grant
+  // leaves it where the other banks' grants took it.
   // One grant every 16 cycles keeps the tiles back to back on the tree. It
   // also covers the two cycles after a grant in which the bank still shows
   // the granted request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
+      waiting <= 1'b0;
+      wait_bank <= '0;
     end else if (decide && turn != '0) begin
-      pointer <= turn_ready ? turn_bank + 1'b1 : turn_bank;
+      waiting <= ~turn_ready;
+      wait_bank <= turn_bank;
+      if (!turn_ready && disjoint_grant != '0) begin
+        pointer <= disjoint_bank + 1'b1;
+      end else if (!waiting) begin
+        pointer <= turn_bank + 1'b1;
+      end
     end
   end
 
