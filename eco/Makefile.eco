@@ -162,7 +162,7 @@ $(ECO_TOP)/eco_netlist.tcl: $(ECO_TOP)/netlist.stamp | $(TOP)/6_final.odb $(ECO_
 	$(call eco_netlist,brc_top,$(TOP),$(BANK)/brc_bank_WC.lib)
 
 $(ECO_TOP)/route.stamp: $(ECO_TOP)/netlist.stamp $(ECO_BANK_VIEWS) FORCE
-	@$(call stamp,$@,$< $(ECO_BANK_VIEWS) flow/brc_top/backend.tcl flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl flow/scripts/clock_pins.tcl flow/scripts/layers.tcl)
+	@$(call stamp,$@,$< $(ECO_BANK_VIEWS) flow/brc_top/backend.tcl eco/fairness/brc_top_eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_common.tcl flow/scripts/clock_pins.tcl flow/scripts/layers.tcl)
 
 $(ECO_TOP)/repair.stamp: $(ECO_TOP)/route.stamp FORCE
 	@$(call stamp,$@,$< flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl)

@@ -234,8 +234,11 @@ proc ::after_tree {block} {
 # those into the banks' req_* pins 189 ps or more in flat timing, and hold
 # into them 50.2 ps at FF. A skew buffer takes at most
 # skew_buffer_load registers.
+#
+# The response root's waiting and wait_bank registers are loaded in the
+# same decision as its pointer, from the same paths, and take its skew.
 set ::skewed_registers {u_response_root.credit* u_response_root.spacing* u_response_root.pointer*
-  u_request_crossbar.gen_bank*.turn_row* u_request_crossbar.gen_bank*.output_tile*}
+  u_response_root.wait* u_request_crossbar.gen_bank*.turn_row* u_request_crossbar.gen_bank*.output_tile*}
 set ::skew_buffer_load 12
 
 proc ::skew_registers {block patterns corner} {
@@ -396,26 +399,3 @@ proc ::net_source_arrival {net corner} {
 # unsets the setting.
 set ::late_leaves {core_clk 25 150}
 
-# FAIRNESS ECO
-# The ECO's new cells are spread to this density by the global placer
-# (flow/scripts/eco_route.tcl), since at their nets' least length they
-# crowd the crossbar.
-set ::eco_spread_density 0.70
-# The edits add about 130 mm of wire to the north strip, whose tracks the
-# frozen wires already take up to 70%, and none of three revisions routed
-# among those wires (runs/top_eco_trial_1, _6 and _8). Every signal net of
-# the top is therefore routed again with the new ones, on the frozen
-# placement and with the clock tree's wires kept (runs/top_eco_trial_9).
-set ::eco_reroute_signal_nets 1
-# That global route has every signal net to place, as the base flow's has,
-# so it keeps the base flow's derating of a quarter and its congestion
-# iterations, and leaves what overflow is left to the detailed router.
-set ::eco_layer_adjustment 0.25
-set ::eco_grt_args {-allow_congestion}
-# The kept clock wires are counted against capacity in 5 um tiles.
-set ::eco_frozen_wire_tile 5.0
-# The leaf ports lie along the north edge and their leaf stations at the
-# spine's north end, so a new cell on a leaf port's net is placed by the
-# frozen cells on that net, beside the station, and not pulled towards the
-# pin.
-set ::eco_port_pull 0

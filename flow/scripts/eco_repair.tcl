@@ -1,6 +1,9 @@
 source flow/scripts/open.tcl
 source flow/scripts/clock_pins.tcl
 source flow/$::env(DESIGN_NAME)/backend.tcl
+if {[file exists eco/fairness/$::env(DESIGN_NAME)_eco.tcl]} {
+  source eco/fairness/$::env(DESIGN_NAME)_eco.tcl
+}
 source flow/scripts/eco_common.tcl
 read_db $::env(BUILD_DIR)/5_3_eco_routed.odb
 source flow/scripts/layers.tcl
