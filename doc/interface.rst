@@ -264,9 +264,8 @@ Fairness
 A bank whose fetch slots or set ways are all live could refuse some rows for
 as long as traffic lasts, and a tile that one row allocates again as each
 multicast of it ends could keep another row retried as issued. To bound
-this, each bank passes a hold from row to row. This section gives the rules
-of release 1.4, the fairness ECO. Release 1.3 differs as the end of the
-section states.
+this, each bank passes a hold from row to row. Release 1.3 differs as the
+end of the section states.
 
 * A row is refused at a bank when a request of it that reached the bank is
   retried for cause issued, held, set full or slots full. A refused row waits
@@ -417,9 +416,15 @@ return its credit only when its buffer is empty.
 Arbitration of the tree
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Banks are taken round-robin. A bank whose multicast waits for credits keeps
-its turn, and while it waits the other banks are granted only for masks that
-share no row with its mask. Two staged tiles in one bank are multicast in the
+Banks are taken round-robin, starting after the last bank granted. A bank
+whose multicast waits for credits keeps its turn, and while it waits the
+other banks are granted only for masks that share no row with its mask.
+These grants go round-robin among the other banks, so a bank whose mask
+shares no row with the waiting one's and whose rows hold their credits is
+granted after at most one grant to each of the other two. The waiting
+bank's own grant does not move the order: the next turn goes to the first
+requesting bank after the last one granted while it waited, or after the
+waiting bank if none was. Two staged tiles in one bank are multicast in the
 order in which they were staged.
 
 Errors
@@ -666,11 +671,15 @@ gate is open while ``scan_en`` is high.
 In test mode (``test_mode`` 1) each reset reaches its registers straight
 from a pin, past the synchronizers and the banks' reset registers, so the
 tester controls it in each cycle. Each clock domain then takes the reset pin
-of its clock. ``core_rst_n`` resets every ``core_clk`` register, the core
-copies of the ring settings, their handshake and the ring counters
-included, and ``ring_rst_n`` resets the ring cells. With ``scan_en`` at 0
-the design then works as in functional operation, except that a reset acts
-at the first edge at which its pin is low. When ``core_rst_n`` falls in
+of its clock. ``core_rst_n`` resets every ``core_clk`` register, and
+``ring_rst_n`` the ring cells. The core copies of the ring settings, their
+handshake and the ring counters take both resets, ``ring_rst_n`` through its
+synchronizer as in functional operation. Either reset returns the core's
+copy to the defaults, which stay in use until the next update whatever
+updates came before, and a transfer that reaches the core while it is in
+reset is dropped. With ``scan_en`` at 0 the design then works as in
+functional operation, except that a reset acts on the registers of its own
+clock at the first edge at which its pin is low. When ``core_rst_n`` falls in
 cycle 0, the outputs of the reset table are 0 from cycle 1, and a request
 presented in the cycle in which it rises is answered normally.
 

@@ -104,12 +104,16 @@ need not add up within the functional period.
 * ``brc_reset_sync`` in the top synchronizes ``core_rst_n`` into
   ``core_clk``, and ``ring_rst_n`` into ``ring_clk`` and from there into
   ``core_clk``, so the ring reset pin is timed to ``ring_clk`` alone.
-  ``test_mode`` bypasses the synchronizers. Each bank registers the three
-  resets once more. Every flop has a synchronous reset or none, because
-  ASAP7 has no scan flop with an asynchronous reset.
-* The core copy of the ring settings and the core half of the settings
-  handshake are reset by the ring reset in ``core_clk`` and not by the
-  core reset.
+  ``test_mode`` bypasses the synchronizers, except that the ring reset in
+  ``core_clk`` also reaches the core copy of the ring settings through its
+  synchronizer. Each bank registers the three resets once more. Every flop
+  has a synchronous reset or none, because ASAP7 has no scan flop with an
+  asynchronous reset.
+* The core copy of the ring settings and the ring counters are reset by
+  the ring reset in ``core_clk``, and in test mode by the core reset as
+  well. The core half of the settings handshake has no reset: its
+  acknowledge follows the synchronized request in every cycle, so that a
+  reset of either half leaves no transfer for the core to take.
 * A clock gate (``brc_clock_gate``) is open whenever the reset of its
   registers is asserted, and whenever ``scan_en`` is high.
 
@@ -342,7 +346,10 @@ Top (``brc_top``):
   for each bank's hold, retry for losers, and the retry delay that keeps the
   answer at 6 cycles.
 * ``brc_response_root`` (spine, north end): one credit per row, the
-  multicast arbiter, the grant register and the 4:1 root select register.
+  multicast arbiter with its pointer and the register of the bank that
+  waits for credits (``waiting``, ``wait_bank``), the grant register and
+  the 4:1 root select register. The pointer moves past the turn when it is
+  granted or starts to wait, and past each bank granted while it waits.
 * ``brc_branch_station`` (4, north strip): one pipeline station for each
   group of four rows.
 * ``brc_axi_read_port`` (spine, south end): round-robin AR arbiter, AR
@@ -419,17 +426,13 @@ The window stamp that the plan first put into the tag word is kept instead
 as each entry's down-counter in ``brc_window_timer``, which is free of
 counter wrap.
 
-Fairness ECO
-------------
+Fairness hold
+-------------
 
-Release 1.4 changes the fairness hold (Interface, section Fairness) as a
-functional ECO on the routed databases of release 1.3. The RTL of release
-1.3 stays in ``rtl/``, and the change is the patch in ``eco/fairness``,
-which make applies to a copy in the build folder. The bank's ports, pins
-and outline do not change, so the four banks stay one master and the top
-keeps the bank's abstract.
+The fairness hold (Interface, section Fairness) is kept in the bank's
+``brc_lookup`` and enforced at the top by ``brc_request_crossbar``.
 
-In the bank, ``brc_lookup`` changes as follows:
+In the bank:
 
 * A retry for cause issued (the row is not already waiting on the entry)
   counts as a refusal, for the waiting rows and for the hold's count.
@@ -438,9 +441,7 @@ In the bank, ``brc_lookup`` changes as follows:
   row's while the hold is recorded and not active), so it holds the tile
   of the activating refusal while the hold is active. Its load enable
   depends on registers alone. It has no reset, since it is read only with
-  the hold active. (The patch's first revision loaded it on the counted
-  refusals only; that enable came at the end of the decision and drove 61
-  loads, and missed setup by 947.8 ps in runs/bank_eco_3.)
+  the hold active.
 * ``held`` asks for the set of the hold's tile or fewer than two free
   fetch slots (``spare_slot``), and lets the holder's request for the
   hold's tile through. The set compare works on the request register and
@@ -450,26 +451,20 @@ In the bank, ``brc_lookup`` changes as follows:
   passed hold is recorded with 3 refusals counted and is not active, so an
   activation is always a decision on the holder's own refused request.
 
-In the top, ``brc_request_crossbar`` changes as follows:
+In the top:
 
 * Each bank's request tile is delayed by two registers (``sent_tile``,
   ``decided_tile``), which puts it beside the bank's answer to that
   request. When ``ack_hold_valid`` rises, the delayed tile is loaded into
   ``hold_tile`` through a clock gate of its own.
-* The arbiter's hold and pointer are timed from registers. In release 1.3
-  the paths from ``hold_valid`` through the arbiter had 121 ps of slack at
-  the least, so its loads need their input within about 200 ps of the
-  clock edge, and those from ``pointer`` had 53 ps. A row's request reaches
-  the crossbar 170 to 250 ps after the clock edge (an OpenSTA session on
-  release 1.3's final top at SS). Whatever the fairness rules need in a
-  cycle is therefore registered one cycle ahead.
+* The arbiter's hold and pointer are timed from registers, because a row's
+  request reaches the crossbar 170 to 250 ps after the clock edge and the
+  arbiter needs its hold within about 200 ps. Whatever the fairness rules
+  need in a cycle is therefore registered one cycle ahead.
 * Beside each leaf station, ``brc_top`` compares the row's next request
   (the leaf port's tile) with the registered ``hold_tile`` of the bank that
   it names. Only the four hold tiles run along the north strip, and one
-  match bit and the two bank bits come back for each row. (The patch's
-  second revision brought every row's next tile, 480 wires, to the
-  crossbar, and its global route took 93 to 158 mm of new wire in the
-  strip, ``top_eco_trial_5`` and ``_6``.)
+  match bit and the two bank bits come back for each row.
 * Two registers per bank are loaded from the match of the row that
   ``ack_hold_row`` names, ``ack_hold_valid`` and the next state of
   ``hold_yield``: ``hold_force`` (the holder presents the hold's tile and
@@ -478,69 +473,12 @@ In the top, ``brc_request_crossbar`` changes as follows:
   the hold's tile is loaded at that cycle's edge. The holder's tile
   therefore wins on a new hold one cycle after the crossbar registers the
   hold (Interface, section Fairness).
-* ``hold_in_force`` (``hold_force``) replaces ``hold_valid`` in the arbiter,
-  and ``pointer_in_force`` (``hold_row`` while ``hold_pointer`` is set,
-  ``pointer`` otherwise) replaces ``pointer`` in the round robin. A
-  yielding holder thereby loses to a presenting turn row and wins over the
-  pointer. One register per bank (``hold_yield``) toggles at every meeting
-  of the holder's request for the hold's tile with another row that has the
-  turn. (The second revision took the turn row's request into
-  ``hold_in_force`` in the same cycle, which is later than the arbiter can
-  take it.)
-* The arbiter behind ``hold_in_force`` and ``pointer_in_force`` is the
-  frozen one. Both pass ECO points (``brc_eco_point``, below), so that the
-  ECO can re-drive the arbiter's loads of ``hold_valid`` and ``pointer``
-  from them instead of replacing the arbiter.
+* ``hold_force`` is the arbiter's hold, and ``pointer_in_force``
+  (``hold_row`` while ``hold_pointer`` is set, ``pointer`` otherwise) is
+  the round robin's pointer. A yielding holder thereby loses to a
+  presenting turn row and wins over the pointer. One register per bank
+  (``hold_yield``) toggles at every meeting of the holder's request for the
+  hold's tile with another row that has the turn.
 
-The fixed latencies do not change, since neither change adds a stage to
-the request or answer path.
-
-The change reaches the routed databases in two steps, each a scripted
-stage of make:
-
-* ``flow/scripts/eco_netlist.py`` compares the frozen level's final netlist
-  with the patched RTL's synthesis. Both are cut at registers, clock gates,
-  macros and ports, and a net of the synthesis that is proved equal (by z3)
-  to a frozen net is taken as that net. At the rectification points of
-  ``eco/fairness`` (the bank's ``allocate``, the crossbar's
-  ``hold_in_force`` and the four bits of ``pointer_in_force``, each behind
-  a buffer that synthesis cannot optimize across, ``brc_eco_point``) the
-  new logic takes over the frozen net's
-  loads. Every register input of the edited netlist is then proved equal to
-  the synthesis, and only then are the edits written as a Tcl script of
-  netlist commands that find every object by name. The script is committed
-  beside the points, and make regenerates it and stops if it differs.
-  New registers take the synthesis's names, so that sign-off pairs them
-  with the synthesis's and the RTL's registers.
-* ``flow/scripts/eco_route.tcl`` reads the frozen routed database, applies
-  the edits, places each new cell where the squared length of its nets is
-  least (the weighted mean of the pins that it shares nets with, new
-  cells' included, round after round), legalizes with every frozen cell
-  locked, and hangs each new register on the nearest leaf of the register
-  tree. Each new register becomes the scan flop of its drive and
-  threshold, and is stitched into the chain just ahead of the nearest
-  frozen scan flop of its clock. The touched nets lose their wires, a full
-  global route gives the guides, and the detailed router routes the nets
-  without wires and then repairs violations. It stops with an error when
-  any violation is left, and writes the routed database.
-* The global router leaves out every net that has wires and does not count
-  those wires against capacity, so a level's stage can reduce each layer's
-  capacity in 5 um tiles by the share of its tracks that the kept wires
-  take. In the top the frozen wires take up to 70% of the north strip's
-  tracks, and the edits add about 130 mm of wire there; routed among the
-  frozen wires, none of three revisions converged (``top_eco_trial_1``,
-  ``_6``, ``_8``). The top's stage therefore routes every signal net again
-  with the new ones, on the frozen placement and with the clock tree's
-  wires kept (``top_eco_trial_9``). A new cell on a leaf port's net is
-  placed by the frozen cells on that net, beside its leaf station, rather
-  than pulled to the pin.
-* ``flow/scripts/eco_extract.tcl`` extracts that routing, and
-  ``flow/scripts/eco_repair.tcl`` repairs slew, capacitance, setup and hold
-  on the extracted parasitics (nets that the repair changes are estimated
-  from placement), with no setup margin, so that only missing paths are
-  changed. The cells that it adds or resizes are legalized with every
-  other cell locked, their nets and the nets whose pins changed lose their
-  wires, and the level is routed again under the same rule. The base
-  flow's threshold-voltage, final and stream steps finish the level in
-  ``build/eco``.
-
+Neither adds a stage to the request or answer path, so the fixed latencies
+are those of the Interface.
