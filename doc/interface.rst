@@ -245,13 +245,16 @@ Requests that meet
    * - Same set, different tiles, consecutive cycles
      - the later request sees the earlier one's allocation of a way
    * - Request and the issue of the tile's read
-     - Free. A request presented close to the cycle in which the tile's read
-       appears on AR may merge (and be delivered with that tile) or be
-       retried (issued). A request presented 6 or more cycles after
-       ``axi_arvalid`` first rose for the tile is retried (issued)
-   * - Request and the end of the tile's multicast
-     - Free. A request presented close to the tile's last beat may be
-       retried (issued) or allocate a new entry and a new read
+     - A request presented up to ``W + 2`` cycles after the request that
+       allocated the entry merges. A request presented 6 or more cycles
+       after ``axi_arvalid`` first rose for the tile is retried (issued).
+       One presented in between may merge (and be delivered with that tile)
+       or be retried (issued), and the outcome is free
+   * - Request and the end of an entry
+     - The end frees the entry's tile, way and fetch slot in the same cycle.
+       A request presented in cycle ``L - 7`` or later, where ``L`` is the
+       cycle of the entry's last beat at the leaves, sees the entry ended,
+       with its way and fetch slot free. An earlier one sees it live
    * - Last free fetch slot or way, two rows in consecutive cycles
      - the earlier request takes it; the later is retried
 
@@ -349,12 +352,18 @@ that every row presents each retried request again until it is accepted:
        between the presentations of a refused request chooses which of them
        uses a win
 
-Release 1.3 follows the same rules with these differences, which leave two
-known faults (Design review, RF-2 and RF-3): a retry for cause issued is not
-a refusal, so such a row does not wait; while the hold is active, every
-other allocation in the bank is held; the hold passes at once, and active,
-at any acceptance of its row; and the holding row wins its bank in the
-crossbar with every request, ahead of the turn.
+Release 1.3 follows the same rules with the differences below, which leave
+two known faults (Design review, RF-2 and RF-3):
+
+* A retry for cause issued is not a refusal, so such a row does not wait.
+* The hold has no tile. While it is active, every allocation of the holding
+  row goes on, and every allocation of another row in the bank is retried
+  (held).
+* The hold passes at any acceptance of its row, and is active at once for
+  the next waiting row.
+* The holding row wins its bank in the crossbar with every request, ahead
+  of the turn, from cycle ``p + 4`` on, where ``p`` is the cycle of the
+  request whose decision made the hold active for that row.
 
 Reads
 -----
@@ -385,7 +394,9 @@ When all 16 beats of a tile are staged, the bank asks the root of the
 response tree to multicast it to every row in the tile's leaf mask (the rows
 whose requests it accepted for that entry). Each row holds one credit, which
 stands for its one-tile buffer. The root grants the multicast when every row
-in the mask holds its credit, and takes those credits.
+in the mask holds its credit, and takes those credits. With the tree idle
+and every row of the mask holding its credit, the first beat reaches the
+rows 15 cycles after the tile's last beat on R (``axi_rlast``).
 
 The granted tile arrives at each row in its mask as 16 beats in consecutive
 cycles, beat 0 first, with ``leaf_rsp_valid`` high in each and
@@ -432,10 +443,10 @@ Errors
 
 Each staged beat carries SEC-DED check bits over each 64-bit half. A single
 bit error in a half is corrected and the data is delivered as read from AXI.
-A double bit error in a half sets ``leaf_rsp_error`` for that beat. A beat
-that AXI returned with ``axi_rresp`` other than OKAY is delivered with
-``leaf_rsp_error`` set and its data as received. The other beats of the tile
-are unaffected.
+A double bit error in a half sets ``leaf_rsp_error`` for that beat, and the
+beat's data is not specified. A beat that AXI returned with ``axi_rresp``
+other than OKAY is delivered with ``leaf_rsp_error`` set and its data as
+received. The other beats of the tile are unaffected.
 
 Fixed latencies
 ---------------
@@ -578,7 +589,8 @@ The ring controller raises at most one of the three in a cycle. Cell ``R[0]``
 drives ``ring_so``, and a shift moves ``R[i+1]`` into ``R[i]`` and
 ``ring_si`` into ``R[135]``. To write value ``V``, shift in ``V[0]`` first
 for 136 cycles, then update. After a capture, ``R[0]`` is on ``ring_so`` at
-once, and each shift brings the next cell.
+once, and each shift brings the next cell. A ring reset loads every shift
+stage with its cell's default.
 
 .. list-table::
    :header-rows: 1
@@ -657,6 +669,10 @@ settings from at most 8 ``core_clk`` cycles plus 3 ``ring_clk`` cycles after
 the update. The window applies to entries allocated from then on, and
 injection to beats written to staging from then on.
 
+Once the core uses an update's settings, ``ring_clk`` may stop until the
+next ring operation. A bound given in ``ring_clk`` cycles counts only the
+cycles in which it runs.
+
 A ring reset returns the ring cells and the core's copy to their defaults.
 A core reset leaves the core's copy and the handshake alone, so the first
 request after a core reset already sees the programmed window, and a
@@ -680,8 +696,9 @@ updates came before, and a transfer that reaches the core while it is in
 reset is dropped. With ``scan_en`` at 0 the design then works as in
 functional operation, except that a reset acts on the registers of its own
 clock at the first edge at which its pin is low. When ``core_rst_n`` falls in
-cycle 0, the outputs of the reset table are 0 from cycle 1, and a request
-presented in the cycle in which it rises is answered normally.
+cycle 0, the outputs of the reset table are 0 from cycle 1. A request
+presented in the cycle in which it rises is answered normally, and
+``axi_rready`` is 1 from the next cycle.
 
 Each scan chain has one bit of ``scan_in`` and one of ``scan_out``, and runs
 inside one clock domain and one level:

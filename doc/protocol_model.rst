@@ -779,8 +779,7 @@ What the models had to assume, and which the Specification should state:
   first tile's beats are still in the tree. It then receives the tile twice,
   in order, once for each accept.
 * The crossbar's turn, when no row has it, restarts its search after the
-  row that last had it. The crossbar RTL restarts it after row 0 instead,
-  which changes the order of turns but not the bound.
+  row that last had it.
 * The fairness bound holds in the model for rows that present every
   retried request again, with a window of 6, and for a row with several
   requests outstanding as long as it does not share the waiting row's tile.
