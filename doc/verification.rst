@@ -110,7 +110,8 @@ Checks in every run
        ``axi_rready`` are 0. ``axi_rready`` is 1 from cycle lag + 1 after the
        rise and in every cycle outside reset. In test mode the core reset
        also returns the core's settings and the ring counters to their
-       defaults, and the ring reset clears the ring cells alone.
+       defaults, and the ring reset does so too, through its synchronizer as
+       in functional operation.
    * - drain
      - At the end of each phase every accepted request has been delivered and
        every completed read has been multicast.
@@ -201,9 +202,12 @@ prints the AXI events.
        holds no credit for 300 cycles. A bank waiting for a credit against a
        tile with an overlapping mask and one with a disjoint mask. Two staged
        tiles released in one cycle. 2500 cycles of eager and stalling rows.
+       Then window 6 and the tree's wait case (below) with banks 1 and 3
+       waiting.
      - Credits, Arbitration of the tree, no idle cycle between granted tiles,
        a wait longer than a window stamp's range (design review: expiry), the
-       review case of stalling and eager leaves.
+       review case of stalling and eager leaves. The other banks taken
+       round-robin while one bank waits, and after its grant.
    * - ``+test=window``
      - Windows 16, 0, 5, 40 and 255 with one request at a time, a change in
        mid-traffic, long windows (60, 200) changed to short ones (5, 10) while
@@ -250,12 +254,15 @@ prints the AXI events.
        rise, a ring reset of one ring cycle with a capture of counters that
        are not zero in the ring cycle of the rise, and a ring reset in
        mid-traffic with a ring write whose first shift is in the ring cycle
-       of the rise.
+       of the rise. Then window 100 after one update and after two, each
+       followed by a core reset of two cycles or a ring reset of one ring
+       cycle (below).
      - Resets alone and together at their minimum length from a random start
        state, and the first request after each core reset. Test ports (outputs
        quiet from cycle 1, a request in the cycle of the rise answered and
        read after the default window, the core settings and counters cleared
-       by the core reset alone, the first ring operation taking effect).
+       by either reset whatever the updates before, the first ring operation
+       taking effect).
    * - ``+test=transfer``
      - A core reset in each core cycle from 0 to 8 + 3 ring cycles after an
        update (each update moves every bank's window to its neighbour by a
@@ -433,6 +440,51 @@ never accepted, which breaks its bound. With the turn, the model's worst wait
 at random phases is 273 to 357 cycles over 20 seeds, at least 1,197 cycles
 inside the bound.
 
+Waiting bank in the tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The credits run ends with this case, once with bank ``b`` = 1 waiting and
+once with ``b`` = 3. Every window is 6, ``axi_arready`` is always high and
+the R beats of a read start 1 to 5 cycles after its AR. Bank ``b + 1`` is the
+busy bank and bank ``b + 2`` the third bank.
+
+* Row 0 takes a tile of bank ``b`` and keeps its credit. Its second tile of
+  bank ``b`` is staged and waits for that credit.
+* Rows 2 to 13 ask the busy bank for new tiles, at most two each. They keep
+  the credits of their first tiles until the busy bank's eight staging slots
+  are full, and then return each credit as a tile starts. R and the tree both
+  carry one beat per cycle, so without this start the busy bank has no tile
+  staged ahead of the tree, and the third bank's read by itself opens a gap
+  that lets its tile go.
+* Row 14 asks the third bank for one tile and keeps its credit. Its mask
+  shares no row with row 0's. From the cycle of its last R beat to its first
+  beat at row 14, at most one tile of the busy bank may start, because a busy
+  tile granted just before row 14's tile reached the root can start after
+  that beat.
+* Row 0's credit is returned once. Row 0 then asks bank ``b`` for a tile,
+  which waits again, and the third bank for a tile, which shares row 0 and so
+  cannot go while bank ``b`` waits. Once row 0's credit is returned, no tile of
+  the busy bank may start between the first beats of these two tiles, because
+  the busy bank had the last grant.
+
+Settings after a test-mode reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test-mode part of the resets run ends with four cases, with ``scan_en``
+at 0 and AXI always ready. Each starts with both resets and writes window 100 to every
+bank (136 shifts and an update). Two cases add a second update, so that the
+transfers since the ring reset are odd in two cases and even in the others.
+Then either ``core_rst_n`` is low for two cycles, with a request for a tile
+of bank 0 in the cycle of the rise, or ``ring_rst_n`` is low for one ring
+cycle, with the request 4 ring cycles and 12 core cycles after the rise. A
+second request follows 100 cycles after the first. Both reads must rise
+between 20 and 24 cycles after their requests, for the default window of 16.
+
+In the earlier test-mode case with a capture in the ring cycle in which a
+ring reset of one ring cycle rises, the capture may read all the counts from
+before the reset or none. The core clears them through the ring reset's
+synchronizer, and a capture reads counters up to three ring cycles old.
+
 Latency testbench
 -----------------
 
@@ -535,6 +587,38 @@ reads required 3 cycles later than ``W + 4``, the issue order turned round,
 the test-mode part run with ``test_mode`` at 0, and double errors of a
 moving setting left uncounted. The crossbar follower failed on the turn
 search of an earlier RTL, which took the lowest waiting row after a lapse.
+
+The cases of the waiting bank and of the test-mode settings were run on the
+RTL before its fixes of the tree's round-robin and of the test-mode resets,
+and on the RTL as it stands (seeds 1 to 5, and seeds 1 to 3 from random
+starting registers). They add 0.2 s to the credits run and 0.6 s to the
+resets run.
+
+.. list-table:: Waiting bank and test-mode settings
+   :header-rows: 1
+
+   * - Case
+     - Before the fixes
+     - As it stands
+   * - row 14's tile, bank 1 or 3 waiting
+     - still waiting 301 cycles after its read, while the busy bank was
+       granted 18 tiles
+     - starts 15 to 30 cycles after its read, behind 0 or 1 busy tiles
+   * - the third bank's tile after the waiting bank's grant
+     - one busy tile goes first, with bank 1 and with bank 3 waiting
+     - follows at once
+   * - core reset after one update
+     - both reads 106 cycles after their requests
+     - within 20 to 24 cycles
+   * - core reset after two updates
+     - within 20 to 24 cycles
+     - within 20 to 24 cycles
+   * - ring reset after one update
+     - within 20 to 24 cycles
+     - within 20 to 24 cycles
+   * - ring reset after two updates
+     - both reads 106 cycles after their requests
+     - within 20 to 24 cycles
 
 .. list-table:: Mutants caught (bar 26 of 30 and 14 of 20)
    :header-rows: 1

@@ -321,6 +321,7 @@ module brc_top_tb;
   logic [31:0] source_pool [$];
   int    source_private_permille = 0;
   bit    source_walk = 1'b0;
+  int    source_bank = -1;        // bank of fresh tiles, or -1 for any bank
   int    walk_tag_base = 0;
   int    fresh_tag = 0;
   int    fresh_set [BANKS];
@@ -1419,7 +1420,7 @@ module brc_top_tb;
       end else if (source_pool.size() > 0 && $urandom_range(999, 0) >= source_private_permille) begin
         tile = source_pool[$urandom_range(source_pool.size() - 1, 0)];
       end else begin
-        tile = fresh_tile($urandom_range(BANKS - 1, 0));
+        tile = fresh_tile(source_bank >= 0 ? source_bank : $urandom_range(BANKS - 1, 0));
       end
       if (!row_has_tile(row, tile)) begin
         if (source_walk && tile == walk_tile(row / 4, row_walk_index[row])) row_walk_index[row] = row_walk_index[row] + 1;
@@ -1608,7 +1609,7 @@ module brc_top_tb;
 
   task automatic expect_read_delay(input logic [31:0] tile, input int presented, input int window, input string what);
     int rise;
-    wait_read(tile, presented, window + 60, rise);
+    wait_read(tile, presented, window + 100, rise);
     if (rise != NONE && (rise - presented < window + 4 || rise - presented > window + 8)) begin
       fail($sformatf("%s: tile %h requested in cycle %0d read in cycle %0d, %0d cycles for window %0d (expected %0d to %0d)",
                      what, tile, presented, rise, rise - presented, window, window + 4, window + 8));
@@ -1627,6 +1628,16 @@ module brc_top_tb;
       if (multicast_log[index].tile == tile && multicast_log[index].first >= after) return multicast_log[index].last;
     end
     return NONE;
+  endfunction
+
+  // Multicasts of the bank whose first beat came after cycle from and before cycle to.
+  function automatic int multicasts_between(input int bank, input int from, input int to);
+    int count;
+    count = 0;
+    foreach (multicast_log[index]) begin
+      if (multicast_log[index].bank == bank && multicast_log[index].first > from && multicast_log[index].first < to) count = count + 1;
+    end
+    return count;
   endfunction
 
   task automatic wait_multicast_end(input logic [31:0] tile, input int after, output int last);
@@ -1903,21 +1914,13 @@ module brc_top_tb;
   endfunction
 
   // Beats read from staging while the reset clears the counters may be counted or not.
-  // In test mode the ring reset clears the ring cells alone, and the core may take
-  // their defaults or keep its settings until the next update.
+  // In test mode too the ring reset reaches the core's settings and the counters
+  // through its synchronizer.
   function automatic void ring_reset_rises();
     for (int bank = 0; bank < BANKS; bank++) begin
       window_changes[bank][window_changes[bank].size() - 1].last = cycle + cycles_from_ns(4.0 * ring_period_ns) + 12;
     end
     ring_image = '0;
-    if (test_mode) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        window_now[bank] = 8'd16;
-        inject_mode_now[bank] = 2'd0;
-        inject_bit_now[bank] = 6'd0;
-      end
-      return;
-    end
     expect_ring_defaults();
     if (ring_busy_at_reset) begin
       for (int bank = 0; bank < BANKS; bank++) counter_slack[bank] = 3 * BEATS;
@@ -3350,6 +3353,111 @@ module brc_top_tb;
     run_starve_holder();
   endtask
 
+  // Row 0 keeps the credit of its first tile, so its second tile of the waiting bank
+  // keeps the turn. Rows 2 to 13 keep the next bank busy, and row 14's tile of the bank
+  // after that must go round-robin with it. A busy tile granted just before row 14's
+  // tile reached the root can still start after its read, so one such start is allowed.
+  // In the second wait row 0 also asks the third bank for a tile, which must follow the
+  // waiting bank's grant, since the busy bank had the last grant.
+  task automatic tree_wait_case(input int wait_bank);
+    logic [31:0] kept_tile;
+    logic [31:0] waiting_tile;
+    logic [31:0] apart_tile;
+    logic [31:0] behind_tile;
+    int busy_bank;
+    int third_bank;
+    int presented;
+    int last;
+    int limit;
+    int read_done;
+    int apart_beat;
+    int waiting_beat;
+    int behind_beat;
+    int passed;
+
+    busy_bank = (wait_bank + 1) % BANKS;
+    third_bank = (wait_bank + 2) % BANKS;
+    read_done = cycle;
+
+    // first wait of the turn bank
+    row_credit_mode[0] = CREDIT_HOLD;
+    kept_tile = fresh_tile(wait_bank);
+    presented = present(0, kept_tile);
+    wait_multicast_end(kept_tile, presented, last);
+    waiting_tile = fresh_tile(wait_bank);
+    void'(present(0, waiting_tile));
+    wait_staged(waiting_tile);
+    step(20);
+
+    // busy bank
+    // R and the tree both carry one beat per cycle, so the busy bank keeps staged tiles
+    // ahead of the tree only if its staging fills first. Its rows keep their first
+    // tiles until all its staging slots are full.
+    source_bank = busy_bank;
+    for (int row = 2; row < 14; row++) begin
+      row_credit_mode[row] = CREDIT_HOLD;
+      row_source_permille[row] = 1000;
+      row_outstanding_limit[row] = 2;
+    end
+    limit = cycle + 1000;
+    while (staged[busy_bank].size() < 8 && cycle < limit) step();
+    if (staged[busy_bank].size() < 8) fail($sformatf("bank %0d staged only %0d tiles for rows that hold no credit", busy_bank, staged[busy_bank].size()));
+    for (int row = 2; row < 14; row++) begin
+      row_credit_mode[row] = CREDIT_EAGER;
+      row_release[row] = 1'b1;
+    end
+    step(40);
+
+    // a tile of the third bank apart from the waiting mask
+    row_credit_mode[14] = CREDIT_HOLD;
+    apart_tile = fresh_tile(third_bank);
+    void'(present(14, apart_tile));
+    wait_staged(apart_tile);
+    foreach (staged[third_bank][index]) begin
+      if (staged[third_bank][index].tile == apart_tile) read_done = staged[third_bank][index].complete;
+    end
+    limit = cycle + 300;
+    while (multicast_start(apart_tile, read_done) == NONE && cycle < limit) step();
+    apart_beat = multicast_start(apart_tile, read_done);
+    if (apart_beat == NONE) begin
+      fail($sformatf("bank %0d waits for a credit: tile %h of bank %0d still waits %0d cycles after its read, while bank %0d was granted %0d tiles",
+                     wait_bank, apart_tile, third_bank, cycle - read_done, busy_bank, multicasts_between(busy_bank, read_done, cycle)));
+    end else begin
+      passed = multicasts_between(busy_bank, read_done, apart_beat);
+      if (passed > 1) begin
+        fail($sformatf("bank %0d waits for a credit: tile %h of bank %0d started %0d cycles after its read, behind %0d tiles of bank %0d, bound 1",
+                       wait_bank, apart_tile, third_bank, apart_beat - read_done, passed, busy_bank));
+      end
+    end
+    release_credit(0);
+    wait_multicast_end(waiting_tile, presented, last);
+    wait_multicast_end(apart_tile, presented, last);
+
+    // second wait, with a tile of the third bank behind it
+    waiting_tile = fresh_tile(wait_bank);
+    presented = present(0, waiting_tile);
+    wait_staged(waiting_tile);
+    step(30);
+    behind_tile = fresh_tile(third_bank);
+    void'(present(0, behind_tile));
+    wait_staged(behind_tile);
+    step(30);
+    row_credit_mode[0] = CREDIT_EAGER;
+    release_credit(0);
+    wait_multicast_end(behind_tile, presented, last);
+    waiting_beat = multicast_start(waiting_tile, presented);
+    behind_beat = multicast_start(behind_tile, presented);
+    passed = multicasts_between(busy_bank, waiting_beat, behind_beat);
+    if (waiting_beat == NONE || behind_beat < waiting_beat) begin
+      fail($sformatf("tile %h of bank %0d started before the waiting tile %h of bank %0d", behind_tile, third_bank, waiting_tile, wait_bank));
+    end else if (passed > 0) begin
+      fail($sformatf("bank %0d granted after its wait: tile %h of bank %0d, next in turn, started behind %0d more tile(s) of bank %0d",
+                     wait_bank, behind_tile, third_bank, passed, busy_bank));
+    end
+    drain();
+    source_bank = -1;
+  endtask
+
   task automatic run_credits();
     logic [31:0] tiles [$];
     logic [31:0] first_tile;
@@ -3461,6 +3569,12 @@ module brc_top_tb;
     step(2500);
     drain();
     source_pool.delete();
+
+    // the other banks go round-robin while one waits, in two rotations of the banks
+    set_fabric(1000, 1, 5, 0, 1'b0, 0, 0);
+    program_windows(6, 6, 6, 6);
+    tree_wait_case(1);
+    tree_wait_case(3);
   endtask
 
   // Each bank takes every value of the list once. A window below WINDOW_MIN reads back,
@@ -4107,6 +4221,65 @@ module brc_top_tb;
     run_test_mode_resets();
   endtask
 
+  // Test mode: the core reset pin low for two cycles, with the request presented in the
+  // cycle in which it rises.
+  task automatic test_mode_core_reset(input int row, input logic [31:0] tile, input logic [1:0] slice, output int presented);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    step();
+    presented = present(row, tile, slice);
+    core_rst_rising = 1'b1;
+    step();
+    core_rst_n = 1'b1;
+    core_rst_rising = 1'b0;
+    if (!fall_at(presented - 2)) fail($sformatf("test mode: request placed in cycle %0d, not in the cycle of the rise", presented));
+  endtask
+
+  // Test mode: window 100 in every bank after one or two updates since both resets,
+  // then a core reset of two cycles or a ring reset of one ring cycle. Either reset
+  // returns the core to window 16 until the next update. A handshake that the reset
+  // leaves half done would show the parity of the updates instead.
+  task automatic test_mode_default_window(input int updates, input bit ring);
+    logic [7:0]  window [BANKS];
+    logic [1:0]  mode [BANKS];
+    logic [5:0]  bit_index [BANKS];
+    logic [31:0] tiles [2];
+    int presented [2];
+    string what;
+
+    what = $sformatf("test mode, window 100 from %0d update(s), then a %s reset", updates, ring ? "ring" : "core");
+    fork
+      ring_reset_pulse(4);
+      core_reset_pulse(4);
+    join
+    window = '{8'd100, 8'd100, 8'd100, 8'd100};
+    mode = '{2'd0, 2'd0, 2'd0, 2'd0};
+    bit_index = '{6'd0, 6'd0, 6'd0, 6'd0};
+    program_settings(window, mode, bit_index);
+    if (updates == 2) begin
+      @(negedge ring_clk);
+      ring_update_now();
+      wait_settled();
+    end
+
+    tiles[0] = fresh_tile(0);
+    tiles[1] = fresh_tile(0);
+    if (ring) begin
+      ring_reset_pulse(1);
+      step(cycles_from_ns(4.0 * ring_period_ns) + 12);
+      presented[0] = present(7, tiles[0]);
+    end else begin
+      test_mode_core_reset(7, tiles[0], 2'd0, presented[0]);
+    end
+    while (cycle < presented[0] + 99) step();
+    presented[1] = present(7, tiles[1]);
+    for (int index = 0; index < 2; index++) begin
+      expect_outcome(7, presented[index], ACCEPT, what);
+      expect_read_delay(tiles[index], presented[index], 16, what);
+    end
+    drain();
+  endtask
+
   // Test mode with scan_en at 0: each reset acts at the first edge at which its pin is
   // low, so the outputs are quiet from cycle 1 and a request in the cycle of the rise
   // is answered.
@@ -4118,6 +4291,10 @@ module brc_top_tb;
     logic [31:0]  tile;
     int presented;
     bit ignored;
+    bit cleared;
+    int corrected_before [BANKS];
+    int uncorrectable_before [BANKS];
+    int axi_errors_before;
 
     drain();
     test_mode = 1'b1;
@@ -4135,17 +4312,9 @@ module brc_top_tb;
     core_reset_pulse(1);
     random_traffic(200, 0, 300, 1'b1);
     for (int row = 0; row < ROWS; row++) row_source_permille[row] = 0;
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    step();
     tile = fresh_tile(3);
-    presented = present(6, tile, 2'd2);
-    core_rst_rising = 1'b1;
-    step();
-    core_rst_n = 1'b1;
-    core_rst_rising = 1'b0;
+    test_mode_core_reset(6, tile, 2'd2, presented);
     junk_in_reset = 1'b0;
-    if (!fall_at(presented - 2)) fail($sformatf("test mode: request placed in cycle %0d, not in the cycle of the rise", presented));
     expect_outcome(6, presented, ACCEPT, "test mode, request in the cycle in which the core reset rises");
     expect_read_delay(tile, presented, window_now[3], "test mode, request in the cycle in which the core reset rises");
     drain();
@@ -4157,10 +4326,29 @@ module brc_top_tb;
     program_settings(window, mode, bit_index);
     set_fabric(1000, 4, 12, 0, 1'b1, 100, 0);
     ecc_batch(2);
+    corrected_before = corrected_expect;
+    uncorrectable_before = uncorrectable_expect;
+    axi_errors_before = axi_errors_expect;
     ring_reset_pulse(1);
     ring_step(1'b1, 1'b0, 1'b0, 1'b0, ignored);
     for (int index = 0; index < RING_CELLS; index++) ring_step(1'b0, 1'b1, 1'b0, 1'b0, image[index]);
+
+    // The core clears the counters through the ring reset's synchronizer, and they
+    // reach the ring up to three ring cycles late, so this capture may read either
+    // all the counts from before the reset or none.
+    cleared = image[AXI_ERRORS_BASE +: 8] == 8'd0;
+    for (int bank = 0; bank < BANKS; bank++) cleared = cleared && image[bank_base(bank) + CORRECTED_FIELD +: 16] == 16'd0;
+    if (!cleared) begin
+      corrected_expect = corrected_before;
+      uncorrectable_expect = uncorrectable_before;
+      axi_errors_expect = axi_errors_before;
+    end
     check_ring_image(image, "test mode, capture in the cycle in which the ring reset rises");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      corrected_expect[bank] = 0;
+      uncorrectable_expect[bank] = 0;
+    end
+    axi_errors_expect = 0;
     mode = '{2'd0, 2'd0, 2'd0, 2'd0};
     bit_index = '{6'd0, 6'd0, 6'd0, 6'd0};
     program_settings(window, mode, bit_index);
@@ -4182,6 +4370,12 @@ module brc_top_tb;
       expect_read_delay(tile, presented, window_now[bank], "test mode, window written from the ring reset's rise");
       drain();
     end
+
+    // either reset and either parity of the updates
+    test_mode_default_window(1, 1'b0);
+    test_mode_default_window(2, 1'b0);
+    test_mode_default_window(1, 1'b1);
+    test_mode_default_window(2, 1'b1);
 
     test_mode = 1'b0;
     reset_lag = 2;
