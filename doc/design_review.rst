@@ -34,10 +34,13 @@ section Runs), model runs by their name in the Protocol model.
        default and could only be refreshed from the ring, so the first
        allocations used a window of 16.
      - serious
-     - The core's settings copy and its half of the handshake are reset by
-       the ring reset only (Specification, section Clocks and resets).
+     - The core's settings copy is reset by the ring reset only, and in
+       test mode by the core reset as well. The core half of the handshake
+       has no reset and its acknowledge follows the request, so no reset
+       leaves a transfer for the core to take (Specification, section Clocks
+       and resets).
      - ``test=core_reset`` (window of the first allocation after each
-       reset), ``test=transfer``
+       reset), ``test=resets`` (its transfer part)
    * - DR-3
      - In ``shift`` a bank's ``ring_clk`` flop feeds the first ``core_clk``
        flop of the next segment of a shared chain. The two trees are never
@@ -124,9 +127,8 @@ section Runs), model runs by their name in the Protocol model.
      - The fairness hold, passed between waiting rows (Interface, section
        Fairness), and the crossbar's turn for rows that lost their bank
        (section Arbitration). The models bound the wait for windows no
-       shorter than the retry loop. Retries for cause issued with shorter
-       windows are still open (Protocol model, section Cases for the
-       testbench).
+       shorter than the retry loop. Retries for cause issued, left open
+       here, are bounded since the fix of RF-2 (below).
      - ``test=fairness``, ``test=retry``, model runs
        ``brc_lookup_fairness``, ``brc_lookup_free_row`` and
        ``brc_lookup_three_rows``
@@ -196,8 +198,8 @@ every run.
        presented 4 or more cycles after the request whose decision made it.
        No RTL fix, since the lag costs a new holder at most one
        presentation for each change of the hold.
-     - reference model and protocol model with the lag (Protocol model).
-       No directed bench case yet
+     - ``test=hold_rules`` (the lag of an activation and of a passing),
+       reference model and protocol model with the lag (Protocol model)
    * - RF-2
      - Window 16. Row 3 presents tile 0x100 in every cycle in which row 5
        does not. Rows 4, 5 and 6 present in the same cycles, so the turn
@@ -208,15 +210,15 @@ every run.
        and never accepted. Starvation was found for every window from 6 to
        17, so the lower bound of 6 does not give the fairness bound.
      - high
-     - Open. The fix is to count a retry for cause issued as a refused
-       allocation in the hold, so that the row waits and can take the hold,
-       and then allocates the tile itself once the entry ends. It changes
-       the bank's lookup and the throughput of the sustained workload, and
-       is left to the next pass. The Interface (Fairness) states that the
-       bound does not hold for a row that is retried as issued.
-     - ``make fairness-misses``, run ``test=starve_issued``, which fails
-       today (row 5 retried 142 times in 988 cycles). It reproduces the case
-       at one fabric latency (23 cycles) and phase only.
+     - Fixed in the RTL (Specification, section Fairness hold). A retry for
+       cause issued counts as a refused allocation in the hold, so the row
+       waits and can take the hold, and then allocates the tile itself once
+       the entry ends. The Interface (Fairness) bounds the wait of a row that
+       is retried as issued. The change to the sustained workload is RV-5.
+     - ``test=starve`` (case ``starve_issued``, which failed on release
+       1.3's RTL with row 5 retried 142 times in 988 cycles), the issued-hold
+       case of ``test=retry`` at every bank. ``starve_issued`` reproduces the
+       case at one fabric latency (23 cycles) and phase only.
    * - RF-3
      - Window 16. Rows 1 and 2 present, in every cycle, tiles of one set
        that is full, and the hold passes between them from t=300. The
@@ -225,11 +227,14 @@ every run.
        never reached the bank. The fault is there with and without the hold
        register.
      - medium
-     - Open. Letting the turn win over the hold in the crossbar was tried
-       and reviewed as below (RF-3a), and was not taken.
-     - ``make fairness-misses``, run ``test=starve_holder``, which fails
-       today. The bench sees only the ports, so it checks that row 5 is
-       accepted within the bound
+     - Fixed in the RTL (Specification, section Fairness hold). The holder
+       wins over the pointer only with its request for the hold's tile, and
+       alternates with the row that has the turn when both present
+       (Interface, Fairness). Letting the turn win over the hold was tried
+       first and reviewed as below (RF-3a), and was not taken.
+     - ``test=starve`` (case ``starve_holder``, and a row with the turn
+       against a holder that presents in every cycle). The bench sees only
+       the ports, so it checks that row 5 is accepted within the bound
    * - RF-3a
      - Review of the tried fix, turn over hold over pointer. Window 16,
        rows 1 (holder), 3 and 5 on bank 0. Row 1 fills every fetch slot,
@@ -242,10 +247,12 @@ every run.
      - medium
      - Not taken. A fix must also let the holder's allocating request win
        within a stated number of its presentations, and the Interface
-       and the reference model's bound must say how many. The
-       ``starve_holder`` run passed with the tried fix, but its bound of
-       974 cycles is not reached by this case, so the bench cannot show it.
-     - reference model case only, kept outside the repository
+       and the reference model's bound must say how many. With the
+       alternation taken for RF-3, the Interface (Fairness) lets it win at
+       its first or second presentation of the hold's tile.
+     - ``test=starve`` (this case, with the hold's tile accepted at its
+       first or second presentation once its way is free), reference model
+       (``test_rf3a_allocating_request_wins_against_the_turn``)
    * - RF-4
      - A ring write of ``window`` = 3 reads back 6, and the core uses 6, so
        the read of a tile comes at d + 9 rather than d + 6. The Interface
@@ -295,18 +302,19 @@ only with its ``fill_valid`` bit set (Specification, Bank partition ports). The 
 bench, whose reads include dropped beats, and the latency bench passed on
 the changed RTL. The change was not put to an independent review.
 
-Fairness ECO
-------------
+Fairness hold
+-------------
 
-The fairness ECO of release 1.4 (Specification, section Fairness ECO)
-changes the architecture after the freeze, so it was reviewed as the plan
-was: by readers who had the requirements, the Specification, the Interface
-and the change only, and who simulated each case on the changed RTL with a
-testbench of their own, outside the repository. A first reading found RV-1
-and RV-2, and the change was revised. A second reading of the revision
-found RV-3 to RV-6, and RV-3 led to one more revision, which is the one in
-``eco/fairness``. That last revision was not put to a third reading. Its
-figures below come from the second reading's testbench, rerun on it.
+The fairness hold of release 1.4 (Specification, section Fairness hold),
+which fixes RF-2 and RF-3, changes the architecture after the freeze, so it
+was reviewed as the plan was: by readers who had the requirements, the
+Specification, the Interface and the change only, and who simulated each
+case on the changed RTL with a testbench of their own, outside the
+repository. A first reading found RV-1 and RV-2, and the change was revised.
+A second reading of the revision found RV-3 to RV-6, and RV-3 led to one
+more revision, whose rules the RTL now has. That last revision was not put
+to a third reading. Its figures below come from the second reading's
+testbench, rerun on it.
 Every request was answered exactly once, 6 cycles after it was presented,
 in every run of both readings.
 
@@ -340,8 +348,8 @@ in every run of both readings.
      - Once active, the hold passes only on an acceptance of its own tile.
        In the same case 0x400 now waits 11 presentations (35 in release
        1.3).
-     - ``test=hold_rules``; reference model,
-       ``test_hold_keeps_the_last_free_slot``
+     - ``test=starve`` (the case itself), ``test=hold_rules``; reference
+       model, ``test_hold_keeps_the_last_free_slot``
    * - RV-3
      - Saturated random traffic, window 16, four seeds: the longest time a
        row stayed waiting at a bank rose from 1,328 to 1,466 cycles (release
@@ -372,42 +380,42 @@ in every run of both readings.
        and accepts fall by 3.6% for the same number of reads.
      - low
      - Taken as the cost of RF-2's fix. The throughput goals are measured
-       by the ECO's bench (Verification).
-     - ``test=workload`` of the ECO's bench
+       by the bench (Verification, section Results).
+     - ``test=workload``
    * - RV-6
      - A core reset 5 cycles after a hold becomes active: rows 0, 2, 4 and
        15 receive ``leaf_rsp_last`` 2 cycles after the reset falls, after 3
        beats, where the Interface said that a streaming tile's last beat
-       never comes. The ECO does not touch the response path.
+       never comes. The fairness change does not touch the response path.
      - low
      - The Interface (Resets) now says that beats stop within the table's
        bound and that a last beat can still arrive before that.
      - ``test=core_reset``
 
-RF-2 and RF-3 close with the ECO's bench: ``starve_issued`` and
-``starve_holder`` pass in its run ``test=starve`` and still fail on release
-1.3 (``make fairness-misses``). RF-3a's case, the holder's allocating
-request and one cycle later a tile that it already waits on, is a case of
-the same run, and RF-1's lag now has directed cases in ``test=hold_rules``.
-The ECO'd layouts are not built yet, so release 1.3, with RF-2 and RF-3
-open, is the signed-off release (README).
+The hold is in the RTL and the testbench. ``starve_issued`` and
+``starve_holder`` pass in run ``test=starve``, and they failed on release
+1.3's RTL. RF-3a's case, the holder's allocating request and one cycle later
+a tile that it already waits on, is a case of the same run, and RF-1's lag
+has directed cases in ``test=hold_rules`` (Verification, section Runs). No
+layout of this RTL has been signed off yet, so release 1.3, with RF-2 and
+RF-3 open, is still the signed-off release (README).
 
-The patch's second revision (Specification, section Fairness ECO) changes
-how two signals are built, not the rules: the bank's ``hold_tile`` loads on
-every decision that could activate the hold, and the crossbar's
+The change's second revision (Specification, section Fairness hold)
+changes how two signals are built, not the rules: the bank's ``hold_tile``
+loads on every decision that could activate the hold, and the crossbar's
 ``hold_present`` registers one cycle ahead whether the holder presents the
-hold's tile. Both give the same outcome for every request, which the ECO's
-bench checks in all 12 runs against its predictor of the Interface's
-rules, with ``holder_sweep_case`` added. The revision was not put to a
-further reading.
+hold's tile. Both give the same outcome for every request, which the bench
+checks in all twelve runs against its follower of the Interface's rules,
+with ``holder_sweep_case`` added. The revision was not put to a further
+reading.
 
-The patch's third revision changes only the crossbar and the rows' match
-(Specification, section Fairness ECO), so that the arbiter reads registers
+The change's third revision changes only the crossbar and the rows' match
+(Specification, section Fairness hold), so that the arbiter reads registers
 and the north strip carries the four hold tiles instead of every row's
 next tile. It moves one rule: the holder's tile wins on a new hold one
 cycle later, from ``p + 5`` (Interface, section Fairness). The reference
-model, the protocol model, the predictor of the ECO's bench and the lag
-cases of ``test=hold_rules`` follow it, and a model test
+model, the protocol model, the bench's follower and the lag cases of
+``test=hold_rules`` follow it, and a model test
 (``test_holder_wins_on_a_new_hold_one_cycle_after_the_crossbar_sees_it``)
 fails on the second revision's model. The third revision was not put to a
 further reading.

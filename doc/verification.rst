@@ -32,7 +32,7 @@ of the things that the combiner talks to:
 Inputs change at the falling edge or by non-blocking assignment at the rising
 edge, so the design samples them free of races, and the resets are driven as
 the simulation column of the reset table assumes. ``scan_en`` is 0 throughout,
-and ``test_mode`` is 0 except in the last part of the resets run.
+and ``test_mode`` is 0 except in the test-mode part of the resets run.
 
 The monitor takes a reset lag of 2 cycles from the ``core_rst_n`` pin to the
 logic, and of 0 in test mode, where a reset acts at the first edge at which its
@@ -119,19 +119,34 @@ Checks in every run
 Crossbar
 ~~~~~~~~
 
-In the crossbar parts of the retry run, in its per-bank cases and in the
-three-row phase of the fairness run, the testbench follows the arbiter of
-each bank from the answers. It keeps all states that the Interface allows
-(pointer, turn, the row that last had it, the waiting rows) and drops those
-that do not give the row that the bank accepted. The state after a reset is
-open, so the pointer and the row that last had the turn start with all 16
-values. Two points of the turn rules can be read two ways. They are whether
-"one cycle later" counts from the loss or from the first cycle of waiting,
-and whether a turn passes to a row that lost in the same cycle. Both
-readings are kept, but one of them must then hold throughout. A row that the
-bank has retried since its last acceptance, or accepted in the last 6
-cycles, may win out of turn, because it can hold the fairness hold. The
-check fails when no state is left.
+In the crossbar parts of the retry run, in its per-bank cases, in the
+three-row phase of the fairness run, in the hold_rules run and in the first
+three cases of the starve run, the testbench follows the arbiter and the
+fairness hold of each bank from the answers. It keeps all states that the
+Interface allows (pointer, turn, the row that last had it, the waiting rows,
+the side that wins the next meeting of holder and turn, and the hold with its
+row, count and tile) and drops those that do not give the row that the bank
+accepted. The hold follows the rules of the Interface (section Fairness):
+
+* A retry for cause issued counts as a refusal.
+* A passed hold is recorded with 3 refusals and becomes active at its row's
+  next refusal.
+* The crossbar takes the hold 4 cycles late and matches the hold's tile from
+  the cycle after, and the holder wins only with that tile.
+* An active hold keeps only a way of its tile's set and the last free fetch
+  slot.
+
+After a core reset the pointer and the row that last had the turn start at
+row 0, and the holder wins the first meeting. A bank that the testbench
+takes up in mid-run starts from every pointer, last turn and next winner of a
+meeting, and only after a drain, when no hold is recorded and no row waits.
+Near the end of a multicast the port does not tell a retry for cause waiting
+from a refusal, so both are kept. The testbench also accepts two readings of
+two turn rules: whether "one cycle later" counts from the loss or from the
+first cycle of waiting, and whether a turn passes to a row that lost in the
+same cycle. One reading must then hold throughout. The check fails when no
+state is left. When more than 8,192 states are left, the bank is followed
+from scratch again, and the run reports how often this happened.
 
 Runs
 ~~~~
@@ -166,35 +181,47 @@ prints the AXI events.
        around the issue of a read, three tiles of one set, ``FETCH_SLOTS`` + 1
        tiles of one bank, and the hold. The hold case has bank 0 full and
        stalled on held credits, row 1 refused three times, a slot freed for
-       row 2, row 1 refused a fourth time, a slot freed while row 3 asks for a
-       new tile and row 4 for a tile still waiting, row 1 accepted, then a
-       slot freed while row 5 asks for a new tile. Then at every bank:
+       row 2, row 1 refused a fourth time, then a slot freed, for which
+       row 3 is held while row 4 merges, and which row 1 takes. The hold
+       then passes to row 3, a slot is freed for row 5, row 3 is refused
+       again, and row 6 is held until row 3 takes the next slot. Then at
+       every bank:
 
        * one tile in three consecutive cycles
        * both ways of a set live (way 1 with an odd tag), merges one and two
          cycles after the allocation and from the tag SRAM, and a third tile
          of the set
-       * a row retried six times as issued, then an allocation
+       * a row retried six times as issued, a new tile of another set
+         accepted and one of the same set held while its hold is active,
+         then the row's own allocation of the tile
        * the bank full of row 0's tiles, row 13 refused three times, a slot
          freed for row 6, row 13 holding the bank from its fourth refusal,
-         rows 2 and 10 held, a merge by row 14, and three freed slots
+         row 15 retried as issued and then merging, rows 2 and 10 held, a
+         merge by row 14, and three freed slots
+
+       At bank 0 the last case runs again with rows 10, 7 and 9.
      - Requests (all six causes), Arbitration (the turn), Requests that meet
        (same tile and same set in consecutive cycles, last way and last
        slot), and Fairness:
 
        * active at exactly the fourth refusal, counting the one that records
          the row
-       * issued retries record nothing
+       * a row retried as issued waits, takes the hold and allocates the
+         tile itself once the entry ends
+       * an active hold keeps its tile's set and the last free fetch slot,
+         and other allocations go on
        * a freed slot goes to the holding row
        * merges go on
-       * the hold passes, active, to the next waiting row, from row 13 to
-         row 2 across row 0
+       * the hold passes as a record to the next waiting row, from row 13 to
+         row 2 across row 0 and from row 10 to row 7, and becomes active at
+         that row's next refusal
    * - ``+test=fairness``
      - The review case: bank 0's fetch slots full, then all 16 rows ask bank 0
-       for eight new tiles each, one at a time, presenting every 7 cycles in
+       for 16 new tiles each, one at a time, presenting every 7 cycles in
        step. Then rows 3 and 10 in the same cycles and row 2 one cycle ahead.
-       Then all 16 rows, each at a random phase of the 7 cycles. Every tile of
-       a phase has its own set.
+       Then all 16 rows, each at a random phase of the 7 cycles. Tiles of
+       different rows never share a set, and a row's 16 tiles fall in eight
+       sets.
      - Fairness bound (below) on every phase, and the crossbar of the
        three-row phase.
    * - ``+test=credits``
@@ -241,41 +268,78 @@ prints the AXI events.
        cycle 2, is accepted and read after the programmed window of 50
        (design review: core reset kept the settings). Counters kept. Same
        tiles after the reset (design review: gate closed in reset).
-   * - ``+test=ring_reset``
-     - A ring reset in mid-traffic, a ring write whose first shift is in ring
-       cycle 3 after a reset, and a quiet ring reset.
-     - Resets: traffic goes on, settings and counters return to their
-       defaults, the first ring operation takes effect in ring cycle 3.
    * - ``+test=resets``
-     - Nine rounds of random traffic and fabric, each ended by a core reset, a
-       ring reset or both at their minimum lengths (4 cycles, 4 ring cycles),
-       both at a random offset. Then in test mode: a core reset of one cycle
-       in mid-traffic, one of two cycles with a request in the cycle of the
-       rise, a ring reset of one ring cycle with a capture of counters that
-       are not zero in the ring cycle of the rise, and a ring reset in
-       mid-traffic with a ring write whose first shift is in the ring cycle
-       of the rise. Then window 100 after one update and after two, each
-       followed by a core reset of two cycles or a ring reset of one ring
-       cycle (below).
-     - Resets alone and together at their minimum length from a random start
-       state, and the first request after each core reset. Test ports (outputs
-       quiet from cycle 1, a request in the cycle of the rise answered and
-       read after the default window, the core settings and counters cleared
-       by either reset whatever the updates before, the first ring operation
-       taking effect).
-   * - ``+test=transfer``
-     - A core reset in each core cycle from 0 to 8 + 3 ring cycles after an
-       update (each update moves every bank's window to its neighbour by a
-       32-cell shift, so bank 3 alternates between 3 and 14), then a ring
-       reset in each ring cycle from 0 to 5 after an update.
-     - Settings in the core. After a core reset the transfer completes and
-       the window is the programmed one, and after a ring reset it is 16.
+     - Four parts. Ring resets: one in mid-traffic, a ring write whose first
+       shift is in ring cycle 3 after a reset, and a quiet ring reset. Then
+       nine rounds of random traffic and fabric, each ended by a core reset,
+       a ring reset or both at their minimum lengths (4 cycles, 4 ring
+       cycles), both at a random offset. Then in test mode: a core reset of
+       one cycle in mid-traffic, one of two cycles with a request in the
+       cycle of the rise, a ring reset of one ring cycle with a capture of
+       counters that are not zero in the ring cycle of the rise, and a ring
+       reset in mid-traffic with a ring write whose first shift is in the
+       ring cycle of the rise. Then window 100 after one update and after
+       two, each followed by a core reset of two cycles or a ring reset of
+       one ring cycle (below). Last, transfers: a core reset in each core
+       cycle from 0 to 8 + 3 ring cycles after an update (each update moves
+       every bank's window to its neighbour by a 32-cell shift, so bank 3
+       alternates between 3 and 14), then a ring reset in each ring cycle
+       from 0 to 5 after an update.
+     - Resets. After a ring reset traffic goes on, settings and counters
+       return to their defaults, and the first ring operation takes effect
+       in ring cycle 3. Resets alone and together at their minimum length
+       from a random start state, and the first request after each core
+       reset. Test ports (outputs quiet from cycle 1, a request in the cycle
+       of the rise answered and read after the default window, the core
+       settings and counters cleared by either reset whatever the updates
+       before, the first ring operation taking effect). Settings in the core
+       (after a core reset the transfer completes and the window is the
+       programmed one, and after a ring reset it is 16).
    * - ``+test=random``
      - 6000 cycles of random traffic with tiles that share a set, mixed rows
        and a random fabric.
      - Sustained accept bound over a long run, and all common checks.
+   * - ``+test=starve``
+     - A holder that presents its hold's tile in every cycle against another
+       row that presents a new tile in every cycle and so keeps taking the
+       turn. The case of design review RF-3a: the holder presents its hold's
+       tile and, one cycle later, a tile that it already waits on, while
+       another row keeps the turn. The case of RV-2: the holder merges a tile
+       of another set while its hold is active. Then the starvation cases
+       (below).
+     - Fairness. A row with the turn is never retried more than five times
+       in a row against the holder. Once its way is free, the hold's tile is
+       accepted at its first or second presentation. A merge by the holder
+       leaves the hold with it, so the next freed way of the set goes to the
+       hold's tile. Each starvation case's row is accepted within the
+       fairness bound.
+   * - ``+test=hold_rules``
+     - At bank 0: a hold made active and then passed, with another row's
+       merge against the holder's tile 4 and 5 cycles after the activating
+       request and 3 and 4 cycles after the passing one (design review
+       RF-1). A passed hold resolved by a merge,
+       a retry as waiting and a refusal. A core reset while a hold is active.
+       Then at every bank: the kept set and slot (``reserve_case``), the free
+       slots walked through the whole fetch table while a hold is active
+       (``slot_sweep_case``), a row only retried as waiting
+       (``waiting_row_case``), and another row's allocation while the holder's
+       tile still wins over the pointer (``hold_tile_case``). Every row but
+       row 0 as the holder of every bank, against the next row
+       (``holder_sweep_case``). Last, design review RV-1's case
+       (``issued_hold_case``).
+     - Fairness. A change of the hold reaches the crossbar with the requests
+       of cycle ``p + 4``, and the holder's tile wins on a new hold from
+       ``p + 5``. A passed hold is recorded with 3 refusals, is passed on by
+       a merge, left as it is by a retry as waiting and made active by a
+       refusal. The hold keeps its tile's set and the last free slot,
+       wherever that slot is, and the holder's other tiles are held like any
+       other. A core reset clears the hold and the waiting rows. A hold made
+       active by issued retries holds no other set.
 
-The testbench reads one data file, ``tests/cases/bench_limits.hex``.
+``ring_reset``, ``transfer``, ``starve_issued`` and ``starve_holder`` can
+also be given to ``+test`` to run one part alone, and ``+per_row=N`` sets the
+tiles per row of the fairness run. The testbench reads one data file,
+``tests/cases/bench_limits.hex``, which the reference model writes.
 
 Figures
 ~~~~~~~
@@ -323,7 +387,7 @@ Figures
      - fairness
      -
      - worst first presentation to acceptance, rows in step. Each request is
-       held to its bound (974 cycles with a free every 16 cycles)
+       held to its bound (2,762 cycles with a free every 16 cycles)
    * - ``fairness_spread_wait_cycles``
      - fairness
      -
@@ -352,93 +416,81 @@ retires one tile every 16 cycles. With no hold the crossbar's turn and the
 slot frees fall into a fixed pattern, and 9 of the 16 rows are never
 accepted (the model shows this).
 
-With rows in step only the crossbar winner of a round reaches the bank, and
-while a hold is active the holder wins every round. Otherwise the row with the
-crossbar's turn wins, and the turn passes through the losers in row order, so
-a row joins the waiting rows only on its own turn. A round is 7 cycles, and a
-rotation of the turn through 16 rows is 112 cycles. From the Interface's
-rules, a request first presented in cycle ``t0`` is accepted after at most
+The bound follows from the Interface's rules for ``N`` rows that ask bank 0,
+each presenting once a round of 7 cycles, either all in step or each at its
+own phase. Let ``T`` be the longest time for the turn to pass through every
+row: ``7 N`` cycles in step, and ``7 + 2 + 7 N`` at their own phases (a
+round, the 2 cycles before a lapsed turn is taken, and a turn of every row).
+A request first presented in cycle ``t0`` is then accepted after at most
 these steps:
 
-* Within one rotation the row has its first decision at the bank, unless a
-  hold that the row is not part of becomes active first. That hold passes
-  only among rows that already wait, at most 15, and each takes one freed
-  slot, so its last holder is served by the 15th free.
-* The last holder takes that slot within a round, which releases the hold.
-  The next decision, a round later, is refused, because frees are at least
-  16 cycles apart. It records its row, which becomes active after 3 further
-  refusals, one rotation apart. Our row has had its decision in the first of
-  these rotations and now waits. From the 15th free this takes
-  7 + 7 + 3 x 112 = 350 cycles.
-* The row then gets the hold after at most 15 other holds, and it is
-  accepted in the round after the 16th free.
+* Reaching the bank. The row with the turn wins at its first or second
+  presentation, also against a holder that presents the hold's tile, so a
+  turn lasts at most two rounds. The row has its first decision at the bank
+  within two turns of every row, by ``t0 + 2 + 14 N``.
+* The hold that it finds. The row is refused and waits. That hold may still
+  need 3 refusals of its row to become active, each within ``T``.
+* The holds. The row gets the hold after at most ``N - 1`` other holds and is
+  accepted with its own. An active hold keeps the last free slot for its
+  tile, so it takes the first free after its activation, and its row wins
+  within two rounds. The hold then passes as a record, and the next holder's
+  refusal, within ``T``, makes it active.
 
 We take a slot as freed in the cycle in which the last beat of a bank 0
 multicast reaches the rows, which is at most 7 cycles after the bank freed
 it. A free counts towards a step only if it is seen more than one round
 after the step starts, so that no counted free can have been taken earlier.
-With ``F(c, n)`` the ``n``-th free seen after cycle ``c + 7``, the request
-must be accepted in a presentation no later than
+With ``F(c)`` the first free seen after cycle ``c + 7``, 3 cycles from a
+presentation to its decision, and
 
-   ``F(F(t0 + 112, 15) + 350, 16) + 7``
+   ``S(0) = t0 + 2 + 14 N + 3 T``, ``F(k) = F(S(k - 1) + 3)``,
+   ``S(k) = F(k) + 14 + T``
 
-which is 974 cycles after ``t0`` when a slot is freed every 16 cycles.
-
-Rows at their own phases
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-When each of the ``N`` rows that ask presents every round at its own phase of
-the 7 cycles, several rows can win the bank in one round. Every tile of the
-phase has its own set, so a refusal is always for slots full or held, and
-only frees decide. A request first presented in cycle ``t0`` then goes
-through these steps:
-
-* Reaching the bank. A row that loses gets the turn after at most ``N - 1``
-  other turns, one of each row at most, since the turn moves on in row order
-  and our row waits. A turn ends at its row's next presentation, a round
-  later, unless the row with an active hold presents in the same cycle. That
-  row must be one that already waited at the bank when the turn began and
-  presents at the same phase. Any other row at that phase loses to the row
-  with the turn, and so cannot be refused and wait. Each such row stops a
-  given turn once, for one hold, which ends within a round after the next
-  free. With ``m`` rows at a phase, the turns of all rows therefore meet at
-  most ``B``, the sum of ``m (m - 1)`` over the 7 phases, holds. With ``G``
-  the longest gap between two frees of the phase, each such hold costs at
-  most ``G + 14`` cycles, so the row has its first decision by
-  ``t0 + 2 + 7 N + B (G + 14)`` (the 2 cycles are those before a lapsed turn
-  is taken).
-* Activation. The row is refused and waits. If no hold is active, one is
-  recorded, and its row has 3 further decisions to make. Without an active
-  hold no turn is stopped, so each comes within ``7 + 2 + 7 N`` cycles of the
-  last. We add 3 cycles for the decision itself.
-* The row then gets the hold after at most ``N - 1`` other holds, and it is
-  accepted in the round after the ``N``-th free.
-
-The request must therefore be accepted no later than ``F(R + 3 + 3 (9 + 7 N),
-N) + 7``, with ``R`` the first decision's bound above. The bound is loose: a
-phase of the fairness run gives ``B`` around 20 and bounds of 1,500 to 2,200
-cycles against worst waits near 300. It is there for a row that a
-pointer-only arbiter passes over for ever. In the three-row phase (rows 3 and
-10 at one phase, row 2 at another) ``B`` is 2, and the bound is a few hundred
-cycles.
+the request must be accepted in a presentation no later than
+``F(N) + 14``. With 16 rows in step and a slot freed every 16 cycles this is
+2,762 cycles after ``t0``. The reference model writes this figure to
+``tests/cases/bench_limits.hex``, with the time from a free to the next
+activation after a pass in step (14 + 112 = 126 cycles) and the sustained
+slack (1,536 accepts).
 
 The testbench evaluates the bound for every request of a phase once it has
 drained and every free is known. A request whose bound needs frees that never
 came was accepted before them, and so within the bound. A phase fails if no
-request could be held to its bound.
+request could be held to its bound. The bound is loose. It is there for a row
+that a pointer-only arbiter, or a hold that never reaches it, passes over for
+ever.
 
-Eight tiles per row are enough for the in-step bound to fail under the
-mechanism that the hold replaced (one record, cleared when its row is
-accepted, nothing passed on). In the model the worst wait is then 1,645
-cycles, with 2 requests past their bound, and 1,491 cycles with no hold at
-all. With the hold passed between waiting rows the model's worst wait is 616
-cycles. At random phases, an arbiter without the turn leaves 9 rows of the
-model's seed 1 never accepted while others keep asking, and with eight tiles
-per row it breaks the bound in 11 of 20 seeds. In the three-row phase with the
-pointer alone, row 10 loses the crossbar 423 times in 3,000 cycles and is
-never accepted, which breaks its bound. With the turn, the model's worst wait
-at random phases is 273 to 357 cycles over 20 seeds, at least 1,197 cycles
-inside the bound.
+Starvation cases
+~~~~~~~~~~~~~~~~
+
+The starve run ends with the cases of design review RF-2 and RF-3, in which
+release 1.3's rules starve row 5. Each holds row 5 to the in-step fairness
+bound of 2,762 cycles from its first presentation and runs for that long plus
+two rounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case
+     - Traffic
+   * - ``starve_issued``
+     - RF-2. Row 3 presents tile 0x100 in every cycle that rows 4 to 6 leave
+       free. These three join 12 cycles after row 3 and present the tile
+       together once a round, so the turn brings row 5 to bank 0 only every
+       third round. Row 3 allocates the tile again as each multicast ends.
+       The fabric's latency is 23 cycles, so each entry of the tile lasts 84
+       cycles, four visits of row 5.
+   * - ``starve_holder``
+     - RF-3. Rows 1 and 2 present tiles of one full set of bank 0 in every
+       cycle, so the hold passes between them and its holder always
+       presents. From 300 cycles on, row 5 asks bank 0 once a round for a
+       tile of another set, which is accepted once it reaches the bank.
+
+The first case starves release 1.3's rules only at that latency and phase.
+On release 1.3's RTL with the default latency of 8 cycles, row 5 was
+accepted within 28 to 91 cycles, so a change of the pipeline's depth could
+make the case pass without the fault being fixed.
 
 Waiting bank in the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -516,48 +568,175 @@ level, with the Interface's design latencies: crossbar with its turn, lookup
 with the retry causes in their order, merge and allocate, the fairness hold,
 windows, the fetch queue, eight staging slots per bank, an in-order fabric,
 credits and the tree with its turn rule. ``FETCH_SLOTS`` is read from
-``brc_pkg``. Where the Interface leaves the crossbar open, the model passes a
-turn only to rows that waited before the cycle, takes a lapsed turn from the
-rows waiting during the cycle, and starts after reset as if row 15 had last
-had the turn. The pointer alone (``arbiter="pointer"``) is kept for
-comparison. ``release="1.4"`` (``fairness="recorded"``,
-``arbiter="alternate"``) selects the fairness ECO's rules, and the default
-stays release 1.3's.
+``brc_pkg``. The model passes a turn only to rows that waited before the
+cycle, takes a lapsed turn from the rows waiting during the cycle, and after
+a core reset takes row 0 as the row that last had the turn (Interface,
+section Arbitration). ``release="1.4"`` (``fairness="recorded"``,
+``arbiter="alternate"``) selects the design's rules. The model's own default
+is release 1.3's rules (``fairness="passing"``, ``arbiter="turn"``), which
+are kept for comparison with the pointer alone (``arbiter="pointer"``), the
+single record and no hold.
 
 * ``python3 model/brc_model.py figures`` prints the burst and sustained
-  figures (4.0 accepts and 1.0 beats per cycle, sustained accepts below 1.0).
+  figures (4.0 accepts and 1.0 beats per cycle, sustained accepts below 1.0),
+  the in-step fairness bound and the sustained slack, under the release 1.4
+  rules unless ``--release 1.3`` is given.
 * ``python3 model/brc_model.py fairness`` prints the worst fairness waits
-  in step and at random phases, for the hold passed between waiting rows, the
-  single record that it replaced, no hold, and the pointer alone, with the
-  requests past their bound, and the three-row case with and without the
-  turn (``--per-row N`` tiles each, ``--seed N``).
+  in step and at random phases, for release 1.4's rules, release 1.3's hold
+  passed between waiting rows, the single record that it replaced, no hold,
+  and the pointer alone, with the requests past their bound, and the
+  three-row case with and without the turn (``--per-row N`` tiles each, 8
+  by default, ``--seed N``). Release 1.4's rules are held to the bound of
+  the section Fairness bound, the others to release 1.3's bounds (974 cycles
+  in step with a slot freed every 16 cycles).
 * ``python3 model/brc_model.py cases`` writes ``tests/cases/bench_limits.hex``
-  (the fairness record time, the sustained slack and the in-step fairness
-  bound for a free every 16 cycles), which the testbench reads, and
-  ``tests/cases/bench_limits_eco.hex`` with the same figures under the
-  release 1.4 rules, which the ECO's testbench reads.
+  (the time from a free to the next activation after a pass, the sustained
+  slack and the in-step fairness bound for a free every 16 cycles, under the
+  release 1.4 rules), which the testbench reads.
+
+Under release 1.3's rules and bounds, with eight tiles per row, the model
+shows what the hold and the turn are for. With the single record that the
+hold replaced (one record, cleared when its row is accepted, nothing passed
+on), the worst wait in step is 1,645 cycles, with 2 requests past their
+bound, and 1,491 cycles with no hold at all. With the hold passed between
+waiting rows it is 616 cycles. At random phases, an arbiter without the turn
+leaves 9 rows of seed 1 never accepted while others keep asking, and breaks
+the bound in 11 of 20 seeds. In the three-row phase with the pointer alone,
+row 10 loses the crossbar 423 times in 3,000 cycles and is never accepted,
+which breaks its bound. With the turn, the worst wait at random phases is
+273 to 357 cycles over 20 seeds, at least 1,197 cycles inside the bound.
 
 ``python3 -m pytest -q tests`` runs the model's tests: each retry cause,
 merges, windows, the turn against the pointer and after a lapse, credit to
 first beat, the figures, the hold (active at the fourth refusal, passed to the
-next waiting row), the fairness cases and their bounds, and checks fed with
-bad input to show that they fail (a late answer, a late acceptance, an
-unserved request, the in-step case with the single record and with no hold,
-and the three-row case and random phases with the pointer alone).
+next waiting row), the release 1.4 hold (issued retries counted, the last
+free slot kept, a passed hold recorded until a refusal, the holder's tile one
+cycle after the crossbar sees the hold), the cases of RF-2, RF-3 and RF-3a,
+the fairness cases and their bounds, that the limits file is current, and
+checks fed with bad input to show that they fail (a late answer, a late
+acceptance, an unserved request, the in-step case with the single record and
+with no hold, the three-row case and random phases with the pointer alone,
+and release 1.3's rules on random traffic).
 
 Results
 -------
 
-On the RTL as it stands, all twelve runs pass from registers that start at
-zero and from random starting registers (``+verilator+rand+reset+2``), with
-seeds 1 to 3, in about 13 s of simulation in all (2.4 and 2.9 s for the retry
-and ecc runs), as Verilator's wall time with the runs six at a time. The
-workload run gives 4.0 accepts and 1.0 beats per cycle, 6 cycles from request
-to answer and 9 from credit to first beat, and 0.99 beats per cycle through
-the sustained window. The latency testbench measures 3 cycles from credit to
-staging read and 6 from staging read to first beat. The model's tests pass.
+On the RTL as it stands all twelve runs pass, in about 19 s together. The
+cases of the waiting bank and of the test-mode settings were run on the RTL
+before the fixes of commit 91ee204 (the tree's round-robin and the test-mode
+resets) and on the RTL as it stands (seeds 1 to 5, and seeds 1 to 3 from
+random starting registers). They add 0.2 s to the credits run and 0.6 s to
+the resets run.
 
-.. list-table:: Fairness, eight tiles per row, worst wait in cycles
+.. list-table:: Waiting bank and test-mode settings
+   :header-rows: 1
+
+   * - Case
+     - Before the fixes
+     - As it stands
+   * - row 14's tile, bank 1 or 3 waiting
+     - still waiting 301 cycles after its read, while the busy bank was
+       granted 18 tiles
+     - starts 15 to 30 cycles after its read, behind 0 or 1 busy tiles
+   * - the third bank's tile after the waiting bank's grant
+     - one busy tile goes first, with bank 1 and with bank 3 waiting
+     - follows at once
+   * - core reset after one update
+     - both reads 106 cycles after their requests
+     - within 20 to 24 cycles
+   * - core reset after two updates
+     - within 20 to 24 cycles
+     - within 20 to 24 cycles
+   * - ring reset after one update
+     - within 20 to 24 cycles
+     - within 20 to 24 cycles
+   * - ring reset after two updates
+     - both reads 106 cycles after their requests
+     - within 20 to 24 cycles
+
+The other figures were measured on earlier sources. The fairness hold was
+first built as a functional ECO on release 1.3, with its RTL and testbench
+as patches applied to a copy. Those patched sources are now the RTL and the
+testbench, without the two fixes of commit 91ee204. The ECO's own files stay
+in the tree, outside the build and CI, as they ran at commit e355987.
+Release 1.3's figures are those of the signed-off release.
+
+Patched sources
+~~~~~~~~~~~~~~~
+
+The twelve runs passed on the patched sources in about 15 s together. The
+workload's figures and the fixed latencies were those of release 1.3, whose
+column comes from its sign-off (``runs/top_route_11``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Patched sources
+   * - accepts per cycle (burst) / beats per cycle
+     - 4.0 / 1.0
+     - 4.0 / 1.0
+   * - sustained accepts / beats per cycle
+     - 0.0963 / 0.992
+     - 0.0963 / 0.992
+   * - request to answer / credit to first beat (cycles)
+     - 6 / 9
+     - 6 / 9
+   * - accepts per cycle of the random run
+     - 0.0790
+     - 0.0838
+   * - worst fairness wait, in step / at spread phases (cycles; 8 tiles
+       per row in release 1.3, 16 on the patched sources)
+     - 616 / 301
+     - 602 / 476
+
+With 16 tiles per row the fairness run held 124 of 256 requests to the
+bound in step and 108 of 256 at random phases, with about 2,300 cycles of
+margin against waits of about 500. On release 1.3's RTL the same testbench
+failed the runs retry (14 errors), fairness (7), starve (6) and hold_rules
+(20), and passed the others. RF-3a's case in the starve run passes on both,
+since under release 1.3 the holder wins over the turn anyway.
+
+The reference model's sustained run, whose traffic retries more often,
+gives 0.209 accepts per cycle under the release 1.3 rules and 0.183 under
+release 1.4's (seed 1, and 0.213 and 0.197 for seed 2), because issued
+retries now make holds active.
+
+Two altered copies of the patched RTL were caught: a hold that kept no last
+slot (``hold_rules`` and ``retry`` fail) and a hold that passed on any
+acceptance (``hold_rules`` and ``starve`` fail). The first mutant draw on the
+patched sources left four survivors in the changed logic. In the bank they
+were ``~hit`` stuck at 1 in ``refused_allocation``, and ``spare_slot`` never
+set when slot 4 is the highest free one. In the top they were ``spare_slot``
+of bank 1 set when slot 20 is free, and the hold-tile register of bank 3
+loaded in every cycle of an active hold. Four cases of ``hold_rules``, run on
+every bank, now catch each of them: ``waiting_row_case``,
+``slot_sweep_case``, ``reserve_case`` and ``hold_tile_case``. Each survivor
+was applied by hand to a copy of the patched RTL, and ``hold_rules`` failed
+while the other runs passed. A later draw in the top left bit 13 of
+``request & hold_onehot`` inverted in bank 2's ``hold_hit``, which matters
+only while row 13 holds bank 2, and ``holder_sweep_case`` catches it. The
+last draws, on the sources that are now the RTL, left only survivors that
+release 1.3's draws left too: numbers 12 and 92 in the bank, and numbers 6,
+11, 92 and 102 in the top (102 is ``rst_n`` stuck at 1 in bank 2's
+fetch-table entry 13).
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3's twelve runs (with ``ring_reset`` and ``transfer`` as runs of
+their own, and without ``starve`` and ``hold_rules``) passed on its RTL from
+registers that start at zero and from random starting registers
+(``+verilator+rand+reset+2``), with seeds 1 to 3, in about 13 s of
+simulation in all (2.4 and 2.9 s for the retry and ecc runs), as Verilator's
+wall time with the runs six at a time. The workload run gave 4.0 accepts and
+1.0 beats per cycle, 6 cycles from request to answer and 9 from credit to
+first beat, and 0.99 beats per cycle through the sustained window. The
+latency testbench measured 3 cycles from credit to staging read and 6 from
+staging read to first beat. The model's tests passed.
+
+.. list-table:: Fairness on release 1.3, eight tiles per row, worst wait in cycles
    :header-rows: 1
 
    * - Phase
@@ -588,39 +767,7 @@ the test-mode part run with ``test_mode`` at 0, and double errors of a
 moving setting left uncounted. The crossbar follower failed on the turn
 search of an earlier RTL, which took the lowest waiting row after a lapse.
 
-The cases of the waiting bank and of the test-mode settings were run on the
-RTL before its fixes of the tree's round-robin and of the test-mode resets,
-and on the RTL as it stands (seeds 1 to 5, and seeds 1 to 3 from random
-starting registers). They add 0.2 s to the credits run and 0.6 s to the
-resets run.
-
-.. list-table:: Waiting bank and test-mode settings
-   :header-rows: 1
-
-   * - Case
-     - Before the fixes
-     - As it stands
-   * - row 14's tile, bank 1 or 3 waiting
-     - still waiting 301 cycles after its read, while the busy bank was
-       granted 18 tiles
-     - starts 15 to 30 cycles after its read, behind 0 or 1 busy tiles
-   * - the third bank's tile after the waiting bank's grant
-     - one busy tile goes first, with bank 1 and with bank 3 waiting
-     - follows at once
-   * - core reset after one update
-     - both reads 106 cycles after their requests
-     - within 20 to 24 cycles
-   * - core reset after two updates
-     - within 20 to 24 cycles
-     - within 20 to 24 cycles
-   * - ring reset after one update
-     - within 20 to 24 cycles
-     - within 20 to 24 cycles
-   * - ring reset after two updates
-     - both reads 106 cycles after their requests
-     - within 20 to 24 cycles
-
-.. list-table:: Mutants caught (bar 26 of 30 and 14 of 20)
+.. list-table:: Mutants caught on release 1.3 (bar 26 of 30 and 14 of 20)
    :header-rows: 1
 
    * - Draw
@@ -688,181 +835,6 @@ did the top's sign-offs of the tenth pass (``top_route_10`` and
 same counts and six survivors, and the bank 29 of 30 and 19 of 20 with the
 two bank survivors listed above (numbers 12 and 91 of its draw).
 
-The slot-aimed cases take the lowest free fetch slot as the one allocated,
-which the RTL does and the Interface leaves free. If that choice changed,
-they would still check what the Interface specifies, but would no longer
-reach those particular slots.
-
-Listed misses
--------------
-
-``make fairness-misses`` builds the top testbench alone and runs two
-directed cases of the design review that fail on release 1.3's RTL, so they
-stay out of ``make test`` and CI. The fairness ECO's testbench runs both,
-where they pass (Fairness ECO, run ``test=starve``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Case
-     - Result today
-   * - ``test=starve_issued``
-     - RF-2: row 5 is retried as issued while rows 4 to 6 share the turn
-       and row 3 allocates the tile again as each multicast ends (fabric
-       latency 23 cycles, rows joining 12 cycles into a 21-cycle round)
-     - fails, with row 5 retried 142 times in 988 cycles and never
-       accepted, against the bench's fairness bound of 974 cycles
-   * - ``test=starve_holder``
-     - RF-3: rows 1 and 2 pass the hold between them and present every
-       cycle, and row 5 asks for a tile in a free set of the same bank
-     - fails, with row 5 retried 142 times in 988 cycles and never
-       accepted
-
-The first case starves only at that latency and phase. With the bench's
-default latency of 8 cycles row 5 was accepted within 28 to 91 cycles, so a
-change of the pipeline's depth could make it pass without a fix.
-
-Fairness ECO
-------------
-
-The fairness ECO (Specification, section Fairness ECO) has its own
-testbench, the patch ``eco/fairness/tb.patch`` on the top testbench, which
-make applies with the RTL patch to a copy in the build folder. It was
-brought to the release 1.4 rules of the Interface (Fairness) from the rules
-alone. Its predictor of the crossbar follows each bank's hold as those
-rules give it: issued retries count as refusals, a passed hold is recorded
-and becomes active at its row's next refusal, the crossbar takes the hold
-4 cycles late, matches its tile from the cycle after and gives it priority
-only for that tile, and a hold
-keeps only a way of its tile's set and the last free fetch slot. The ECO's
-sign-off configurations (``signoff/brc_top_eco.toml``,
-``signoff/brc_bank_eco.toml``) run these 12 runs:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Case
-     - Release 1.3
-   * - ``test=workload``, ``test=credits``, ``test=window``, ``test=ecc``,
-       ``test=axi``, ``test=core_reset``, ``test=random``
-     - as in release 1.3
-     - pass
-   * - ``test=retry``
-     - as in release 1.3, with the issued-hold case of each bank: a row
-       retried as issued takes the hold, another row's new tile of another
-       set is accepted, one in the hold's set is held, and the row allocates
-       the tile itself once the entry ends
-     - fails (14 errors)
-   * - ``test=fairness``
-     - the fairness bound on every phase, with the release 1.4 bound and 16
-       tiles per row
-     - fails (7 errors)
-   * - ``test=resets``
-     - the release 1.3 runs ``ring_reset``, ``resets`` and ``transfer`` in
-       one run
-     - pass
-   * - ``test=starve``
-     - RF-3 (a holder presenting in every cycle against a row with the turn),
-       RF-3a's case (the holder's allocating request and, a cycle later, a
-       tile it already waits on), RV-2's case (the holder merges another
-       tile and the freed way still goes to the hold's tile), then
-       ``starve_issued`` and ``starve_holder`` of the listed misses
-     - fails (6 errors); the RF-3a case passes on both releases, since in
-       release 1.3 the holder wins over the turn anyway
-   * - ``test=hold_rules``
-     - RF-1's lag for an activation and for a passing, the three outcomes
-       of a passed hold, the kept set and slot (``reserve_case``), RV-1's
-       case (``issued_hold_case``), a core reset in mid-hold, and every row
-       but row 0 as the holder of every bank (``holder_sweep_case``)
-     - fails (20 errors)
-
-The fairness bounds come from ``tests/cases/bench_limits_eco.hex``, which
-the reference model writes for release 1.4 (``python3 model/brc_model.py
-cases``): 126 cycles from a free to the next activation after a pass, 1,536
-accepts of sustained slack, and 2,762 cycles in step with a slot freed every
-16 cycles. A passed hold is not active at once under these rules, and freed
-slots can go to other rows meanwhile, so the release 1.3 formulas do not
-apply. The 1.4 bound is far from the waits seen: with 16 tiles per row the
-fairness run checks 124 of 256 requests in step and 108 of 256 at random
-phases, with about 2,300 cycles of margin against waits of about 500.
-
-The workload's figures do not move, and the fixed latencies stay as they
-were (ECO's bench on the patched RTL against the release 1.3 sign-off,
-``runs/top_route_11``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.3
-     - Release 1.4
-   * - accepts per cycle (burst) / beats per cycle
-     - 4.0 / 1.0
-     - 4.0 / 1.0
-   * - sustained accepts / beats per cycle
-     - 0.0963 / 0.992
-     - 0.0963 / 0.992
-   * - request to answer / credit to first beat (cycles)
-     - 6 / 9
-     - 6 / 9
-   * - accepts per cycle of the random run
-     - 0.0790
-     - 0.0838
-   * - worst fairness wait, in step / at spread phases (cycles; 8 tiles
-       per row in release 1.3, 16 in the ECO's run)
-     - 616 / 301
-     - 602 / 476
-
-The reference model's sustained run, whose traffic retries more often,
-gives 0.209 accepts per cycle under the release 1.3 rules and 0.183 under
-release 1.4's (seed 1; 0.213 and 0.197 for seed 2), because issued retries
-now make holds active.
-
-The runs take about 15 s together. Two altered copies of the RTL were
-caught: a hold that kept no last slot (``hold_rules`` and ``retry`` fail)
-and a hold that passed on any acceptance (``hold_rules`` and ``starve``
-fail). The first draw of mutants on the ECO's sources left four survivors in the
-changed logic: in the bank, ``~hit`` stuck at 1 in ``refused_allocation``
-(number 104) and ``spare_slot`` never set when slot 4 is the highest free
-one (107); in the top, ``spare_slot`` of bank 1 set when slot 20 is free
-(90), and the hold-tile register of bank 3 loaded in every cycle of an
-active hold (25). Two of them act at one fetch slot only, so the kept-slot
-case, which freed slots 21 to 23 alone, could not reach them. Four cases of
-``test=hold_rules``, run on every bank, now catch each of them (each was
-applied by hand to a copy of the patched RTL, and ``hold_rules`` failed
-while the other runs passed): ``waiting_row_case`` (a row only retried as
-waiting must not receive the hold), ``slot_sweep_case`` (the free slots walk
-through all 24 while the hold is active, with an allocation of another set
-accepted at two free slots and one held at the last), ``reserve_case`` on
-every bank, and ``hold_tile_case`` (another row allocates while the hold is
-active, and the holder's tile still wins over the pointer). The draw on the
-patch's first revision left only release 1.3's survivors: bank 29 of 30 and
-19 of 20 (numbers 12 and 92), top 28 of 30 and 18 of 20 (numbers 6, 11, 92
-and 101).
-
-The patch's second revision (Specification, section Fairness ECO: the hold
-tile's enable from registers, and the crossbar's ``hold_present``) passes
-the same 12 runs with the same figures. Its first draw in the top left one
-new survivor, number 5: bit 13 of ``request & hold_onehot`` inverted in bank
-2's ``hold_hit``, which matters only while row 13 holds bank 2, and no case
-had a holder other than rows 9 and 11. ``holder_sweep_case`` in
-``test=hold_rules`` now makes every row but row 0 the holder of every bank
-in turn, against the next row, which the pointer alone would favour, and
-catches it. The draw on the second revision again left only release 1.3's
-survivors: bank numbers 12 and 92, top numbers 6, 11, 92 and 101.
-
-The patch's third revision (Specification, section Fairness ECO: the rows'
-match with the hold tiles beside the leaf stations, and the arbiter's hold
-and pointer from registers) moves the holder's first win on a new hold to
-``p + 5``. The lag cases of ``test=hold_rules`` and the predictor follow
-it, and the bench passes all 12 runs. Its draw in the top left release
-1.3's survivors alone: numbers 6, 11 and 92, and number 102, which is the
-fault that was number 101 (``rst_n`` stuck at 1 in bank 2's fetch-table
-entry 13), renumbered by the changed sources. The bank's patch is that of
-the second revision.
-
 Checks on the layout
 --------------------
 
@@ -909,18 +881,6 @@ project's own, for what it does not trace or does not gate, and run in
        parasitics, one mode and one corner a session, and the slack across
        each group of bank pins.
      - a SPEF with nets removed, a netlist with a cell that has no Liberty
-   * - ECO netlist edits (``flow/scripts/eco_netlist.py``, in
-       ``eco-bank`` and ``eco-top``)
-     - Proves with z3 that every register input, clock-gate enable, macro
-       input and output port of the frozen netlist with the edits applied
-       equals that of the patched RTL's synthesis, and writes no script
-       unless all are proved; an undecided proof fails. ``--check`` proves a
-       netlist written after the edits were applied in OpenROAD, and
-       ``make eco-equiv-bank`` and ``eco-equiv-top`` run it on each ECO'd
-       level's final netlist, in place of sign-off's equiv on the bank
-       (``signoff/pending``).
-     - one new connection moved to a neighbouring net (``--break-edit``),
-       and the same edit in a netlist that OpenROAD wrote (``--check``)
 
 The four-state simulation covers DR-4 only in part. With the gate of the
 fetch slot held closed through reset, which is the case of DR-4, it still
@@ -932,14 +892,21 @@ testbench. Coverage is measured by the coverage check of sign-off
 Open items
 ----------
 
-* The Interface leaves open the arbiter's pointer and the row that last had
-  the turn after reset, whether "one cycle later" counts from the loss or
-  from the first cycle of waiting, and whether a turn passes to a row that
-  lost in the same cycle. The testbench accepts each reading as long as it
-  holds throughout. The design passes the turn only to rows that waited
-  before the cycle.
+* The testbench accepts both readings of two turn rules, whether "one cycle
+  later" counts from the loss or from the first cycle of waiting, and whether
+  a turn passes to a row that lost in the same cycle. The Interface (section
+  Arbitration) rules out the second, so the check is looser there than the
+  Interface. The design passes the turn only to rows that waited before the
+  cycle.
 * ``leaf_rsp_data`` and ``leaf_rsp_tile`` in cycles without
   ``leaf_rsp_valid`` are not specified, so they are not checked.
-* The random-phase bound is loose (see Fairness bound), and it holds for
-  the fairness run's traffic, in which every tile has its own set.
+* The fairness bound is loose (see Fairness bound). It counts frees of
+  fetch slots alone, and the fairness run's traffic is built for that, with
+  no set shared between rows.
+* The slot-aimed cases take the lowest free fetch slot as the one allocated,
+  which the RTL does and the Interface leaves free. If that choice changed,
+  they would still check what the Interface specifies, but would no longer
+  reach those particular slots.
+* Mutant draws and coverage of the RTL as it stands, after commit 91ee204,
+  are not recorded here.
 * Scan is not exercised here. The scan flush has a separate simulation.
