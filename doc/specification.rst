@@ -457,28 +457,25 @@ In the top:
   ``decided_tile``), which puts it beside the bank's answer to that
   request. When ``ack_hold_valid`` rises, the delayed tile is loaded into
   ``hold_tile`` through a clock gate of its own.
-* The arbiter's hold and pointer are timed from registers, because a row's
-  request reaches the crossbar 170 to 250 ps after the clock edge and the
-  arbiter needs its hold within about 200 ps. Whatever the fairness rules
-  need in a cycle is therefore registered one cycle ahead.
-* Beside each leaf station, ``brc_top`` compares the row's next request
-  (the leaf port's tile) with the registered ``hold_tile`` of the bank that
-  it names. Only the four hold tiles run along the north strip, and one
-  match bit and the two bank bits come back for each row.
-* Two registers per bank are loaded from the match of the row that
-  ``ack_hold_row`` names, ``ack_hold_valid`` and the next state of
-  ``hold_yield``: ``hold_force`` (the holder presents the hold's tile and
-  does not yield) and ``hold_pointer`` (it presents the hold's tile and
-  yields). The match is not taken in the first cycle of a new hold, because
-  the hold's tile is loaded at that cycle's edge. The holder's tile
-  therefore wins on a new hold one cycle after the crossbar registers the
-  hold (Interface, section Fairness).
-* ``hold_force`` is the arbiter's hold, and ``pointer_in_force``
-  (``hold_row`` while ``hold_pointer`` is set, ``pointer`` otherwise) is
-  the round robin's pointer. A yielding holder thereby loses to a
-  presenting turn row and wins over the pointer. One register per bank
-  (``hold_yield``) toggles at every meeting of the holder's request for the
-  hold's tile with another row that has the turn.
+* The arbiter's hold is taken from registers, because a row's request
+  reaches the crossbar 170 to 250 ps after the clock edge and the arbiter
+  needs its hold early in the cycle.
+* Beside each leaf station, ``brc_top`` compares the row's request at the
+  leaf port with the registered ``hold_tile`` of every bank and registers
+  the four results (``row_match``) in the same edge as the leaf station's
+  request register. Only the four hold tiles run along the north strip,
+  and four match bits come back for each row.
+* In each cycle the crossbar reads the match of the row that ``hold_row``
+  names, so ``hold_force`` (the holder presents the hold's tile and does
+  not yield) and ``hold_pointer`` (it presents the hold's tile and yields)
+  are a 16:1 select of registers. The match of the first cycle of a new
+  hold (``hold_fresh``) is left out, because it was taken against the old
+  tile. The holder's tile therefore wins on a new hold one cycle after the
+  crossbar registers the hold (Interface, section Fairness).
+* ``hold_force`` wins over the turn and ``hold_pointer`` loses to it, and
+  both win over the round robin. One register per bank (``hold_yield``)
+  toggles at every meeting of the holder's request for the hold's tile
+  with another row that has the turn.
 
 Neither adds a stage to the request or answer path, so the fixed latencies
 are those of the Interface.

@@ -10,8 +10,7 @@ module brc_request_crossbar
   input  logic [ROWS-1:0]                       row_valid,
   input  logic [ROWS-1:0][TILE_BITS-1:0]        row_tile,
   input  logic [ROWS-1:0][SLICE_BITS-1:0]       row_slice,
-  input  logic [ROWS-1:0]                       row_match_next,   // next request is for its bank's hold tile
-  input  logic [ROWS-1:0][1:0]                  row_bank_next,
+  input  logic [ROWS-1:0][BANKS-1:0]            row_match,        // request is for the bank's hold tile
   output logic [BANKS-1:0][BANK_TILE_BITS-1:0]  hold_tile,
   output logic [ROWS-1:0]                       row_ack_valid,
   output logic [ROWS-1:0]                       row_ack_retry,
@@ -99,33 +98,23 @@ module brc_request_crossbar
   end
 
   // HOLD IN FORCE
-  // The arbiter's hold and pointer are timed from registers, so what the
-  // fairness rules need in a cycle is registered one cycle ahead. Each row
-  // compares its next request with the registered hold tile of its bank
-  // beside its leaf station (brc_top), and only the match and the bank bits
-  // come to the crossbar. The match is not taken in the first cycle of a
-  // new hold, whose tile is loaded at that cycle's edge, so the holder wins
-  // on a new hold one cycle after the crossbar registers it.
+  // The holder's request for the hold's tile wins only once the hold's tile
+  // is in place: the match registered in the first cycle of a new hold was
+  // taken against the old tile, so that cycle is left out. The holder thus
+  // wins on a new hold one cycle after the crossbar registers it.
   // hold_force: the holder presents the hold's tile and does not yield.
-  // hold_pointer: it presents the hold's tile and yields, and then takes the
-  // pointer's place, behind a presenting turn row.
-  logic [BANKS-1:0] hold_present_next;
-  logic [BANKS-1:0] hold_yield_next;
+  // hold_pointer: it presents the hold's tile and yields, and then wins
+  // only behind a presenting turn row.
+  logic [BANKS-1:0] hold_fresh;
+  logic [BANKS-1:0] hold_present;
   logic [BANKS-1:0] hold_force;
   logic [BANKS-1:0] hold_pointer;
 
-  for (genvar b = 0; b < BANKS; b++) begin : gen_hold_present
-    assign hold_present_next[b] = ~hold_activation[b] & row_match_next[ack_hold_row[b]] &
-                                  (row_bank_next[ack_hold_row[b]] == 2'(b));
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        hold_force[b] <= 1'b0;
-        hold_pointer[b] <= 1'b0;
-      end else begin
-        hold_force[b] <= ack_hold_valid[b] & hold_present_next[b] & ~hold_yield_next[b];
-        hold_pointer[b] <= ack_hold_valid[b] & hold_present_next[b] & hold_yield_next[b];
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_fresh <= '0;
+    end else begin
+      hold_fresh <= hold_activation;
     end
   end
 
@@ -146,8 +135,7 @@ module brc_request_crossbar
     logic                      hold_hit;
     logic                      hold_contest;
     logic                      hold_yield;
-    logic                      hold_in_force;
-    logic [ROW_BITS-1:0]       pointer_in_force;          // the pointer, or the yielding holder's row
+    logic                      hold_yield_next;
     logic [ROWS-1:0]           lost;
     logic                      turn_valid;
     logic [ROW_BITS-1:0]       turn_row;
@@ -167,7 +155,7 @@ module brc_request_crossbar
     always_comb begin
       for (int r = 0; r < ROWS; r++) begin
         request[r] = row_valid[r] & (row_bank[r] == 2'(b));
-        from_pointer[r] = (r >= int'(pointer_in_force));
+        from_pointer[r] = (r >= int'(pointer));
       end
     end
 
@@ -179,22 +167,23 @@ module brc_request_crossbar
     // The holder's request for the hold's tile wins over the pointer. Against
     // another row with the turn the two alternate, so neither keeps the other
     // from the bank for more than one presentation. While the holder yields,
-    // it takes the pointer's place, so a presenting turn row goes first.
+    // a presenting turn row goes first.
     assign hold_onehot = ROWS'(1) << hold_row[b];
     assign turn_onehot = ROWS'(1) << turn_row;
     assign turn_hit = turn_valid & ((request & turn_onehot) != '0);
-    assign hold_contest = (hold_force[b] | hold_pointer[b]) & turn_hit & (turn_row != hold_row[b]);
-    assign hold_yield_next[b] = hold_contest ? ~hold_yield : hold_yield;
-    assign hold_in_force = hold_force[b];
-    assign pointer_in_force = hold_pointer[b] ? hold_row[b] : pointer;
+    assign hold_present[b] = hold_valid[b] & ~hold_fresh[b] & row_match[hold_row[b]][b];
+    assign hold_force[b] = hold_present[b] & ~hold_yield;
+    assign hold_pointer[b] = hold_present[b] & hold_yield;
+    assign hold_contest = hold_present[b] & turn_hit & (turn_row != hold_row[b]);
+    assign hold_yield_next = hold_contest ? ~hold_yield : hold_yield;
 
-    assign hold_hit = hold_in_force & ((request & hold_onehot) != '0);
+    assign hold_hit = hold_force[b] & ((request & hold_onehot) != '0);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         hold_yield <= 1'b0;
       end else begin
-        hold_yield <= hold_yield_next[b];
+        hold_yield <= hold_yield_next;
       end
     end
 
@@ -203,6 +192,8 @@ module brc_request_crossbar
         winner[b] = hold_onehot;
       end else if (turn_hit) begin
         winner[b] = turn_onehot;
+      end else if (hold_pointer[b]) begin
+        winner[b] = hold_onehot;
       end else begin
         winner[b] = round_robin;
       end

@@ -91,21 +91,28 @@ module brc_top
   logic [GROUPS-1:0][4*SLICE_BITS-1:0] branch_slices;
 
   // HOLD MATCH
-  // Each row's next request is compared with the hold tile of the bank that
-  // it names, beside the row's leaf station, for the crossbar, which
-  // registers its hold one cycle ahead. The four hold tiles run along the
-  // north strip, and the match and the bank bits come back.
+  // Each row's request at the leaf port is compared with the hold tile of
+  // every bank and registered beside the leaf station, in the same edge as
+  // the request, so the crossbar reads in each cycle which rows present a
+  // bank's hold tile. The four hold tiles run along the north strip.
   logic [BANKS-1:0][BANK_TILE_BITS-1:0] hold_tile;
-  logic [ROWS-1:0]                      row_match_next;
-  logic [ROWS-1:0][1:0]                 row_bank_next;
+  logic [ROWS-1:0][BANKS-1:0]           row_match;
 
-  for (genvar r = 0; r < ROWS; r++) begin : gen_next
-    logic [TILE_BITS-1:0] next_tile;
+  for (genvar r = 0; r < ROWS; r++) begin : gen_match
+    logic [TILE_BITS-1:0] port_tile;
 
-    assign next_tile = leaf_req_tile[TILE_BITS*r +: TILE_BITS];
-    assign row_bank_next[r] = next_tile[1:0];
-    assign row_match_next[r] = core_reset_n & leaf_req_valid[r] &
-                               (next_tile[TILE_BITS-1:2] == hold_tile[next_tile[1:0]]);
+    assign port_tile = leaf_req_tile[TILE_BITS*r +: TILE_BITS];
+
+    for (genvar b = 0; b < BANKS; b++) begin : gen_bank
+      always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+          row_match[r][b] <= 1'b0;
+        end else begin
+          row_match[r][b] <= leaf_req_valid[r] & (port_tile[1:0] == 2'(b)) &
+                             (port_tile[TILE_BITS-1:2] == hold_tile[b]);
+        end
+      end
+    end
   end
 
   for (genvar r = 0; r < ROWS; r++) begin : gen_leaf
@@ -197,8 +204,7 @@ module brc_top
     .row_valid      (row_valid),
     .row_tile       (row_tile),
     .row_slice      (row_slice),
-    .row_match_next (row_match_next),
-    .row_bank_next  (row_bank_next),
+    .row_match      (row_match),
     .hold_tile      (hold_tile),
     .row_ack_valid  (row_ack_valid),
     .row_ack_retry  (row_ack_retry),
