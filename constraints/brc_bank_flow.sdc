@@ -4,7 +4,7 @@ source constraints/brc_bank_func.sdc
 # timed and get their hold repair in the functional corners.
 unset_case_analysis [get_ports scan_en]
 
-# Both sign-off modes hold scan_en constant, so its setup is timed in
-# neither. The flow spends no repair on it, which the scan enable tree
-# (about 800 ps from the pin) would otherwise take at the functional period.
+# scan_en's setup is timed in the shift mode at 5 ns. The flow spends no
+# repair on it at the functional period, where the scan enable tree (about
+# 1.5 ns from the pin at SS) would take it.
 set_false_path -setup -from [get_ports scan_en]

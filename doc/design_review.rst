@@ -50,9 +50,13 @@ section Runs), model runs by their name in the Protocol model.
      - One ``scan_in`` and ``scan_out`` bit per chain, each chain inside
        one clock domain and one level (Interface, section Test ports).
        ``scan_en`` stays free in the flow's constraints so that shift paths
-       get hold repair.
+       get hold repair. The ``shift`` constraints hold ``scan_en`` only at
+       the scan flops' SE pins and leave the clock gates' SE pins free, so
+       that every register, gated or not, is clocked and timed.
      - scan shift simulation through every chain on the final netlists,
-       ``shift`` hold at both corners in sign-off and in flat timing
+       ``shift`` setup and hold at both corners in sign-off and in flat
+       timing. Flat timing fails on a register without a clock or an
+       endpoint without a check, and times ``scan_en`` to every SE pin
    * - DR-4
      - Fetch slot 5 is live with its read issued when a core reset comes.
        Its clock gate is closed during the reset, so the slot stays live

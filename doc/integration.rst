@@ -189,7 +189,7 @@ nearest the mean arrival), not from its clock pin. Every input is driven by
      - 4.5, 0 ns
      - 4.5, 0 ns
      - 4 fF
-   * - ``core_rst_n``, ``test_mode``, ``scan_en``
+   * - ``core_rst_n``, ``test_mode``
      - ``core_clk``
      - 472, 0 ps
      -
@@ -205,10 +205,65 @@ nearest the mean arrival), not from its clock pin. Every input is driven by
      - 5.0, 0 ns
      - 4 fF
 
-In the shift mode every port has 2.0 ns each way of the 5 ns period. In
-the functional mode the scan ports keep their hold checks only: setup into
-the scan flops' SI pins and out of ``scan_out`` is timed in the shift mode
-(Specification, section Clocks and resets).
+In the functional mode the scan ports keep their hold checks only: setup
+into the scan flops' SI pins and out of ``scan_out`` is timed in the shift
+mode (Specification, section Clocks and resets). ``scan_en`` is held at 0
+there and has no functional budget.
+
+In the shift mode both clocks run at 5 ns and every port has 2.0 ns each
+way. ``scan_en`` has it against each clock, since it reaches clock gates
+and scan flops of both.
+
+.. list-table:: Shift mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (max, min)
+     - Output delay (max, min)
+   * - ``scan_en``
+     - ``core_clk`` and ``ring_clk``
+     - 2.0, 0 ns
+     -
+   * - every other port
+     - as in the functional mode
+     - 2.0, 0 ns
+     - 2.0, 0 ns
+
+The shift mode times every register. Its constraints hold ``scan_en`` at 1
+only at the scan flops' SE pins, so that they take SI, and leave the clock
+gates' SE pins to ``scan_en``, because OpenSTA passes no rising edge through
+a clock gate whose SE is held at 1 and the registers behind it would go
+untimed. Sign-off times ``scan_en`` into the clock gates, and into the
+banks through their timing views. A held pin is not timed, so flat timing
+also times ``scan_en`` to every scan flop's SE pin, with the hold lifted for
+that search.
+
+The ``scan_en`` budget follows from that slack. Setup slack moves one for
+one with the input delay, so the combiner meets any input delay up to 2.0 ns
+plus the worst setup slack from ``scan_en`` at SS. The longest paths are the
+scan enable nets, which the flows buffer as chains rather than trees:
+
+.. list-table:: ``scan_en`` at SS, shift mode
+   :header-rows: 1
+
+   * - Layout
+     - Pin to last SE pin
+     - Setup slack
+     - Largest input delay met
+   * - bank, final, with its parasitics
+     - 1.49 ns
+     - 830.7 ps at 2.5 ns
+     - 3.33 ns at the bank's pin
+   * - top at the clock tree stage, wires estimated (estimate)
+     - 2.48 ns
+     - 414.1 ps at 2.0 ns
+     - 2.41 ns
+
+Both are the layouts of commit 91ee204, the top before routing. We give the
+chip 2.0 ns, the shift budget of every port, which sign-off and flat timing
+hold each layout to, and keep the rest as margin for routing the top. Hold
+is met with a minimum of 0 ns.
 
 The banks are hardened inside the combiner with their own budgets, one set
 for R0 and MY. They are given here for the partition's hand-off, with the

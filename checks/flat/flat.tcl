@@ -129,7 +129,10 @@ if {![llength $missing]} {
 # CONSTRAINTS
 # The SDC counts port budgets from the built tree's mean arrival.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
+  fail "reading $::env(FLAT_SDC): $message"
+  finish
+}
 
 # The top has no SRAM of its own, so its constraints carry no derate for the
 # banks' SRAMs. They have a typical view only and get the 10% each way that
@@ -150,6 +153,66 @@ if {$hold_wns < 0} {
   fail "hold WNS [ps $hold_wns] ps"
 }
 
+# CLOCKS AND CHECKS
+# A register counts as clocked when a clock reaches its clock pin on the
+# edge that it acts on. OpenSTA's own count misses a register behind an ICG
+# whose SE is held at 1, which still passes the falling edge.
+proc clocked {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set active ""
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+  }
+  $edges finish
+  if {$active eq ""} {
+    return 0
+  }
+  set found 0
+  set paths [$vertex path_iterator $active max]
+  while {[$paths has_next]} {
+    if {[string match "*(clock *" [[$paths next] tag]]} {
+      set found 1
+      break
+    }
+  }
+  $paths finish
+  return $found
+}
+
+set registers [all_registers -clock_pins]
+set unclocked {}
+foreach pin $registers {
+  if {![clocked $pin]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+foreach error [sta::check_timing_cmd 0 0 0 1 0 0 0] {
+  foreach name [lrange $error 1 end] {
+    if {$name ni $unclocked} {
+      lappend unclocked $name
+    }
+  }
+}
+set unconstrained {}
+foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  lappend unconstrained {*}[lrange $error 1 end]
+}
+puts "flat $mode $corner: [llength $registers] registers, [llength $unclocked] unclocked;\
+  [llength $unconstrained] unconstrained endpoints"
+if {![llength $registers]} {
+  fail "no registers found"
+}
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] registers without a clock at their active edge, such as [lrange $unclocked 0 4]"
+}
+if {[llength $unconstrained]} {
+  fail "[llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
+}
+
 sta::redirect_file_begin $report
 puts "Flat timing of brc_top, mode $mode, corner $corner"
 report_checks -path_delay max -group_path_count 20 -format end
@@ -157,6 +220,46 @@ report_checks -path_delay min -group_path_count 20 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 sta::redirect_file_end
+
+# SCAN ENABLE
+# The shift constraints hold scan_en at the scan flops' SE pins, which are
+# then not timed. The hold is lifted here for the search from scan_en to
+# those pins, and put back after it.
+if {$mode eq "shift"} {
+  set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
+    -filter "lib_pin_name == SE"]
+  set flop_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
+    -filter "lib_pin_name == SE"]
+  if {![llength $gate_enables] || ![llength $flop_enables]} {
+    fail "found [llength $gate_enables] clock gate and [llength $flop_enables] scan flop SE pins"
+    finish
+  }
+  unset_case_analysis $flop_enables
+  foreach {ends pins} [list "clock gates" $gate_enables "scan flops" $flop_enables] {
+    set slacks {}
+    foreach side {max min} {
+      set paths [find_timing_paths -from [get_ports scan_en] -to $pins -path_delay $side -group_path_count 1]
+      if {![llength $paths]} {
+        fail "no timed $side path from scan_en to the SE pins of [llength $pins] $ends"
+        continue
+      }
+      lappend slacks [tcl::mathfunc::min {*}[lmap path $paths { $path slack }]]
+    }
+    if {[llength $slacks] != 2} {
+      continue
+    }
+    lassign $slacks setup hold
+    puts "flat $mode $corner: scan_en to the SE pins of [llength $pins] $ends, setup [ps $setup] ps, hold [ps $hold] ps"
+    if {$setup < 0 || $hold < 0} {
+      fail "scan_en to the SE pins of the $ends: setup [ps $setup] ps, hold [ps $hold] ps"
+    }
+  }
+  sta::redirect_file_append_begin $report
+  report_checks -from [get_ports scan_en] -to $flop_enables -path_delay max -fields {slew cap fanout} -digits 1
+  report_checks -from [get_ports scan_en] -to $flop_enables -path_delay min -fields {slew cap fanout} -digits 1
+  sta::redirect_file_end
+  set_case_analysis 1 $flop_enables
+}
 
 # BANK PORT GROUPS
 # The port delay is the part of the worst path that lies outside the bank,

@@ -47,18 +47,10 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return [unchecked_COMMAND {*}$args]
   }]
 }
-# In shift mode OpenSTA passes no clock edge through an ICG whose SE is held
-# at 1, so the registers behind the gates show as unconstrained. Shift mode
-# therefore skips the unconstrained-endpoint check, and sign-off times it in
-# full.
 foreach sdc [concat $::env(MODE_SDC) $::env(FLOW_SDC)] {
   sta::clear_sta
   read_sdc $sdc
-  set checks {}
-  if {[string match *_shift.sdc $sdc]} {
-    set checks {-no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks}
-  }
-  if {![check_setup -verbose {*}$checks]} {
+  if {![check_setup -verbose]} {
     fail "check_setup reports unconstrained or unclocked timing with $sdc"
   }
 }
