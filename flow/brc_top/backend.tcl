@@ -414,3 +414,12 @@ if {[info commands ::global_route_strict] eq ""} {
     ::global_route_strict -allow_congestion {*}$args
   }
 }
+
+# ANTENNAS
+# The platform has no antenna diode and sign-off has no antenna rule for it,
+# so repair_antennas changes nothing here. On a global route that ends with
+# overflow it drops the routes, and the next estimate stops (EST-0005), so
+# the top skips it. check_antennas still runs.
+proc ::repair_antennas {args} {
+  puts "repair_antennas skipped: the platform has no antenna diode"
+}
