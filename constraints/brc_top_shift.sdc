@@ -20,10 +20,13 @@ set_case_analysis 1 [get_ports test_mode]
 # top's own flops, and the views carry the banks' scan_en arcs.
 set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] \
   -filter "lib_pin_name == SE"]
-if {![llength $scan_enables]} {
-  error "shift mode: no SE pin of an SDFH scan flop to hold"
+# The synthesized netlist has no scan flop yet, since the flow swaps them in,
+# and then nothing is held. Scan flops of another cell stop the read.
+if {[llength $scan_enables]} {
+  set_case_analysis 1 $scan_enables
+} elseif {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]]} {
+  error "shift mode: scan flops other than SDFH, whose SE pins would not be held"
 }
-set_case_analysis 1 $scan_enables
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
