@@ -1,5 +1,5 @@
 source flow/scripts/open.tcl
-read_db $::env(BUILD_DIR)/5_3_eco.odb
+read_db $::env(BUILD_DIR)/5_3_fix.odb
 set ::clock_tree_built 1
 
 # THRESHOLD-VOLTAGE SWAPS
