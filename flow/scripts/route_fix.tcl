@@ -58,6 +58,8 @@ set nets [shorted_to_blocks $::env(REPORTS_DIR)/5_3_eco_drc.rpt]
 puts "route fix: [llength $nets] nets shorted to a hardened block: $nets"
 
 if {[llength $nets]} {
+  # Routed as in the repair stage: without fill, which goes in again after.
+  remove_fillers
   global_route -start_incremental
   foreach name $nets {
     set net [$block findNet $name]
@@ -69,6 +71,19 @@ if {[llength $nets]} {
     }
     $net clearGuides
   }
+  # On a routed database read back from disk the router reroutes every net
+  # in its first pass. Given only the shorted net, it stopped there with
+  # DRT-1231 on a scan flop's SE pin that no change had touched (top,
+  # fifteenth pass), so every signal net loses its wire and keeps its
+  # guides, as in the repair stage.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "route fix: nets routed again on their guides: $rerouted"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_fix_congestion.rpt
 
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -82,6 +97,7 @@ if {[llength $nets]} {
     detailed_route {*}$route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_3_fix_antennas.rpt
+  filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
 } else {
