@@ -66,10 +66,23 @@ if {[llength $nets]} {
     if {$net eq "NULL"} {
       error "route fix: the report names net $name, which the database lacks"
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    # In a trial on this stage's database, the incremental global route gave
+    # new guides to the net created again, and none when its wire and guides
+    # were destroyed or its pins disconnected and connected again; the
+    # detailed router then left net3609 open without a violation in its
+    # report (sign-off's parasitics check found it). The net is therefore
+    # created again under its name, with the same pins and signal type.
+    if {[llength [$net getBTerms]]} {
+      error "route fix: $name reaches a port, which this stage does not carry over"
     }
-    $net clearGuides
+    set iterms [$net getITerms]
+    set sig_type [$net getSigType]
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $sig_type
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
   }
   # On a routed database read back from disk the router reroutes every net
   # in its first pass. Given only the shorted net, it stopped there with
@@ -85,6 +98,13 @@ if {[llength $nets]} {
   }
   puts "route fix: nets routed again on their guides: $rerouted"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_fix_congestion.rpt
+  foreach name $nets {
+    set guides [llength [[$block findNet $name] getGuides]]
+    puts "route fix: $name has $guides guides"
+    if {$guides == 0} {
+      error "route fix: the global route gave $name no guide"
+    }
+  }
 
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -97,6 +117,12 @@ if {[llength $nets]} {
     detailed_route {*}$route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_3_fix_antennas.rpt
+  # A net without a wire is not in the router's report.
+  foreach name $nets {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      error "route fix: $name has no wire after detailed routing"
+    }
+  }
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
