@@ -64,6 +64,184 @@ proc tight_slew_pins {} {
   return $pins
 }
 
+# PORT REGISTERS' CLOCK
+# Sign-off holds the clock arrival of every register at a port to within 5%
+# of the period of the mean of all the clock's registers. In the fifteenth
+# pass the top's tree clocked the request registers of leaf station 11,
+# which a clock gate's own tree of three buffer levels drives, 43.7 to
+# 49.4 ps after the mean at SS, 9 of them past the 47.15 ps limit. A late
+# port register's clock buffers, back to its clock gate or to a buffer that
+# clocks more than port_tree_limit registers, go to SLVT: same footprint
+# and pins, so the routing stands. The hold repair below then sees the
+# earlier clock.
+# Share of the sign-off limit that the flow aims at
+set port_skew_share 0.85
+set port_tree_limit 64
+
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+# Register clock pins below a buffer's output, through buffers only
+proc clock_sinks_below {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      set load_inst [$load getInst]
+      if {[string match BUF* [[$load_inst getMaster] getName]]} {
+        incr count [clock_sinks_below $load_inst]
+      } else {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Registers that a port reaches through logic, found in the database.
+# scan_en and test_mode reach every scan flop and clock gate, and the
+# chains' inputs their first flops; the functional mode holds or leaves them.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen {}
+  set forward {}
+  set backward {}
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [string match scan_* $name] || $name eq "test_mode" || $name in $clock_ports ||
+        [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+  # Forward from the inputs to the first register on each path
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    if {[dict exists $seen f[$net getId]]} continue
+    dict set seen f[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend forward [$out getNet]
+        }
+      }
+    }
+  }
+  # Backward from the outputs to the last register on each path
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    if {[dict exists $seen b[$net getId]]} continue
+    dict set seen b[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach in [$inst getITerms] {
+        if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+          lappend backward [$in getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc port_register_arrivals {ports} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $latencies core_clk]} {
+    error "vt eco: core_clk reaches no register"
+  }
+  set all {}
+  set at_ports {}
+  dict for {pin corners} [dict get $latencies core_clk] {
+    set time [sta::time_sta_ui [dict get $corners WC]]
+    lappend all $time
+    set cell [sta::get_full_name [$pin instance]]
+    if {[dict exists $ports [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+      dict set at_ports $cell $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  return [list $mean $at_ports]
+}
+
+set period [get_property [get_clocks core_clk] period]
+set port_target [expr {0.05 * $period * $port_skew_share}]
+set port_cells [port_registers]
+lassign [port_register_arrivals $port_cells] mean at_ports
+set late {}
+dict for {cell time} $at_ports {
+  if {$time - $mean > $port_target} {
+    lappend late $cell
+  }
+}
+puts [format "vt eco: %d port registers, mean arrival %.1f ps at SS, %d later than %.1f ps after it" \
+  [dict size $at_ports] $mean [llength $late] $port_target]
+set clock_swapped {}
+foreach cell $late {
+  set iterm [[sta::sta_to_db_inst [get_cells $cell]] findITerm CLK]
+  if {$iterm eq "NULL"} {
+    puts "vt eco: port register $cell has no CLK pin, left"
+    continue
+  }
+  set driver [clock_driver $iterm]
+  while {$driver ne ""} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [clock_sinks_below $inst] > $port_tree_limit} {
+      break
+    }
+    if {![dict exists $clock_swapped [$inst getName]]} {
+      dict set clock_swapped [$inst getName] 1
+      set done [swap_to $inst SL]
+      if {$done ne ""} {
+        puts "vt eco: clock of port register $cell: [$inst getName] $done"
+      }
+    }
+    set driver [clock_driver [$inst findITerm A]]
+  }
+}
+lassign [port_register_arrivals $port_cells] mean at_ports
+set worst 0.0
+dict for {cell time} $at_ports {
+  set worst [expr {max($worst, abs($time - $mean))}]
+}
+puts [format "vt eco: port registers within %.1f ps of the mean arrival at SS (limit %.2f ps)" $worst [expr {0.05 * $period}]]
+
 # SLEW
 # Liberty's 320 ps at SS is the binding limit, since the SDC sets none. It
 # is lowered here by the margin.
