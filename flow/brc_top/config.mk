@@ -59,3 +59,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # SCAN
 export SCAN_CHAIN_LENGTH = 1000
+
+# ROUTE FIX
+# The route-fix stage builds the scan-enable net again as a tree
+# (flow/scripts/route_fix.tcl, SCAN ENABLE TREE).
+export SCAN_ENABLE_TREE = 1

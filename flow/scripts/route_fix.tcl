@@ -54,13 +54,170 @@ proc shorted_to_blocks {report} {
   return $nets
 }
 
+# SCAN ENABLE TREE
+# The repair stages buffer scan_en, which the flow's constraints leave
+# untimed for setup, for slew alone, and at the top that made a chain of 80
+# buffers with about 50 loads each: 3.1 ns from the port to the last scan
+# flop, against the 2.9 ns that the shift mode's 2.0 ns input delay leaves
+# (flat timing, fifteenth pass). Where SCAN_ENABLE_TREE is set, the buffers
+# behind the port's input buffer are taken out, and the loads (scan flops'
+# and clock gates' SE pins, the banks' scan_en pins) are driven again by a
+# tree of three levels: a leaf buffer for the loads in each 20 um square, a
+# buffer for the leaf buffers in each 80 um square, and a buffer for those
+# in each 180 um square, which the input buffer drives. Each buffer stands
+# at the member nearest its members' centre, so that the legalizer moves it
+# little, and the new nets are routed with the rest.
+proc scan_enable_tree {block} {
+  set db [ord::get_db]
+  set port_net [[$block findBTerm scan_en] getNet]
+  set input_buffer ""
+  foreach iterm [$port_net getITerms] {
+    set input_buffer [$iterm getInst]
+  }
+  if {[llength [$port_net getITerms]] != 1 || ![string match BUF* [[$input_buffer getMaster] getName]]} {
+    error "scan enable tree: scan_en does not drive a single input buffer"
+  }
+  set root [[$input_buffer findITerm Y] getNet]
+
+  # The buffers and loads behind the input buffer
+  set buffers {}
+  set loads {}
+  set nets [list $root]
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        set out [[$inst findITerm Y] getNet]
+        lappend nets $out
+        lappend pending $out
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  puts "scan enable tree: [llength $buffers] buffers and [llength $loads] loads behind [$input_buffer getName]"
+
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach inst $buffers {
+    odb::dbInst_destroy $inst
+  }
+  foreach net [lrange $nets 1 end] {
+    odb::dbNet_destroy $net
+  }
+
+  # Members are {iterm x y}: the pin to connect and where it stands.
+  set members {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend members [list $iterm $x $y]
+  }
+  set level 0
+  foreach {size most master_name} {20 40 BUFx12_ASAP7_75t_R 80 16 BUFx16f_ASAP7_75t_R 180 16 BUFx24_ASAP7_75t_R} {
+    incr level
+    set master [$db findMaster $master_name]
+    set grid [expr {int($size * [$block getDbUnitsPerMicron])}]
+    set squares [dict create]
+    foreach member $members {
+      lassign $member iterm x y
+      dict lappend squares "[expr {$x / $grid}],[expr {$y / $grid}]" $member
+    }
+    # A square with more than 'most' members is cut into rows of members
+    # ordered by y, then x.
+    set groups [dict create]
+    dict for {key square} $squares {
+      set square [lsort -integer -index 2 [lsort -integer -index 1 $square]]
+      set parts [expr {([llength $square] + $most - 1) / $most}]
+      set per [expr {([llength $square] + $parts - 1) / $parts}]
+      for {set part 0} {$part < $parts} {incr part} {
+        dict set groups $key,$part [lrange $square [expr {$part * $per}] [expr {($part + 1) * $per - 1}]]
+      }
+    }
+    set next {}
+    set count 0
+    dict for {key group} $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        lassign $member iterm x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      set best ""
+      foreach member $group {
+        lassign $member iterm x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $member
+          set best_distance $distance
+        }
+      }
+      incr count
+      set name scan_enable_${level}_$count
+      set inst [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      [$inst findITerm Y] connect $net
+      foreach member $group {
+        [lindex $member 0] connect $net
+      }
+      lassign $best iterm x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend next [list [$inst findITerm A] $x $y]
+    }
+    puts "scan enable tree: level $level, $count $master_name"
+    set members $next
+  }
+  # The root net is created again with its new loads: a net that is only
+  # reconnected keeps its old guides in the incremental global route.
+  set root_name [$root getName]
+  odb::dbNet_destroy $root
+  set root [odb::dbNet_create $block $root_name]
+  [$input_buffer findITerm Y] connect $root
+  foreach member $members {
+    [lindex $member 0] connect $root
+  }
+  return [llength $buffers]
+}
+
 set nets [shorted_to_blocks $::env(REPORTS_DIR)/5_3_eco_drc.rpt]
 puts "route fix: [llength $nets] nets shorted to a hardened block: $nets"
 
-if {[llength $nets]} {
+set tree [expr {[info exists ::env(SCAN_ENABLE_TREE)] && $::env(SCAN_ENABLE_TREE)}]
+if {[llength $nets] || $tree} {
   # Routed as in the repair stage: without fill, which goes in again after.
   remove_fillers
   global_route -start_incremental
+  if {$tree} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] 1
+    }
+    scan_enable_tree $block
+    # Only the new buffers are legalized.
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
   foreach name $nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -98,6 +255,16 @@ if {[llength $nets]} {
   }
   puts "route fix: nets routed again on their guides: $rerouted"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_3_fix_congestion.rpt
+  if {$tree} {
+    foreach net [$block getNets] {
+      if {[string match scan_enable_* [$net getName]]} {
+        lappend nets [$net getName]
+      }
+    }
+    foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+      lappend nets [[[[$iterm getInst] findITerm Y] getNet] getName]
+    }
+  }
   foreach name $nets {
     set guides [llength [[$block findNet $name] getGuides]]
     puts "route fix: $name has $guides guides"
