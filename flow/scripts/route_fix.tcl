@@ -205,6 +205,25 @@ if {[llength $nets] || $tree} {
       dict set masters [$inst getName] 1
     }
     scan_enable_tree $block
+    # The port's input buffer drives the upper buffers across the die: in
+    # run 12g that left 576 ps of slew at SS. The tree's nets alone are
+    # repaired for slew and length, every other net being held.
+    set tree_nets {}
+    foreach net [$block getNets] {
+      if {[string match scan_enable_* [$net getName]]} {
+        lappend tree_nets [$net getName]
+      }
+    }
+    foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+      lappend tree_nets [[[[$iterm getInst] findITerm Y] getNet] getName]
+    }
+    estimate_parasitics -placement
+    set_dont_touch [get_nets *]
+    foreach name $tree_nets {
+      unset_dont_touch [get_nets $name]
+    }
+    repair_unheld repair_design -slew_margin 20 -cap_margin 20
+    unset_dont_touch [get_nets *]
     # Only the new buffers are legalized.
     set locked {}
     foreach inst [$block getInsts] {
