@@ -255,15 +255,22 @@ scan enable nets, which the flows buffer as chains rather than trees:
      - 1.49 ns
      - 830.7 ps at 2.5 ns
      - 3.33 ns at the bank's pin
-   * - top at the clock tree stage, wires estimated (estimate)
-     - 2.48 ns
-     - 414.1 ps at 2.0 ns
-     - 2.41 ns
+   * - top, final, with its parasitics (``top_route_12``, commit b0e6558)
+     - 3.11 ns
+     - -232.8 ps at 2.0 ns
+     - 1.77 ns
+   * - top with the scan-enable tree, final (``top_route_12``, 12g)
+     - 2.08 ns (inside ``u_bank3``)
+     - 726.6 ps at 2.0 ns
+     - 2.73 ns
 
-Both are the layouts of commit 91ee204, the top before routing. We give the
-chip 2.0 ns, the shift budget of every port, which sign-off and flat timing
-hold each layout to, and keep the rest as margin for routing the top. Hold
-is met with a minimum of 0 ns.
+The bank's figures are those of its layout at commit 91ee204
+(``bank_route_12``). The chip is given 2.0 ns, the shift budget of every
+port and the least that the specification allows. The top's final layout
+misses it: its scan-enable net is a chain of 80 buffers. The scan-enable
+tree of the route-fix stage met it with 726.6 ps to spare in its run, whose
+upper level broke the library's slew limit. Hold is met with a minimum of
+0 ns.
 
 The banks are hardened inside the combiner with their own budgets, one set
 for R0 and MY. They are given here for the partition's hand-off, with the

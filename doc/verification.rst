@@ -907,6 +907,9 @@ Open items
   which the RTL does and the Interface leaves free. If that choice changed,
   they would still check what the Interface specifies, but would no longer
   reach those particular slots.
-* Mutant draws and coverage of the RTL as it stands, after commit 91ee204,
-  are not recorded here.
+* On the RTL of commit 38fb973 the top's draw caught 28 of 30 and 16 of 20
+  mutants and the bank's 29 of 30 and 19 of 20, and coverage was 100% of
+  lines and branches at both levels. The survivors, all on clock-gate
+  enables, are listed in the README (Closed and open); no better test was
+  written for them.
 * Scan is not exercised here. The scan flush has a separate simulation.

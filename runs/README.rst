@@ -515,3 +515,21 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 30 (every net routed)
      - 0 after the first routing
      - not measured
+   * - `bank_route_12 <bank_route_12.rst>`_
+     - ``brc_bank``
+     - sources to GDS at 91ee204 (fairness hold, tree order and test-mode resets in the RTL); sign-off passes
+     - +12.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,713 um2 (53.52%)
+   * - `top_route_12 <top_route_12.rst>`_
+     - ``brc_top``
+     - floorplan to repair stage at 0858967, route fix and last stages at b0e6558 (12f); sign-off passes; flat timing fails shift at SS on scan_en (-232.8 ps); 12g with the scan-enable tree fails sign-off's slew check
+     - +12.4
+     - 0
+     - +10.0
+     - 27 edges at the global route, left to the detailed router
+     - 0 after the route-fix stage (drc check passed)
+     - 3,513 um2 of top cells

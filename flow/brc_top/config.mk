@@ -62,7 +62,6 @@ export SCAN_CHAIN_LENGTH = 1000
 
 # ROUTE FIX
 # At 1 the route-fix stage builds the scan-enable net again as a tree
-# (flow/scripts/route_fix.tcl, SCAN ENABLE TREE). It is off: in
-# runs/top_route_12 (12g) the port's input buffer drove the tree's two upper
-# buffers alone, with 576 ps of slew at SS against the library's 320 ps.
+# (flow/scripts/route_fix.tcl, SCAN ENABLE TREE), since the repair stages
+# buffer it as a chain that misses the shift mode's budget.
 export SCAN_ENABLE_TREE = 1

@@ -8,7 +8,7 @@ asked for it. The design is ASAP7 at 943 ps (1.06 GHz) at the SS corner, in
 two levels: `brc_top` and four hardened `brc_bank` partitions around a
 spine, with 24 `fakeregfile_128x64` SRAMs.
 
-![Routed top with the four banks, release 1.3](runs/top_route_10b.png)
+![Routed top with the four banks, fifteenth pass](runs/top_route_12.png)
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 interface seen at the ports and ring registers (`interface.rst`), the
@@ -17,76 +17,104 @@ plan, the protocol model and the design review.
 
 ## Status
 
-The design is signed off, and `make signoff` rebuilds it. One `make -k
--j2 signoff NUM_CORES=10` from a clean checkout of commit f0addf2 and an
-empty build folder, with no hand step, ran to its end in 4 hours 25 minutes
-(`runs/bank_route_11`, `runs/top_route_11`): `SIGNOFF PASS brc_bank` and
-`SIGNOFF PASS brc_top`, flat timing passes in all four sessions
-(functional and shift mode, SS and FF), and the own checks pass (scan
-flush, reset X and the layout check at both levels). The flow, constraints
-and RTL of that commit are those of commit 3588599. The commits after it
-add the fairness ECO's files and leave the RTL, testbench, constraints and
-the base flow's stages as they are (the own checks' makefiles now take
-their output folders as variables, with the same defaults): `make eco-bank` on the eleventh pass's
-build found every content stamp of release 1.3's stages unchanged and
-rebuilt none of them. A full rebuild from an empty folder was not run at
-these commits.
+The layout of `runs/bank_route_12` and `runs/top_route_12` (top at commit
+b0e6558) passes sign-off at both levels and the own checks, and fails flat
+timing in one of its four sessions, so it is not signed off as a whole:
 
-Release 1.4 is under way as a functional ECO on release 1.3's databases
-(Specification, section Fairness ECO): it fixes the two starvation faults
-RF-2 and RF-3 (Interface, section Fairness). Its RTL and testbench patches
-are in `eco/fairness`, now in their third revision (commit 1f785db), and its
-sign-off configurations (`signoff/brc_bank_eco.toml`,
-`signoff/brc_top_eco.toml`) pass lock, design, bench and mutants on the
-patched sources in CI. `make signoff` runs release 1.3's part (`make
-signoff-1.3`, unchanged) and the ECO's (`make signoff-eco`: both levels'
-ECO stages, `signoff run` on the ECO configurations, the bank's first, the
-own checks on the ECO'd layouts under `build/checks_eco`, and the stand-in
-for equiv); it has not been run whole.
+    SIGNOFF PASS brc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS brc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    flat shift WC: scan_en to the SE pins of 22946 scan flops, setup -232.8 ps, hold 52.4 ps
+    FLAT TIMING FAIL shift WC: 1 failures
 
-* The ECO'd bank is built by make and signed off but for one item of the
-  command (`runs/bank_eco_9`, at commit 9547682, whose routing stage swaps
-  the new registers to scan flops and stitches them into the chains).
-  Setup is +1.1 ps at SS and hold +9.6 ps at FF, every ECO target is met
-  (691 cells added, 221 removed, 136 resized, 20 moved, 4,344 nets
-  rerouted), and the recorded run gives `SIGNOFF OPEN brc_bank_eco` with
-  equiv open. That check leaves the registers of the unchanged staging
-  buffer's error correction undecided at its fixed solver effort (1, 1,268
-  and 1,292 registers on `runs/bank_eco_7`, `_8` and `_9`, whose netlists
-  differ there only by buffers, sizes and swapped pins), so
-  `signoff/pending` lists it as a fault of the command. `make
-  eco-equiv-bank`, the ECO generator's own proof of every register input,
-  clock-gate enable, macro input and output against the resynthesis,
-  stands in and passes. The own scan flush, reset X and layout checks pass
-  on the ECO'd bank.
-* The top's change has not routed among release 1.3's frozen wires in any
-  of its three revisions: after the detailed router's first pass the
-  first left 46,606 violations (`runs/top_eco_trial_1`), the second 27,152
-  (`runs/top_eco_trial_6`) and the third 29,253 (`runs/top_eco_trial_8`),
-  each with too little progress in the second pass to finish. Each adds
-  about 100 to 130 mm of wire to the north strip, whose tracks the frozen
-  wires already take up to 70% (`runs/top_eco_trial_7`, with the frozen
-  wires counted in the global route). The third revision also moves what
-  the crossbar's arbiter reads onto registers, since the second revision's
-  `hold_in_force` took the turn row's request later than the arbiter can
-  (Specification, section Fairness ECO).
-* Routed again whole, on the frozen placement and with the clock tree's
-  wires kept, the third revision's top comes close: the global route
-  overflows on 30 gcell edges, and the ECO's stepped detailed schedule
-  ended with 22 violations, all at the north-east corner of `u_bank0`
-  (`runs/top_eco_trial_9`). Commit dc907ad makes that full reroute the
-  top's ECO setting, with the base flow's detailed-route schedule, and with
-  it the top routed with no violation in 51 minutes
-  (`runs/top_eco_trial_10`, outside make). Its timing is not closed: the
-  repair ended at -225.3 ps of setup on its estimates, at the crossbar's
-  new `hold_force` registers, and added 2,371 hold buffers, more than the
-  configuration's target for cells added allows; the second routing was
-  not finished. The full reroute departs from an ECO that routes only the
-  touched nets: the top's placement, ports, pins, pin order and outline
-  stay frozen, and its wires do not.
+The functional sessions at SS and FF and the shift session at FF pass.
+The top's scan-enable net is a chain of 80 buffers, which the repair
+stages built for slew alone on a net that the flow's constraints leave
+untimed for setup; it takes 3.1 ns from the port to the last scan flop,
+232.8 ps more than the shift mode's 2.0 ns input delay leaves (sign-off's
+sdc check holds every shift-mode input delay to at least 2 ns, so the
+budget cannot go lower). The flow now builds the net as a buffer tree
+(see below and Open), but no signed-off layout has it yet.
 
-Release 1.3, with RF-2 and RF-3 open, stays the signed-off release, and
-`signoff/pending` lists the two misses.
+Both levels were laid out again from RTL that carries three mends:
+
+* the fairness hold of the design review's RF-2 and RF-3 (Specification,
+  section Fairness hold), which until commit e355987 lived only as the
+  fairness ECO's patch on release 1.3. Its hold match is registered
+  beside the leaf stations (commit 38fb973), since the ECO's form, loaded
+  from the leaf ports into the crossbar's registers, missed setup by
+  187.4 ps at the new top's clock tree;
+* the response tree's order while a bank waits for credits: the other
+  banks go round-robin among themselves, and the waiting bank's grant
+  does not restart the order (Interface, section Arbitration of the tree;
+  commit 91ee204);
+* the core's copy of the ring settings in test mode: either reset returns
+  it to its defaults whatever updates came before (Interface, section
+  Test ports; commit 91ee204).
+
+Each of the two new mends has a testbench case that fails on the RTL of
+commit 1e84cd3 (runs `credits` and `resets`; Verification, sections
+Waiting bank in the tree and Settings after a test-mode reset).
+
+The shift mode times every register, and `scan_en` from its port: its
+constraints hold `scan_en` at 1 only at the scan flops' SE pins and leave
+the clock gates' SE pins free, since OpenSTA passes no rising edge through
+a clock gate whose SE is held at 1 (before, 3,546 of the bank's 4,851
+registers had no clock in the shift mode). Flat timing clocks and times
+every register of both levels in both modes, fails a session on a
+register without a clock at its active edge or an endpoint without a
+check, and in the shift sessions times `scan_en` to the SE pin of every
+clock gate and scan flop, against both clocks, with the 2.0 ns input
+delay of every shift-mode port.
+
+How the layout was made, and what a `make` at a later commit would do:
+
+* The bank: `make -j2 bank-gds bank-views NUM_CORES=13` in a clean
+  worktree of commit 91ee204 with an empty build folder.
+* The top, on that bank, in worktrees sharing the folder: `make top-gds
+  NUM_CORES=13` at commit 0858967 up to the repair stage (with `-o
+  build/brc_bank/floorplan.stamp`, since the bank's flow constraints had
+  changed only in comments), then the route-fix stage at commit c8972d2
+  (`make build/brc_top/5_3_fix.odb NUM_CORES=13 -o
+  build/brc_bank/6_final.odb -o build/brc_bank/6_final.gds -o
+  build/brc_top/floorplan.stamp`) and the threshold-voltage and final
+  stages at commit b0e6558, which changed only the threshold-voltage
+  stage (`make top-gds` with the same options).
+* Since then the flow's inputs changed in files that the stamps hash
+  (the bank's flow constraints' comments, the shift constraints and the
+  top's `config.mk`, which gained `SCAN_ENABLE_TREE`), so `make` at this
+  commit would build both levels again from their floorplans. No single
+  unattended `make signoff` has built this layout; it is listed under
+  Open.
+
+The flow has new scripted steps on the routed layout. A route-fix stage
+after the repair stage takes the nets that the detailed router left
+shorted to a hardened block, creates them again so that the incremental
+global route gives them new guides, and routes the design again
+(`net3609`, shorted to `u_bank0` at its north-east corner through every
+pass of the routing and repair stages, routed clean). The
+threshold-voltage stage swaps to SLVT the clock buffers of port registers
+clocked later than 85% of sign-off's port skew limit after the mean (five
+buffers of leaf station 11's request clock tree, whose registers came up
+to 49.4 ps after the mean against 47.15 ps). Where `SCAN_ENABLE_TREE` is 1,
+the route-fix stage also builds the scan-enable net again as a three-level
+buffer tree (commit 2fd165d). Its run (`runs/top_route_12`, 12g) routed
+clean and passed flat timing in every session (`scan_en` +726.6 ps at
+2.0 ns), but the port's input buffer drove the tree's two upper buffers
+alone, across the die from its west edge, and sign-off's electrical check
+failed on 576 ps of slew at SS against the library's 320 ps. Commit
+b768af5 repairs the tree's nets for slew, holding every other net, and
+sets `SCAN_ENABLE_TREE` to 1 in the top's `config.mk`; no layout had been
+completed from it when this was written.
+
+The fairness ECO's scripts, patches and configurations stay in the tree
+outside the build and CI: `eco/`, `flow/scripts/eco_*`,
+`signoff/brc_*_eco.toml` and `designs/brc_*_eco.json`. They run at commit
+e355987, on release 1.3's sources (`eco/Makefile.eco` is no longer
+included by the Makefile, and the patches no longer apply to `rtl/`). The
+top's ECO settings moved from `flow/brc_top/backend.tcl` to
+`eco/fairness/brc_top_eco.tcl`, which only the ECO's stages read and hash.
+
+### Release 1.3's build
 
 The bank came out byte for byte as in release 1.2 (`runs/bank_route_7`,
 rebuilt identically in `runs/bank_route_8` to `runs/bank_route_11`), and
@@ -130,70 +158,57 @@ constraints unchanged:
   from the banks' `mc_req_*` went from -11.1 ps (`runs/top_route_9a`) to
   +39.5 ps in flat timing.
 
+## Targets
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock at SS, bank | 943 ps | setup +6.5 ps, hold +9.3 ps at FF | `runs/bank_route_11` (as `runs/bank_route_7`) |
-| core clock at SS, top | 943 ps | setup +6.9 ps, hold +9.0 ps at FF | `runs/top_route_11` (as `runs/top_route_10b`) |
-| flat timing, both levels | 943 ps, hold at FF | func SS setup +6.5 ps (inside the bank), func FF hold +9.0 ps; shift SS and FF pass (hold +31.0, +10.3 ps) | `runs/top_route_11` |
+| core clock at SS, bank | 943 ps | setup +12.4 ps, hold +9.7 ps at FF | `runs/bank_route_12` |
+| core clock at SS, top | 943 ps | setup +12.4 ps, hold +10.0 ps at FF | `runs/top_route_12` |
+| flat timing, both levels | 943 ps, hold at FF; shift 5 ns | func SS setup +12.4 ps, func FF hold +4.1 ps, shift FF passes; shift SS fails: `scan_en` to the scan flops -232.8 ps | `runs/top_route_12` |
 | request to accept or retry | at most 8 cycles | 6 (accept), 6 (retry) at `u_bank3` | latency testbench, `make latency`; top testbench, `test=workload` |
 | staging read to first beat | at most 7 cycles | 6 | latency testbench |
 | leaf credit to bank issue | at most 5 cycles | 3 | latency testbench |
 | peak accepts per cycle | at least 4.0 | 4.0 | top testbench, `test=workload` |
 | beats per cycle | at least 1.0 | 1.0 (0.992 sustained) | top testbench, `test=workload` |
-| bank cells | about 26,000 | 20,466 at synthesis (`FETCH_SLOTS` 24, the largest accepted) | bank sign-off, `runs/bank_route_7` |
-| top cells | about 14,000 | 15,478 at synthesis | `runs/top_route_11` |
-| utilization in partitions | 56% | 53.26% of the bank's core | `runs/bank_route_7` |
-| bank outline | 10,313.4 um2 | 151.578 x 68.040 um, met | `runs/bank_route_7` |
-| top outline | 62,170.3 um2 | 353.160 x 176.040 um, met | `runs/top_route_11` |
-| channel between partitions | at most 12 um | 10.008 um | `runs/top_route_11` |
-| SLVT share | at most 32% | 7.0% of bank cells, 8.5% of top cells | `runs/bank_route_11`, `runs/top_route_11` |
-| static IR drop | 3% a rail (bank 1%, top 2%) | bank 0.64%, top VDD 1.84%, VSS 1.80% | `runs/bank_route_11`, `runs/top_route_11` |
+| bank cells | about 26,000 | 20,760 at synthesis (`FETCH_SLOTS` 24, the largest accepted) | bank sign-off, `runs/bank_route_12` |
+| top cells | about 14,000 | 19,122 at synthesis | `runs/top_route_12` |
+| utilization in partitions | 56% | 53.52% of the bank's core | `runs/bank_route_12` |
+| bank outline | 10,313.4 um2 | 151.578 x 68.040 um, met | `runs/bank_route_12` |
+| top outline | 62,170.3 um2 | 353.160 x 176.040 um, met | `runs/top_route_12` |
+| channel between partitions | at most 12 um | 10.008 um | `runs/top_route_12` |
+| SLVT share | at most 32% | 7.9% of bank cells, 10.3% of top cells | `runs/bank_route_12`, `runs/top_route_12` |
+| static IR drop | 3% a rail (bank 1%, top 2%) | bank 0.55%, top VDD 1.84%, VSS 1.80% | `runs/bank_route_12`, `runs/top_route_12` |
 | coverage, lines and branches | at least 90% | 100% at both levels | bank and top sign-off |
 | mutants caught | 85% of 30, 70% of 20 | top 28/30 and 16/20, bank 29/30 and 19/20 | bank and top sign-off |
 
-The sustained workload's power is 48.3 mW a bank (cells at workload
+The sustained workload's power is 48.5 mW a bank (cells at workload
 activity plus its six SRAMs), from the bank's sign-off power check on its
-final netlist (`runs/bank_route_11`, as `runs/bank_route_7`), and 200.8 mW for the whole
-combiner with its four banks (`runs/top_route_11`).
+final netlist (`runs/bank_route_12`), and 202.5 mW for the whole combiner
+with its four banks (`runs/top_route_12`).
+
+The figures above come from the layout of `runs/bank_route_12` (commit
+91ee204) and `runs/top_route_12` (commit b0e6558), and from the sign-off
+runs recorded there.
 
 ## Closed and open
 
-Closed in the fourteenth pass (commits 9547682 to dc907ad): the ECO'd
-bank's scan chains (its 30 new registers are scan flops on the chains, and
-the own scan flush passes), the ECO'd bank's rebuild by make with every
-sign-off check passing but equiv, whose stand-in passes (`runs/bank_eco_9`),
-the crossbar's timing structure (the third revision's registered hold and
-pointer), a global route of the ECO that counts the frozen wires, and the
-ECO'd top's routing when every signal net is routed again
-(`runs/top_eco_trial_10`). Open
-for release 1.4, in this order:
+Closed in the fifteenth pass, shown by `runs/bank_route_12` and
+`runs/top_route_12` (top at commit b0e6558): RF-2 and RF-3 in the design
+itself, the response tree's order while a bank waits and the test-mode
+resets (each mend with a testbench case that failed before it), shift-mode
+timing of every register in sign-off and flat timing, and `SIGNOFF PASS` at
+both levels with the own checks on one layout. Flat timing of that layout
+fails on `scan_en` (see Status), so the pass is not closed; the fairness
+rows have left `signoff/pending`, and the scan-enable miss stands there.
 
-* the top's timing (see Status): the ECO'd top now routes again whole
-  with no violation (`runs/top_eco_trial_10`), but its repair leaves
-  -225.3 ps of setup into `hold_force` and needs 2,371 hold buffers; then
-  stream and sign it off. The full reroute departs from routing the
-  touched nets only, which did not converge in three revisions;
-* the bank's equiv, a `tool:` row in `signoff/pending`: no
-  release run can pass its bars while it stands, and the stand-in is the
-  project's own proof;
-* `make signoff` with the ECO has not been run whole, nor `make handoff`
-  or `make pin-order` on ECO'd databases; `signoff/pending` still lists
-  the two fairness misses;
-* the third revision was not put to a further reading (Design review,
-  section Fairness ECO).
-
-Closed in the thirteenth pass (commits 7db5183 to 47425df): the ECO'd
-bank's timing (the register-only enable and the repair stage take it from
--947.8 ps to +4.2 ps of setup and +9.3 ps of hold, `runs/bank_eco_8`), the
-electrical, slack, rtl and goals checks on the ECO'd bank, and the top's
-hold-tile select (registered one cycle ahead).
-
-Closed in the twelfth pass, on the fairness ECO's patched sources only
-(commits 3977cc8 to 339d7ea): RF-2 and RF-3 (the ECO's bench passes
-`starve_issued` and `starve_holder`, which still fail on release 1.3), the
-change's review (Design review, section Fairness ECO), the protocol model
-on the release 1.4 rules, and the ECO's bench and mutants in CI. Not
-closed: any layout of release 1.4.
+Closed in the twelfth to fourteenth passes, on the fairness ECO (commits
+3977cc8 to e355987), and now superseded by the new layout: RF-2 and RF-3 on
+the ECO's patched sources, the change's review (Design review, section
+Fairness hold), the protocol model on the release 1.4 rules, and an ECO'd
+bank signed off but for equiv (`runs/bank_eco_9`). The ECO'd top did not
+route among release 1.3's frozen wires in any of three revisions, and
+routed again whole it missed setup by 225.3 ps at `hold_force`
+(`runs/top_eco_trial_1` to `runs/top_eco_trial_10`).
 
 Closed in the eleventh pass, shown by `runs/bank_route_11` and
 `runs/top_route_11` at commit f0addf2: one `make signoff` from a clean
@@ -232,44 +247,81 @@ RTL freeze).
 
 Open:
 
-* The flow's repair stage does not stop on violations that its detailed
-  routing leaves: in `runs/top_route_10` it ended with one short, which
-  sign-off's routing check then failed.
+* Flat timing fails the shift mode at SS on `scan_en` into the top's scan
+  flops (-232.8 ps against the 2.0 ns input delay; Status). The route-fix
+  stage's scan-enable tree met it in run 12g and failed sign-off's slew
+  limit there; the slew repair added after it has not been run on a
+  complete layout.
+* No flow stage stops on violations that its detailed routing leaves.
+  The route-fix stage routes again only nets shorted to a hardened block;
+  a short between nets, or any other violation, is left to sign-off's
+  routing and drc checks. It creates such a net again with its pins and
+  signal type only, so a non-default rule or other property of the net
+  would be lost (none of the nets it has taken had one).
+* No single unattended `make signoff` built this layout (see Status):
+  the bank was made at commit 91ee204, the top's stages up to the repair
+  stage at commit 0858967 and its last stages at commit b0e6558, with
+  `-o` on stamps whose inputs had changed only in comments or in files
+  that those stages do not read. The route-fix stage and the
+  threshold-voltage stage's port-register swaps have not run on the bank.
+* The threshold-voltage stage finds port registers by tracing logic from
+  the ports in the database (2,205 at the top), which is not sign-off's
+  count (1,952); a port register that only sign-off counts is not swapped.
 * The SRAMs' clock pins come 13 to 30 ps after the bank's register mean,
   not the 60 ps ahead that the flow asks for (no tree net reaches them
   earlier), and the fetch table's entry clock gates were clocked about
   140 ps ahead of the mean on the sixth pass's final layout, so the tag
   reads into their enables are among the bank's tightest paths.
-* The top's setup margin is small: +6.9 ps at SS in sign-off, and the
-  flow's worst path (`axi_rid[4]` into `u_axi_read_port.outstanding[11]`,
-  -0.5 ps with the flow's margins) runs through hold buffers that the 25 ps
-  input hold margin added, into a register clocked 42 ps before the top's
-  mean. A change anywhere ahead of the top's placement can move the verdict.
+* The top's margins are small: setup +12.4 ps at SS and hold +10.0 ps at FF in
+  sign-off, port skew 43.2 ps against 47.15 ps, and the global route
+  leaves 27 overflowing edges at the spine's two north corners to the
+  detailed router. A change anywhere ahead of the top's placement can move
+  the verdict.
 * The bank's placement still runs the mirroring step that did not repeat
   at the top. The bank's placement has come out identical in all five of
   its builds, but nothing guarantees that.
-* The threshold-voltage stage left one slew of 318.1 ps at SS at
-  `place3298/A` in the top, over the flow's 304 ps and under the library's
-  320 ps; sign-off's electrical check passes.
-* Fairness (Design review RF-2 and RF-3): on release 1.3 a row retried as
-  issued while it also loses the crossbar, and a holder that presents every
-  cycle, can keep a row from its bank; `make fairness-misses` runs both
-  cases, which fail there, and `signoff/pending` lists them. The fairness
-  ECO fixes both on its patched sources (its bench's run `test=starve`
-  passes them), and its bank is built, but its top is not (see Status).
-* Fairness ECO, physical: the stage drives the detailed router through
-  steps that the tool marks as not a user option (`drt::step_dr`), and its
-  first routing pass on a database read from disk reports about 1,000
-  spacing violations on M1 and M2 away from any edit, which the repair
-  passes then clear by ripping up the nets there. The frozen wires' share
-  of the tracks is averaged over 5 um tiles, so the global route does not
-  see single full tracks.
-* Fairness ECO: the review left RV-3 open, a longer worst wait in cycles at
-  a bank under saturated random traffic (1,526 to 2,058 cycles against
-  1,328 to 1,466 in release 1.3); the Interface bounds waits in holds,
-  turns and frees, not in cycles.
+* The threshold-voltage stage left slews over the flow's 304 ps and under
+  the library's 320 ps in the top (311.9 ps at `_30409_/B`, 305.4 ps at a branch station's `out_tile[1]`, 304.6 ps at `_30319_/A`); sign-off's electrical
+  check passes.
+* Design review RV-3: under saturated random traffic the worst wait at a
+  bank in cycles is longer with the fairness hold (1,526 to 2,058 cycles
+  against 1,328 to 1,466 in release 1.3, measured on the ECO's patched
+  sources); the Interface bounds waits in holds, turns and frees, not in
+  cycles.
+* The tree-wait case bounds the third bank's tile by one tile of the busy
+  bank, which relies on grants 16 cycles apart and a read-to-first-beat of
+  at most 16 cycles (15 to 16 seen). Its second part assumes that row 0's
+  credit, returned as its tile starts, is back by the next grant.
+* No test tells a test-mode ring reset that clears the ring counters from
+  one that keeps them: the release 1.3 RTL keeps them and still passes
+  the reset run's counter checks, within their slack.
+* Per-level sign-off does not time `scan_en` into the scan flops' SE pins,
+  which the shift constraints hold at 1; only flat timing times them (with
+  the hold lifted for that search). The bank's scan-enable net is still a
+  buffer chain (about 13 buffers, 1.49 ns to its last pin); the top's is
+  the route-fix stage's tree, which no stage before it times.
+* The shift mode's crossing bounds start at each clock's registers and
+  listed inputs, so a new clocked input must join `core_inputs` or
+  `ring_inputs` (sign-off's constrained check fails on a miss).
+* Mutants that survive in this layout's sign-off (top 28 of 30 and 16 of
+  20, bank 29 of 30 and 19 of 20): top 6 (a branch station's valid stuck
+  at 1 at a leaf's response gate), 12 (a window-timer counter gate's
+  reset term), 92 (a check-bit row gate's reset term) and 101 (a
+  fetch-table entry gate's reset term), all on clock-gate enables; bank 12
+  (a tag SRAM's write mask) and 92 (the high decoder's single-error test).
+  Earlier draws at the top also left 106 and 109 (window-timer gates). No
+  better test was written for them in this pass.
+* The fairness ECO's own weaknesses stand as recorded in its run records
+  (`drt::step_dr` steps, spacing violations on a database read from disk,
+  the 5 um frozen-wire tiles); it is no longer used.
 
 ## Release
+
+The fifteenth pass's layout is signed off but not released: no `make
+handoff`, `make pin-order` or `signoff run --release` was run on it, and
+its databases come from makes at three commits (see Status), not from one
+unattended make. Release 1.3, without the three mends, stays the latest
+release.
 
 Release 1.3 is made from the databases of the unattended make at commit
 f0addf2 (`runs/bank_route_11`, `runs/top_route_11`): the bank of
@@ -309,10 +361,10 @@ The test command, which CI runs:
     make -j4 ci
 
 It runs the reference model's tests, the latency testbench, `signoff run
---only lock,design,bench`, coverage and the mutants at both levels, the same
-bench and mutants on the fairness ECO's patched sources, the bank flow
-through global placement with its floorplan and scan check, and `signoff
-run --early` on the placed bank and on the top's synthesized netlist. It took
+--only lock,design,bench`, coverage and the mutants at both levels, the bank
+flow through global placement with its floorplan and scan check, and
+`signoff run --early` on the placed bank and on the top's synthesized
+netlist. It took
 10 to 13 minutes on 15 cores in clean clones before the ECO's runs were
 added (599 s on commit 19e09d6), and with them 14 minutes on commit ba79866
 and 16 minutes on commit af701c2, each beside other runs on the machine,
@@ -337,10 +389,8 @@ takes about 16 minutes on 4 jobs, and the top's 38 minutes on 4 jobs and
 17 on 14 (`runs/top_route_9b`), most of it in the drc and mutant checks.
 `make handoff` then builds the
 hand-off views, and `make pin-order` writes `doc/pin_order.rst`. `make
-model` runs the Murphi models, now with the release 1.4 rules (about
-375 s for all seven runs with four threads on a loaded machine, the
-longest 72 s; Protocol model, Results). `make eco-equiv-bank` and `make
-eco-equiv-top` prove each ECO'd level's final netlist against the patched
-RTL's synthesis with the ECO generator (95 s for the bank). Each flow stage has a
+model` runs the Murphi models with the release 1.4 rules (about 375 s for
+all seven runs with four threads on a loaded machine, the longest 72 s;
+Protocol model, Results). Each flow stage has a
 target (`make bank-cts`, `make top-route` and so on) and is rerun when the
 content of its inputs changes.
