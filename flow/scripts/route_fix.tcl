@@ -196,14 +196,40 @@ puts "route fix: [llength $nets] nets shorted to a hardened block: $nets"
 
 set tree [expr {[info exists ::env(SCAN_ENABLE_TREE)] && $::env(SCAN_ENABLE_TREE)}]
 if {[llength $nets] || $tree} {
+  # SLEW BEFORE THE ROUTING
+  # The repair stage repairs slew on the first routing's parasitics, then
+  # adds hold buffers and routes again, and this stage routes once more. In
+  # runs/top_route_12 (12h) the repair stage's routing already had 319.6 ps
+  # at SS at _30409_/B, on the 120 um net of the input buffer input4192 (a
+  # BUFx2 that a hold buffer also loads), and this stage's routing took it to
+  # 346.5 ps; SLVT left 321.1 ps against the library's 320 ps. Since every
+  # signal net is routed again below, the repair stage's routing is extracted
+  # and repaired for slew here with the repair stage's margin.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(BUILD_DIR)/5_3_fix_in.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(BUILD_DIR)/5_3_fix_in.spef
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  report_check_types -max_slew -violators -digits 1
+  repair_unheld repair_design -slew_margin 10
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr changed
+    }
+  }
+  puts "route fix: slew repair on the repair stage's routing changed or added $changed cells"
+
   # Routed as in the repair stage: without fill, which goes in again after.
   remove_fillers
   global_route -start_incremental
   if {$tree} {
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-      dict set masters [$inst getName] 1
-    }
     scan_enable_tree $block
     # The port's input buffer drives the upper buffers across the die: in
     # run 12g that left 576 ps of slew at SS. The tree's nets alone are
@@ -224,18 +250,20 @@ if {[llength $nets] || $tree} {
     }
     repair_unheld repair_design -slew_margin 20 -cap_margin 20
     unset_dont_touch [get_nets *]
-    # Only the new buffers are legalized.
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
+  }
+  # Only new and resized cells are legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   foreach name $nets {
     set net [$block findNet $name]
