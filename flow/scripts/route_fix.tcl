@@ -215,7 +215,12 @@ if {[llength $nets] || $tree} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  report_check_types -max_slew -violators -digits 1
+
+  # Routed as in the repair stage: without fill, which goes in again after.
+  # The changes come after the incremental global route starts, since it
+  # gives guides only to nets changed or created after that.
+  remove_fillers
+  global_route -start_incremental
   repair_unheld repair_design -slew_margin 10
   set changed 0
   foreach inst [$block getInsts] {
@@ -225,10 +230,6 @@ if {[llength $nets] || $tree} {
     }
   }
   puts "route fix: slew repair on the repair stage's routing changed or added $changed cells"
-
-  # Routed as in the repair stage: without fill, which goes in again after.
-  remove_fillers
-  global_route -start_incremental
   if {$tree} {
     scan_enable_tree $block
     # The port's input buffer drives the upper buffers across the die: in
@@ -318,6 +319,18 @@ if {[llength $nets] || $tree} {
     if {$guides == 0} {
       error "route fix: the global route gave $name no guide"
     }
+  }
+  # Every signal net with two pins or more needs guides to be routed.
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    error "route fix: [llength $unguided] nets have no guide: [lrange $unguided 0 9]"
   }
 
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
