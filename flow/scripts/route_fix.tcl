@@ -1,6 +1,7 @@
 source flow/scripts/open.tcl
 source flow/$::env(DESIGN_NAME)/backend.tcl
 read_db $::env(BUILD_DIR)/5_3_eco.odb
+set_dont_use $::env(DONT_USE_CELLS)
 source flow/scripts/layers.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
