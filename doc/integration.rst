@@ -242,7 +242,8 @@ that search.
 The ``scan_en`` budget follows from that slack. Setup slack moves one for
 one with the input delay, so the combiner meets any input delay up to 2.0 ns
 plus the worst setup slack from ``scan_en`` at SS. The longest paths are the
-scan enable nets, which the flows buffer as chains rather than trees:
+scan-enable nets: the top's is a three-level buffer tree, which feeds each
+bank's ``scan_en`` pin, and the bank's is a buffer chain.
 
 .. list-table:: ``scan_en`` at SS, shift mode
    :header-rows: 1
@@ -255,22 +256,16 @@ scan enable nets, which the flows buffer as chains rather than trees:
      - 1.49 ns
      - 830.7 ps at 2.5 ns
      - 3.33 ns at the bank's pin
-   * - top, final, with its parasitics (``top_route_12``, commit b0e6558)
-     - 3.11 ns
-     - -232.8 ps at 2.0 ns
-     - 1.77 ns
-   * - top with the scan-enable tree, final (``top_route_12``, 12g)
-     - 2.08 ns (inside ``u_bank3``)
-     - 726.6 ps at 2.0 ns
-     - 2.73 ns
+   * - top, final, with its parasitics
+     - 2.11 ns (inside ``u_bank3``)
+     - 695.8 ps at 2.0 ns
+     - 2.70 ns
 
 The bank's figures are those of its layout at commit 91ee204
-(``bank_route_12``). The chip is given 2.0 ns, the shift budget of every
-port and the least that the specification allows. The top's final layout
-misses it: its scan-enable net is a chain of 80 buffers. The scan-enable
-tree of the route-fix stage met it with 726.6 ps to spare in its run, whose
-upper level broke the library's slew limit. Hold is met with a minimum of
-0 ns.
+(``bank_route_12``), and the top's those of flat timing on the layout of
+``top_route_12`` (commit d0e32d3). The chip is given 2.0 ns, the shift
+budget of every port and the least that the specification allows. Hold is
+met with a minimum of 0 ns.
 
 The banks are hardened inside the combiner with their own budgets, one set
 for R0 and MY. They are given here for the partition's hand-off, with the
@@ -483,18 +478,14 @@ pass their sign-off, also with ``--release``, and flat timing passes in
 every mode and corner. The pin order is generated from the databases of
 ``top_route_11`` and ``bank_route_11``; no pin moved from release 1.2.
 
-Release 1.3 keeps the two starvation faults RF-2 and RF-3 of the design
-review, which ``signoff/pending`` lists. Release 1.4, a functional ECO on
-release 1.3's databases, fixes them (Interface, section Fairness, which
-also states what release 1.3 does). It changes no port, pin, pin shape,
-pin order or outline at either level, so the bank's abstract and the top's
-pins stay as they are. Its layouts are not signed off yet (README). On
-the ECO'd bank of ``bank_eco_7``, sign-off's frozen check finds the ports,
-pin shapes, pin order and outline of release 1.3, and its power at the
-workload is 48.4 mW (48.3 mW in release 1.3). What an integrator will see
-change is the bank's and the top's timing views, which the ECO's stages
-write again, and the register count (30 hold-tile registers in each bank,
-368 in the top's crossbar, none of them on a scan chain).
+Release 1.3, without the three mends of the design's RTL (the fairness
+hold of the design review's RF-2 and RF-3, the response tree's order while
+a bank waits for credits, and the core's settings after a test-mode reset;
+Interface, sections Fairness, Arbitration of the tree and Test ports), is
+the signed-off release. The layout of the mended RTL (``bank_route_12``,
+``top_route_12``) passes sign-off at both levels, flat timing and the own
+checks, but is not released: no hand-off views, pin order or ``signoff run
+--release`` come from it yet (README, Release).
 
 The figures above that name ``top_route_9b`` are release 1.2's top, whose
 pins, floorplan and grid release 1.3 keeps. Release 1.3's top differs in

@@ -15,10 +15,11 @@ Murphi models:
   fetch slot that it keeps, and the register that the crossbar puts on the
   hold.
 
-The models describe release 1.4, the fairness ECO, as the Interface states
-it (section Fairness). Only the lookup model carries the hold and the
-crossbar, and its constant ``RELEASE_13`` switches it back to the rules of
-release 1.3 for comparison. ``make model`` runs release 1.4 only.
+The models describe release 1.4, the fairness hold (Specification, section
+Fairness hold), as the Interface states it (section Fairness). Only the
+lookup model carries the hold and the crossbar, and its constant
+``RELEASE_13`` switches it back to the rules of release 1.3 for comparison.
+``make model`` runs release 1.4 only.
 
 ``make model`` (``model/Makefile.model``) generates each verifier, compiles
 it with ``cc -O2 -mcx16`` and runs it. It runs outside CI. A run fails on a

@@ -526,10 +526,10 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 3,713 um2 (53.52%)
    * - `top_route_12 <top_route_12.rst>`_
      - ``brc_top``
-     - floorplan to repair stage at 0858967, route fix and last stages at b0e6558 (12f); sign-off passes; flat timing fails shift at SS on scan_en (-232.8 ps); 12g with the scan-enable tree fails sign-off's slew check
-     - +12.4
+     - floorplan to repair stage at 0858967, route fix (scan-enable tree, slew repair) and last stages at d0e32d3 (12j); sign-off, flat timing and own checks pass; 12f missed flat timing on scan_en, 12g and 12h sign-off's slew limit
+     - +10.9
      - 0
-     - +10.0
+     - +9.9
      - 27 edges at the global route, left to the detailed router
      - 0 after the route-fix stage (drc check passed)
-     - 3,513 um2 of top cells
+     - 3,521 um2 of top cells

@@ -64,16 +64,16 @@ brc_top,bench_sustained_accepts_per_cycle,0.1013
 brc_top,bench_sustained_beats_per_cycle,0.992
 brc_top,bench_sustained_from_ns,3933.6
 brc_top,bench_sustained_to_ns,6765.6
-brc_top,cell_area_um2,3513.14
+brc_top,cell_area_um2,3521.23
 brc_top,core_area_um2,61694.4
 brc_top,die_area_um2,62170.3
 brc_top,excepted_endpoints,3775
 brc_top,exceptions,14
-brc_top,hold_slack_ns,0.010031
+brc_top,hold_slack_ns,0.009874
 brc_top,max_delays_ns,0.943
 brc_top,period_ns,0.943
-brc_top,power_mw,202.512
-brc_top,setup_slack_ns,0.012442
+brc_top,power_mw,202.516
+brc_top,setup_slack_ns,0.010859
 brc_top,synth_cells,19122
 brc_top,timed_endpoints,14849
-brc_top,wire_length_um,406066
+brc_top,wire_length_um,407546

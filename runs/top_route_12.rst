@@ -4,6 +4,10 @@ Top, fifteenth pass: the RTL with the fairness hold, the tree's order and the te
 The top was built four times on the bank of ``bank_route_12``, each by
 ``make top-gds NUM_CORES=13`` in a worktree that shares that build folder.
 The first three stopped at the global route and each decided a change.
+Attempts 12d to 12j ran the stages after the repair stage again on the
+fourth build's repair-stage database, with ``make top-gds`` and ``-o`` on
+the bank's final databases and the top's floorplan stamp (12h and 12j with
+``NUM_CORES=14``, 12i with ``NUM_CORES=12``).
 
 Attempts
 --------
@@ -179,45 +183,114 @@ buffers, each at the middle of its half of the die. Commit b768af5 runs
 net held by ``dont_touch``); in a trial on the repair stage's database it
 found the three nets over the limit and inserted four buffers.
 
+**12h, commit b768af5.** The tree's three nets over the limit got four
+buffers; the route-fix stage's routing went from 12,966 violations after
+its first pass to 0 after its sixth. Flat timing (``make flat-timing
+FLAT_JOBS=4`` at commit 6a79eb5, which differs from b768af5 in documents
+and a comment) passed every session::
+
+    flat func WC: setup WNS 9.4 ps, TNS 0.0 ps; hold WNS 11.1 ps, TNS 0.0 ps
+    flat func BC: setup WNS 187.2 ps, TNS 0.0 ps; hold WNS 3.6 ps, TNS 0.0 ps
+    flat shift WC: scan_en to the SE pins of 22946 scan flops, setup 704.2 ps, hold 163.8 ps
+    FLAT TIMING PASS
+
+``signoff run signoff/brc_top.toml -j 10 --record`` at commit 6a79eb5
+failed two checks and passed the other 27::
+
+    FAIL  electrical   11 of 13 items passed, 64 s
+            fail slew/func/SS: 1 pins over; worst _30409_/B 0.3211 ns (at most 0.32)
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail brc_bank: no run of its own has judged this GDS; see 'signoff help levels'
+
+The levels check reads the bank's sign-off from the same build folder,
+which held none; ``signoff run signoff/brc_bank.toml -j 6 --record`` there
+then passed (28 checks) on the same bank stream. The slew is on the 120 um
+net of the input buffer ``input4192`` (``leaf_req_tile[468]``, at the
+north edge) to four XOR gates in the spine and a hold buffer. Extracted,
+the repair stage's routing already had 319.6 ps there (the repair stage
+repairs slew before its hold buffers and its own routing), the route-fix
+stage's routing 346.5 ps, and SLVT on the buffer left 321.1 ps. Commit
+78de29d extracts the repair stage's routing in the route-fix stage and
+repairs it for slew with the repair stage's 10% margin before the reroute.
+Its first run put the changes ahead of the incremental global route, which
+gives guides only to nets changed after it starts, and was stopped before
+detailed routing; commit 76016cb moves them and stops the stage if any net
+of two pins or more has no guide.
+
+**12i, commit 76016cb.** The slew repair resized 4 cells and inserted 8
+buffers, but the route-fix stage had no dont-use list, and the buffers
+were HB1xp67 hold cells (``wire7403``, ``wire7409``). The
+threshold-voltage stage's extraction read setup -84.4 ps, and::
+
+    vt eco: slew 566.9 ps at gen_branch[0].u_branch_station.out_data[31]$_DFF_P_/D: wire7403 HB1xp67_ASAP7_75t_R -> HB1xp67_ASAP7_75t_SL
+    vt eco: slew 406.5 ps at gen_branch[0].u_branch_station.out_data[31]$_DFF_P_/D: wire7403 is SLVT already, left
+
+It was not signed off. Commit d0e32d3 gives the stage the flow's
+dont-use list.
+
+**12j, commit d0e32d3.** The slew repair on the repair stage's routing
+resized 4 cells and inserted 5 buffers in 8 nets (two of them on the
+``scan_en`` root net ahead of the tree); the tree's repair inserted 4
+buffers in 3 nets. The route-fix stage's routing went from 13,029
+violations after its first pass to 0 after its seventh. The
+threshold-voltage stage swapped 6 cells (leaf station 11's five request
+clock buffers and ``place3098``) and left::
+
+    vt eco: port registers within 43.5 ps of the mean arrival at SS (limit 47.15 ps)
+    vt eco: slew 310.2 ps at gen_branch[0].u_branch_station.out_tile[1]$_DFF_P_/D: place3098 is SLVT already, left
+
+``_30409_/B``, 346.5 ps in 12h before the swaps, is no longer among the
+pins over the flow's 304 ps.
+
 Result
 ------
 
-The layout of 12f (commit b0e6558; databases in the build folder of this
-pass, before 12g) is this pass's result: ``SIGNOFF PASS`` at the top, the
-bank's ``SIGNOFF PASS`` (``bank_route_12``), the own checks, and flat timing
-in three of its four sessions.
+The layout of 12j (top at commit d0e32d3, on the bank of
+``bank_route_12``) is this pass's result. It passes sign-off at both
+levels, flat timing in all four sessions and the own checks.
 
 .. image:: top_route_12.png
 
 The picture is ``reports/6_final.png`` of ``make top-report
 REPORT_STAGE=6_final`` on that layout, reduced to 64 colours.
 
-``signoff run signoff/brc_top.toml -j 8 --record`` at commit b0e6558,
-06:50 to 07:18::
+``signoff run signoff/brc_top.toml -j 10 --record`` at commit d0e32d3,
+16:35 to 16:58, with the bank's sign-off of the same build folder
+(``signoff run signoff/brc_bank.toml -j 6 --record`` at commit 6a79eb5:
+``SIGNOFF PASS brc_bank``, 28 checks, on the bank stream of
+``bank_route_12``)::
 
-    PASS  slack        30 of 30 items passed, 119 s
-    PASS  clocks       16 of 16 items passed, 372 s
-    PASS  drc          3 of 3 items passed, 1597 s
+    PASS  electrical   13 of 13 items passed, 74 s
+            slew/func/SS 0 pins over; worst gen_branch[0].u_branch_station.out_tile[1]$_DFF_P_/D 0.3102 ns (at most 0.32)
+    PASS  slack        30 of 30 items passed, 76 s
+            setup/func/SS 0.010859 ns, gen_leaf[14].u_leaf_station.req_tile[0]$_DFF_P_/QN to u_request_crossbar.gen_bank[1].pointer[1]$_SDFFE_PN0P_/D
+            hold/func/FF 0.009874 ns, gen_branch[0].u_branch_station.out_data[9]$_DFF_P_/QN to gen_branch[1].u_branch_station.out_last$_DFF_P_/SI
+    PASS  clocks       16 of 16 items passed, 357 s
+            port_skew/func/SS/core_clk 0.043462 ns (at most 0.04715); 0 of 1952 port registers over
+    PASS  drc          3 of 3 items passed, 944 s
             note: the deck ran on 130 of the die's 648 windows; --seed draws others
-    PASS  mutants      2 of 2 items passed, 1649 s
-            note: survivor 6 (all): rtl/common/brc_clock_gate.sv:9: gen_branch[2].u_branch_station.out_valid[3] stuck at 1 at pin ENA of gen_leaf[11].u_leaf_station.u_response_gate.u_icg
-            note: survivor 12 (all): rtl/bank/brc_window_timer.sv:35: u_bank2.u_fetch_queue.rst_n stuck at 1 in '~rst_n', in the logic of u_bank2.u_window_timer.g_entry[15].u_counter_gate.enable
-            note: survivor 92 (control): rtl/bank/brc_staging.sv:176: '!rst_n' stuck at 0, in the logic of u_bank2.u_staging.g_check_row[23].u_gate.enable
-            note: survivor 101 (control): rtl/bank/brc_fetch_table.sv:76: u_bank2.u_fetch_queue.rst_n stuck at 1 in '~rst_n', in the logic of u_bank2.u_fetch_table.g_entry[13].u_entry_gate.enable
+    PASS  mutants      2 of 2 items passed, 953 s
+            note: survivors 6 and 12 (all), 92, 101, 106 and 109 (control), as listed in the README
+    PASS  levels       1 of 1 items passed, 0 s
     SIGNOFF PASS brc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 ``make flat-timing FLAT_JOBS=4`` (with ``-o`` on both levels' final
-databases) at commit b0e6558::
+databases) at commit d0e32d3::
 
-    flat func WC: setup WNS 12.4 ps, TNS 0.0 ps; hold WNS 14.0 ps, TNS 0.0 ps
-    flat func BC: setup WNS 179.9 ps, TNS 0.0 ps; hold WNS 4.1 ps, TNS 0.0 ps
+    flat func WC: setup WNS 10.9 ps, TNS 0.0 ps; hold WNS 14.1 ps, TNS 0.0 ps
+    flat func BC: setup WNS 178.4 ps, TNS 0.0 ps; hold WNS 3.3 ps, TNS 0.0 ps
     flat shift WC: 23053 registers, 0 unclocked; 0 unconstrained endpoints
-    flat shift WC: scan_en to the SE pins of 792 clock gates, setup 1360.7 ps, hold 448.9 ps
-    flat shift WC: scan_en to the SE pins of 22946 scan flops, setup -232.8 ps, hold 52.4 ps
-    FLAT TIMING FAIL shift WC: 1 failures
+    flat shift WC: scan_en to the SE pins of 792 clock gates, setup 1597.6 ps, hold 345.4 ps
+    flat shift WC: scan_en to the SE pins of 22946 scan flops, setup 695.8 ps, hold 169.2 ps
+    flat shift BC: scan_en to the SE pins of 22946 scan flops, setup 1409.4 ps, hold 100.6 ps
+    FLAT TIMING PASS
+
+The longest ``scan_en`` path runs 2.11 ns from the port, through the
+tree's three levels and ``u_bank3``'s own chain of 13 cells, to
+``u_bank3/u_lookup.committed_tag[18]``'s SE pin.
 
 ``make -k scan-flush-bank scan-flush-top reset-x-bank reset-x-top
-layout-bank layout-top`` (same ``-o``) at commit b0e6558::
+layout-bank layout-top`` (same ``-o``) at commit d0e32d3::
 
     SCAN FLUSH PASS (brc_bank)
     SCAN FLUSH PASS (brc_top)
@@ -231,31 +304,41 @@ layout-bank layout-top`` (same ``-o``) at commit b0e6558::
 
    * - Figure
      - Release 1.3 (``top_route_11``)
-     - This run (12f)
+     - 12f
+     - This run (12j)
    * - cells at synthesis
      - 15,478
+     - 19,122
      - 19,122
    * - setup at SS, sign-off
      - +6.9 ps
      - +12.4 ps
+     - +10.9 ps
    * - hold at FF, sign-off
      - +9.0 ps
      - +10.0 ps
+     - +9.9 ps
    * - port skew at SS
      - not recorded here
-     - 43.2 ps (limit 47.15 ps)
+     - 43.2 ps
+     - 43.5 ps (limit 47.15 ps)
    * - clock slew at TT
      - not recorded here
      - 38.1 ps
+     - 38.9 ps
    * - static IR drop, VDD and VSS
+     - 1.84%, 1.80%
      - 1.84%, 1.80%
      - 1.84%, 1.80%
    * - power, whole combiner
      - 200.8 mW
      - 202.5 mW
+     - 202.5 mW
    * - SLVT share of top cells
      - 8.5%
      - 10.3%
+     - 10.2% (2,503 of 24,422)
    * - flat timing
      - passes
      - fails shift at SS on ``scan_en`` (-232.8 ps)
+     - passes (``scan_en`` +695.8 ps)

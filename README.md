@@ -18,31 +18,22 @@ plan, the protocol model and the design review.
 ## Status
 
 The layout of `runs/bank_route_12` and `runs/top_route_12` (top at commit
-b0e6558) passes sign-off at both levels and the own checks, and fails flat
-timing in one of its four sessions, so it is not signed off as a whole:
+d0e32d3, run 12j) is signed off: both levels pass sign-off, flat timing
+passes in all four sessions with every register timed, and the own checks
+pass:
 
     SIGNOFF PASS brc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS brc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    flat shift WC: scan_en to the SE pins of 22946 scan flops, setup -232.8 ps, hold 52.4 ps
-    FLAT TIMING FAIL shift WC: 1 failures
+    flat shift WC: scan_en to the SE pins of 22946 scan flops, setup 695.8 ps, hold 169.2 ps
+    FLAT TIMING PASS
 
-The functional sessions at SS and FF and the shift session at FF pass.
-The top's scan-enable net is a chain of 80 buffers, which the repair
-stages built for slew alone on a net that the flow's constraints leave
-untimed for setup; it takes 3.1 ns from the port to the last scan flop,
-232.8 ps more than the shift mode's 2.0 ns input delay leaves (sign-off's
-sdc check holds every shift-mode input delay to at least 2 ns, so the
-budget cannot go lower). The flow now builds the net as a buffer tree
-(see below and Open), but no signed-off layout has it yet.
+It is not released (see Release).
 
 Both levels were laid out again from RTL that carries three mends:
 
 * the fairness hold of the design review's RF-2 and RF-3 (Specification,
-  section Fairness hold), which until commit e355987 lived only as the
-  fairness ECO's patch on release 1.3. Its hold match is registered
-  beside the leaf stations (commit 38fb973), since the ECO's form, loaded
-  from the leaf ports into the crossbar's registers, missed setup by
-  187.4 ps at the new top's clock tree;
+  section Fairness hold), with its hold match registered beside the leaf
+  stations (`runs/top_route_12` says why);
 * the response tree's order while a bank waits for credits: the other
   banks go round-robin among themselves, and the waiting bank's grant
   does not restart the order (Interface, section Arbitration of the tree;
@@ -73,38 +64,33 @@ How the layout was made, and what a `make` at a later commit would do:
 * The top, on that bank, in worktrees sharing the folder: `make top-gds
   NUM_CORES=13` at commit 0858967 up to the repair stage (with `-o
   build/brc_bank/floorplan.stamp`, since the bank's flow constraints had
-  changed only in comments), then the route-fix stage at commit c8972d2
-  (`make build/brc_top/5_3_fix.odb NUM_CORES=13 -o
+  changed only in comments), then the route-fix, threshold-voltage and
+  final stages at commit d0e32d3 (`make top-gds NUM_CORES=14 -o
   build/brc_bank/6_final.odb -o build/brc_bank/6_final.gds -o
-  build/brc_top/floorplan.stamp`) and the threshold-voltage and final
-  stages at commit b0e6558, which changed only the threshold-voltage
-  stage (`make top-gds` with the same options).
-* Since then the flow's inputs changed in files that the stamps hash
-  (the bank's flow constraints' comments, the shift constraints and the
-  top's `config.mk`, which gained `SCAN_ENABLE_TREE`), so `make` at this
-  commit would build both levels again from their floorplans. No single
-  unattended `make signoff` has built this layout; it is listed under
-  Open.
+  build/brc_top/floorplan.stamp`).
+* Between those commits the flow's inputs changed in files that the
+  stamps hash (the bank's flow constraints' comments, the shift
+  constraints, the top's `config.mk`, the route-fix and threshold-voltage
+  stages), so `make` at this commit would build both levels again from
+  their floorplans. No single unattended `make signoff`
+  has built this layout; it is listed under Open.
 
-The flow has new scripted steps on the routed layout. A route-fix stage
-after the repair stage takes the nets that the detailed router left
-shorted to a hardened block, creates them again so that the incremental
-global route gives them new guides, and routes the design again
-(`net3609`, shorted to `u_bank0` at its north-east corner through every
-pass of the routing and repair stages, routed clean). The
-threshold-voltage stage swaps to SLVT the clock buffers of port registers
-clocked later than 85% of sign-off's port skew limit after the mean (five
-buffers of leaf station 11's request clock tree, whose registers came up
-to 49.4 ps after the mean against 47.15 ps). Where `SCAN_ENABLE_TREE` is 1,
-the route-fix stage also builds the scan-enable net again as a three-level
-buffer tree (commit 2fd165d). Its run (`runs/top_route_12`, 12g) routed
-clean and passed flat timing in every session (`scan_en` +726.6 ps at
-2.0 ns), but the port's input buffer drove the tree's two upper buffers
-alone, across the die from its west edge, and sign-off's electrical check
-failed on 576 ps of slew at SS against the library's 320 ps. Commit
-b768af5 repairs the tree's nets for slew, holding every other net, and
-sets `SCAN_ENABLE_TREE` to 1 in the top's `config.mk`; no layout had been
-completed from it when this was written.
+The flow has scripted steps on the routed layout. A route-fix stage after
+the repair stage takes the nets that the detailed router left shorted to a
+hardened block, creates them again so that the incremental global route
+gives them new guides, and routes the design again (`net3609`, shorted to
+`u_bank0` at its north-east corner through every pass of the routing and
+repair stages, routed clean). Before that routing it extracts the repair
+stage's routing and repairs it for slew with the repair stage's 10%
+margin (in 12h the reroute had taken one input buffer's net from 319.6 to
+346.5 ps), and where `SCAN_ENABLE_TREE` is 1, as at the top, it builds the
+scan-enable net again as a three-level buffer tree and repairs the tree's
+nets for slew. The stage stops if any net of two pins or more is left
+without guides or a shorted net without a wire. The threshold-voltage
+stage swaps to SLVT the clock buffers of port registers clocked later than
+85% of sign-off's port skew limit after the mean (five buffers of leaf
+station 11's request clock tree), and the drivers of pins over the flow's
+slew limit.
 
 The fairness ECO's scripts, patches and configurations stay in the tree
 outside the build and CI: `eco/`, `flow/scripts/eco_*`,
@@ -163,8 +149,8 @@ constraints unchanged:
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock at SS, bank | 943 ps | setup +12.4 ps, hold +9.7 ps at FF | `runs/bank_route_12` |
-| core clock at SS, top | 943 ps | setup +12.4 ps, hold +10.0 ps at FF | `runs/top_route_12` |
-| flat timing, both levels | 943 ps, hold at FF; shift 5 ns | func SS setup +12.4 ps, func FF hold +4.1 ps, shift FF passes; shift SS fails: `scan_en` to the scan flops -232.8 ps | `runs/top_route_12` |
+| core clock at SS, top | 943 ps | setup +10.9 ps, hold +9.9 ps at FF | `runs/top_route_12` (12j) |
+| flat timing, both levels | 943 ps, hold at FF; shift 5 ns | func SS setup +10.9 ps, func FF hold +3.3 ps; shift passes at SS and FF, `scan_en` to the scan flops +695.8 ps at SS | `runs/top_route_12` (12j) |
 | request to accept or retry | at most 8 cycles | 6 (accept), 6 (retry) at `u_bank3` | latency testbench, `make latency`; top testbench, `test=workload` |
 | staging read to first beat | at most 7 cycles | 6 | latency testbench |
 | leaf credit to bank issue | at most 5 cycles | 3 | latency testbench |
@@ -176,7 +162,7 @@ constraints unchanged:
 | bank outline | 10,313.4 um2 | 151.578 x 68.040 um, met | `runs/bank_route_12` |
 | top outline | 62,170.3 um2 | 353.160 x 176.040 um, met | `runs/top_route_12` |
 | channel between partitions | at most 12 um | 10.008 um | `runs/top_route_12` |
-| SLVT share | at most 32% | 7.9% of bank cells, 10.3% of top cells | `runs/bank_route_12`, `runs/top_route_12` |
+| SLVT share | at most 32% | 7.9% of bank cells, 10.2% of top cells | `runs/bank_route_12`, `runs/top_route_12` |
 | static IR drop | 3% a rail (bank 1%, top 2%) | bank 0.55%, top VDD 1.84%, VSS 1.80% | `runs/bank_route_12`, `runs/top_route_12` |
 | coverage, lines and branches | at least 90% | 100% at both levels | bank and top sign-off |
 | mutants caught | 85% of 30, 70% of 20 | top 28/30 and 16/20, bank 29/30 and 19/20 | bank and top sign-off |
@@ -187,19 +173,21 @@ final netlist (`runs/bank_route_12`), and 202.5 mW for the whole combiner
 with its four banks (`runs/top_route_12`).
 
 The figures above come from the layout of `runs/bank_route_12` (commit
-91ee204) and `runs/top_route_12` (commit b0e6558), and from the sign-off
-runs recorded there.
+91ee204) and `runs/top_route_12` (run 12j, top's last stages at commit
+d0e32d3), and from the sign-off runs recorded there: the bank's at commit
+6a79eb5, the top's and flat timing at commit d0e32d3.
 
 ## Closed and open
 
 Closed in the fifteenth pass, shown by `runs/bank_route_12` and
-`runs/top_route_12` (top at commit b0e6558): RF-2 and RF-3 in the design
-itself, the response tree's order while a bank waits and the test-mode
-resets (each mend with a testbench case that failed before it), shift-mode
-timing of every register in sign-off and flat timing, and `SIGNOFF PASS` at
-both levels with the own checks on one layout. Flat timing of that layout
-fails on `scan_en` (see Status), so the pass is not closed; the fairness
-rows have left `signoff/pending`, and the scan-enable miss stands there.
+`runs/top_route_12` (run 12j, top at commit d0e32d3): RF-2 and RF-3 in the
+design itself, the response tree's order while a bank waits and the
+test-mode resets (each mend with a testbench case that failed before it),
+shift-mode timing of every register in sign-off and flat timing, `scan_en`
+timed from its port in the shift mode with the 2.0 ns budget met (+695.8
+ps), and `SIGNOFF PASS` at both levels, flat timing in every session and
+the own checks on one layout. The fairness rows and the scan-enable row
+have left `signoff/pending`.
 
 Closed in the twelfth to fourteenth passes, on the fairness ECO (commits
 3977cc8 to e355987), and now superseded by the new layout: RF-2 and RF-3 on
@@ -247,11 +235,6 @@ RTL freeze).
 
 Open:
 
-* Flat timing fails the shift mode at SS on `scan_en` into the top's scan
-  flops (-232.8 ps against the 2.0 ns input delay; Status). The route-fix
-  stage's scan-enable tree met it in run 12g and failed sign-off's slew
-  limit there; the slew repair added after it has not been run on a
-  complete layout.
 * No flow stage stops on violations that its detailed routing leaves.
   The route-fix stage routes again only nets shorted to a hardened block;
   a short between nets, or any other violation, is left to sign-off's
@@ -260,10 +243,12 @@ Open:
   would be lost (none of the nets it has taken had one).
 * No single unattended `make signoff` built this layout (see Status):
   the bank was made at commit 91ee204, the top's stages up to the repair
-  stage at commit 0858967 and its last stages at commit b0e6558, with
+  stage at commit 0858967 and its last stages at commit d0e32d3, with
   `-o` on stamps whose inputs had changed only in comments or in files
-  that those stages do not read. The route-fix stage and the
-  threshold-voltage stage's port-register swaps have not run on the bank.
+  that those stages do not read. The route-fix stage (which at the bank
+  only copies its database, since no net there is shorted to a hardened
+  block and the scan-enable tree is off) and the threshold-voltage stage's
+  port-register swaps have not run on the bank.
 * The threshold-voltage stage finds port registers by tracing logic from
   the ports in the database (2,205 at the top), which is not sign-off's
   count (1,952); a port register that only sign-off counts is not swapped.
@@ -272,8 +257,8 @@ Open:
   earlier), and the fetch table's entry clock gates were clocked about
   140 ps ahead of the mean on the sixth pass's final layout, so the tag
   reads into their enables are among the bank's tightest paths.
-* The top's margins are small: setup +12.4 ps at SS and hold +10.0 ps at FF in
-  sign-off, port skew 43.2 ps against 47.15 ps, and the global route
+* The top's margins are small: setup +10.9 ps at SS and hold +9.9 ps at FF in
+  sign-off, port skew 43.5 ps against 47.15 ps, flat hold +3.3 ps at FF, and the global route
   leaves 27 overflowing edges at the spine's two north corners to the
   detailed router. A change anywhere ahead of the top's placement can move
   the verdict.
@@ -281,8 +266,9 @@ Open:
   at the top. The bank's placement has come out identical in all five of
   its builds, but nothing guarantees that.
 * The threshold-voltage stage left slews over the flow's 304 ps and under
-  the library's 320 ps in the top (311.9 ps at `_30409_/B`, 305.4 ps at a branch station's `out_tile[1]`, 304.6 ps at `_30319_/A`); sign-off's electrical
-  check passes.
+  the library's 320 ps in the top (310.2 ps and 307.8 ps at branch
+  stations 0 and 1's `out_tile[1]`, both behind the SLVT buffer
+  `place3098`); sign-off's electrical check passes.
 * Design review RV-3: under saturated random traffic the worst wait at a
   bank in cycles is longer with the fairness hold (1,526 to 2,058 cycles
   against 1,328 to 1,466 in release 1.3, measured on the ECO's patched
@@ -307,13 +293,18 @@ Open:
   20, bank 29 of 30 and 19 of 20): top 6 (a branch station's valid stuck
   at 1 at a leaf's response gate), 12 (a window-timer counter gate's
   reset term), 92 (a check-bit row gate's reset term) and 101 (a
-  fetch-table entry gate's reset term), all on clock-gate enables; bank 12
-  (a tag SRAM's write mask) and 92 (the high decoder's single-error test).
-  Earlier draws at the top also left 106 and 109 (window-timer gates). No
-  better test was written for them in this pass.
+  fetch-table entry gate's reset term), 106 (a window-timer counter gate's
+  enable term) and 109 (a window-timer counter gate's reset term), all on
+  clock-gate enables; bank 12 (a tag SRAM's write mask) and 92 (the high
+  decoder's single-error test). No better test was written for them in
+  this pass.
 * The fairness ECO's own weaknesses stand as recorded in its run records
   (`drt::step_dr` steps, spacing violations on a database read from disk,
-  the 5 um frozen-wire tiles); it is no longer used.
+  the 5 um frozen-wire tiles); it is no longer used. Its `tool:` row in
+  `signoff/pending` (`brc_bank_eco:equiv:registers`) was not tried again
+  with the sign-off command's version 1.6d: the ECO'd bank's databases are
+  not in this build, and rebuilding them means release 1.3's bank and the
+  ECO at commit e355987.
 
 ## Release
 
