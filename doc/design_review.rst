@@ -400,9 +400,9 @@ The hold is in the RTL and the testbench. ``starve_issued`` and
 ``starve_holder`` pass in run ``test=starve``, and they failed on release
 1.3's RTL. RF-3a's case, the holder's allocating request and one cycle later
 a tile that it already waits on, is a case of the same run, and RF-1's lag
-has directed cases in ``test=hold_rules`` (Verification, section Runs). No
-layout of this RTL has been signed off yet, so release 1.3, with RF-2 and
-RF-3 open, is still the signed-off release (README).
+has directed cases in ``test=hold_rules`` (Verification, section Runs). The
+layout of this RTL is signed off but not released, so release 1.3, with
+RF-2 and RF-3 open, is still the latest release (README).
 
 The change's second revision (Specification, section Fairness hold)
 changes how two signals are built, not the rules: the bank's ``hold_tile``

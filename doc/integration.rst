@@ -261,9 +261,9 @@ bank's ``scan_en`` pin, and the bank's is a buffer chain.
      - 695.8 ps at 2.0 ns
      - 2.70 ns
 
-The bank's figures are those of its layout at commit 91ee204
-(``bank_route_12``), and the top's those of flat timing on the layout of
-``top_route_12`` (commit d0e32d3). The chip is given 2.0 ns, the shift
+The bank's figures are those of its layout (``bank_route_13``, the same
+as ``bank_route_12``), and the top's those of flat timing in the make at
+commit fac6f9c (``top_route_13``). The chip is given 2.0 ns, the shift
 budget of every port and the least that the specification allows. Hold is
 met with a minimum of 0 ns.
 
@@ -482,10 +482,12 @@ Release 1.3, without the three mends of the design's RTL (the fairness
 hold of the design review's RF-2 and RF-3, the response tree's order while
 a bank waits for credits, and the core's settings after a test-mode reset;
 Interface, sections Fairness, Arbitration of the tree and Test ports), is
-the signed-off release. The layout of the mended RTL (``bank_route_12``,
-``top_route_12``) passes sign-off at both levels, flat timing and the own
-checks, but is not released: no hand-off views, pin order or ``signoff run
---release`` come from it yet (README, Release).
+the latest release. The layout of the mended RTL, which one ``make
+signoff`` at commit fac6f9c built from an empty build folder with no hand
+step (``bank_route_13``, ``top_route_13``), passes sign-off at both
+levels, flat timing and the own checks, but is not released: no hand-off
+views, pin order or ``signoff run --release`` come from it yet (README,
+Release).
 
 The figures above that name ``top_route_9b`` are release 1.2's top, whose
 pins, floorplan and grid release 1.3 keeps. Release 1.3's top differs in

@@ -533,3 +533,21 @@ overflow, and area is standard-cell and SRAM area over the core.
      - 27 edges at the global route, left to the detailed router
      - 0 after the route-fix stage (drc check passed)
      - 3,521 um2 of top cells
+   * - `bank_route_13 <bank_route_13.rst>`_
+     - ``brc_bank``
+     - sources to GDS in one ``make signoff`` at fac6f9c with an empty build folder; same as ``bank_route_12``, route fix and threshold-voltage stage changed nothing; sign-off passes
+     - +12.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,713 um2 (53.52%)
+   * - `top_route_13 <top_route_13.rst>`_
+     - ``brc_top``
+     - sources to GDS in the same make at fac6f9c, no hand step and no ``-o``; same as 12j of ``top_route_12``; sign-off, flat timing and own checks pass
+     - +10.9
+     - 0
+     - +9.9
+     - 27 edges at the global route, left to the detailed router
+     - 0 after the route-fix stage (drc check passed)
+     - 3,521 um2 of top cells
