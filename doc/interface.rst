@@ -377,7 +377,9 @@ of a tile appears on AR between ``W + 4`` and ``W + 8`` cycles after the
 request that allocated it was presented. The design's figure is ``W + 6``.
 
 ``axi_arvalid`` stays high with its address and ID unchanged until
-``axi_arready`` is seen high. The four banks share AR round-robin. ``axi_arid``
+``axi_arready`` is seen high. The four banks share AR round-robin: each read
+placed on AR comes from the first bank with a read waiting after the bank of
+the read placed before it (bank 0 first after a core reset). ``axi_arid``
 is ``{bank, staging_slot}``, so at most 32 reads are outstanding and no ID is
 used twice while its read is outstanding.
 

@@ -256,10 +256,15 @@ prints the AXI events.
        ``uncorrectable`` and ``axi_errors`` counters, exact and with their low
        bits in use.
    * - ``+test=axi``
-     - Random traffic with AR ready 30 to 100%, latency 1 to 80 cycles, R gaps,
-       interleaved reads, error responses and beats with an ID that has no
-       read.
-     - Reads (AXI form, interleaving, dropped beats), Errors.
+     - Six reads for each bank, allocated while ``axi_arready`` is low, then
+       AR released with ``axi_arready`` always high, high one cycle in four,
+       and at random. Then random traffic with AR ready 30 to 100%, latency 1
+       to 80 cycles, R gaps, interleaved reads, error responses and beats with
+       an ID that has no read.
+     - Reads (AXI form, interleaving, dropped beats), Errors. The banks share
+       AR round-robin: a read loaded while every bank still has a read waiting
+       comes from the bank after the previous read's bank. Each release must
+       check at least one read.
    * - ``+test=core_reset``
      - Three core resets (4, 5 and 9 cycles) in mid-traffic with random
        requests and credit pulses while the reset is low, a quiet reset, and
@@ -317,8 +322,11 @@ prints the AXI events.
      - At bank 0: a hold made active and then passed, with another row's
        merge against the holder's tile 4 and 5 cycles after the activating
        request and 3 and 4 cycles after the passing one (design review
-       RF-1). A passed hold resolved by a merge,
-       a retry as waiting and a refusal. A core reset while a hold is active.
+       RF-1). A hold passed to the next row and made active there, with the
+       new holder's request for the previous hold's tile against another
+       row's merge 4 cycles after the activating request. A passed hold
+       resolved by a merge, a retry as waiting and a refusal. A core reset
+       while a hold is active.
        Then at every bank: the kept set and slot (``reserve_case``), the free
        slots walked through the whole fetch table while a hold is active
        (``slot_sweep_case``), a row only retried as waiting
@@ -329,12 +337,13 @@ prints the AXI events.
        (``issued_hold_case``).
      - Fairness. A change of the hold reaches the crossbar with the requests
        of cycle ``p + 4``, and the holder's tile wins on a new hold from
-       ``p + 5``. A passed hold is recorded with 3 refusals, is passed on by
-       a merge, left as it is by a retry as waiting and made active by a
-       refusal. The hold keeps its tile's set and the last free slot,
-       wherever that slot is, and the holder's other tiles are held like any
-       other. A core reset clears the hold and the waiting rows. A hold made
-       active by issued retries holds no other set.
+       ``p + 5``. In cycle ``p + 4`` the pointer decides, also when the new
+       holder asks for the previous hold's tile. A passed hold is recorded
+       with 3 refusals, is passed on by a merge, left as it is by a retry as
+       waiting and made active by a refusal. The hold keeps its tile's set
+       and the last free slot, wherever that slot is, and the holder's other
+       tiles are held like any other. A core reset clears the hold and the
+       waiting rows. A hold made active by issued retries holds no other set.
 
 ``ring_reset``, ``transfer``, ``starve_issued`` and ``starve_holder`` can
 also be given to ``+test`` to run one part alone, and ``+per_row=N`` sets the
@@ -766,6 +775,10 @@ reads required 3 cycles later than ``W + 4``, the issue order turned round,
 the test-mode part run with ``test_mode`` at 0, and double errors of a
 moving setting left uncounted. The crossbar follower failed on the turn
 search of an earlier RTL, which took the lowest waiting row after a lapse.
+The AR order check of the ``axi`` run fails on an AR pointer that stays on
+the bank just taken and on one that moves only while AR stalls. The
+``hold_rules`` case of the previous hold's tile fails on a crossbar that
+lets the holder's match count in the first cycle of a new hold.
 
 .. list-table:: Mutants caught on release 1.3 (bar 26 of 30 and 14 of 20)
    :header-rows: 1

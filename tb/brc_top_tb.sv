@@ -2903,7 +2903,8 @@ module brc_top_tb;
 
   // The crossbar sees an activation and a passing four presentation cycles after the
   // request whose decision made it, and the bank from the next decision on. The
-  // holder's tile wins on a new hold one cycle after the crossbar sees it.
+  // holder's tile wins on a new hold one cycle after the crossbar sees it, whatever
+  // tile the bank's previous hold had.
   task automatic hold_lag_cases();
     int activated;
     int passed;
@@ -2940,6 +2941,24 @@ module brc_top_tb;
                      $sformatf("merge against the old holder %0d cycles after the passing", offset));
       hold_cleanup();
     end
+
+    // second activation: at p + 4 the pointer still decides, also for a request of the
+    // new holder for the previous hold's tile. The pointer stands after the next holder
+    // and favours the merger.
+    hold_setup();
+    hold_activate(activated);
+    check_activation();
+    probe_at = present(NEXT_HOLDER, full_set_tiles[1]);
+    expect_outcome(NEXT_HOLDER, probe_at, RETRY, "set of the hold's tile");
+    hold_pass(passed);
+    expect_outcome(HOLDER, passed, ACCEPT, "holder allocates once a way is free");
+    activated = present(NEXT_HOLDER, full_set_tiles[1]);
+    present_at(NEXT_HOLDER, full_set_tiles[0], activated + 4);
+    void'(present(MERGER, merge_tiles[2]));
+    expect_outcome(NEXT_HOLDER, activated, RETRY, "set full, passed hold made active");
+    expect_outcome(MERGER, activated + 4, ACCEPT, "merge against the new holder's request for the previous hold's tile, 4 cycles after the activation");
+    expect_outcome(NEXT_HOLDER, activated + 4, RETRY, "crossbar loser to the pointer, 4 cycles after the activation");
+    hold_cleanup();
   endtask
 
   // A passed hold is recorded with a count of 3 and resolved at its row's first
@@ -4068,7 +4087,84 @@ module brc_top_tb;
     step(cycles);
   endtask
 
+  // AR ROUND ROBIN
+  // Pattern 0 keeps arready high, 1 raises it one cycle in four and 2 at random.
+  // Arready in every second cycle is left out, because a pointer that moves only
+  // while AR stalls would then give the right order.
+  localparam int ROTATION_READS = 6;     // per bank, within its 8 staging slots
+
+  task automatic ar_rotation_case(input int pattern);
+    int presented [BANKS][ROTATION_READS];
+    int issued [BANKS];
+    int window_most;
+    int previous;
+    int bank;
+    int total;
+    int checked;
+    int limit;
+    bit all_waiting;
+
+    // allocations, four banks per cycle
+    set_fabric(0, 8, 16, 0, 1'b1, 0, 0);
+    for (int index = 0; index < ROTATION_READS; index++) begin
+      for (int row = 0; row < BANKS; row++) begin
+        bank = (row + index) % BANKS;
+        presented[bank][index] = present(row, fresh_tile(bank));
+      end
+      step();
+    end
+
+    // stall until every read is due
+    window_most = 0;
+    for (int index = 0; index < BANKS; index++) begin
+      issued[index] = 0;
+      if (int'(window_now[index]) > window_most) window_most = int'(window_now[index]);
+    end
+    while (cycle < presented[0][ROTATION_READS - 1] + window_most + 16) step();
+    for (int row = 0; row < BANKS; row++) begin
+      for (int index = 0; index < ROTATION_READS; index++) begin
+        if (outcome_of(row, presented[(row + index) % BANKS][index]) != ACCEPT) begin
+          fail($sformatf("AR rotation: row %0d not accepted in cycle %0d", row, presented[(row + index) % BANKS][index]));
+        end
+      end
+    end
+
+    // release and check the order
+    previous = -1;
+    total = 0;
+    checked = 0;
+    limit = cycle + 40 * BANKS * ROTATION_READS;
+    while (total < BANKS * ROTATION_READS && cycle < limit) begin
+      case (pattern)
+        0: fabric_ready_permille = 1000;
+        1: fabric_ready_permille = (cycle % 4 == 0) ? 1000 : 0;
+        default: fabric_ready_permille = 400;
+      endcase
+      step();
+      if (!(axi_arvalid && axi_arready)) continue;
+      bank = int'(axi_arid[4:3]);
+      all_waiting = 1'b1;
+      for (int index = 0; index < BANKS; index++) if (issued[index] >= ROTATION_READS) all_waiting = 1'b0;
+      if (previous >= 0 && all_waiting) begin
+        checked = checked + 1;
+        if (bank != (previous + 1) % BANKS) begin
+          fail($sformatf("AR rotation, pattern %0d: read of bank %0d after one of bank %0d while every bank had reads waiting",
+                         pattern, bank, previous));
+        end
+      end
+      issued[bank] = issued[bank] + 1;
+      previous = bank;
+      total = total + 1;
+    end
+    if (total < BANKS * ROTATION_READS) fail($sformatf("AR rotation, pattern %0d: %0d of %0d reads on AR", pattern, total, BANKS * ROTATION_READS));
+    if (checked == 0) fail($sformatf("AR rotation, pattern %0d: no read was checked", pattern));
+    else $display("AR rotation, pattern %0d: %0d reads checked", pattern, checked);
+    fabric_ready_permille = 1000;
+    drain();
+  endtask
+
   task automatic run_axi();
+    for (int pattern = 0; pattern < 3; pattern++) ar_rotation_case(pattern);
     set_fabric(600, 5, 60, 200, 1'b1, 30, 30);
     random_traffic(2500, 40, 200);
     drain();
