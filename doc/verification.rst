@@ -913,6 +913,10 @@ Open items
   cycle.
 * ``leaf_rsp_data`` and ``leaf_rsp_tile`` in cycles without
   ``leaf_rsp_valid`` are not specified, so they are not checked.
+* The AR order is checked only for reads loaded while every bank still has
+  reads waiting (the ``axi`` run's stalled start). The order among banks of
+  which some are idle, and the start at bank 0 after a core reset, are not
+  checked.
 * The fairness bound is loose (see Fairness bound). It counts frees of
   fetch slots alone, and the fairness run's traffic is built for that, with
   no set shared between rows.
