@@ -630,12 +630,23 @@ and release 1.3's rules on random traffic).
 Results
 -------
 
-On the RTL as it stands all twelve runs pass, in about 19 s together. The
+On the RTL as it stands all twelve runs pass, in 42.5 s together when run
+one after another at commit 4193926 (21.3 s of it in the retry run). The
 cases of the waiting bank and of the test-mode settings were run on the RTL
 before the fixes of commit 91ee204 (the tree's round-robin and the test-mode
 resets) and on the RTL as it stands (seeds 1 to 5, and seeds 1 to 3 from
 random starting registers). They add 0.2 s to the credits run and 0.6 s to
 the resets run.
+
+The AR order cases of the ``axi`` run and the case of the previous hold's
+tile in ``hold_rules`` were run on the RTL as it stands and on three copies
+with one line changed each. The AR order check fails on a pointer that
+stays on the bank just taken and on one that moves only while AR stalls,
+and the hold case fails on a crossbar that lets the holder's match count in
+the first cycle of a new hold. They add about 0.3 s to the ``axi`` run and
+0.6 s to ``hold_rules``. With them the top's mutants check (``make
+mutants-top``) draws 28 of 30 and 16 of 20, with the six survivors that the
+README lists.
 
 .. list-table:: Waiting bank and test-mode settings
    :header-rows: 1
@@ -775,10 +786,6 @@ reads required 3 cycles later than ``W + 4``, the issue order turned round,
 the test-mode part run with ``test_mode`` at 0, and double errors of a
 moving setting left uncounted. The crossbar follower failed on the turn
 search of an earlier RTL, which took the lowest waiting row after a lapse.
-The AR order check of the ``axi`` run fails on an AR pointer that stays on
-the bank just taken and on one that moves only while AR stalls. The
-``hold_rules`` case of the previous hold's tile fails on a crossbar that
-lets the holder's match count in the first cycle of a new hold.
 
 .. list-table:: Mutants caught on release 1.3 (bar 26 of 30 and 14 of 20)
    :header-rows: 1

@@ -51,6 +51,16 @@ Each of these has a testbench case that fails on the RTL before the mend
 (runs `starve`, `credits` and `resets`; Verification, sections Runs,
 Waiting bank in the tree and Settings after a test-mode reset).
 
+The top testbench of commit 4193926 adds two cases to the runs above
+(Verification, section Runs): the `axi` run checks the AR arbiter's
+round-robin order among four banks that all have reads waiting, and the
+`hold_rules` run checks that in cycle `p + 4` of a new hold the pointer
+decides, also for the new holder's request for the previous hold's tile.
+No RTL changed. The make at fac6f9c ran sign-off with the testbench before
+these cases; at this commit they have run on the RTL (bench, coverage and
+mutants, as CI runs them), not in sign-off's gate-level simulation of the
+netlists.
+
 The shift mode times every register, and `scan_en` from its port: its
 constraints hold `scan_en` at 1 only at the scan flops' SE pins and leave
 the clock gates' SE pins free, since OpenSTA passes no rising edge through
@@ -166,6 +176,12 @@ at commit fac6f9c:
   synthesized netlist to the final netlist and DEF.
 * Clock slew at every register within 60 ps at TT, and port skew within
   47.15 ps at SS, at both levels (sign-off's clocks check).
+* The testbench checks the AR arbiter's order among banks that all have
+  reads waiting, and the arbitration in the first crossbar cycle of a new
+  hold against the previous hold's tile (runs `axi` and `hold_rules`).
+  Each check fails on an RTL that breaks its rule (Verification, section
+  Results). With them the top's mutants check still draws
+  28 of 30 and 16 of 20, with the survivors listed below.
 
 RF-2 and RF-3 were first closed on the fairness ECO's patched sources
 (commits 3977cc8 to e355987), which this layout does not use: the ECO'd
@@ -280,7 +296,8 @@ It runs the reference model's tests, the latency testbench, `signoff run
 --only lock,design,bench`, coverage and the mutants at both levels, the bank
 flow through global placement with its floorplan and scan check, and
 `signoff run --early` on the placed bank and on the top's synthesized
-netlist. It took 613 s in CI on a clean clone of commit fac6f9c.
+netlist. It took 1,259 s on a clean clone of commit 5886291, beside a
+13-thread flow run (793 s in CI at commit d1037b2).
 
 `make signoff` builds both levels from the sources to GDS, runs the whole
 `signoff run` at each (the bank's first, which the top's levels check
